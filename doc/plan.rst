@@ -1,0 +1,759 @@
+==================================================
+gridley-fdc full-duplex echo canceller: block plan
+==================================================
+
+1 Design
+========
+
+gridley-fdc removes the same-frequency echo of a dual-carrier backhaul modem
+from its receive samples. The modem runs two carriers (40 MHz channels,
+33.25 Mbaud) with two polarizations each, which gives four receive branches.
+Each branch subtracts an estimate of its own transmitter's echo (antenna,
+feeder, IF cable and radome) from its receive samples and passes the cancelled
+samples east to the demodulator.
+
+The block is built for IHP SG13G2 at 133 MHz with its own Yosys and OpenROAD
+flow. It has two levels. The top level ``gridley_fdc`` holds the boundary
+registers, one basis generator and one domain controller per carrier, and the
+register port. The partition ``fdc_branch`` is hardened once and placed four
+times as ``u_branch0`` to ``u_branch3``. Branches 0 and 1 run on carrier 0,
+branches 2 and 3 on carrier 1.
+
+1.1 Levels, clocks and modes
+----------------------------
+
+The clocks are listed below.
+
+========== ========= ========= ==================================================
+Clock      Frequency Period    Source and use
+========== ========= ========= ==================================================
+clk_c0     133 MHz   7.518 ns  carrier-0 converter PLL; branches 0-1 and the carrier-0 top logic
+clk_c1     133 MHz   7.518 ns  carrier-1 converter PLL; branches 2-3 and the carrier-1 top logic
+clk_cfg    25 MHz    40 ns     control processor; register port and domain controllers
+scan_clk   50 MHz    20 ns     scan shift only
+clk        133 MHz   7.518 ns  partition clock: the carrier clock in mode func, scan_clk in mode shift
+========== ========= ========= ==================================================
+
+The three functional clocks are asynchronous to each other. ``clk_c1`` (and
+likewise ``clk_c0``) may stop during a synthesizer retune, but only while its
+carrier is stopped (Section 6).
+
+The block has two modes. In ``func`` the carrier and register clocks run. In
+``shift`` ``test_mode`` and ``scan_en`` are 1, every clock root is switched to
+``scan_clk``, every root gate is forced open and every reset is held inactive.
+
+Timing is signed off at three corners.
+
+================== ===============================================
+Corner             Use
+================== ===============================================
+slow_1p08V_125C    setup, hold, recovery and removal
+typ_1p20V_25C      power, IR drop, clock slew
+fast_1p32V_m40C    hold and removal
+================== ===============================================
+
+Setup uncertainty is 3% of each period (0.226 ns for the carrier clocks,
+1.2 ns for ``clk_cfg``, 0.6 ns for ``scan_clk``). Hold uncertainty is 50 ps.
+Cells and nets carry a 5% on-chip-variation derate, early and late.
+
+1.2 Units
+---------
+
+The design contains the following units, one module per file.
+
+================= ========= ================= ===============================================
+Unit              Level     Clock             Function
+================= ========= ================= ===============================================
+fdc_io            top       carrier, gated    boundary registers at the west and east pins
+fdc_basis (x2)    top       carrier, gated    linear, cubic and quintic basis words of both polarizations
+fdc_domain_ctrl   top       clk_cfg           stop and restart controller of one carrier
+fdc_agent (x2)    top       carrier, ungated  carrier agent: stop state, profiles, enables, sequences
+fdc_bridge (x2)   top       carrier, ungated  carrier half of the register bridge
+fdc_regport       top       clk_cfg           register port, decode, top registers, bridge requesters
+fdc_clock_root    top       root              scan mux, root gate and gate-enable flop of a carrier
+fdc_branch (x4)   partition clk               history, sparse taps, equalizer, adaptation, tap bank
+================= ========= ================= ===============================================
+
+SRAMs, clock gates, clock muxes, synchronizers and the reset gate sit behind
+wrapper modules (``fdc_sram_hist``, ``fdc_sram_bank``, ``fdc_clock_gate``,
+``fdc_clock_mux``, ``fdc_sync``, ``fdc_reset_sync``, ``fdc_reset_gate``).
+
+2 Data formats
+==============
+
+2.1 Samples
+-----------
+
+Transmit observations, receive samples and outputs are 24-bit complex words.
+I is in bits [23:12] and Q in bits [11:0], each a 12-bit two's-complement
+number read as Q1.11 (value / 2048). A symbol lasts exactly four carrier cycles
+(133 MHz / 33.25 Mbaud).
+
+2.2 Arithmetic conventions
+--------------------------
+
+The following operators are used throughout this plan and the reference model.
+
+================= ===========================================================
+Operator          Meaning
+================= ===========================================================
+a >>> s           arithmetic right shift (floor of a / 2^s)
+rnd(a, s)         (a + 2^(s-1)) >>> s for s > 0, and a for s = 0
+satN(a)           a clamped to [-2^(N-1), 2^(N-1) - 1]
+usatN(a)          a clamped to [0, 2^N - 1]
+msb(a)            bit index of the leading one of a > 0; msb(0) = 0
+conj(a)           (a.re, -a.im)
+a * b (complex)   (a.re b.re - a.im b.im, a.re b.im + a.im b.re), exact
+================= ===========================================================
+
+Every intermediate result is exact (wide enough) unless a saturation or a
+shift is written.
+
+2.3 Basis word
+--------------
+
+For a transmit observation x = (xi, xq) the basis generator forms, exactly:
+
+.. code-block:: text
+
+   m2  = xi*xi + xq*xq                          24 bits unsigned
+   p   = usat12(rnd(m2, 11))                    |x|^2, Q1.11
+   ci  = sat10(rnd(xi*p, 13))                   cubic I, Q1.9
+   cq  = sat10(rnd(xq*p, 13))                   cubic Q
+   p2  = usat12(rnd(p*p, 11))                   |x|^4, Q1.11
+   qi  = sat10(rnd(xi*p2, 13))                  quintic I, Q1.9
+   qq  = sat10(rnd(xq*p2, 13))                  quintic Q
+
+The 64-bit basis word is laid out as follows.
+
+======== ======== ================================
+Bits     Field    Value
+======== ======== ================================
+[63:52]  lin_i    xi
+[51:40]  lin_q    xq
+[39:30]  cub_i    ci
+[29:20]  cub_q    cq
+[19:10]  qui_i    qi
+[9:0]    qui_q    qq
+======== ======== ================================
+
+A tap reads one basis of a history word as a 12-bit complex value u, chosen by
+its 2-bit basis select.
+
+====== ========= =====================================
+Select Basis     u
+====== ========= =====================================
+0      linear    (lin_i, lin_q)
+1      cubic     (cub_i * 4, cub_q * 4)
+2      quintic   (qui_i * 4, qui_q * 4)
+3      linear    (lin_i, lin_q); reserved code
+====== ========= =====================================
+
+2.4 Coefficients
+----------------
+
+Sparse coefficients w_k and equalizer coefficients h_j are complex, 16 bits I
+and 16 bits Q, read as Q2.14 (value / 16384). One coefficient fills one 32-bit
+word with I in [31:16] and Q in [15:0]. Equalizer tap h_0 of 16384 (1.0) and
+h_1 to h_3 of 0 pass the sparse estimate unchanged.
+
+3 Signal processing
+===================
+
+3.1 Estimate and output
+-----------------------
+
+``NTAPS`` sparse taps (default 6, accepted 4 to 8) each have a delay field
+dfield_k (0 to 255), a basis select bsel_k and a coefficient w_k. The delay of
+tap k in symbols is d_k = D_MIN + dfield_k, with D_MIN = 2 (Section 4.3). With
+u_k[n] the basis bsel_k of x[n - d_k], symbol n is processed as follows:
+
+.. code-block:: text
+
+   acc[n] = 1024 + sum over k of  w_k * u_k[n]          complex, exact
+   s[n]   = sat16(acc[n] >>> 11)                         I and Q, Q2.14
+   y[n]   = sum over j = 0..3 of  h_j * s[n - j]         complex, exact
+   e[n]   = sat12(((r[n] << 17) + 65536 - y[n]) >>> 17)  I and Q, Q1.11
+   out[n] = e[n]
+
+The constant 1024 rounds the estimate to nearest, and 65536 does the same for
+the output. Only h_0 s[n] lies on the receive-to-output path. The other three
+products are formed while symbol n is still arriving.
+
+3.2 Sparse taps: proportionate NLMS
+-----------------------------------
+
+Each sparse tap k gets a step proportional to its own size, quantized to a
+power of two, with a floor ``gfloor``. The step is normalized by the
+gain-weighted energy of the regressor. The reciprocal is a leading-one shift
+and a 16-entry mantissa table. For symbol n, with w_k the coefficients that
+symbol n used for its estimate and u_k its basis samples:
+
+.. code-block:: text
+
+   mag_k  = |w_k.re| + |w_k.im|                          17 bits
+   lg_k   = max(msb(mag_k), gfloor)                      0..16
+   eps_k  = (u_k.re^2 + u_k.im^2) >> 12                  0..2048
+   D      = delta + sum over k of (eps_k << lg_k)        31 bits unsigned
+   L      = msb(D)
+   f      = ((D << 4) >> L) & 15
+   R      = RT[f]
+   sh_k   = min(31, max(0, L - lg_k + mu_w - 10))
+   V_k    = (R * conj(u_k)) >>> sh_k                     I and Q, 20 bits
+   dw_k   = rnd(e[n] * V_k, 16)                          I and Q
+   w_k   <- sat16(w_k + dw_k)                            I and Q
+
+The mantissa table is RT[f] = round(8192 / (33 + 2f)):
+
+=== === === === === === === === === === === === === === === === ===
+f   0   1   2   3   4   5   6   7   8   9   10  11  12  13  14  15
+RT  248 234 221 210 200 191 182 174 167 161 155 149 144 139 134 130
+=== === === === === === === === === === === === === === === === ===
+
+The product R * conj(u_k) is formed per component as (R u.re, -(R u.im)). With
+x = e[n] and v = V_k the update's components are rnd(x.re v.re - x.im v.im, 16)
+and rnd(x.re v.im + x.im v.re, 16).
+
+In real terms dw_k approximates 2^-mu_w 2^lg_k e[n] conj(u_k) / D', where D'
+is the gain-weighted regressor energy. The floor gfloor lets a zero tap start
+to adapt.
+
+3.3 Equalizer: LMS
+------------------
+
+.. code-block:: text
+
+   dh_j  = rnd(e[n] * conj(s[n - j]), mu_h + 11)         I and Q
+   h_j  <- sat16(h_j + dh_j)                             I and Q
+
+3.4 Step sizes
+--------------
+
+The step fields come from the live set (Section 5.1).
+
+========= ====== =====================================================
+Field     Bits   Meaning
+========= ====== =====================================================
+mu_w      4      sparse step, 2^-mu_w
+mu_h      4      equalizer step, 2^-(mu_h + 11) in integer units
+gfloor    4      smallest proportionate exponent
+delta     16     regularization added to D
+========= ====== =====================================================
+
+3.5 When an update applies
+--------------------------
+
+The adaptation loop is delayed by the pipeline, and the model uses exactly the
+delays below.
+
+================ ============ ==================================================
+Group            Loop delay   Rule
+================ ============ ==================================================
+w_0 .. w_(N-1)   3 symbols    symbol m uses w with every update from e[n], n <= m - 3
+h_0 .. h_3       2 symbols    symbol m uses h with every update from e[n], n <= m - 2
+================ ============ ==================================================
+
+The update from e[n] uses the w_k, u_k and s values of symbol n itself, and is
+added to the coefficient as it stands when the update is written (which
+already holds the updates of earlier errors). An update from e[n] is applied
+only when all of these hold:
+
+- symbol n is valid (n >= N_VALID, Section 4.4) and was not dropped;
+- the enable of its group (``ADAPT`` bit 0 for w, bit 1 for h) was 1 when
+  symbol n started;
+- no profile swap has happened since symbol n started (Section 5.3).
+
+4 Branch timing
+===============
+
+4.1 Symbol timing and cadence
+-----------------------------
+
+Each branch times its own symbols from its own ``rx_valid``, so the two
+branches of a carrier may run at any relative phase. Cycle 0 of symbol n is
+the cycle in which the partition's receive input register holds r[n]; the
+partition pin ``rx_valid`` is high in cycle -1.
+
+Accepted symbols must start exactly four cycles apart. An ``rx_valid`` that
+comes one to three cycles after the previous accepted one is dropped and sets
+the branch's cadence flag. One that comes later than four cycles is accepted
+and also sets the flag. After a late symbol the loop delays of Section 3.5 no
+longer hold, so the outputs are outside the reference model until the next
+reset. A branch that has accepted no symbol for 16 cycles is idle.
+
+4.2 Cycle table
+---------------
+
+The table gives every read and write of the branch's state for symbol n, in
+cycles from cycle 0 of that symbol. Slot j (0, 1, 2) serves taps j, j + 3 and
+j + 6, one from each history copy.
+
+===== ==============================================================================
+Cycle Action
+===== ==============================================================================
+-1    ``rx_valid`` at the pin; history write loaded into the SRAM input registers
+0     history write of the basis word at address wp[n]; delays of slot 0 read
+1     history read, slot 0; delays of slot 1 read
+2     history read, slot 1; slot 0 read data selected by bsel and registered (u); delays of slot 2 read
+3     history read, slot 2; slot 0: w and gfloor read, products w * u formed, eps and lg formed
+4     slot 1 as slot 0 in cycle 3; accumulation of slot 0; delta read
+5     slot 2 as slot 0 in cycle 3; accumulation of slot 1; h_1 read, h_1 * s[n-1]
+6     accumulation of slot 2; h_2 read, h_2 * s[n-2]; D formed
+7     s[n] formed; h_3 read, h_3 * s[n-3]; L, f and RT[f] formed
+8     h_0 read, h_0 * s[n]; mu_w read; V of slot 0 formed
+9     y[n] and e[n] formed
+10    out[n] in the partition output register; update products of slot 0; mu_h read
+11    w of slot 0 written (taps 0, 3, 6); update products of slot 1; equalizer update of h_1
+12    w of slot 1 written; h_1 written; update products of slot 2
+13    w of slot 2 written; h_2 written
+14    h_3 written
+15    h_0 written
+===== ==============================================================================
+
+"Written" means the new value is in the register from the start of the
+following cycle. With symbols four cycles apart, symbol n + 3 reads w of slot
+j in cycle 15 + j and symbol n + 2 reads h_1, h_2, h_3 and h_0 in cycles 13,
+14, 15 and 16, so the loop delays of Section 3.5 follow. The first update of
+every error lands four cycles after e[n] is formed and the last six cycles
+after, within the 12-cycle limit of the specification.
+
+4.3 History and D_MIN
+---------------------
+
+Each history copy is a 256x64 single-port SRAM (``RM_IHPSG13_1P_256x64_c2_bm_bist``)
+with its address, data and controls in registers beside the macro and its read
+data registered at the macro. Two copies serve up to six taps and three copies
+serve seven or eight. Tap k is read from copy k / 3 in slot k mod 3. In cycle 0
+of symbol n the basis word held in the copy's data register is written at
+address wp[n] = n mod 256, and slot j reads tap k at address
+(wp[n] - dfield_k) mod 256.
+
+The basis word of x[n] is ready in the partition's write-data registers from
+cycle 7 or 8 of symbol n, depending on the basis generator's slot parity
+(Section 4.5), and stays there until cycle 10 or 11. It is therefore written in
+cycle 0 of symbol n + 2 (cycle 8). A tap with dfield = 0 reads the word written
+in its own symbol, which is x[n - 2], so D_MIN = 2 and the delay range is 2 to
+257 symbols.
+
+4.4 Refill and valid outputs
+----------------------------
+
+The symbol count n starts at 0 with the first symbol accepted after the
+branch's reset ends. The estimate of symbol n reads history words of
+x[n - 2 - 255] at the oldest, and y[n] uses s[n - 3]. Every word that a valid
+output depends on has been written since the reset when n >= N_VALID with
+
+.. code-block:: text
+
+   N_VALID = D_MIN + 255 + 3 = 260
+
+``out_valid`` is 1 for every accepted symbol n >= N_VALID and 0 otherwise, and
+``out_data`` is 0 whenever ``out_valid`` is 0. Adaptation runs only on valid
+symbols. The first valid output leaves the block 260 x 4 + 13 = 1053 cycles
+after the first accepted symbol.
+
+4.5 Basis generator schedule
+----------------------------
+
+One datapath per carrier serves both polarizations. The west boundary
+registers hold each transmit observation from the cycle after its valid until
+the next valid. The datapath takes polarization 0 in even cycles and
+polarization 1 in odd cycles of a free-running slot counter, each in the first
+matching cycle after the observation was registered, so the wait w is 0 or 1
+cycles. The word then passes six register stages (squares, p, the cubic
+products and p*p, their rounding, the quintic products, the output register).
+One 64-bit output register feeds both partitions of the carrier, each with its
+own ``bas_valid``.
+
+4.6 Latency
+-----------
+
+The receive path passes the west boundary register, the partition's input
+register, the pipeline of Section 4.2, the partition's output register and the
+east boundary register. A receive sample on the pins in cycle T leaves as an
+output on the pins in cycle T + 13, in every branch and at every relative
+phase of the polarizations.
+
+=========================================== ===========
+Stage                                       Cycle
+=========================================== ===========
+rxB_data and rxB_valid on the pins          T
+west boundary register                      T + 1
+partition input register (cycle 0)          T + 2
+partition output register (cycle 10)        T + 12
+east boundary register, outB_data on pins   T + 13
+=========================================== ===========
+
+The latency limit of the specification is 16 cycles.
+
+5 Tap bank and profiles
+=======================
+
+5.1 Live set and bank layout
+----------------------------
+
+A branch's live set is everything that a reset clears and that the branch needs
+to resume. The tap bank (``RM_IHPSG13_1P_256x32_c2_bm_bist``) holds 16 sets of
+16 words, one set per transmit profile, set s at addresses 16s to 16s + 15.
+The live set registers are read and written through the same 16-word layout.
+
+===== ================================================================
+Word  Contents
+===== ================================================================
+0-7   w_0 to w_7 (I [31:16], Q [15:0])
+8-11  h_0 to h_3
+12    dfield_0 [7:0], dfield_1 [15:8], dfield_2 [23:16], dfield_3 [31:24]
+13    dfield_4 to dfield_7, as word 12
+14    bsel_k in bits [2k+1:2k], k = 0 to 7; [31:16] zero
+15    mu_w [3:0], mu_h [7:4], gfloor [11:8], [15:12] zero, delta [31:16]
+===== ================================================================
+
+Fields of taps k >= ``NTAPS`` and the zero fields have no live register. They
+read as 0, writes to them are dropped, and a save writes them as 0. A reset
+clears every live register to 0.
+
+5.2 Sequences
+-------------
+
+The carrier agent gives a branch one of three commands. The branch runs it
+with the bank to itself, and a register window access that arrives meanwhile
+waits until the sequence ends.
+
+======== ================================================================================
+Command  Steps
+======== ================================================================================
+SAVE     snapshot the live set into the shadow set, then write the 16 shadow words to slot P
+LOAD     read the 16 words of slot Q into the shadow set, then swap it in
+CHANGE   snapshot, write slot P, read slot Q into the shadow set, then swap it in
+======== ================================================================================
+
+P is the live profile and Q the new one. SAVE is given only to a drained
+branch (Section 6), so its snapshot is the set after every update of every
+output symbol.
+
+CHANGE takes its snapshot in cycle 3 of the first symbol m that starts after
+the command, when the set holds every update from e[n], n <= m - 3, and none
+later. The 16 writes follow in cycles 4 to 19 (or up to two cycles later after
+a window access) and the 16 reads after them, so the shadow set is full by
+cycle 39. The swap happens at symbol S = m + 10.
+
+LOAD reads from the cycle after the command. The swap happens at the first
+symbol that starts after the shadow set is full.
+
+If the branch is idle when a snapshot or swap is due, it happens at once, and
+the next symbol to start counts as m or S.
+
+5.3 Swap
+--------
+
+The swap is pipelined so that symbols before S use the old set and symbols
+from S on use the new set, every field included. Each group is copied from the
+shadow set so that it holds the new value from the cycle below of symbol S,
+which is the first cycle in which symbol S reads it and later than every read
+by symbol S - 1.
+
+================================== ==========================
+Group                              New value held from cycle
+================================== ==========================
+dfield                             0
+bsel, gfloor                       2
+w                                  3
+delta                              4
+h                                  5
+mu_w                               8
+mu_h                               10
+================================== ==========================
+
+Every symbol carries the set it started with. An update from a symbol that
+started before S is discarded, so no error of the old set moves a coefficient
+of the new one. The updates of the new set begin with e[S]. The branch's
+``SWAP_SYM`` register holds S after the swap.
+
+A live set register write made between the snapshot and the swap is refused
+with the error response, because it would reach neither the saved slot nor the
+new set.
+
+5.4 Live set valid
+------------------
+
+The agent keeps a live-set-valid flag per branch, cleared by ``rst_cN_n``
+alone. It is set when a LOAD or CHANGE completes and when a live set register
+write is accepted. While it is clear, a profile change gives LOAD (no save), a
+stop saves nothing and a restart reloads nothing. A carrier reset therefore
+never overwrites a prepared bank set with a cleared live set.
+
+5.5 Profile change
+------------------
+
+Writing a branch's ``PROFILE`` register with profile Q starts a change. The
+write is acknowledged at once and the change runs in the background with
+``PROFILE.busy`` set. A write of the live profile number while the live set is
+valid has no effect. A write while a change of that branch is busy, or while
+the carrier is stopping, stopped or starting, is refused with the error
+response. The live profile number in the agent changes at the swap.
+
+6 Clock stop and restart
+========================
+
+6.1 Clock and reset structure
+-----------------------------
+
+Each carrier has one clock root. The ``clk_cN`` pin passes a clock mux
+(``scan_clk`` when ``test_mode`` is 1) to the ungated root, and then one root
+gate (``sg13g2_slgcp_1``, test enable ``test_mode``) to the gated tree. The
+gated tree clocks the carrier's boundary registers, basis generator and both
+partitions. The agent, the bridge's carrier half and the reset synchronizer
+run from the ungated root, because they must work while the gate is closed.
+Except for the gate-enable flop beside the root gate, these ungated flops are
+balanced to the latency of the gated leaves. ``clk_cfg`` also passes a clock
+mux to ``scan_clk`` in shift mode.
+
+Each carrier's reset comes from ``rst_cN_n`` through one two-stage
+synchronizer on the ungated root. The agent is reset by the synchronizer's
+output alone. The rest of the carrier (boundary registers, basis generator,
+both partitions) is reset by that output gated by the agent's hold flop. Both
+are forced inactive while ``test_mode`` is 1. ``rst_cfg_n`` has its own
+synchronizer on ``clk_cfg``.
+
+6.2 Controller and agent
+------------------------
+
+The controller (``clk_cfg``) and the agent (carrier, ungated) exchange one
+command at a time over a four-phase handshake. The controller raises ``req``
+with the command bit (stop or run) stable, the agent answers with ``ack`` when
+the command is complete, ``req`` falls, then ``ack`` falls. The agent accepts a
+command only after it has seen ``req`` low since its own reset ended, so a
+request left over from before a carrier reset is never performed. The agent's
+``stopping`` and ``stopped`` flags and the synchronizer output are synchronized
+into ``clk_cfg``.
+
+6.3 Stop sequence
+-----------------
+
+Software writes ``CTRL_CN`` with bit 0 set. The controller sends a stop
+command and the agent performs these steps:
+
+1. Set ``stopping``. The bridge's carrier half refuses every new access to the
+   carrier with the error response. The agent waits until an access already
+   accepted has completed.
+2. Wait until no profile change of either branch is busy.
+3. Raise ``freeze``. From its next symbol on, each branch drops every symbol
+   (no history write, no output, no update). The agent waits until both
+   branches are drained: 16 cycles without an accepted symbol, so that every
+   output has left the partition and every update has landed.
+4. Give SAVE to each branch whose live set is valid, and wait for both.
+5. Close the root gate and wait two cycles.
+6. Set the hold, which resets the rest of the carrier, and set ``stopped``.
+7. Raise ``ack``. The controller shows the carrier as stopped.
+
+The last output delivered is that of the last symbol a branch accepted before
+``freeze``, and the saved set holds every update from every output that was
+delivered. Because outputs drain in step 3, the east registers have clocked
+``outB_valid`` low before the gate closes. ``clk_cN`` may stop once the
+carrier shows stopped.
+
+6.4 Restart sequence
+--------------------
+
+Software writes ``CTRL_CN`` with bit 0 clear. The controller sends a run
+command, which waits in the agent's request synchronizer until ``clk_cN``
+returns. The agent then:
+
+1. Clears the hold and ``freeze``, and waits two cycles.
+2. Opens the root gate and waits two cycles.
+3. Gives LOAD of its live profile to each branch whose live set is valid, and
+   waits for both.
+4. Clears ``stopping`` and ``stopped`` and raises ``ack``. The controller shows
+   the carrier as running.
+
+History refill starts with the first symbol after the gate opens. The first
+valid output comes 260 symbols later (Section 4.4), about 1,060 cycles after
+the acknowledge, within the specification's 1,100. From it on, outputs are
+bit-exact with the reference model started from the saved set at symbol 260,
+with the history filled from the symbols received since the restart.
+
+6.5 Carrier reset
+-----------------
+
+A ``rst_cN_n`` pulse resets the agent and everything behind the hold. It ends
+any stop: the gate opens, the hold clears, the live profiles return to 0, the
+adaptation enables and live-set-valid flags clear, and the branches restart
+from a cleared live set without a reload. When the controller sees the
+carrier's reset, it withdraws a command in progress, sets the carrier's abort
+flag and shows the carrier as running. A carrier reset leaves the other
+carrier and the ``clk_cfg`` domain unchanged.
+
+6.6 Reset of clk_cfg
+--------------------
+
+A ``rst_cfg_n`` pulse resets the register port, the controllers and the
+requesting halves of the bridges. An access in progress is not acknowledged.
+In the carrier it is either performed completely or not at all (Section 7.3).
+After the reset the controller reads each agent's ``stopped`` flag and takes
+that as the carrier's state before the port accepts a request, so a stopped
+carrier stays stopped and a running one keeps running. Both carriers carry on
+undisturbed.
+
+6.7 Minimum reset lengths
+-------------------------
+
+Each reset pin must be held low for at least the time below. Assertion is
+asynchronous, so every flop of the domain is cleared at once. The length
+ensures that the other domains see the reset where they must.
+
+=========== ========== ==================================================================
+Reset       Minimum    Reason
+=========== ========== ==================================================================
+rst_c0_n    160 ns     the controller (clk_cfg, 40 ns) must sample the carrier's reset
+rst_c1_n    160 ns     as rst_c0_n
+rst_cfg_n   80 ns      two clk_cfg cycles clear the synchronizer and the port
+=========== ========== ==================================================================
+
+At power-up all three resets are asserted together. A carrier reset must be
+released while its clock runs for the carrier to leave reset.
+
+7 Register port
+===============
+
+7.1 Handshake
+-------------
+
+The port is synchronous to ``clk_cfg`` with a four-phase handshake.
+``reg_req`` rises with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable; the
+block raises ``reg_ack`` with ``reg_rdata`` for a read; ``reg_req`` falls; then
+``reg_ack`` falls. Addresses are word addresses. Every access is acknowledged.
+One that cannot be performed returns zero, drops the write and sets a sticky
+flag in ``ERROR``. Ports, registers and the order of colliding requests are in
+the interface specification.
+
+7.2 Bridges
+-----------
+
+Each carrier has one bridge from ``clk_cfg``. Its requesting half sends
+``req`` with the payload held stable, and its carrier half, on the ungated
+carrier root, answers with ``ack`` and the read data. An access to a carrier
+that is stopping, stopped or in reset (as synchronized into ``clk_cfg``)
+completes at once with the error response, and one in flight when the carrier
+enters reset or shows stopped ends with the same response. The port never
+waits on a stopped carrier.
+
+7.3 Commit rule
+---------------
+
+The carrier half accepts a request only after it has seen ``req`` low since
+its own reset ended. It captures the payload in the first cycle it sees
+``req`` and performs the access only after it has seen ``req`` high in four
+further cycles. A ``rst_cfg_n`` that clears ``req`` and the payload flops
+clears ``req`` at the carrier side within three carrier cycles of the earliest
+payload change, so a payload captured in a partly cleared state is never
+performed.
+
+8 Floorplan
+===========
+
+8.1 Partition
+-------------
+
+The partition is a rectangle about twice as wide as tall. History copy A lies
+along the north edge from the west corner and the tap bank along the north
+edge at the east end, both R0 with pins facing south. History copy B lies
+along the south edge from the west corner, mirrored (MX) with its pins facing
+north. The logic fills the band between the macro rows and the south-east
+corner. The input pins are on the west edge in the band between the macros,
+and the outputs on the east edge. Partitions route on Metal1 to Metal5, with
+their power grid on Metal5 and TopMetal1. The SRAM power pins (Metal4) are
+crossed by Metal5 straps.
+
+The outline is set from the first synthesis. The utilization is the cell area
+of the synthesized netlist plus the macro area, over the core area, and starts
+at 54%.
+
+.. code-block:: text
+
+   macro area  = 2 x 784.48 x 118.78 + 416.64 x 118.78 = 235,853 um2
+   core area   = (cell area + macro area) / 0.54
+   core height = sqrt(core area / 2), core width = 2 x core height
+
+The measured cell area and the resulting outline are recorded in the run
+records.
+
+8.2 Top
+-------
+
+The die is a rectangle. The top's own logic lies in a west column. The four
+partitions are stacked north to south to its east, ``u_branch0`` at the north,
+all R0, with channels of 20 um between them and along the north and south
+edges, and a 25 um east strip for the output registers. Each carrier's hub
+(basis generator, agent, bridge, root gate and reset synchronizer) lies in the
+column level with the channel between its two partitions, so both partitions'
+clock and reset pins are at the same distance. The register port sits at the
+south end of the column. The top routes signals on Metal1 to Metal5 and adds
+TopMetal2 for power, joining the partitions' TopMetal1 pins.
+
+9 Budgets
+=========
+
+9.1 Clock
+---------
+
+Clock figures are at the slow corner with the 5% derate applied.
+
+=================================================== ============================
+Budget                                              Plan
+=================================================== ============================
+insertion delay, carrier pin to any flop or SRAM    top 2.2 ns + partition 2.5 ns, 4.94 ns derated (limit 5.1 ns)
+skew per carrier domain, partitions and top logic   0.4 ns raw, 0.68 ns derated (limit 0.7 ns)
+port registers of one carrier                       within 150 ps of their mean
+=================================================== ============================
+
+9.2 Reset
+---------
+
+Each carrier's reset leaves one synchronizer and must reach every flop of the
+carrier's top logic and both partitions within one cycle.
+
+=========================================== =========
+Segment at the slow corner                   Budget
+=========================================== =========
+synchronizer clock to output                 0.5 ns
+top reset tree                               1.5 ns
+partition reset tree                         4.0 ns
+recovery and uncertainty                     0.5 ns
+total, against 7.518 ns                      6.5 ns
+=========================================== =========
+
+At the fast corner the synchronizer and its loads are balanced leaves, so the
+shortest reset path (about 0.45 ns) must exceed the skew plus the removal time
+(about 0.35 ns). No timing exception is placed on any reset path.
+
+9.3 Ports
+---------
+
+Port budgets count from the mean clock arrival at the port registers, so the
+insertion delay does not consume them.
+
+============================================= ==============================
+Interface                                     Budget
+============================================= ==============================
+west inputs (txB, rxB)                        3.4 ns input delay
+east outputs (outB)                           3.0 ns output delay
+register port (reg_*)                         20 ns input and output delay
+partition inputs from top registers           arrive 2.5 ns after the clock
+partition outputs to the east strip           2.5 ns after the partition's register
+SRAM read (5.2 ns clock to output, slow)      captured by a register at the macro
+============================================= ==============================
+
+Crossings between clocks and asynchronous inputs are bounded by
+``set_max_delay -ignore_clock_latency`` of at most 7.5 ns together with
+``set_false_path -hold``.
+
+10 Scan
+=======
+
+Every flop except the synchronizer stages and the gate-enable flops is a scan
+flop. Each partition has two chains. The top has nine: chains 0 to 3 pass
+through partitions 0 and 1 and the ``clk_c0`` top logic, chains 4 to 7 through
+partitions 2 and 3 and the ``clk_c1`` top logic, and chain 8 holds the
+``clk_cfg`` logic. No chain crosses a clock root, so no lockup latch is
+needed. Local clock gates take ``scan_en`` as test enable and the root gates
+take ``test_mode``.
