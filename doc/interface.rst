@@ -77,7 +77,7 @@ ctl_cmd        in    2     1 SAVE, 2 LOAD, 3 CHANGE
 ctl_profile    in    4     live profile P (slot written by SAVE and CHANGE)
 ctl_target     in    4     new profile Q (slot read by LOAD and CHANGE)
 ctl_done       out   1     one-cycle strobe: the command has finished (for LOAD and CHANGE, at the swap)
-ctl_drained    out   1     ctl_freeze is 1 and no symbol has been accepted for 16 cycles
+ctl_drained    out   1     ctl_freeze is 1 and no symbol has been accepted for 20 cycles
 ============== ===== ===== ==============================================================
 
 The bridge raises ``cfg_req`` for one cycle and holds the other ``cfg_*``

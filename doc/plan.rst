@@ -250,7 +250,7 @@ delays below.
 Group            Loop delay   Rule
 ================ ============ ==================================================
 w_0 .. w_(N-1)   3 symbols    symbol m uses w with every update from e[n], n <= m - 3
-h_0 .. h_3       2 symbols    symbol m uses h with every update from e[n], n <= m - 2
+h_0 .. h_3       3 symbols    symbol m uses h with every update from e[n], n <= m - 3
 ================ ============ ==================================================
 
 The update from e[n] uses the w_k, u_k and s values of symbol n itself, and is
@@ -279,7 +279,8 @@ comes one to three cycles after the previous accepted one is dropped and sets
 the branch's cadence flag. One that comes later than four cycles is accepted
 and also sets the flag. After a late symbol the loop delays of Section 3.5 no
 longer hold, so the outputs are outside the reference model until the next
-reset. A branch that has accepted no symbol for 16 cycles is idle.
+reset. A branch that has accepted no symbol for 20 cycles is idle. By then
+every output has left the partition and every update has landed.
 
 4.2 Cycle table
 ---------------
@@ -292,29 +293,34 @@ j + 6, one from each history copy.
 Cycle Action
 ===== ==============================================================================
 -1    ``rx_valid`` at the pin; history write loaded into the SRAM input registers
-0     history write of the basis word at address wp[n]; delays of slot 0 read
-1     history read, slot 0; delays of slot 1 read
-2     history read, slot 1; slot 0 read data selected by bsel and registered (u); delays of slot 2 read
-3     history read, slot 2; slot 0: w and gfloor read, products w * u formed, eps and lg formed
-4     slot 1 as slot 0 in cycle 3; accumulation of slot 0; delta read
-5     slot 2 as slot 0 in cycle 3; accumulation of slot 1; h_1 read, h_1 * s[n-1]
-6     accumulation of slot 2; h_2 read, h_2 * s[n-2]; D formed
-7     s[n] formed; h_3 read, h_3 * s[n-3]; L, f and RT[f] formed
-8     h_0 read, h_0 * s[n]; mu_w read; V of slot 0 formed
-9     y[n] and e[n] formed
-10    out[n] in the partition output register; update products of slot 0; mu_h read
-11    w of slot 0 written (taps 0, 3, 6); update products of slot 1; equalizer update of h_1
-12    w of slot 1 written; h_1 written; update products of slot 2
-13    w of slot 2 written; h_2 written
-14    h_3 written
-15    h_0 written
+0     history write of the basis word at address wp[n]; dfield of slot 0 read
+1     history read, slot 0; dfield of slot 1 read
+2     history read, slot 1; slot 0 read data selected by bsel and registered (u); dfield of slot 2 read
+3     history read, slot 2; slot 0: w and gfloor read, partial products of w * u and of eps, lg formed
+4     slot 1 as slot 0 in cycle 3; slot 0 products completed
+5     slot 2 as slot 0 in cycle 3; slot 1 completed; slot 0 accumulated; delta read; h_1 read, h_1 * s[n-1] begun
+6     slot 2 completed; slot 1 accumulated; h_2 read, h_2 * s[n-2] begun
+7     slot 2 accumulated, acc[n] and D complete; h_3 read, h_3 * s[n-3] begun
+8     s[n] formed; h_0 read
+9     h_0 * s[n] begun; L, f and RT[f] formed; mu_w read; P[n] = h_1 s[n-1] + h_2 s[n-2] + h_3 s[n-3] complete
+10    y[n] formed; R * conj(u) of slot 0
+11    e[n] formed
+12    out[n] in the partition output register; mu_h read; update products of slot 0 begun
+13    update products of slot 1 begun; equalizer update of h_1 begun in cycle 12, h_2 in 13, h_3 in 14, h_0 in 15
+14    w of slot 0 written (taps 0, 3, 6); h_1 written
+15    w of slot 1 written; h_2 written
+16    w of slot 2 written; h_3 written
+17    h_0 written
 ===== ==============================================================================
 
 "Written" means the new value is in the register from the start of the
-following cycle. With symbols four cycles apart, symbol n + 3 reads w of slot
-j in cycle 15 + j and symbol n + 2 reads h_1, h_2, h_3 and h_0 in cycles 13,
-14, 15 and 16, so the loop delays of Section 3.5 follow. The first update of
-every error lands four cycles after e[n] is formed and the last six cycles
+following cycle. Every product is formed in two register stages, partial
+products and then their sum, because no single-cycle multiplier of these
+widths meets 7.518 ns at the slow corner. With symbols four cycles apart,
+symbol n + 3 reads w of slot j in cycle 15 + j and h_1, h_2, h_3 and h_0 in
+cycles 17, 18, 19 and 20, while symbol n + 2 reads them four cycles earlier,
+before the writes, so the loop delays of Section 3.5 follow. The first update
+of every error lands three cycles after e[n] is formed and the last six cycles
 after, within the 12-cycle limit of the specification.
 
 4.3 History and D_MIN
@@ -349,8 +355,8 @@ output depends on has been written since the reset when n >= N_VALID with
 
 ``out_valid`` is 1 for every accepted symbol n >= N_VALID and 0 otherwise, and
 ``out_data`` is 0 whenever ``out_valid`` is 0. Adaptation runs only on valid
-symbols. The first valid output leaves the block 260 x 4 + 13 = 1053 cycles
-after the first accepted symbol.
+symbols. The first valid output leaves the block 260 x 4 + 15 = 1055 cycles
+after the first accepted symbol reaches the pins.
 
 4.5 Basis generator schedule
 ----------------------------
@@ -371,7 +377,7 @@ own ``bas_valid``.
 The receive path passes the west boundary register, the partition's input
 register, the pipeline of Section 4.2, the partition's output register and the
 east boundary register. A receive sample on the pins in cycle T leaves as an
-output on the pins in cycle T + 13, in every branch and at every relative
+output on the pins in cycle T + 15, in every branch and at every relative
 phase of the polarizations.
 
 =========================================== ===========
@@ -380,11 +386,12 @@ Stage                                       Cycle
 rxB_data and rxB_valid on the pins          T
 west boundary register                      T + 1
 partition input register (cycle 0)          T + 2
-partition output register (cycle 10)        T + 12
-east boundary register, outB_data on pins   T + 13
+partition output register (cycle 12)        T + 14
+east boundary register, outB_data on pins   T + 15
 =========================================== ===========
 
-The latency limit of the specification is 16 cycles.
+The latency limit of the specification is 16 cycles. The one spare cycle is
+kept for the top's own routing of the receive samples across the column.
 
 5 Tap bank and profiles
 =======================
@@ -431,11 +438,11 @@ P is the live profile and Q the new one. SAVE is given only to a drained
 branch (Section 6), so its snapshot is the set after every update of every
 output symbol.
 
-CHANGE takes its snapshot in cycle 3 of the first symbol m that starts after
-the command, when the set holds every update from e[n], n <= m - 3, and none
-later. The 16 writes follow in cycles 4 to 19 (or up to two cycles later after
-a window access) and the 16 reads after them, so the shadow set is full by
-cycle 39. The swap happens at symbol S = m + 10.
+CHANGE takes its snapshot of the values held in cycle 6 of the first symbol
+m that starts after the command. The snapshot holds every update from e[n],
+n <= m - 3, and none later. The 16 writes follow in cycles 7 to 22 (or up to
+two cycles later after a window access) and the 16 reads after them, so the
+shadow set is full by cycle 42. The swap happens at symbol S = m + 11.
 
 LOAD reads from the cycle after the command. The swap happens at the first
 symbol that starts after the shadow set is full.
@@ -458,20 +465,23 @@ Group                              New value held from cycle
 dfield                             0
 bsel, gfloor                       2
 w                                  3
-delta                              4
-h                                  5
-mu_w                               8
-mu_h                               10
+delta, h                           5
+mu_w                               9
+mu_h                               12
 ================================== ==========================
 
 Every symbol carries the set it started with. An update from a symbol that
-started before S is discarded, so no error of the old set moves a coefficient
-of the new one. The updates of the new set begin with e[S]. The branch's
-``SWAP_SYM`` register holds S after the swap.
+started before S is applied if it lands before its group is copied, where it
+serves the last symbols of the old set as Section 3.5 requires, and is
+discarded if it lands later. No error of the old set therefore moves a
+coefficient of the new one, and the updates of the new set begin with e[S].
+In model terms, symbols before S follow Section 3.5 with the old set, and
+symbols from S on use the new set with the updates from e[n], n >= S, only.
+The branch's ``SWAP_SYM`` register holds S after the swap.
 
-A live set register write made between the snapshot and the swap is refused
-with the error response, because it would reach neither the saved slot nor the
-new set.
+A live set register write made between the snapshot of a CHANGE (or the
+command of a LOAD) and the end of the swap is refused with the error response,
+because it would reach neither the saved slot nor the new set.
 
 5.4 Live set valid
 ------------------
@@ -539,7 +549,7 @@ command and the agent performs these steps:
 2. Wait until no profile change of either branch is busy.
 3. Raise ``freeze``. From its next symbol on, each branch drops every symbol
    (no history write, no output, no update). The agent waits until both
-   branches are drained: 16 cycles without an accepted symbol, so that every
+   branches are drained: 20 cycles without an accepted symbol, so that every
    output has left the partition and every update has landed.
 4. Give SAVE to each branch whose live set is valid, and wait for both.
 5. Close the root gate and wait two cycles.

@@ -1,0 +1,103 @@
+=============================
+gridley-fdc design review
+=============================
+
+1 Scope
+=======
+
+The block plan was checked against the requirements by working concrete cases
+through it: timing budgets across boundaries and corners, the clock and reset
+plans, and the hazards of clock stop, profile change and reset of one domain.
+Each row below gives a failing case that was shown, its severity, the fix now
+in the plan, and the test or run that covers it. Bench runs are named by their
+plusargs, and sign-off checks by the command's check names.
+
+2 Findings
+==========
+
+The findings and their dispositions are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - With one register per step, an update written 12 cycles after e[n] can reach parts of symbols n + 4 and n + 5, and one written early reaches part of n + 2, so the model and the RTL disagree.
+     - high
+     - The plan's cycle table fixes the read cycle and the write-back cycle of every tap group, giving loop delays of 3 symbols (sparse taps) and 2 symbols (equalizer). The step is formed before e[n] exists.
+     - bench ``test=workload`` (bit-exact with adaptation on); RTL assertions on each group's write-back cycle
+   * - 2
+     - Polarizations at different phases (valids at cycles 0, 4, 8 and 2, 6, 10): a basis generator that takes both in one cycle uses a stale word, and holding one for the other gives unequal latencies.
+     - medium
+     - Each observation is held on its own valid and taken in its own slot parity. Each partition times its phases from its own ``rx_valid`` and holds the basis word until its write cycle. D_MIN = 2 holds at every phase.
+     - bench ``test=phases``
+   * - 3
+     - East registers clocked 4.5 ns after the pin miss a 3.0 ns output budget counted from the pin, and west inputs fail hold by 1.1 ns.
+     - none
+     - No change. Port budgets count from the mean clock arrival at the port registers, which stay within 150 ps of their mean, and the integration notes publish the insertion delay.
+     - ``signoff run`` timing (sdc, slack, clocks) at the top in mode func
+   * - 4
+     - The hold fed the only reset synchronizer, which also reset the agent, so a stopped carrier could never restart. The hold was also a reset path between asynchronous clocks.
+     - high
+     - The synchronizer takes only ``rst_cN_n``. The agent is reset by its output alone and keeps a hold flop, set through a request synchronizer, that gates the output for the rest of the carrier.
+     - bench ``test=stop_restart``; ``signoff run`` crossings
+   * - 5
+     - A branch on profile 5 is stopped, the hold clears the profile register, and the restart reloads slot 0. A stop that meets a change from profile 3 to 7 saves profile 3's set into slot 7.
+     - high
+     - Live profile numbers, adaptation enables and live-set-valid flags live in the agent, cleared only by ``rst_cN_n``. The live profile changes only at the swap, and a stop waits for a swap in progress.
+     - bench ``test=stop_restart`` (non-zero profile) and ``test=profile`` (stop requested in each cycle of a change)
+   * - 6
+     - ``rst_cfg_n`` while carrier 1 is stopped releases the hold without a reload, and ``rst_c1_n`` during an access stalls the port and the stale request is performed after the reset.
+     - high
+     - The stop state lives in the agent and is synchronized into ``clk_cfg``. An access in flight ends with the error response when the carrier's reset is seen. The carrier half accepts a request only after seeing it low since its reset. After ``rst_cfg_n`` the controller reads the agent's state first.
+     - bench ``test=resets`` and ``test=reset_length``
+   * - 7
+     - The first output after a restart used stale history words for s[n-1] to s[n-3], and adaptation had run on stale words during the refill.
+     - high
+     - Outputs stay invalid and adaptation frozen until N_VALID = D_MIN + 255 + 3 = 260 symbols since the reset.
+     - bench ``test=stop_restart`` (FIGURE restart_cycles, bit-exact from the first valid output)
+   * - 8
+     - The synchronizer on the ungated root is clocked about 1.6 ns (fast) before its loads, while the shortest reset path is 0.47 ns, so removal fails. The agent's outputs into the gated logic have the same hold gap.
+     - high
+     - The synchronizer stages, the hold flop and the agent flops are ungated leaves balanced to the gated leaves. Only the gate-enable flop sits at the root.
+     - ``signoff run`` slack (recovery and removal, both modes, slow and fast, both levels); the flat timing script
+   * - 9
+     - With the 5% late derate, 2.6 + 2.4 ns of insertion becomes 5.25 ns, and a 0.5 ns skew budget becomes 0.78 ns.
+     - medium
+     - Budgets of 2.2 + 2.5 ns insertion (4.94 ns derated) and 0.4 ns raw skew (0.68 ns derated), measured with the derate on.
+     - the insertion-delay and skew script on the flat final layout
+   * - 10
+     - After a carrier reset the live set is cleared and the live profile is 0. The first profile change or stop saves the cleared set over bank set 0, so a prepared set 0 is lost.
+     - high
+     - A live-set-valid flag per branch in the agent. While it is clear a change loads without saving, and a stop saves and reloads nothing.
+     - bench ``test=profile``
+   * - 11
+     - The root gate closes on an edge that has just set an output valid, so the valid stays high without a clock and the demodulator takes the sample twice.
+     - high
+     - The stop freezes the branches and waits until they are drained (20 cycles without a symbol), so the east registers have clocked their valids low before the gate closes. The last output delivered is that of the last symbol accepted before the freeze.
+     - bench ``test=stop_restart`` (outputs of carrier 1 checked in every cycle, stopped or not)
+   * - 12
+     - A carrier reset while a restart request waits for the clock leaves the agent running but holding the old request, so it either reloads against the rule or never acknowledges.
+     - high
+     - The controller withdraws a command in progress when it sees the carrier's reset and sets the abort flag. The agent accepts a command only after seeing the request low since its reset.
+     - bench ``test=reset_length`` (carrier reset during stop and run commands)
+   * - 13
+     - ``rst_cfg_n`` clears the payload flops of a write at times spread by the reset tree while the carrier half still sees the request, so a write with a partly cleared address or data can be performed.
+     - high
+     - The carrier half performs an access only after seeing the request high in four cycles after capturing its payload, which covers the synchronizer delay and the reset tree's spread.
+     - bench ``test=reset_length`` (``rst_cfg_n`` in each cycle of a write crossing)
+   * - 14
+     - A live-register write accepted during a save, reload or profile change is acknowledged without an error but lost.
+     - medium
+     - Accesses are refused from the start of a stop until the end of the reload, after accepted ones have drained, and live set writes are refused from a change's snapshot to its swap.
+     - bench ``test=profile`` and ``test=regs``
+   * - 15
+     - At a profile swap, updates from errors of the old set are added to the new set's coefficients.
+     - high
+     - Every symbol carries the set it started with, and updates from symbols that started before the swap are discarded.
+     - bench ``test=profile`` (bit-exact across the swap)
