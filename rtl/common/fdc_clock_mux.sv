@@ -1,0 +1,19 @@
+// ----------------------------------------------------------------------------
+// fdc_clock_mux.sv: clock multiplexer on a kit cell
+// ----------------------------------------------------------------------------
+
+module fdc_clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic sel,
+  output logic clk_out
+);
+
+  sg13g2_mux2_2 u_mux (
+    .A0 (clk0),
+    .A1 (clk1),
+    .S  (sel),
+    .X  (clk_out)
+  );
+
+endmodule
