@@ -11,6 +11,7 @@
     "rtl/branch/fdc_symbol_control.sv",
     "rtl/branch/fdc_history.sv",
     "rtl/branch/fdc_estimate.sv",
+    "rtl/branch/fdc_complex_product.sv",
     "rtl/branch/fdc_equalizer.sv",
     "rtl/branch/fdc_sparse_update.sv",
     "rtl/branch/fdc_live_set.sv",
@@ -70,9 +71,6 @@
   "bench": {
     "top": "fdc_tb",
     "files": [
-      "tb/cells/sg13g2_a21o_1.sv",
-      "tb/cells/sg13g2_mux2_2.sv",
-      "tb/cells/sg13g2_slgcp_1.sv",
       "model/fdc_model_pkg.sv",
       "tb/fdc_tb_pkg.sv",
       "tb/fdc_tb.sv"
@@ -82,7 +80,15 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stop_restart",
+      "+test=resets",
+      "+test=reset_length +seed=1",
+      "+test=reset_length +seed=2",
+      "+test=phases",
+      "+test=profile",
+      "+test=regs",
+      "+test=saturation"
     ]
   },
   "spec": "doc/plan.rst",

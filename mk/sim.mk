@@ -1,0 +1,89 @@
+# ----------------------------------------------------------------------------
+# sim.mk: bench build and runs, four-state check
+# ----------------------------------------------------------------------------
+
+BUILD       ?= build
+SIM_DIR     := $(BUILD)/sim
+SIM_JOBS    := $(shell t=$(or $(THREADS),4); [ $$t -gt 4 ] && t=4; echo $$t)
+SIM_PERIOD  := 7.518
+SIM_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+SIM_RTL     = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/branch/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+SIM_CELLS   = $(sort $(wildcard tb/cells/*.sv))
+SIM_SRAM    = $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+              $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+SIM_BENCH   = model/fdc_model_pkg.sv tb/fdc_tb_pkg.sv tb/fdc_tb.sv
+SIM_DATA    = tests/cases/traffic.hex tests/cases/stress.hex tests/cases/bank_sets.hex
+
+# one entry per run; commas separate the plusargs of a run
+SIM_RUNS    := test=workload test=stop_restart test=resets test=reset_length,seed=1 \
+               test=reset_length,seed=2 test=phases test=profile test=regs test=saturation
+SIM_BIN     := $(SIM_DIR)/obj/Vfdc_tb
+
+.PHONY: sim sim-one sim-build xcheck
+
+# ============================================================================
+# Verilator bench
+# ============================================================================
+
+$(SIM_BIN): $(SIM_RTL) $(SIM_CELLS) $(SIM_BENCH)
+	@mkdir -p $(SIM_DIR)
+	verilator --binary --timing -j $(SIM_JOBS) -O2 --top-module fdc_tb \
+	  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+	  -DFUNCTIONAL --Mdir $(SIM_DIR)/obj -o Vfdc_tb \
+	  $(SIM_CELLS) $(SIM_SRAM) $(SIM_RTL) $(SIM_BENCH) > $(SIM_DIR)/build.log 2>&1 \
+	  || { tail -40 $(SIM_DIR)/build.log; exit 1; }
+
+sim-build: $(SIM_BIN)
+
+# A run passes when its last line is BENCH PASS and no line reports a failure.
+# Lines starting with "- " are the statistics trailer that Verilator prints
+# after $finish, so they are skipped.
+define sim_run
+	name=$$(echo "$(1)" | tr ',' '_' | tr '=' '-'); \
+	args="+$$(echo "$(1)" | sed 's/,/ +/g') +period_ns=$(SIM_PERIOD)"; \
+	start=$$(date +%s.%N); \
+	timeout 120 $(SIM_BIN) $$args > $(SIM_DIR)/$$name.log 2>&1; \
+	code=$$?; \
+	secs=$$(awk -v a=$$start -v b=$$(date +%s.%N) 'BEGIN { print b - a }'); \
+	if [ $$code -eq 0 ] && [ "$$(grep -v '^- ' $(SIM_DIR)/$$name.log | tail -n 1)" = "BENCH PASS" ] \
+	   && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" $(SIM_DIR)/$$name.log; then \
+	  printf "PASS  %-28s %6.1f s\n" "$$name" "$$secs"; \
+	else \
+	  printf "FAIL  %-28s %6.1f s  (exit %s)\n" "$$name" "$$secs" "$$code"; \
+	  grep -m 5 "BENCH FAIL\|%Error" $(SIM_DIR)/$$name.log; \
+	  echo x >> $(SIM_DIR)/failed; \
+	fi
+endef
+
+sim: $(SIM_BIN) $(SIM_DATA)
+	@rm -f $(SIM_DIR)/failed
+	@$(foreach r,$(SIM_RUNS),$(call sim_run,$(r));)
+	@grep -h "^FIGURE" $(SIM_DIR)/*.log || true
+	@if [ -f $(SIM_DIR)/failed ]; then echo "sim: $$(wc -l < $(SIM_DIR)/failed) run(s) failed"; exit 1; fi
+	@echo "sim: all runs passed"
+
+sim-one: $(SIM_BIN) $(SIM_DATA)
+	@rm -f $(SIM_DIR)/failed
+	@$(call sim_run,$(RUN))
+	@if [ -f $(SIM_DIR)/failed ]; then exit 1; fi
+
+# ============================================================================
+# Four-state check with Icarus
+# ============================================================================
+
+XCHECK_DIR  := $(SIM_DIR)/xcheck
+XCHECK_TOP  ?= $(SIM_RTL)
+
+xcheck: $(XCHECK_TOP) tests/xcheck/fdc_xcheck_tb.sv
+	@mkdir -p $(XCHECK_DIR)
+	iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -o $(XCHECK_DIR)/xcheck.vvp -s fdc_xcheck_tb \
+	  $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	  $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	  $(SIM_SRAM) $(XCHECK_TOP) tests/xcheck/fdc_xcheck_tb.sv > $(XCHECK_DIR)/build.log 2>&1 \
+	  || { tail -40 $(XCHECK_DIR)/build.log; exit 1; }
+	timeout 300 vvp -n $(XCHECK_DIR)/xcheck.vvp > $(XCHECK_DIR)/xcheck.log 2>&1; \
+	  code=$$?; grep "^XCHECK" $(XCHECK_DIR)/xcheck.log | tail -n 5; \
+	  [ $$code -eq 0 ] && grep -q "^XCHECK PASS$$" $(XCHECK_DIR)/xcheck.log \
+	  && ! grep -q "XCHECK FAIL" $(XCHECK_DIR)/xcheck.log

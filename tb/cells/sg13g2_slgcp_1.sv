@@ -1,0 +1,20 @@
+// ----------------------------------------------------------------------------
+// sg13g2_slgcp_1.sv: simulation model of the kit clock gate
+// ----------------------------------------------------------------------------
+
+module sg13g2_slgcp_1 (
+  output logic GCLK,
+  input  logic GATE,
+  input  logic CLK,
+  input  logic SCE
+);
+
+  logic enable;
+
+  always_latch
+    if (!CLK)
+      enable = GATE | SCE;
+
+  assign GCLK = CLK & enable;
+
+endmodule

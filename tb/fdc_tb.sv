@@ -1,0 +1,1412 @@
+// ----------------------------------------------------------------------------
+// fdc_tb.sv: self-checking top-level testbench of gridley_fdc
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module fdc_tb;
+
+  import fdc_model_pkg::*;
+  import fdc_tb_pkg::*;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [11:0] A_ID      = 12'h000;
+  localparam logic [11:0] A_CONFIG  = 12'h001;
+  localparam logic [11:0] A_CTRL_C0 = 12'h002;
+  localparam logic [11:0] A_STATUS  = 12'h004;
+  localparam logic [11:0] A_ERROR   = 12'h005;
+
+  localparam int O_PROFILE  = 'h00;
+  localparam int O_ADAPT    = 'h01;
+  localparam int O_STATUS   = 'h02;
+  localparam int O_SYMCOUNT = 'h03;
+  localparam int O_LIVE     = 'h10;
+
+  localparam logic [31:0] E_ACCESS_C0 = 32'h01;
+  localparam logic [31:0] E_ABORT_C0  = 32'h04;
+  localparam logic [31:0] E_BUSY_C0   = 32'h10;
+  localparam logic [31:0] E_DECODE    = 32'h40;
+
+  localparam int ST_RUNNING  = 0;
+  localparam int ST_STOPPING = 1;
+  localparam int ST_STOPPED  = 2;
+  localparam int ST_STARTING = 3;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic        clk_c0    = 1'b0;
+  logic        clk_c1    = 1'b0;
+  logic        clk_cfg   = 1'b0;
+  logic        scan_clk  = 1'b0;
+  logic        rst_c0_n  = 1'b0;
+  logic        rst_c1_n  = 1'b0;
+  logic        rst_cfg_n = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        scan_en   = 1'b0;
+  logic [8:0]  scan_in   = '0;
+  wire  [8:0]  scan_out;
+
+  logic [23:0] tx_data  [4] = '{default: '0};
+  logic        tx_valid [4] = '{default: 1'b0};
+  logic [23:0] rx_data  [4] = '{default: '0};
+  logic        rx_valid [4] = '{default: 1'b0};
+  wire  [23:0] out_data [4];
+  wire         out_valid [4];
+
+  logic        reg_req   = 1'b0;
+  logic        reg_we    = 1'b0;
+  logic [11:0] reg_addr  = '0;
+  logic [31:0] reg_wdata = '0;
+  wire         reg_ack;
+  wire  [31:0] reg_rdata;
+
+  gridley_fdc dut (
+    .clk_c0     (clk_c0),
+    .clk_c1     (clk_c1),
+    .clk_cfg    (clk_cfg),
+    .scan_clk   (scan_clk),
+    .rst_c0_n   (rst_c0_n),
+    .rst_c1_n   (rst_c1_n),
+    .rst_cfg_n  (rst_cfg_n),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .tx0_data   (tx_data[0]),
+    .tx0_valid  (tx_valid[0]),
+    .rx0_data   (rx_data[0]),
+    .rx0_valid  (rx_valid[0]),
+    .out0_data  (out_data[0]),
+    .out0_valid (out_valid[0]),
+    .tx1_data   (tx_data[1]),
+    .tx1_valid  (tx_valid[1]),
+    .rx1_data   (rx_data[1]),
+    .rx1_valid  (rx_valid[1]),
+    .out1_data  (out_data[1]),
+    .out1_valid (out_valid[1]),
+    .tx2_data   (tx_data[2]),
+    .tx2_valid  (tx_valid[2]),
+    .rx2_data   (rx_data[2]),
+    .rx2_valid  (rx_valid[2]),
+    .out2_data  (out_data[2]),
+    .out2_valid (out_valid[2]),
+    .tx3_data   (tx_data[3]),
+    .tx3_valid  (tx_valid[3]),
+    .rx3_data   (rx_data[3]),
+    .rx3_valid  (rx_valid[3]),
+    .out3_data  (out_data[3]),
+    .out3_valid (out_valid[3]),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata)
+  );
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real    period_ns = 7.518;
+  real    slow [2]  = '{1.0, 1.0};
+  bit     clk_on [2] = '{1'b1, 1'b1};
+  longint cyc [2]   = '{0, 0};
+
+  initial begin : gen_clk_c0
+    #0.7;
+    forever begin
+      if (clk_on[0]) begin
+        clk_c0 = 1'b1;
+        #(period_ns * slow[0] / 2.0);
+        clk_c0 = 1'b0;
+        #(period_ns * slow[0] / 2.0);
+      end
+      else
+        #(period_ns);
+    end
+  end
+
+  // carrier 1 runs at the same rate with a phase that no edge of clk_c0 shares
+  initial begin : gen_clk_c1
+    #3.329;
+    forever begin
+      if (clk_on[1]) begin
+        clk_c1 = 1'b1;
+        #(period_ns * slow[1] / 2.0);
+        clk_c1 = 1'b0;
+        #(period_ns * slow[1] / 2.0);
+      end
+      else
+        #(period_ns);
+    end
+  end
+
+  initial begin : gen_clk_cfg
+    #1.9;
+    forever begin
+      clk_cfg = 1'b1;
+      #20.0;
+      clk_cfg = 1'b0;
+      #20.0;
+    end
+  end
+
+  always @(posedge clk_c0)
+    cyc[0] = cyc[0] + 1;
+
+  always @(posedge clk_c1)
+    cyc[1] = cyc[1] + 1;
+
+  // ==========================================================================
+  // Stimulus and checkers
+  // ==========================================================================
+
+  logic [47:0]     traffic_mem [16384];
+  logic [47:0]     stress_mem [4096];
+  logic [31:0]     set_mem [384];
+  bit              stress      = 1'b0;
+  fdc_branch_check sb [4];
+  bit              traffic [4] = '{default: 1'b0};
+  int              phase [4]   = '{default: 0};
+  int              ptr [4]     = '{default: 0};
+  int              gap_left [4] = '{default: 0};
+  int              gaps [4][$];
+  int              ntaps       = 6;
+  string           test        = "workload";
+  int              seed        = 1;
+
+  task automatic drive_symbol(input int b, input int c);
+    logic [47:0] word;
+    word        = stress ? stress_mem[1024 * b + ptr[b] % 1024] : traffic_mem[4096 * b + ptr[b]];
+    ptr[b]      = (ptr[b] + 1) % 4096;
+    tx_data[b]  = word[47:24];
+    rx_data[b]  = word[23:0];
+    tx_valid[b] = 1'b1;
+    rx_valid[b] = 1'b1;
+    sb[b].log_input(cyc[c], word[47:24], word[23:0]);
+  endtask
+
+  // An edge that coincides with a reset assertion is not judged, because the
+  // order of the two events in that time step is arbitrary.
+  realtime         reset_time [2] = '{-1.0, -1.0};
+
+  // Inputs change and outputs are sampled at the falling edge, so the sample
+  // driven after rising edge T is on the pins in cycle T.
+  task automatic carrier_edge(input int c);
+    for (int b = 2 * c; b < 2 * c + 2; b++) begin
+      if ($realtime != reset_time[c])
+        sb[b].observe(cyc[c], $realtime, out_valid[b], out_data[b]);
+      tx_valid[b] = 1'b0;
+      rx_valid[b] = 1'b0;
+      if (traffic[b]) begin
+        if ((cyc[c] + 64'(phase[b])) % 4 == 0)
+          drive_symbol(b, c);
+      end
+      else if (gap_left[b] > 0) begin
+        gap_left[b]--;
+        if (gap_left[b] == 0) begin
+          drive_symbol(b, c);
+          if (gaps[b].size() > 0)
+            gap_left[b] = gaps[b].pop_front();
+        end
+      end
+      else if (gaps[b].size() > 0)
+        gap_left[b] = gaps[b].pop_front();
+    end
+  endtask
+
+  always @(negedge clk_c0)
+    if (sb[0] != null)
+      carrier_edge(0);
+
+  always @(negedge clk_c1)
+    if (sb[2] != null)
+      carrier_edge(1);
+
+  // ==========================================================================
+  // Register port
+  // ==========================================================================
+
+  bit  port_lock   = 1'b0;
+  bit  last_acked  = 1'b0;
+  int  last_cycles = 0;
+  int  top_cycles  = 8;
+
+  task automatic reg_access(input bit we, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata);
+    int n;
+    while (port_lock)
+      @(negedge clk_cfg);
+    port_lock = 1;
+    @(negedge clk_cfg);
+    while (!rst_cfg_n)
+      @(negedge clk_cfg);
+    reg_we     = we;
+    reg_addr   = addr;
+    reg_wdata  = wdata;
+    reg_req    = 1'b1;
+    rdata      = '0;
+    last_acked = 0;
+    n          = 0;
+    forever begin
+      @(negedge clk_cfg);
+      n++;
+      if (!rst_cfg_n)
+        break;
+      if (reg_ack === 1'bx || reg_ack === 1'bz)
+        fail($sformatf("reg_ack is %b during an access to %h", reg_ack, addr));
+      if (reg_ack === 1'b1) begin
+        rdata      = reg_rdata;
+        last_acked = 1;
+        break;
+      end
+      if (n > 4000) begin
+        fail($sformatf("no acknowledge of the access to %h", addr));
+        break;
+      end
+    end
+    reg_req     = 1'b0;
+    last_cycles = n;
+    if (last_acked) begin
+      n = 0;
+      while (reg_ack !== 1'b0 && rst_cfg_n) begin
+        @(negedge clk_cfg);
+        if (++n > 4000) begin
+          fail($sformatf("reg_ack stays high after the access to %h", addr));
+          break;
+        end
+      end
+    end
+    reg_we    = 1'b0;
+    reg_addr  = '0;
+    reg_wdata = '0;
+    port_lock = 0;
+  endtask
+
+  task automatic rd(input logic [11:0] addr, output logic [31:0] data);
+    reg_access(1'b0, addr, '0, data);
+  endtask
+
+  task automatic wr(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, addr, data, unused);
+  endtask
+
+  task automatic expect_rd(input logic [11:0] addr, input logic [31:0] expected, input logic [31:0] mask,
+                           input string what);
+    logic [31:0] data;
+    rd(addr, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: read %h from %h, expected %h (mask %h)", what, data, addr, expected, mask));
+  endtask
+
+  // A refused access reads 0, sets the carrier's access flag and takes no
+  // longer than an access to a top register.
+  task automatic expect_refused(input logic [11:0] addr, input int c, input string what);
+    expect_rd(addr, 0, '1, what);
+    if (last_cycles > top_cycles + 2)
+      fail($sformatf("%s: took %0d register cycles, a top register %0d", what, last_cycles, top_cycles));
+    check_error(32'h1 << c, what);
+  endtask
+
+  // ERROR must hold exactly the given flags; they are cleared after the read
+  task automatic check_error(input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    rd(A_ERROR, data);
+    if (data !== expected)
+      fail($sformatf("%s: ERROR reads %h, expected %h", what, data, expected));
+    if (data != 0)
+      wr(A_ERROR, 32'h7f);
+  endtask
+
+  function automatic logic [11:0] breg(int b, int offset);
+    return 12'(12'h100 * (b + 1) + offset);
+  endfunction
+
+  function automatic logic [11:0] bwin(int b, int word);
+    return 12'(12'h800 + 12'h100 * b + word);
+  endfunction
+
+  function automatic int carrier_of(int b);
+    return b / 2;
+  endfunction
+
+  function automatic logic [31:0] e_access(int c);
+    return E_ACCESS_C0 << c;
+  endfunction
+
+  function automatic logic [31:0] e_abort(int c);
+    return E_ABORT_C0 << c;
+  endfunction
+
+  function automatic logic [31:0] e_busy(int c);
+    return E_BUSY_C0 << c;
+  endfunction
+
+  task automatic carrier_state(input int c, output int state, output bit in_reset);
+    logic [31:0] data;
+    rd(A_STATUS, data);
+    state    = int'((data >> (4 * c)) & 3);
+    in_reset = data[4 * c + 2];
+  endtask
+
+  task automatic wait_cfg(input int n);
+    repeat (n)
+      @(negedge clk_cfg);
+  endtask
+
+  task automatic wait_carrier(input int c, input int n);
+    repeat (n) begin
+      if (c == 0)
+        @(negedge clk_c0);
+      else
+        @(negedge clk_c1);
+    end
+  endtask
+
+  // ==========================================================================
+  // Branch set-up
+  // ==========================================================================
+
+  task automatic write_set(input int b, input int slot, input int index);
+    for (int i = 0; i < 16; i++) begin
+      wr(bwin(b, 16 * slot + i), set_mem[96 * b + 16 * index + i]);
+      sb[b].bank_write(16 * slot + i, set_mem[96 * b + 16 * index + i]);
+    end
+    sb[b].mark_set(slot);
+  endtask
+
+  task automatic write_set_words(input int b, input int slot, input set_t words);
+    for (int i = 0; i < 16; i++) begin
+      wr(bwin(b, 16 * slot + i), words[i]);
+      sb[b].bank_write(16 * slot + i, words[i]);
+    end
+    sb[b].mark_set(slot);
+  endtask
+
+  task automatic check_bank(input int b, input int slot, input string what);
+    for (int i = 0; i < 16; i++)
+      expect_rd(bwin(b, 16 * slot + i), sb[b].bank[slot][i], '1,
+                $sformatf("%s: branch %0d bank set %0d word %0d", what, b, slot, i));
+  endtask
+
+  // +adapt_mask=N limits the ADAPT bits of every run, to tell a datapath
+  // mismatch from one in either update loop
+  int adapt_mask = 3;
+
+  task automatic set_adapt(input int b, input logic [1:0] value);
+    value = value & 2'(adapt_mask);
+    wr(breg(b, O_ADAPT), {30'd0, value});
+    sb[b].mdl.adapt_w = value[0];
+    sb[b].mdl.adapt_h = value[1];
+  endtask
+
+  // PROFILE write, wait for busy to clear and follow the swap in the model
+  task automatic set_profile(input int b, input int q);
+    logic [31:0] data;
+    logic [31:0] count;
+    bit          idle;
+    bit          no_effect;
+    int          n;
+    idle      = !traffic[b];
+    no_effect = sb[b].live_valid && sb[b].live_profile == q;
+    if (!no_effect)
+      sb[b].change_begin(q, idle);
+    wr(breg(b, O_PROFILE), q);
+    if (no_effect) begin
+      expect_rd(breg(b, O_PROFILE), 32'h200 | q, 32'h3ff, "PROFILE write of the live profile");
+      return;
+    end
+    n = 0;
+    do begin
+      rd(breg(b, O_PROFILE), data);
+      if (++n > 500) begin
+        fail($sformatf("branch %0d: PROFILE.busy does not clear", b));
+        break;
+      end
+    end while (data[8]);
+    if (data[3:0] != 4'(q) || !data[9])
+      fail($sformatf("branch %0d: PROFILE reads %h after the change to %0d", b, data, q));
+    rd(breg(b, O_STATUS), data);
+    if (idle) begin
+      rd(breg(b, O_SYMCOUNT), count);
+      if (data[31:16] != count[15:0])
+        fail($sformatf("branch %0d: SWAP_SYM %0d of an idle branch, SYMCOUNT %0d", b, data[31:16], count[15:0]));
+    end
+    else
+      sb[b].change_resolve(int'(data[31:16]));
+  endtask
+
+  task automatic set_traffic(input int b, input bit on, input int ph);
+    phase[b]   = ph;
+    traffic[b] = on;
+  endtask
+
+  // ==========================================================================
+  // Resets, stop and restart
+  // ==========================================================================
+
+  task automatic drive_carrier_reset(input int c, input logic value);
+    if (c == 0)
+      rst_c0_n = value;
+    else
+      rst_c1_n = value;
+  endtask
+
+  task automatic carrier_reset(input int c, input real length_ns);
+    drive_carrier_reset(c, 1'b0);
+    reset_time[c] = $realtime;
+    for (int b = 2 * c; b < 2 * c + 2; b++)
+      sb[b].carrier_reset();
+    #(length_ns);
+    drive_carrier_reset(c, 1'b1);
+    for (int b = 2 * c; b < 2 * c + 2; b++)
+      sb[b].epoch(sb[b].zero_set());
+  endtask
+
+  task automatic cfg_reset(input real length_ns);
+    rst_cfg_n = 1'b0;
+    #(length_ns);
+    rst_cfg_n = 1'b1;
+  endtask
+
+  task automatic wait_state(input int c, input int wanted, input string what);
+    int state;
+    bit in_reset;
+    int n;
+    n = 0;
+    do begin
+      carrier_state(c, state, in_reset);
+      if (++n > 2000) begin
+        fail($sformatf("%s: carrier %0d does not reach state %0d (shows %0d)", what, c, wanted, state));
+        break;
+      end
+    end while (state != wanted || in_reset);
+  endtask
+
+  task automatic stop_carrier(input int c);
+    for (int b = 2 * c; b < 2 * c + 2; b++)
+      sb[b].stop_allowed = 1;
+    wr(A_CTRL_C0 + 12'(c), 32'd1);
+    wait_state(c, ST_STOPPED, "stop");
+    for (int b = 2 * c; b < 2 * c + 2; b++)
+      sb[b].stopped();
+  endtask
+
+  realtime starting_time = 0.0;
+
+  task automatic start_carrier(input int c);
+    int state;
+    bit in_reset;
+    int n;
+    for (int b = 2 * c; b < 2 * c + 2; b++)
+      sb[b].restarted();
+    starting_time = $realtime;
+    wr(A_CTRL_C0 + 12'(c), 32'd0);
+    n = 0;
+    forever begin
+      realtime t;
+      t = $realtime;
+      carrier_state(c, state, in_reset);
+      if (state == ST_STARTING || state == ST_STOPPED)
+        starting_time = t;
+      if (state == ST_RUNNING && !in_reset)
+        break;
+      if (++n > 2000) begin
+        fail($sformatf("run: carrier %0d does not return to running (shows %0d)", c, state));
+        break;
+      end
+    end
+  endtask
+
+  int restart_max = 0;
+
+  // first valid output of both branches after a restart, in carrier cycles
+  task automatic measure_restart(input int c);
+    realtime last;
+    int      cycles;
+    int      n;
+    n = 0;
+    while ((sb[2 * c].first_valid_time == 0 || sb[2 * c + 1].first_valid_time == 0) && n < 2000
+           && sb[2 * c].state != ST_OFF && sb[2 * c + 1].state != ST_OFF) begin
+      wait_carrier(c, 1);
+      n++;
+    end
+    if (sb[2 * c].first_valid_time == 0 || sb[2 * c + 1].first_valid_time == 0) begin
+      if (n >= 2000)
+        fail($sformatf("carrier %0d: no valid output after the restart", c));
+      return;
+    end
+    last = sb[2 * c].first_valid_time;
+    if (sb[2 * c + 1].first_valid_time > last)
+      last = sb[2 * c + 1].first_valid_time;
+    cycles = int'((last - starting_time) / (period_ns * slow[c]) + 0.999);
+    if (cycles > restart_max)
+      restart_max = cycles;
+    if (cycles > 1100)
+      fail($sformatf("carrier %0d: first valid output %0d cycles after the acknowledge", c, cycles));
+  endtask
+
+  task automatic wait_valid(input int b, input int symbols);
+    int n;
+    n = 0;
+    while ((sb[b].state != ST_RUN || sb[b].last_n < N_VALID + symbols) && sb[b].state != ST_OFF && n < 40000) begin
+      wait_carrier(carrier_of(b), 4);
+      n++;
+    end
+    if (n >= 40000)
+      fail($sformatf("branch %0d: valid outputs do not arrive", b));
+  endtask
+
+  // ==========================================================================
+  // Power-up
+  // ==========================================================================
+
+  task automatic power_up(input real carrier_ns, input real cfg_ns);
+    logic [31:0] data;
+    #(cfg_ns);
+    rst_cfg_n = 1'b1;
+    #(carrier_ns - cfg_ns);
+    rst_c0_n = 1'b1;
+    rst_c1_n = 1'b1;
+    for (int b = 0; b < 4; b++)
+      sb[b].epoch(sb[b].zero_set());
+    wait_cfg(2);
+    expect_rd(A_ID, 32'h4644_4301, '1, "ID");
+    rd(A_CONFIG, data);
+    ntaps = int'(data[3:0]);
+    if (ntaps < 4 || ntaps > 8) begin
+      fail($sformatf("CONFIG %h gives NTAPS %0d", data, ntaps));
+      ntaps = 6;
+    end
+    if (data !== {7'd0, 9'd260, 8'd2, 4'(ntaps > 6 ? 3 : 2), 4'(ntaps)})
+      fail($sformatf("CONFIG reads %h", data));
+    top_cycles = last_cycles;
+    for (int b = 0; b < 4; b++) begin
+      sb[b].mdl = new(ntaps);
+      sb[b].epoch(sb[b].zero_set());
+    end
+  endtask
+
+  function automatic void note(string what);
+    $display("INFO %0.1f ns: %s", $realtime, what);
+  endfunction
+
+  task automatic finish_run();
+    check_error(0, "end of run");
+    for (int b = 0; b < 4; b++)
+      $display("INFO branch %0d: %0d outputs compared, state %s", b, sb[b].compared, sb[b].state.name());
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+
+  task automatic run_workload();
+    int spacing;
+    int lat;
+    power_up(200.0, 100.0);
+    for (int b = 0; b < 4; b++) begin
+      write_set(b, 1, 1);
+      write_set(b, 2, 2);
+    end
+    for (int b = 0; b < 4; b++) begin
+      set_profile(b, 1);
+      set_adapt(b, 2'b11);
+    end
+    set_traffic(0, 1, 0);
+    set_traffic(1, 1, 1);
+    set_traffic(2, 1, 0);
+    set_traffic(3, 1, 3);
+    for (int b = 0; b < 4; b++)
+      wait_valid(b, 1200);
+    set_profile(1, 2);
+    set_profile(2, 2);
+    for (int b = 0; b < 4; b++)
+      wait_valid(b, 2600);
+    spacing = 0;
+    lat     = sb[0].latency;
+    for (int b = 0; b < 4; b++) begin
+      real early;
+      real late;
+      if (sb[b].max_spacing > spacing)
+        spacing = sb[b].max_spacing;
+      if (sb[b].latency != lat)
+        fail($sformatf("branch %0d latency %0d, branch 0 latency %0d", b, sb[b].latency, lat));
+      early = sb[b].pow_early / (sb[b].cnt_early > 0 ? sb[b].cnt_early : 1);
+      late  = sb[b].pow_late / (sb[b].cnt_late > 0 ? sb[b].cnt_late : 1);
+      $display("INFO branch %0d: output power %.5f over the first 200 valid symbols, %.5f after", b, early, late);
+      if (!(late < early))
+        fail($sformatf("branch %0d: residual echo does not fall under adaptation", b));
+    end
+    $display("FIGURE cycles_per_sample %0d", spacing);
+    $display("FIGURE latency_cycles %0d", lat);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: stop_restart
+  // ==========================================================================
+
+  task automatic run_stop_restart();
+    power_up(200.0, 100.0);
+    for (int b = 0; b < 4; b++)
+      write_set(b, 3, 3);
+    write_set(0, 1, 1);
+    write_set(1, 1, 1);
+    set_profile(0, 1);
+    set_profile(1, 1);
+    set_profile(2, 3);
+    set_profile(3, 3);
+    for (int b = 0; b < 4; b++)
+      set_adapt(b, 2'b11);
+    set_traffic(0, 1, 0);
+    set_traffic(1, 1, 2);
+    set_traffic(2, 1, 1);
+    set_traffic(3, 1, 1);
+    wait_valid(2, 40);
+    wait_valid(3, 40);
+    for (int i = 0; i < 8; i++) begin
+      stop_carrier(1);
+      expect_refused(breg(2 + i % 2, O_PROFILE), 1, "access to a stopped carrier");
+      if (i == 3) begin
+        clk_on[1] = 0;
+        wr(A_CTRL_C0 + 1, 0);
+        for (int b = 2; b < 4; b++)
+          sb[b].restarted();
+        #(1000.0 * period_ns);
+        expect_rd(A_STATUS, ST_STARTING << 4, 32'h70, "STATUS while clk_c1 is absent");
+        expect_refused(bwin(2, 5), 1, "window access while carrier 1 is starting");
+        clk_on[1] = 1;
+        start_carrier(1);
+      end
+      else
+        start_carrier(1);
+      measure_restart(1);
+      wait_valid(2, 100 + 40 * i);
+      wait_valid(3, 100);
+    end
+    check_bank(2, 3, "saved set after the restarts");
+    check_bank(3, 3, "saved set after the restarts");
+    while (cyc[0] < 40000)
+      wait_carrier(0, 100);
+    $display("FIGURE restart_cycles %0d", restart_max);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: resets
+  // ==========================================================================
+
+  task automatic resume_carrier(input int c, input int profile, input int ph);
+    for (int b = 2 * c; b < 2 * c + 2; b++) begin
+      set_profile(b, profile);
+      set_adapt(b, 2'b11);
+    end
+    set_traffic(2 * c, 1, 0);
+    set_traffic(2 * c + 1, 1, ph);
+  endtask
+
+  task automatic check_reset_state(input int b);
+    expect_rd(breg(b, O_PROFILE), 0, '1, $sformatf("branch %0d PROFILE after its carrier reset", b));
+    expect_rd(breg(b, O_ADAPT), 0, '1, $sformatf("branch %0d ADAPT after its carrier reset", b));
+    for (int i = 0; i < 16; i++)
+      expect_rd(breg(b, O_LIVE + i), 0, '1, $sformatf("branch %0d live word %0d after its carrier reset", b, i));
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] data;
+    power_up(200.0, 100.0);
+    for (int b = 0; b < 4; b++)
+      write_set(b, 1, 1);
+    resume_carrier(0, 1, 1);
+    resume_carrier(1, 1, 2);
+    for (int b = 0; b < 4; b++)
+      wait_valid(b, 20);
+
+    note("each carrier reset alone, with the other carrier in traffic");
+    for (int c = 0; c < 2; c++) begin
+      logic [31:0] status;
+      drive_carrier_reset(c, 1'b0);
+      reset_time[c] = $realtime;
+      for (int b = 2 * c; b < 2 * c + 2; b++)
+        sb[b].carrier_reset();
+      wait_cfg(3);
+      rd(A_STATUS, status);
+      if (!status[4 * c + 2])
+        fail($sformatf("STATUS %h does not show carrier %0d in reset", status, c));
+      expect_refused(breg(2 * c, O_LIVE), c, "access to a carrier in reset");
+      set_traffic(2 * c, 0, 0);
+      set_traffic(2 * c + 1, 0, 0);
+      drive_carrier_reset(c, 1'b1);
+      for (int b = 2 * c; b < 2 * c + 2; b++)
+        sb[b].epoch(sb[b].zero_set());
+      expect_refused(breg(2 * c, O_PROFILE), c, "access in the first cycle after the carrier reset");
+      wait_state(c, ST_RUNNING, "carrier reset");
+      check_reset_state(2 * c);
+      check_reset_state(2 * c + 1);
+      for (int b = 2 - 2 * c; b < 4 - 2 * c; b++)
+        expect_rd(breg(b, O_PROFILE), 32'h201, 32'h3ff, $sformatf("branch %0d PROFILE after the other carrier's reset", b));
+      resume_carrier(c, 1, 3);
+      wait_valid(2 * c, 20);
+      wait_valid(2 * c + 1, 20);
+      for (int b = 0; b < 4; b++)
+        wait_valid(b, sb[b].last_n - N_VALID + 20);
+    end
+
+    note("register reset alone");
+    cfg_reset(100.0);
+    expect_rd(breg(1, O_PROFILE), 32'h201, 32'h3ff, "access in the first cycle after the register reset");
+    expect_rd(A_CTRL_C0, 0, '1, "CTRL_C0 after the register reset");
+    expect_rd(A_STATUS, 0, '1, "STATUS after the register reset");
+    check_error(0, "after the register reset");
+    for (int b = 0; b < 4; b++)
+      wait_valid(b, sb[b].last_n - N_VALID + 20);
+
+    note("register reset while carrier 1 is in reset");
+    set_traffic(2, 0, 0);
+    set_traffic(3, 0, 0);
+    wait_carrier(1, 20);
+    drive_carrier_reset(1, 1'b0);
+    reset_time[1] = $realtime;
+    for (int b = 2; b < 4; b++)
+      sb[b].carrier_reset();
+    #200.0;
+    cfg_reset(80.0);
+    wait_cfg(6);
+    expect_rd(A_STATUS, 32'h40, '1, "STATUS after a register reset with carrier 1 in reset");
+    drive_carrier_reset(1, 1'b1);
+    for (int b = 2; b < 4; b++)
+      sb[b].epoch(sb[b].zero_set());
+    wait_state(1, ST_RUNNING, "carrier reset");
+    check_error(0, "register reset while carrier 1 is in reset");
+    resume_carrier(1, 1, 2);
+
+    note("register reset with carrier 1 stopped");
+    stop_carrier(1);
+    cfg_reset(100.0);
+    expect_rd(A_STATUS, ST_STOPPED << 4, 32'h77, "STATUS after the register reset with carrier 1 stopped");
+    rd(A_CTRL_C0 + 1, data);
+    if (data > 1)
+      fail($sformatf("CTRL_C1 reads %h after the register reset", data));
+    start_carrier(1);
+    measure_restart(1);
+    for (int b = 0; b < 4; b++)
+      wait_valid(b, sb[b].last_n - N_VALID + 20);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: reset_length
+  // ==========================================================================
+
+  // outcome of a live word write that a reset may have cut: old or new value
+  task automatic settle_live(input int b, input int word, input logic [31:0] old_value,
+                             input logic [31:0] new_value, input string what);
+    logic [31:0] data;
+    rd(breg(b, O_LIVE + word), data);
+    if (data !== old_value && data !== new_value)
+      fail($sformatf("%s: live word reads %h, neither old %h nor new %h", what, data, old_value, new_value));
+    if (data == new_value && new_value != old_value)
+      sb[b].live_write(word, new_value);
+  endtask
+
+  // random point in carrier cycle k after the request rises
+  task automatic wait_offset(input int k);
+    @(posedge reg_req);
+    #((k + ($urandom % 1000) / 1000.0) * period_ns);
+  endtask
+
+  // resets at their minimum lengths in each cycle of the transfers of carrier c
+  task automatic sweep_resets(input int c, input int span);
+    int          b;
+    int          state;
+    bit          in_reset;
+    b = 2 * c;
+
+    note($sformatf("carrier %0d reset in each cycle of a register write into the carrier", c));
+    for (int k = 0; k < 2 * span; k++) begin
+      fork
+        wr(breg(b, O_LIVE), 32'h1234_5678 ^ (k << 8));
+        begin
+          wait_offset(k);
+          carrier_reset(c, 160.0);
+        end
+      join
+      wait_state(c, ST_RUNNING, "carrier reset in an access");
+      check_error_any(e_access(c), "carrier reset in an access");
+      expect_rd(breg(b, O_LIVE), 0, '1, "live word after a carrier reset in an access");
+    end
+
+    note($sformatf("register reset in each cycle of a write into carrier %0d", c));
+    for (int k = 0; k < 2 * span; k++) begin
+      logic [31:0] old_value;
+      logic [31:0] value;
+      rd(breg(b, O_LIVE + 1), old_value);
+      value = 32'hcafe_0000 | k;
+      fork
+        wr(breg(b, O_LIVE + 1), value);
+        begin
+          wait_offset(k);
+          cfg_reset(80.0);
+        end
+      join
+      settle_live(b, 1, old_value, value, "register reset in a live write");
+      check_error(0, "register reset in a live write");
+    end
+
+    note($sformatf("carrier %0d reset in each cycle of a stop command and its acknowledge", c));
+    for (int k = 0; k < 2 * span; k++) begin
+      for (int i = b; i < b + 2; i++)
+        sb[i].stop_allowed = 1;
+      fork
+        wr(A_CTRL_C0 + 12'(c), 1);
+        begin
+          wait_offset(k);
+          carrier_reset(c, 160.0);
+        end
+      join
+      wait_cfg(10);
+      carrier_state(c, state, in_reset);
+      if (state != ST_RUNNING)
+        fail($sformatf("carrier %0d shows state %0d after a reset during a stop", c, state));
+      check_error_any(e_abort(c) | e_access(c), "carrier reset in a stop");
+      wr(A_CTRL_C0 + 12'(c), 0);
+      check_error(0, "run request after an aborted stop");
+    end
+
+    note($sformatf("carrier %0d reset in each cycle of a run command and its acknowledge", c));
+    for (int k = 0; k < 2 * span; k++) begin
+      stop_carrier(c);
+      for (int i = b; i < b + 2; i++)
+        sb[i].restarted();
+      fork
+        wr(A_CTRL_C0 + 12'(c), 0);
+        begin
+          wait_offset(k);
+          carrier_reset(c, 160.0);
+        end
+      join
+      wait_cfg(10);
+      carrier_state(c, state, in_reset);
+      if (state != ST_RUNNING)
+        fail($sformatf("carrier %0d shows state %0d after a reset during a run", c, state));
+      check_error_any(e_abort(c) | e_access(c), "carrier reset in a run");
+    end
+
+    note($sformatf("register reset in each cycle of a stop and a run command of carrier %0d", c));
+    for (int k = 0; k < 2 * span; k++) begin
+      for (int i = b; i < b + 2; i++)
+        sb[i].stop_allowed = 1;
+      fork
+        wr(A_CTRL_C0 + 12'(c), 1);
+        begin
+          wait_offset(k);
+          cfg_reset(80.0);
+        end
+      join
+      wait_cfg(30);
+      carrier_state(c, state, in_reset);
+      if (state == ST_STOPPED) begin
+        for (int i = b; i < b + 2; i++) begin
+          sb[i].stopped();
+          sb[i].restarted();
+        end
+        fork
+          wr(A_CTRL_C0 + 12'(c), 0);
+          begin
+            wait_offset(k);
+            cfg_reset(80.0);
+          end
+        join
+        wait_cfg(30);
+        carrier_state(c, state, in_reset);
+        if (state == ST_STOPPED)
+          start_carrier(c);
+        else if (state != ST_RUNNING)
+          fail($sformatf("carrier %0d in state %0d after a register reset during a run command", c, state));
+      end
+      else if (state != ST_RUNNING)
+        fail($sformatf("carrier %0d in state %0d after a register reset during a stop command", c, state));
+      else
+        for (int i = b; i < b + 2; i++)
+          sb[i].stop_allowed = 0;
+      check_error(0, "register reset in a stop or run command");
+    end
+  endtask
+
+  task automatic run_reset_length();
+    int span;
+    void'($urandom(seed));
+    power_up(160.0, 80.0);
+    for (int b = 0; b < 4; b++)
+      write_set(b, 1, 1);
+
+    note("access time into a carrier");
+    wr(breg(2, O_LIVE), 32'h0);
+    sb[2].live_write(0, 32'h0);
+    span = int'(last_cycles * 40.0 / period_ns) + 4;
+    $display("INFO a carrier access takes %0d register cycles, sweeps cover %0d carrier cycles", last_cycles, span);
+
+    for (int c = 0; c < 2; c++) begin
+      int other;
+      other = 1 - c;
+      set_traffic(2 * c, 0, 0);
+      set_traffic(2 * c + 1, 0, 0);
+      wait_carrier(c, 20);
+      carrier_reset(other, 160.0);
+      wait_state(other, ST_RUNNING, "carrier reset");
+      resume_carrier(other, 1, 1 + c);
+      sweep_resets(c, span);
+      for (int b = 2 * other; b < 2 * other + 2; b++)
+        wait_valid(b, 10);
+    end
+
+    note("all resets together at their minimum lengths, then traffic to valid outputs");
+    for (int b = 0; b < 4; b++)
+      set_traffic(b, 0, 0);
+    wait_carrier(0, 20);
+    wait_carrier(1, 20);
+    fork
+      carrier_reset(0, 160.0);
+      carrier_reset(1, 160.0);
+      cfg_reset(80.0);
+    join
+    wait_cfg(4);
+    check_error(0, "all resets together");
+    resume_carrier(0, 1, 2);
+    resume_carrier(1, 1, 1);
+    for (int b = 0; b < 4; b++)
+      wait_valid(b, 30);
+    finish_run();
+  endtask
+
+  // ERROR may hold any of the given flags and nothing else
+  task automatic check_error_any(input logic [31:0] allowed, input string what);
+    logic [31:0] data;
+    rd(A_ERROR, data);
+    if ((data & ~allowed) != 0)
+      fail($sformatf("%s: ERROR reads %h, only %h allowed", what, data, allowed));
+    if (data != 0)
+      wr(A_ERROR, 32'h7f);
+  endtask
+
+  // ==========================================================================
+  // Run: phases
+  // ==========================================================================
+
+  task automatic run_phases();
+    power_up(200.0, 100.0);
+    for (int b = 0; b < 4; b++) begin
+      write_set(b, 3, 3);
+      write_set(b, 1, 1);
+    end
+    for (int p = 0; p < 4; p++) begin
+      for (int c = 0; c < 2; c++) begin
+        set_traffic(2 * c, 0, 0);
+        set_traffic(2 * c + 1, 0, 0);
+        wait_carrier(c, 8);
+        carrier_reset(c, 200.0);
+        wait_state(c, ST_RUNNING, "phase step");
+        resume_carrier(c, (p % 2 == 0) ? 3 : 1, p);
+      end
+      for (int b = 0; b < 4; b++)
+        wait_valid(b, 40);
+      for (int c = 0; c < 2; c++)
+        if (sb[2 * c].latency != LATENCY || sb[2 * c + 1].latency != LATENCY)
+          fail($sformatf("carrier %0d at phase %0d: latency %0d and %0d", c, p, sb[2 * c].latency, sb[2 * c + 1].latency));
+    end
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: profile
+  // ==========================================================================
+
+  task automatic run_profile();
+    logic [31:0] data;
+    logic [31:0] set0_words [16];
+    power_up(200.0, 100.0);
+    for (int b = 0; b < 4; b++) begin
+      write_set(b, 0, 0);
+      write_set(b, 1, 1);
+      write_set(b, 2, 2);
+    end
+    resume_carrier(0, 1, 1);
+    resume_carrier(1, 2, 3);
+    for (int b = 0; b < 4; b++)
+      wait_valid(b, 60);
+
+    note("change with traffic, bit-exact through the swap");
+    set_profile(0, 2);
+    set_profile(3, 1);
+    wait_valid(0, 120);
+    wait_valid(3, 120);
+
+    note("PROFILE write of the live profile: no effect");
+    rd(breg(0, O_STATUS), data);
+    wr(breg(0, O_PROFILE), 2);
+    expect_rd(breg(0, O_PROFILE), 32'h202, 32'h3ff, "PROFILE write of the live profile");
+    expect_rd(breg(0, O_STATUS), data, 32'hffff_0000, "SWAP_SYM after a write of the live profile");
+    check_error(0, "PROFILE write of the live profile");
+
+    note("accesses during a change, with carrier 0 slowed so that they meet it");
+    slow[0] = 20.0;
+    wait_carrier(0, 2);
+    sb[1].change_begin(2, 0);
+    wr(breg(1, O_PROFILE), 2);
+    expect_rd(breg(1, O_PROFILE), 32'h301, 32'h30f, "PROFILE during a change");
+    wr(breg(1, O_PROFILE), 0);
+    check_error(e_access(0), "PROFILE write during a change");
+    wr(breg(1, O_LIVE + 9), 32'h0000_1111);
+    check_error(e_access(0), "live set write during a change");
+    expect_rd(bwin(1, 32 + 3), sb[1].bank[2][3], '1, "window read of the new slot during a change");
+    wr(bwin(1, 16 + 4), 32'h0102_0304);
+    sb[1].bank_write(16 + 4, 32'h0102_0304);
+    do
+      rd(breg(1, O_PROFILE), data);
+    while (data[8]);
+    rd(breg(1, O_STATUS), data);
+    sb[1].change_resolve(int'(data[31:16]));
+    slow[0] = 1.0;
+    wait_valid(1, sb[1].last_n - N_VALID + 40);
+    check_bank(1, 1, "old slot after a change with a window write");
+
+    note("live-set-valid rules after a carrier reset");
+    for (int i = 0; i < 16; i++)
+      rd(bwin(2, i), set0_words[i]);
+    set_traffic(2, 0, 0);
+    set_traffic(3, 0, 0);
+    wait_carrier(1, 20);
+    carrier_reset(1, 200.0);
+    wait_state(1, ST_RUNNING, "carrier reset");
+    set_traffic(2, 1, 0);
+    set_traffic(3, 1, 2);
+    stop_carrier(1);
+    start_carrier(1);
+    for (int i = 0; i < 16; i++)
+      expect_rd(bwin(2, i), set0_words[i], '1, "bank set 0 after a stop with a cleared live set");
+    expect_rd(breg(2, O_PROFILE), 0, 32'h3ff, "PROFILE after a restart with a cleared live set");
+    set_profile(2, 1);
+    for (int i = 0; i < 16; i++)
+      expect_rd(bwin(2, i), set0_words[i], '1, "bank set 0 after a change with a cleared live set");
+    wait_valid(2, 30);
+    wait_valid(3, 30);
+
+    // Carrier 1 runs four times slower here, so that the stop request can
+    // reach the agent in the first cycles of the change as well.
+    note("stop requested in each cycle of a profile change");
+    slow[1] = 4.0;
+    for (int k = 0; k < 48; k++) begin
+      int q;
+      q = (sb[3].live_profile == 1) ? 2 : 1;
+      sb[3].change_begin(q, 0);
+      wr(breg(3, O_PROFILE), q);
+      wait_carrier(1, k);
+      for (int b = 2; b < 4; b++)
+        sb[b].stop_allowed = 1;
+      wr(A_CTRL_C0 + 1, 1);
+      wait_state(1, ST_STOPPED, "stop during a change");
+      for (int b = 2; b < 4; b++)
+        sb[b].stopped();
+      start_carrier(1);
+      expect_rd(breg(3, O_PROFILE), 32'h200 | q, 32'h3ff, "PROFILE after a stop during a change");
+      check_error(0, "stop during a change");
+      if (k % 8 == 7) begin
+        measure_restart(1);
+        wait_valid(3, 10);
+        check_bank(3, q, "set saved by a stop during a change");
+      end
+    end
+    slow[1] = 1.0;
+    for (int b = 0; b < 4; b++)
+      wait_valid(b, sb[b].last_n - N_VALID + 20);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: regs
+  // ==========================================================================
+
+  logic [11:0] bad_addr [12] = '{12'h006, 12'h007, 12'h0ff, 12'h104, 12'h10f, 12'h120,
+                                 12'h1ff, 12'h500, 12'h7ff, 12'hc00, 12'hfff, 12'h020};
+
+  task automatic run_regs();
+    logic [31:0] data;
+    int          state;
+    bit          in_reset;
+    power_up(200.0, 100.0);
+
+    note("reset values");
+    expect_rd(A_CTRL_C0, 0, '1, "CTRL_C0 reset value");
+    expect_rd(A_CTRL_C0 + 1, 0, '1, "CTRL_C1 reset value");
+    expect_rd(A_STATUS, 0, '1, "STATUS reset value");
+    expect_rd(A_ERROR, 0, '1, "ERROR reset value");
+    for (int b = 0; b < 4; b++) begin
+      for (int o = 0; o < 4; o++)
+        expect_rd(breg(b, o), 0, '1, $sformatf("branch %0d register %0d reset value", b, o));
+      for (int i = 0; i < 16; i++)
+        expect_rd(breg(b, O_LIVE + i), 0, '1, $sformatf("branch %0d live word %0d reset value", b, i));
+    end
+
+    note("read-only top registers");
+    wr(A_ID, 32'hffff_ffff);
+    expect_rd(A_ID, 32'h4644_4301, '1, "ID after a write");
+    wr(A_STATUS, 32'hffff_ffff);
+    expect_rd(A_STATUS, 0, '1, "STATUS after a write");
+    wr(A_ERROR, 32'h7f);
+
+    note("decode errors");
+    foreach (bad_addr[i]) begin
+      expect_rd(bad_addr[i], 0, '1, $sformatf("unmapped address %h", bad_addr[i]));
+      check_error(E_DECODE, $sformatf("read of unmapped address %h", bad_addr[i]));
+      wr(bad_addr[i], 32'hffff_ffff);
+      check_error(E_DECODE, $sformatf("write of unmapped address %h", bad_addr[i]));
+    end
+
+    note("ERROR is write-one-to-clear");
+    rd(12'h006, data);
+    wr(A_ERROR, 32'h0);
+    expect_rd(A_ERROR, E_DECODE, '1, "ERROR after writing 0");
+    wr(A_ERROR, ~E_DECODE);
+    expect_rd(A_ERROR, E_DECODE, '1, "ERROR after writing 1 to the other bits");
+    wr(A_ERROR, E_DECODE);
+    expect_rd(A_ERROR, 0, '1, "ERROR after writing 1");
+
+    note("live set words and the window of every branch");
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < 16; i++) begin
+        logic [31:0] pattern;
+        pattern = 32'ha5c3_0000 ^ (32'h0101_0101 * (i + 16 * b)) ^ (i % 2 == 0 ? 32'hffff_ffff : 32'h0);
+        wr(breg(b, O_LIVE + i), pattern);
+        expect_rd(breg(b, O_LIVE + i), sb[b].mdl.mask_word(i, pattern), '1,
+                  $sformatf("branch %0d live word %0d", b, i));
+        sb[b].live_write(i, pattern);
+      end
+      expect_rd(breg(b, O_PROFILE), 32'h200, '1, $sformatf("branch %0d PROFILE after live writes", b));
+      wr(breg(b, O_ADAPT), 32'hffff_ffff);
+      expect_rd(breg(b, O_ADAPT), 3, '1, $sformatf("branch %0d ADAPT", b));
+      wr(breg(b, O_ADAPT), 32'h0);
+      for (int w = 0; w < 256; w += 17) begin
+        wr(bwin(b, w), 32'h8000_0001 ^ (w << 12) ^ (b << 4));
+        expect_rd(bwin(b, w), 32'h8000_0001 ^ (w << 12) ^ (b << 4), '1, $sformatf("branch %0d window word %0d", b, w));
+      end
+      wr(bwin(b, 255), 32'h5a5a_5a5a);
+      expect_rd(bwin(b, 255), 32'h5a5a_5a5a, '1, $sformatf("branch %0d window word 255", b));
+    end
+    check_error(0, "register and window accesses");
+
+    note("profile load of an idle branch, live set words follow the bank set");
+    for (int b = 0; b < 4; b++) begin
+      write_set(b, 3, 3);
+      set_profile(b, 3);
+      for (int i = 0; i < 16; i++)
+        expect_rd(breg(b, O_LIVE + i), sb[b].mdl.mask_word(i, sb[b].bank[3][i]), '1,
+                  $sformatf("branch %0d live word %0d after a load", b, i));
+    end
+
+    note("symbol count, refill done and the cadence flag");
+    carrier_reset(1, 200.0);
+    wait_state(1, ST_RUNNING, "carrier reset");
+    gaps[2] = '{4, 2};
+    wait_carrier(1, 20);
+    expect_rd(breg(2, O_SYMCOUNT), 1, '1, "SYMCOUNT after a dropped symbol");
+    expect_rd(breg(2, O_STATUS), 2, 32'h3, "cadence flag after a dropped symbol");
+    wr(breg(2, O_STATUS), 32'h2);
+    expect_rd(breg(2, O_STATUS), 0, 32'h3, "cadence flag after clearing");
+    gaps[2] = '{9};
+    wait_carrier(1, 20);
+    expect_rd(breg(2, O_SYMCOUNT), 2, '1, "SYMCOUNT after a late symbol");
+    expect_rd(breg(2, O_STATUS), 2, 32'h3, "cadence flag after a late symbol");
+    for (int i = 0; i < 37; i++)
+      gaps[3].push_back(4);
+    wait_carrier(1, 4 * 37 + 30);
+    expect_rd(breg(3, O_SYMCOUNT), 37, '1, "SYMCOUNT after 37 symbols");
+    expect_rd(breg(3, O_STATUS), 0, 32'h3, "STATUS during refill");
+    carrier_reset(1, 200.0);
+    wait_state(1, ST_RUNNING, "carrier reset");
+    set_traffic(3, 1, 1);
+    wait_valid(3, 2);
+    expect_rd(breg(3, O_STATUS), 1, 32'h3, "refill done");
+    check_error(0, "symbol count and cadence");
+
+    note("stopping: carrier 0 slowed so that the state can be seen");
+    for (int b = 0; b < 2; b++) begin
+      set_profile(b, 3);
+      set_adapt(b, 2'b11);
+    end
+    set_traffic(0, 1, 0);
+    set_traffic(1, 1, 2);
+    wait_valid(0, 4);
+    wait_valid(1, 4);
+    slow[0] = 40.0;
+    wait_carrier(0, 2);
+    for (int b = 0; b < 2; b++)
+      sb[b].stop_allowed = 1;
+    wr(A_CTRL_C0, 1);
+    carrier_state(0, state, in_reset);
+    if (state != ST_STOPPING)
+      fail($sformatf("STATUS shows carrier 0 in state %0d after a stop request", state));
+    expect_rd(A_CTRL_C0, 1, '1, "CTRL_C0 while stopping");
+    expect_refused(breg(0, O_ADAPT), 0, "access to a stopping carrier");
+    wr(A_CTRL_C0, 0);
+    check_error(e_busy(0), "run request while stopping");
+    wr(A_CTRL_C0, 1);
+    check_error(0, "repeated stop request");
+    wait_state(0, ST_STOPPED, "stop");
+    for (int b = 0; b < 2; b++)
+      sb[b].stopped();
+    slow[0] = 1.0;
+
+    note("stopped and starting: carrier 0 stopped, carrier 1 without a clock");
+    expect_refused(bwin(0, 3), 0, "window access to a stopped carrier");
+    expect_refused(breg(1, O_LIVE), 0, "live set access to a stopped carrier");
+    wr(A_CTRL_C0, 1);
+    check_error(0, "stop request to a stopped carrier");
+    start_carrier(0);
+    measure_restart(0);
+    stop_carrier(1);
+    clk_on[1] = 0;
+    for (int b = 2; b < 4; b++)
+      sb[b].restarted();
+    wr(A_CTRL_C0 + 1, 0);
+    wait_cfg(20);
+    expect_rd(A_STATUS, ST_STARTING << 4, '1, "STATUS while carrier 1 starts without a clock");
+    expect_rd(A_CTRL_C0 + 1, 0, '1, "CTRL_C1 while starting");
+    expect_refused(breg(3, O_PROFILE), 1, "access to a starting carrier");
+    wr(A_CTRL_C0 + 1, 1);
+    check_error(e_busy(1), "stop request while starting");
+    clk_on[1] = 1;
+    wait_state(1, ST_RUNNING, "run");
+
+    note("access right behind a stop request, carrier 0 slowed");
+    slow[0] = 40.0;
+    wait_carrier(0, 2);
+    for (int b = 0; b < 2; b++)
+      sb[b].stop_allowed = 1;
+    wr(A_CTRL_C0, 1);
+    rd(breg(0, O_ADAPT), data);
+    slow[0] = 1.0;
+    if (data != 0 && data != 3)
+      fail($sformatf("ADAPT reads %h in an access right behind a stop request", data));
+    check_error_any(e_access(0), "access right behind a stop request");
+    wait_state(0, ST_STOPPED, "stop");
+    for (int b = 0; b < 2; b++)
+      sb[b].stopped();
+    start_carrier(0);
+
+    note("abort: carrier resets during a stop and during a run command");
+    slow[0] = 40.0;
+    wait_carrier(0, 2);
+    for (int b = 0; b < 2; b++)
+      sb[b].stop_allowed = 1;
+    wr(A_CTRL_C0, 1);
+    carrier_reset(0, 8.0 * 40.0 * period_ns);
+    wait_cfg(10);
+    slow[0] = 1.0;
+    wait_state(0, ST_RUNNING, "aborted stop");
+    check_error(E_ABORT_C0, "carrier reset during a stop");
+    stop_carrier(1);
+    slow[1] = 40.0;
+    for (int b = 2; b < 4; b++)
+      sb[b].restarted();
+    wr(A_CTRL_C0 + 1, 0);
+    carrier_state(1, state, in_reset);
+    if (state != ST_STARTING)
+      fail($sformatf("STATUS shows carrier 1 in state %0d after a run request", state));
+    carrier_reset(1, 8.0 * 40.0 * period_ns);
+    wait_cfg(10);
+    slow[1] = 1.0;
+    wait_state(1, ST_RUNNING, "aborted run");
+    check_error(E_ABORT_C0 << 1, "carrier reset during a run");
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: saturation
+  // ==========================================================================
+
+  task automatic run_saturation();
+    stress = 1'b1;
+    power_up(200.0, 100.0);
+    for (int b = 0; b < 4; b++) begin
+      write_set(b, 4, 4);
+      write_set(b, 5, 5);
+      set_profile(b, 4);
+      set_adapt(b, 2'b11);
+      set_traffic(b, 1, b);
+    end
+    for (int b = 0; b < 4; b++)
+      wait_valid(b, 300);
+    note("changes between the full-scale and the all-zero sets");
+    for (int b = 0; b < 4; b++)
+      set_profile(b, 5);
+    for (int b = 0; b < 4; b++)
+      wait_valid(b, sb[b].last_n - N_VALID + 200);
+    for (int b = 0; b < 4; b++)
+      set_profile(b, 4);
+    for (int b = 0; b < 4; b++)
+      wait_valid(b, sb[b].last_n - N_VALID + 200);
+    note("saved and reloaded full-scale set");
+    stop_carrier(0);
+    start_carrier(0);
+    check_bank(0, 4, "saved full-scale set");
+    check_bank(1, 4, "saved full-scale set");
+    measure_restart(0);
+    for (int b = 0; b < 4; b++)
+      wait_valid(b, sb[b].last_n - N_VALID + 100);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run selection and watchdog
+  // ==========================================================================
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("adapt_mask=%d", adapt_mask));
+    $readmemh("tests/cases/traffic.hex", traffic_mem);
+    for (int b = 0; b < 4; b++)
+      sb[b] = new(b, 6);
+    $readmemh("tests/cases/stress.hex", stress_mem);
+    $readmemh("tests/cases/bank_sets.hex", set_mem);
+    if ($isunknown(traffic_mem[16383]) || $isunknown(stress_mem[4095]) || $isunknown(set_mem[383]))
+      fail("stimulus files in tests/cases are missing or short");
+    $display("INFO run %s, seed %0d, carrier period %.3f ns", test, seed, period_ns);
+    case (test)
+      "workload":     run_workload();
+      "stop_restart": run_stop_restart();
+      "resets":       run_resets();
+      "reset_length": run_reset_length();
+      "phases":       run_phases();
+      "profile":      run_profile();
+      "regs":         run_regs();
+      "saturation":   run_saturation();
+      default: begin
+        fail($sformatf("unknown run %s", test));
+        finish_run();
+      end
+    endcase
+  end
+
+  initial begin : watchdog
+    #(2_000_000.0);
+    fail("watchdog: the run did not finish in 2 ms");
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
