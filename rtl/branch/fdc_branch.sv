@@ -40,6 +40,37 @@ module fdc_branch #(
   assign scan_out = 2'b00;
 
   // ---------------------------------------------------------------------------
+  // Agent controls
+  // ---------------------------------------------------------------------------
+
+  // The agent's controls are registered at the boundary, because the swap
+  // and freeze logic behind them feeds the product operand registers.
+  logic [1:0] adapt_q;
+  logic       freeze_q;
+  logic       cmd_valid_q;
+  logic [1:0] cmd_q;
+  logic [3:0] profile_q;
+  logic [3:0] target_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      adapt_q     <= 2'b00;
+      freeze_q    <= 1'b0;
+      cmd_valid_q <= 1'b0;
+      cmd_q       <= 2'd0;
+      profile_q   <= 4'd0;
+      target_q    <= 4'd0;
+    end else begin
+      adapt_q     <= ctl_adapt;
+      freeze_q    <= ctl_freeze;
+      cmd_valid_q <= ctl_cmd_valid;
+      cmd_q       <= ctl_cmd;
+      profile_q   <= ctl_profile;
+      target_q    <= ctl_target;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Symbol timing
   // ---------------------------------------------------------------------------
 
@@ -62,8 +93,8 @@ module fdc_branch #(
     .clk           (clk),
     .rst_n         (rst_n),
     .rx_valid      (rx_valid),
-    .freeze        (ctl_freeze),
-    .adapt         (ctl_adapt),
+    .freeze        (freeze_q),
+    .adapt         (adapt_q),
     .discard_w     (load_coef_w),
     .discard_h     (load_coef_h),
     .cadence_clear (cadence_clear),
@@ -84,7 +115,7 @@ module fdc_branch #(
     if (!rst_n) begin
       ctl_drained <= 1'b0;
     end else begin
-      ctl_drained <= ctl_freeze & idle;
+      ctl_drained <= freeze_q & idle;
     end
   end
 
@@ -271,10 +302,10 @@ module fdc_branch #(
   fdc_sequencer u_sequencer (
     .clk            (clk),
     .rst_n          (rst_n),
-    .ctl_cmd_valid  (ctl_cmd_valid),
-    .ctl_cmd        (ctl_cmd),
-    .ctl_profile    (ctl_profile),
-    .ctl_target     (ctl_target),
+    .ctl_cmd_valid  (cmd_valid_q),
+    .ctl_cmd        (cmd_q),
+    .ctl_profile    (profile_q),
+    .ctl_target     (target_q),
     .ctl_done       (ctl_done),
     .accept         (accept),
     .idle           (idle),

@@ -1,0 +1,131 @@
+# ----------------------------------------------------------------------------
+# load.tcl: libraries, settings and design of one stage
+# ----------------------------------------------------------------------------
+
+source $::env(SETTINGS)
+set level_dir     $::env(LEVEL_DIR)
+set platform_dir  $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set lib_dir       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set stage_start   [clock seconds]
+
+set_thread_count [expr {min($::env(THREADS), 8)}]
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+array set cell_corner {
+    slow  slow_1p08V_125C
+    fast  fast_1p32V_m40C
+    typ   typ_1p20V_25C
+}
+array set sram_corner {
+    slow  slow_1p08V_125C
+    fast  fast_1p32V_m55C
+    typ   typ_1p20V_25C
+}
+
+proc read_libraries {corners} {
+    global platform_dir lib_dir cell_corner sram_corner sram_masters
+    global block_masters
+
+    read_lef $platform_dir/lef/sg13g2_tech.lef
+    read_lef $platform_dir/lef/sg13g2_stdcell.lef
+    foreach master $sram_masters {
+        read_lef $lib_dir/sg13g2_sram/lef/$master.lef
+    }
+    foreach master $block_masters {
+        read_lef $::env(BLOCK_DIR)/$master.lef
+    }
+
+    define_corners {*}$corners
+    foreach corner $corners {
+        read_liberty -corner $corner \
+            $lib_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
+        foreach master $sram_masters {
+            read_liberty -corner $corner \
+                $lib_dir/sg13g2_sram/lib/${master}_$sram_corner($corner).lib
+        }
+        foreach master $block_masters {
+            read_liberty -corner $corner $::env(BLOCK_DIR)/${master}_$corner.lib
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Clock roots
+# ----------------------------------------------------------------------------
+
+# Follows a clock net back through buffers, mux data inputs and gate clock
+# inputs to the ports that drive it.
+proc clock_roots {net depth} {
+    set roots {}
+    if {$depth > 40} {
+        return $roots
+    }
+    foreach bterm [$net getBTerms] {
+        lappend roots [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *df* $master] || [string match *dl* $master]} {
+            continue
+        }
+        foreach input [$inst getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+                continue
+            }
+            set pin [[$input getMTerm] getName]
+            if {([string match *gcp* $master] && $pin ne "CLK") || $pin eq "S"} {
+                continue
+            }
+            lappend roots {*}[clock_roots [$input getNet] [expr {$depth + 1}]]
+        }
+    }
+    return [lsort -unique $roots]
+}
+
+# ----------------------------------------------------------------------------
+# Kept cells
+# ----------------------------------------------------------------------------
+
+proc release_kept_cells {block} {
+    set released {}
+    foreach inst [$block getInsts] {
+        if {[$inst isDoNotTouch]} {
+            $inst setDoNotTouch 0
+            lappend released $inst
+        }
+    }
+    return $released
+}
+
+proc restore_kept_cells {insts} {
+    foreach inst $insts {
+        $inst setDoNotTouch 1
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Stage entry and exit
+# ----------------------------------------------------------------------------
+
+proc load_stage {checkpoint {corners {slow fast}}} {
+    global level_dir platform_dir
+    read_libraries $corners
+    read_db $level_dir/$checkpoint.odb
+    read_sdc $::env(SDC)
+    source $platform_dir/setRC.tcl
+}
+
+proc save_stage {stage} {
+    global level_dir stage_start
+    write_db $level_dir/$stage.odb
+    set handle [open $level_dir/$stage.time w]
+    puts $handle [expr {[clock seconds] - $stage_start}]
+    close $handle
+}

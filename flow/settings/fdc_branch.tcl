@@ -1,0 +1,86 @@
+# ----------------------------------------------------------------------------
+# fdc_branch.tcl: implementation settings of the partition
+# ----------------------------------------------------------------------------
+
+set design                 fdc_branch
+set level_kind             partition
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+set rtl_dirs               {rtl/common rtl/branch}
+set synth_blackboxes       {}
+set noscan_modules         {fdc_sync fdc_reset_sync}
+set noscan_root_module     fdc_clock_root
+set synth_options          {-booth}
+set abc_delay_ps           6500
+set sram_masters           {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set rtl_srams              $sram_masters
+set block_masters          {}
+set dont_use_cells         {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllrq_1 sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8 sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set core_utilization       0.54
+set core_aspect            2.0
+set core_margin_x          10.08
+set core_margin_y          11.34
+set macro_row_gap          40.0
+
+# ----------------------------------------------------------------------------
+# Macros and pins
+# ----------------------------------------------------------------------------
+
+set history_master         RM_IHPSG13_1P_256x64_c2_bm_bist
+set bank_master            RM_IHPSG13_1P_256x32_c2_bm_bist
+set macro_halo             12.0
+set pin_hor_layer          Metal3
+set pin_ver_layer          Metal2
+set pin_band_margin        20.0
+set min_routing_layer      Metal1
+set max_routing_layer      Metal5
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set pdn_pin_layers         {TopMetal1}
+set pdn_rail_width         0.44
+set pdn_tm1_width          2.2
+set pdn_tm1_pitch          75.6
+set pdn_tm1_offset         13.6
+set pdn_m5_width           2.2
+set pdn_m5_pitch           25.2
+set pdn_m5_offset          6.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_groups            {clk {0 1}}
+set scan_clock             scan_clk
+set scan_band              30.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_timing           1
+set place_density          0.62
+set place_pad_left         0
+set place_pad_right        0
+set repair_free_ports      {scan_en}
+# Rebuffer chains are removed after setup repair, because legalization
+# stretched them (placed WNS -1.70 ns with the removal, -2.85 ns without).
+set remove_rebuffer_chains 1
+set setup_margin           0.0
+set repair_max_util        85
+
+# ----------------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------------
+
+set check_max_utilization  70.0

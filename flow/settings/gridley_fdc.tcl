@@ -1,0 +1,97 @@
+# ----------------------------------------------------------------------------
+# gridley_fdc.tcl: implementation settings of the top
+# ----------------------------------------------------------------------------
+
+set design                 gridley_fdc
+set level_kind             top
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+set rtl_dirs               {rtl/common rtl/branch rtl/top}
+set synth_blackboxes       {fdc_branch}
+set noscan_modules         {fdc_sync fdc_reset_sync}
+set noscan_root_module     fdc_clock_root
+set synth_options          {-booth}
+set abc_delay_ps           6500
+set sram_masters           {}
+set rtl_srams              {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set block_masters          {fdc_branch}
+set dont_use_cells         {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8 sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set core_margin_x          0.96
+set core_margin_y          1.26
+set block_channel          20.0
+set east_strip             25.0
+set column_utilization     0.45
+set column_min_width       300.0
+
+# ----------------------------------------------------------------------------
+# Macros and pins
+# ----------------------------------------------------------------------------
+
+set macro_halo             2.0
+set pin_hor_layer          Metal3
+set pin_ver_layer          Metal2
+set pins_west_of_block     {tx{B}_* rx{B}_*}
+set pins_east_of_block     {out{B}_*}
+set pins_north             {clk_* scan_* rst_* test_mode}
+set pins_south             {reg_*}
+set hub_c0_cells           {u_clock_root_c0.* u_reset_sync_c0.* u_agent_c0.* u_bridge_c0.* u_basis_c0.*}
+set hub_c1_cells           {u_clock_root_c1.* u_reset_sync_c1.* u_agent_c1.* u_bridge_c1.* u_basis_c1.*}
+set regport_cells          {u_regport.* u_cfg_reset_sync.* u_domain_ctrl_c0.* u_domain_ctrl_c1.*}
+set guide_density          0.35
+set guide_passes           8
+set guide_min_height       150.0
+set min_routing_layer      Metal1
+set max_routing_layer      Metal5
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set pdn_pin_layers         {TopMetal2}
+set pdn_rail_width         0.44
+set pdn_tm1_width          2.2
+set pdn_tm1_pitch          75.6
+set pdn_tm1_offset         13.6
+set pdn_tm2_width          2.2
+set pdn_tm2_pitch          75.6
+set pdn_tm2_offset         13.6
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_groups            {clk_c0 {0 1 2 3} clk_c1 {4 5 6 7} clk_cfg {8}}
+set scan_clock             scan_clk
+set scan_band              30.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Timing-driven global placement stops here with RSZ-2008 on the reset
+# gate of clk_cfg, so the top is placed by wire length and repaired after.
+set place_timing           0
+set place_density          0.60
+set place_pad_left         0
+set place_pad_right        0
+set repair_free_ports      {scan_en}
+# Rebuffer chains are kept, because removing them and repairing again
+# without buffering cost more than it saved (-1.33 ns became -4.65 ns).
+set remove_rebuffer_chains 0
+set setup_margin           0.0
+# The partitions count as used area, so the bound sits above their share.
+set repair_max_util        99
+
+# ----------------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------------
+
+set check_max_utilization  60.0
