@@ -62,7 +62,8 @@
       "+test=phases",
       "+test=profile",
       "+test=regs",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=low_level"
     ]
   },
   "spec": "doc/plan.rst",

@@ -88,7 +88,8 @@
       "+test=phases",
       "+test=profile",
       "+test=regs",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=low_level"
     ]
   },
   "spec": "doc/plan.rst",

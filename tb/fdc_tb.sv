@@ -167,10 +167,19 @@ module fdc_tb;
   // Stimulus and checkers
   // ==========================================================================
 
+  localparam int SETS = 7;
+
+  typedef enum int {
+    SRC_TRAFFIC,
+    SRC_STRESS,
+    SRC_QUIET
+  } source_t;
+
   logic [47:0]     traffic_mem [16384];
   logic [47:0]     stress_mem [4096];
-  logic [31:0]     set_mem [384];
-  bit              stress      = 1'b0;
+  logic [47:0]     quiet_mem [4096];
+  logic [31:0]     set_mem [4 * SETS * 16];
+  source_t         source      = SRC_TRAFFIC;
   fdc_branch_check sb [4];
   bit              traffic [4] = '{default: 1'b0};
   int              phase [4]   = '{default: 0};
@@ -183,7 +192,11 @@ module fdc_tb;
 
   task automatic drive_symbol(input int b, input int c);
     logic [47:0] word;
-    word        = stress ? stress_mem[1024 * b + ptr[b] % 1024] : traffic_mem[4096 * b + ptr[b]];
+    case (source)
+      SRC_STRESS: word = stress_mem[1024 * b + ptr[b] % 1024];
+      SRC_QUIET:  word = quiet_mem[1024 * b + ptr[b] % 1024];
+      default:    word = traffic_mem[4096 * b + ptr[b]];
+    endcase
     ptr[b]      = (ptr[b] + 1) % 4096;
     tx_data[b]  = word[47:24];
     rx_data[b]  = word[23:0];
@@ -376,8 +389,8 @@ module fdc_tb;
 
   task automatic write_set(input int b, input int slot, input int index);
     for (int i = 0; i < 16; i++) begin
-      wr(bwin(b, 16 * slot + i), set_mem[96 * b + 16 * index + i]);
-      sb[b].bank_write(16 * slot + i, set_mem[96 * b + 16 * index + i]);
+      wr(bwin(b, 16 * slot + i), set_mem[16 * (SETS * b + index) + i]);
+      sb[b].bank_write(16 * slot + i, set_mem[16 * (SETS * b + index) + i]);
     end
     sb[b].mark_set(slot);
   endtask
@@ -659,6 +672,91 @@ module fdc_tb;
   // Run: stop_restart
   // ==========================================================================
 
+  // One stop and restart of carrier c with both branches adapting. With
+  // quiet set, that branch carries no traffic at the stop, so it is drained
+  // at once and the other branch alone decides when the save may start.
+  task automatic stop_restart_once(input int c, input int quiet, input int phase_step, input bit no_clock);
+    set_t loaded [4];
+    int   ph;
+    if (quiet >= 0) begin
+      set_traffic(quiet, 0, 0);
+      wait_carrier(c, 24);
+    end
+    for (int b = 2 * c; b < 2 * c + 2; b++) begin
+      loaded[b] = sb[b].bank[sb[b].live_profile];
+      if (b != quiet && (sb[b].state != ST_RUN || (adapt_mask == 3 && !(sb[b].mdl.adapt_w && sb[b].mdl.adapt_h))))
+        fail($sformatf("branch %0d is not adapting in traffic when the stop is requested", b));
+    end
+    stop_carrier(c);
+    for (int b = 2 * c; b < 2 * c + 2; b++)
+      if (adapt_mask == 3 && sb[b].bank[sb[b].live_profile] == loaded[b])
+        fail($sformatf("branch %0d: saved set equals the set loaded at the last restart", b));
+    expect_refused(breg(2 * c + phase_step % 2, O_PROFILE), c, "access to a stopped carrier");
+
+    // new relative phase of the two branches from the restart on
+    ph = (phase[2 * c] + phase_step) % 4;
+    set_traffic(2 * c, 1, phase[2 * c]);
+    set_traffic(2 * c + 1, 1, ph);
+    if (no_clock) begin
+      clk_on[c] = 0;
+      wr(A_CTRL_C0 + 12'(c), 0);
+      for (int b = 2 * c; b < 2 * c + 2; b++)
+        sb[b].restarted();
+      #(1000.0 * period_ns);
+      expect_rd(A_STATUS, ST_STARTING << (4 * c), 32'h7 << (4 * c), $sformatf("STATUS while clk_c%0d is absent", c));
+      expect_refused(bwin(2 * c, 5), c, $sformatf("window access while carrier %0d is starting", c));
+      clk_on[c] = 1;
+    end
+    start_carrier(c);
+    for (int b = 2 * c; b < 2 * c + 2; b++)
+      check_bank(b, sb[b].live_profile, "saved set read back after the restart");
+    measure_restart(c);
+    for (int b = 2 * c; b < 2 * c + 2; b++)
+      wait_valid(b, 100 + 10 * phase_step);
+  endtask
+
+  task automatic clear_carrier(input int c);
+    set_traffic(2 * c, 0, 0);
+    set_traffic(2 * c + 1, 0, 0);
+    wait_carrier(c, 24);
+    carrier_reset(c, 200.0);
+    wait_state(c, ST_RUNNING, "carrier reset");
+  endtask
+
+  // With both live sets cleared a stop saves nothing and a restart reloads
+  // nothing, and the branch without traffic is drained at once. With one
+  // live set valid, that branch alone is saved, and the gate must wait for
+  // its 16 bank writes.
+  task automatic stop_cleared_sets(input int c);
+    clear_carrier(c);
+    for (int i = 0; i < 4; i++) begin
+      int busy;
+      busy = 2 * c + (i % 2);
+      set_traffic(busy, 1, (i + c) % 4);
+      wait_valid(busy, 4 + i);
+      stop_carrier(c);
+      set_traffic(busy, 0, 0);
+      start_carrier(c);
+      expect_rd(breg(busy, O_PROFILE), 0, 32'h3ff, "PROFILE after a stop with a cleared live set");
+    end
+    for (int b = 2 * c; b < 2 * c + 2; b++) begin
+      clear_carrier(c);
+      set_profile(b, 3);
+      set_adapt(b, 2'b11);
+      set_traffic(2 * c, 1, 1);
+      set_traffic(2 * c + 1, 1, 3);
+      wait_valid(b, 60);
+      stop_carrier(c);
+      start_carrier(c);
+      check_bank(b, 3, "set saved with the other live set cleared");
+      expect_rd(breg(4 * c + 1 - b, O_PROFILE), 0, 32'h3ff, "PROFILE of the branch without a live set");
+    end
+    for (int b = 2 * c; b < 2 * c + 2; b++) begin
+      set_profile(b, 3);
+      set_adapt(b, 2'b11);
+    end
+  endtask
+
   task automatic run_stop_restart();
     power_up(200.0, 100.0);
     for (int b = 0; b < 4; b++)
@@ -677,28 +775,23 @@ module fdc_tb;
     set_traffic(3, 1, 1);
     wait_valid(2, 40);
     wait_valid(3, 40);
-    for (int i = 0; i < 8; i++) begin
-      stop_carrier(1);
-      expect_refused(breg(2 + i % 2, O_PROFILE), 1, "access to a stopped carrier");
-      if (i == 3) begin
-        clk_on[1] = 0;
-        wr(A_CTRL_C0 + 1, 0);
-        for (int b = 2; b < 4; b++)
-          sb[b].restarted();
-        #(1000.0 * period_ns);
-        expect_rd(A_STATUS, ST_STARTING << 4, 32'h70, "STATUS while clk_c1 is absent");
-        expect_refused(bwin(2, 5), 1, "window access while carrier 1 is starting");
-        clk_on[1] = 1;
-        start_carrier(1);
-      end
-      else
-        start_carrier(1);
-      measure_restart(1);
-      wait_valid(2, 100 + 40 * i);
-      wait_valid(3, 100);
-    end
+
+    note("carrier 1 stopped and restarted with carrier 0 in traffic");
+    for (int i = 0; i < 8; i++)
+      stop_restart_once(1, (i % 4 == 1) ? 2 : (i % 4 == 3) ? 3 : -1, i, i == 3);
+
+    note("carrier 0 stopped and restarted with carrier 1 in traffic");
+    for (int i = 0; i < 4; i++)
+      stop_restart_once(0, (i == 1) ? 0 : (i == 3) ? 1 : -1, i + 1, 0);
+
     check_bank(2, 3, "saved set after the restarts");
     check_bank(3, 3, "saved set after the restarts");
+
+    note("stops with cleared live sets");
+    for (int c = 0; c < 2; c++)
+      stop_cleared_sets(c);
+    for (int b = 0; b < 4; b++)
+      wait_valid(b, 20);
     while (cyc[0] < 40000)
       wait_carrier(0, 100);
     $display("FIGURE restart_cycles %0d", restart_max);
@@ -793,17 +886,25 @@ module fdc_tb;
     check_error(0, "register reset while carrier 1 is in reset");
     resume_carrier(1, 1, 2);
 
-    note("register reset with carrier 1 stopped");
-    stop_carrier(1);
-    cfg_reset(100.0);
-    expect_rd(A_STATUS, ST_STOPPED << 4, 32'h77, "STATUS after the register reset with carrier 1 stopped");
-    rd(A_CTRL_C0 + 1, data);
-    if (data > 1)
-      fail($sformatf("CTRL_C1 reads %h after the register reset", data));
-    start_carrier(1);
-    measure_restart(1);
-    for (int b = 0; b < 4; b++)
-      wait_valid(b, sb[b].last_n - N_VALID + 20);
+    // STATUS is read in the first register cycle after the reset ends.
+    for (int c = 0; c < 2; c++) begin
+      note($sformatf("register reset with carrier %0d stopped", c));
+      stop_carrier(c);
+      cfg_reset(100.0);
+      expect_rd(A_STATUS, ST_STOPPED << (4 * c), '1,
+                $sformatf("STATUS after the register reset with carrier %0d stopped", c));
+      expect_refused(breg(2 * c + 1, O_SYMCOUNT), c, "access to the stopped carrier after the register reset");
+      rd(A_CTRL_C0 + 12'(c), data);
+      if (data > 1)
+        fail($sformatf("CTRL_C%0d reads %h after the register reset", c, data));
+      expect_rd(breg(3 - 2 * c, O_PROFILE), 32'h201, 32'h3ff, "access to the running carrier after the register reset");
+      wr(A_CTRL_C0 + 12'(c), 32'd1);
+      check_error(0, "stop request to the carrier stopped before the register reset");
+      start_carrier(c);
+      measure_restart(c);
+      for (int b = 0; b < 4; b++)
+        wait_valid(b, sb[b].last_n - N_VALID + 20);
+    end
     finish_run();
   endtask
 
@@ -918,6 +1019,7 @@ module fdc_tb;
       join
       wait_cfg(30);
       carrier_state(c, state, in_reset);
+      check_state_access(c, state, "register reset in a stop command");
       if (state == ST_STOPPED) begin
         for (int i = b; i < b + 2; i++) begin
           sb[i].stopped();
@@ -932,6 +1034,7 @@ module fdc_tb;
         join
         wait_cfg(30);
         carrier_state(c, state, in_reset);
+        check_state_access(c, state, "register reset in a run command");
         if (state == ST_STOPPED)
           start_carrier(c);
         else if (state != ST_RUNNING)
@@ -944,6 +1047,18 @@ module fdc_tb;
           sb[i].stop_allowed = 0;
       check_error(0, "register reset in a stop or run command");
     end
+  endtask
+
+  // The state that STATUS shows after a register reset must match the
+  // carrier: a running carrier performs an access, a stopped one refuses it.
+  task automatic check_state_access(input int c, input int state, input string what);
+    logic [31:0] data;
+    if (state == ST_RUNNING) begin
+      rd(breg(2 * c, O_SYMCOUNT), data);
+      check_error(0, $sformatf("%s, access with STATUS showing carrier %0d running", what, c));
+    end
+    else if (state == ST_STOPPED)
+      expect_refused(breg(2 * c, O_SYMCOUNT), c, $sformatf("%s, access with STATUS showing carrier %0d stopped", what, c));
   endtask
 
   task automatic run_reset_length();
@@ -1034,6 +1149,41 @@ module fdc_tb;
   // Run: profile
   // ==========================================================================
 
+  // The live set write is refused, the reads are performed, and a window
+  // access waits for the swap. Profile q is the other one of 1 and 2.
+  task automatic access_during_change(input int b);
+    logic [31:0] data;
+    int          c;
+    int          p;
+    int          q;
+    c = carrier_of(b);
+    p = sb[b].live_profile;
+    q = (p == 1) ? 2 : 1;
+    slow[c] = 20.0;
+    wait_carrier(c, 2);
+    sb[b].change_begin(q, 0);
+    wr(breg(b, O_PROFILE), q);
+    expect_rd(breg(b, O_PROFILE), 32'h300 | p, 32'h30f, "PROFILE during a change");
+    wr(breg(b, O_PROFILE), 0);
+    check_error(e_access(c), "PROFILE write during a change");
+    wr(breg(b, O_LIVE + 9), 32'h0000_1111);
+    check_error(e_access(c), "live set write during a change");
+    expect_rd(breg(b, O_LIVE + 12), sb[b].mdl.mask_word(12, sb[b].bank[q][12]), '1, "live word read during a change");
+    rd(breg(b, O_SYMCOUNT), data);
+    check_error(0, "register reads during a change");
+    expect_rd(bwin(b, 16 * q + 3), sb[b].bank[q][3], '1, "window read of the new slot during a change");
+    wr(bwin(b, 16 * p + 4), 32'h0102_0304);
+    sb[b].bank_write(16 * p + 4, 32'h0102_0304);
+    do
+      rd(breg(b, O_PROFILE), data);
+    while (data[8]);
+    rd(breg(b, O_STATUS), data);
+    sb[b].change_resolve(int'(data[31:16]));
+    slow[c] = 1.0;
+    wait_valid(b, sb[b].last_n - N_VALID + 40);
+    check_bank(b, p, "old slot after a change with a window write");
+  endtask
+
   task automatic run_profile();
     logic [31:0] data;
     logic [31:0] set0_words [16];
@@ -1061,27 +1211,27 @@ module fdc_tb;
     expect_rd(breg(0, O_STATUS), data, 32'hffff_0000, "SWAP_SYM after a write of the live profile");
     check_error(0, "PROFILE write of the live profile");
 
-    note("accesses during a change, with carrier 0 slowed so that they meet it");
-    slow[0] = 20.0;
-    wait_carrier(0, 2);
-    sb[1].change_begin(2, 0);
-    wr(breg(1, O_PROFILE), 2);
-    expect_rd(breg(1, O_PROFILE), 32'h301, 32'h30f, "PROFILE during a change");
-    wr(breg(1, O_PROFILE), 0);
-    check_error(e_access(0), "PROFILE write during a change");
-    wr(breg(1, O_LIVE + 9), 32'h0000_1111);
-    check_error(e_access(0), "live set write during a change");
-    expect_rd(bwin(1, 32 + 3), sb[1].bank[2][3], '1, "window read of the new slot during a change");
-    wr(bwin(1, 16 + 4), 32'h0102_0304);
-    sb[1].bank_write(16 + 4, 32'h0102_0304);
-    do
-      rd(breg(1, O_PROFILE), data);
-    while (data[8]);
-    rd(breg(1, O_STATUS), data);
-    sb[1].change_resolve(int'(data[31:16]));
-    slow[0] = 1.0;
-    wait_valid(1, sb[1].last_n - N_VALID + 40);
-    check_bank(1, 1, "old slot after a change with a window write");
+    note("accesses during a change, with the carrier slowed so that they meet it");
+    for (int b = 0; b < 4; b++)
+      access_during_change(b);
+
+    note("changes between profile numbers one bit apart, every bit both ways");
+    for (int b = 0; b < 4; b++) begin
+      int p;
+      p = sb[b].live_profile;
+      for (int i = 0; i < 8; i++) begin
+        p = p ^ (1 << (i % 4));
+        if (!sb[b].bank_known[p])
+          write_set(b, p, 3 + p % 3);
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      for (int b = 0; b < 4; b++)
+        set_profile(b, sb[b].live_profile ^ (1 << (i % 4)));
+      for (int b = 0; b < 4; b++)
+        wait_valid(b, sb[b].last_n - N_VALID + 16);
+    end
+    check_error(0, "changes between profile numbers one bit apart");
 
     note("live-set-valid rules after a carrier reset");
     for (int i = 0; i < 16; i++)
@@ -1141,6 +1291,52 @@ module fdc_tb;
 
   logic [11:0] bad_addr [12] = '{12'h006, 12'h007, 12'h0ff, 12'h104, 12'h10f, 12'h120,
                                  12'h1ff, 12'h500, 12'h7ff, 12'hc00, 12'hfff, 12'h020};
+
+  // Symbols sixteen cycles apart are late but never leave the branch idle.
+  // The shadow set is then full long before symbol m + 11, so SWAP_SYM shows
+  // that the swap waits for the symbol count. Without valid outputs the
+  // model is not followed, and a carrier reset ends the scenario.
+  task automatic swap_at_slow_symbols(input int c);
+    logic [31:0] count_low;
+    logic [31:0] count_high;
+    logic [31:0] data;
+    int          n;
+    for (int b = 2 * c; b < 2 * c + 2; b++)
+      set_traffic(b, 0, 0);
+    wait_carrier(c, 24);
+    carrier_reset(c, 200.0);
+    wait_state(c, ST_RUNNING, "carrier reset");
+    for (int b = 2 * c; b < 2 * c + 2; b++) begin
+      set_profile(b, 3);
+      for (int i = 0; i < 100; i++)
+        gaps[b].push_back(16);
+    end
+    wait_carrier(c, 16 * 8);
+    for (int b = 2 * c; b < 2 * c + 2; b++) begin
+      rd(breg(b, O_SYMCOUNT), count_low);
+      wr(breg(b, O_PROFILE), 2);
+      rd(breg(b, O_SYMCOUNT), count_high);
+      n = 0;
+      do begin
+        rd(breg(b, O_PROFILE), data);
+        n++;
+      end while (data[8] && n < 500);
+      rd(breg(b, O_STATUS), data);
+      if (data[31:16] < count_low[15:0] + 11 || data[31:16] > count_high[15:0] + 12)
+        fail($sformatf("branch %0d: SWAP_SYM %0d of a change written between symbol counts %0d and %0d",
+                       b, data[31:16], count_low[15:0], count_high[15:0]));
+    end
+    for (int b = 2 * c; b < 2 * c + 2; b++) begin
+      gaps[b].delete();
+      gap_left[b] = 0;
+    end
+    wait_carrier(c, 24);
+    carrier_reset(c, 200.0);
+    wait_state(c, ST_RUNNING, "carrier reset");
+    for (int b = 2 * c; b < 2 * c + 2; b++)
+      write_set(b, 3, 3);
+    check_error(0, "changes with late symbols");
+  endtask
 
   task automatic run_regs();
     logic [31:0] data;
@@ -1241,6 +1437,11 @@ module fdc_tb;
     expect_rd(breg(3, O_STATUS), 1, 32'h3, "refill done");
     check_error(0, "symbol count and cadence");
 
+    note("swap symbol of a change with symbols sixteen cycles apart");
+    for (int c = 0; c < 2; c++)
+      swap_at_slow_symbols(c);
+    set_traffic(3, 1, 1);
+
     note("stopping: carrier 0 slowed so that the state can be seen");
     for (int b = 0; b < 2; b++) begin
       set_profile(b, 3);
@@ -1338,7 +1539,7 @@ module fdc_tb;
   // ==========================================================================
 
   task automatic run_saturation();
-    stress = 1'b1;
+    source = SRC_STRESS;
     power_up(200.0, 100.0);
     for (int b = 0; b < 4; b++) begin
       write_set(b, 4, 4);
@@ -1370,6 +1571,26 @@ module fdc_tb;
   endtask
 
   // ==========================================================================
+  // Run: low_level
+  // ==========================================================================
+
+  // Small transmit words and taps keep D between 2^11 and 2^16, where every
+  // bit of D above bit 7 can reach the mantissa of the reciprocal.
+  task automatic run_low_level();
+    source = SRC_QUIET;
+    power_up(200.0, 100.0);
+    for (int b = 0; b < 4; b++) begin
+      write_set(b, 6, 6);
+      set_profile(b, 6);
+      set_adapt(b, 2'b11);
+      set_traffic(b, 1, 3 - b);
+    end
+    for (int b = 0; b < 4; b++)
+      wait_valid(b, 900);
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // Run selection and watchdog
   // ==========================================================================
 
@@ -1382,8 +1603,10 @@ module fdc_tb;
     for (int b = 0; b < 4; b++)
       sb[b] = new(b, 6);
     $readmemh("tests/cases/stress.hex", stress_mem);
+    $readmemh("tests/cases/quiet.hex", quiet_mem);
     $readmemh("tests/cases/bank_sets.hex", set_mem);
-    if ($isunknown(traffic_mem[16383]) || $isunknown(stress_mem[4095]) || $isunknown(set_mem[383]))
+    if ($isunknown(traffic_mem[16383]) || $isunknown(stress_mem[4095]) || $isunknown(quiet_mem[4095])
+        || $isunknown(set_mem[4 * SETS * 16 - 1]))
       fail("stimulus files in tests/cases are missing or short");
     $display("INFO run %s, seed %0d, carrier period %.3f ns", test, seed, period_ns);
     case (test)
@@ -1395,6 +1618,7 @@ module fdc_tb;
       "profile":      run_profile();
       "regs":         run_regs();
       "saturation":   run_saturation();
+      "low_level":    run_low_level();
       default: begin
         fail($sformatf("unknown run %s", test));
         finish_run();
