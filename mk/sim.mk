@@ -14,7 +14,7 @@ SIM_SRAM    = $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bi
               $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
               $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 SIM_BENCH   = model/fdc_model_pkg.sv tb/fdc_tb_pkg.sv tb/fdc_tb.sv
-SIM_DATA    = tests/cases/traffic.hex tests/cases/stress.hex tests/cases/bank_sets.hex
+SIM_DATA    = tests/cases/traffic.hex tests/cases/stress.hex tests/cases/bank_sets.hex tests/cases/quiet.hex
 
 # one entry per run; commas separate the plusargs of a run
 SIM_RUNS    := test=workload test=stop_restart test=resets test=reset_length,seed=1 \

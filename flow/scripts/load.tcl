@@ -124,6 +124,12 @@ proc load_stage {checkpoint {corners {slow fast}}} {
 
 proc save_stage {stage} {
     global level_dir stage_start
+
+    # Cells added by scan and repair have no supply connection until the
+    # rules that the power grid stage stored are applied again.
+    if {[llength [[ord::get_db_block] getGlobalConnects]] > 0} {
+        global_connect
+    }
     write_db $level_dir/$stage.odb
     set handle [open $level_dir/$stage.time w]
     puts $handle [expr {[clock seconds] - $stage_start}]

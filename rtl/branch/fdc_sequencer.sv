@@ -79,6 +79,7 @@ module fdc_sequencer (
   logic        tag;
   logic        snap_once;
   logic        swap_once;
+  logic        swap_now;
   logic        write_issue;
   logic        read_issue;
   logic        refuse_live;
@@ -161,8 +162,19 @@ module fdc_sequencer (
   // Sequence state
   // ---------------------------------------------------------------------------
 
-  assign swap_accept = (state == S_SWAP) & accept & (remaining == 4'd0);
-  assign swap_once   = (state == S_SWAP) & idle & ~accept;
+  // The swap of an idle branch is taken one cycle after it is decided, so
+  // that the receive pin does not reach the live set's next-value logic. A
+  // symbol accepted in that cycle starts with the new set.
+  assign swap_now    = (state == S_SWAP) & idle & ~accept & ~swap_once;
+  assign swap_accept = (state == S_SWAP) & accept & (remaining == 4'd0) & ~swap_once;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      swap_once <= 1'b0;
+    end else begin
+      swap_once <= swap_now;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
