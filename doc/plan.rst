@@ -61,18 +61,28 @@ Cells and nets carry a 5% on-chip-variation derate, early and late.
 
 The design contains the following units, one module per file.
 
-================= ========= ================= ===============================================
-Unit              Level     Clock             Function
-================= ========= ================= ===============================================
-fdc_io            top       carrier, gated    boundary registers at the west and east pins
-fdc_basis (x2)    top       carrier, gated    linear, cubic and quintic basis words of both polarizations
-fdc_domain_ctrl   top       clk_cfg           stop and restart controller of one carrier
-fdc_agent (x2)    top       carrier, ungated  carrier agent: stop state, profiles, enables, sequences
-fdc_bridge (x2)   top       carrier, ungated  carrier half of the register bridge
-fdc_regport       top       clk_cfg           register port, decode, top registers, bridge requesters
-fdc_clock_root    top       root              scan mux, root gate and gate-enable flop of a carrier
-fdc_branch (x4)   partition clk               history, sparse taps, equalizer, adaptation, tap bank
-================= ========= ================= ===============================================
+==================== ========= ================= ===============================================
+Unit                 Level     Clock             Function
+==================== ========= ================= ===============================================
+fdc_io (x2)          top       carrier, gated    boundary registers at the west and east pins
+fdc_basis (x2)       top       carrier, gated    linear, cubic and quintic basis words of both polarizations
+fdc_domain_ctrl (x2) top       clk_cfg           stop and restart controller of one carrier
+fdc_agent (x2)       top       carrier, ungated  carrier agent: stop state, profiles, enables, sequences
+fdc_bridge (x2)      top       carrier, ungated  carrier half of the register bridge
+fdc_regport          top       clk_cfg           register port, decode and top registers
+fdc_bridge_request   top       clk_cfg           requesting half of a bridge, one per carrier
+fdc_clock_root (x2)  top       root              scan mux, root gate and gate-enable flop of a carrier
+fdc_branch (x4)      partition clk               partition top, agent control registers, field extraction
+fdc_symbol_control   partition clk               symbol acceptance, cadence, refill, stage and update flags
+fdc_history          partition clk               write pointer, read addresses, history copies
+fdc_estimate         partition clk               w * u products, estimate, regressor energy and reciprocal
+fdc_sparse_update    partition clk               proportionate NLMS step and coefficient updates
+fdc_equalizer        partition clk               equalizer, cancelled output and LMS updates
+fdc_complex_product  partition clk               complex product in three multiplies
+fdc_live_set         partition clk               live set registers, writes, updates and swap loads
+fdc_shadow_set       partition clk               shadow set behind a local clock gate
+fdc_sequencer        partition clk               SAVE, LOAD and CHANGE, bank port, register access
+==================== ========= ================= ===============================================
 
 SRAMs, clock gates, clock muxes, synchronizers and the reset gate sit behind
 wrapper modules (``fdc_sram_hist``, ``fdc_sram_bank``, ``fdc_clock_gate``,

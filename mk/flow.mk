@@ -81,8 +81,7 @@ $(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/detail_place.odb $(FLOW_DIR)/scripts/image
 	env $$(call flow_env,$(1)) $(OPENROAD_RUN) $(FLOW_DIR)/scripts/image.tcl \
 	    > $(BUILD)/$(1)/image.log 2>&1
 	env $$(call flow_env,$(1)) QT_QPA_PLATFORM=offscreen klayout -zz \
-	    -rd def_file=$(BUILD)/$(1)/image.def -rd lefs=$(BUILD)/$(1)/image.lefs -rd png=$$@ \
-	    -rd lyp=$$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	    -rd boxes=$(BUILD)/$(1)/image.boxes -rd png=$$@ \
 	    -r $(FLOW_DIR)/scripts/image.py >> $(BUILD)/$(1)/image.log 2>&1
 
 .PHONY: synth-$(1) floorplan-$(1) macros-$(1) pdn-$(1) scan-$(1) global-place-$(1) \
@@ -113,16 +112,25 @@ $(foreach level,fdc_branch gridley_fdc,$(foreach stage,$(FLOW_STAGES),$(eval $(c
 # Partition views for the top
 # ----------------------------------------------------------------------------
 
-# Each corner's timing model is written in a session of its own, because a
-# session with several corners gives every view the slow clock-to-output.
-$(BUILD)/fdc_branch/abstract.digest: FORCE $(BUILD)/fdc_branch/detail_place.odb
+# The views come from the placed partition, so that the top can start early,
+# or with FLOW_ABSTRACT_SOURCE=final from the routed one. Each corner's timing
+# model is written in a session of its own, because a session with several
+# corners gives every view the slow clock-to-output.
+FLOW_ABSTRACT_SOURCE ?= detail_place
+FLOW_ABSTRACT_INPUTS := $(BUILD)/fdc_branch/$(FLOW_ABSTRACT_SOURCE).odb \
+                        $(if $(filter final,$(FLOW_ABSTRACT_SOURCE)),$(BUILD)/fdc_branch/final.spef)
+
+$(BUILD)/fdc_branch/final.spef: $(BUILD)/fdc_branch/final.odb
+
+$(BUILD)/fdc_branch/abstract.digest: FORCE $(FLOW_ABSTRACT_INPUTS)
 	$(call flow_digest,$(FLOW_DIR)/scripts/load.tcl $(FLOW_DIR)/scripts/abstract.tcl \
 	    $(FLOW_DIR)/settings/fdc_branch.tcl $(FLOW_SDC_fdc_branch) \
-	    $(BUILD)/fdc_branch/detail_place.odb)
+	    $(FLOW_ABSTRACT_INPUTS))
 
-$(FLOW_BLOCK_VIEWS) &: $(BUILD)/fdc_branch/abstract.digest $(BUILD)/fdc_branch/detail_place.odb
+$(FLOW_BLOCK_VIEWS) &: $(BUILD)/fdc_branch/abstract.digest $(FLOW_ABSTRACT_INPUTS)
 	for corner in $(FLOW_CORNERS); do \
-	    env $(call flow_env,fdc_branch) CORNER=$$corner $(OPENROAD_RUN) \
+	    env $(call flow_env,fdc_branch) CORNER=$$corner ABSTRACT_SOURCE=$(FLOW_ABSTRACT_SOURCE) \
+	        $(OPENROAD_RUN) \
 	        $(FLOW_DIR)/scripts/abstract.tcl > $(BUILD)/fdc_branch/abstract_$$corner.log 2>&1 \
 	        || { tail -20 $(BUILD)/fdc_branch/abstract_$$corner.log; exit 1; }; \
 	done
@@ -130,3 +138,61 @@ $(FLOW_BLOCK_VIEWS) &: $(BUILD)/fdc_branch/abstract.digest $(BUILD)/fdc_branch/d
 abstract-fdc_branch: $(FLOW_BLOCK_VIEWS)
 
 .PHONY: abstract-fdc_branch
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing, fill and GDS
+# ----------------------------------------------------------------------------
+
+FLOW_ROUTE_STAGES             := cts global_route detail_route final
+FLOW_PREVIOUS_cts             := detail_place
+FLOW_PREVIOUS_global_route    := cts
+FLOW_PREVIOUS_detail_route    := global_route
+FLOW_PREVIOUS_final           := detail_route
+
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+FLOW_GDS_fdc_branch  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                       $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
+                       $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
+FLOW_LEF_fdc_branch  = $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
+                       $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+                       $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+FLOW_GDS_gridley_fdc = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                       $(BUILD)/fdc_branch/final.gds
+FLOW_LEF_gridley_fdc = $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
+                       $(BUILD)/fdc_branch/fdc_branch.lef
+
+# The SRAM views hold empty placeholder cells, which the stream writer may
+# leave empty.
+FLOW_GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+define flow_route_level
+
+cts-$(1): $(BUILD)/$(1)/cts.odb
+global-route-$(1): $(BUILD)/$(1)/global_route.odb
+route-$(1): $(BUILD)/$(1)/detail_route.odb
+final-$(1): $(BUILD)/$(1)/final.odb
+gds-$(1): $(BUILD)/$(1)/final.gds
+
+# The layer technology names its LEF files relative to the DEF's folder,
+# so it is written there.
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(filter $(BUILD)/%,$(FLOW_GDS_$(1)))
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(FLOW_PLATFORM)/sg13g2.lyt --output $(BUILD)/$(1)/final.lyt \
+	    --lef-files $(FLOW_LEF_$(1)) --reference-dir $(BUILD)/$(1) \
+	    --map-files $(FLOW_PLATFORM)/sg13g2.map
+	GDS_ALLOW_EMPTY='$(FLOW_GDS_EMPTY)' QT_QPA_PLATFORM=offscreen klayout -zz \
+	    -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/final.def \
+	    -rd in_files="$(FLOW_GDS_$(1))" -rd seal_file= -rd layer_map= \
+	    -rd tech_file=$(BUILD)/$(1)/final.lyt -rd out_file=$(BUILD)/$(1)/final.new.gds \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/gds.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
+	@if grep -E '^\[(ERROR|WARNING)\]|[Ww]arning' $(BUILD)/$(1)/gds.log | grep -v GDS_ALLOW_EMPTY; then \
+	    echo "stream warnings in $(BUILD)/$(1)/gds.log"; rm -f $(BUILD)/$(1)/final.new.gds; exit 1; fi
+	mv -f $(BUILD)/$(1)/final.new.gds $$@
+
+.PHONY: cts-$(1) global-route-$(1) route-$(1) final-$(1) gds-$(1)
+
+endef
+
+$(foreach level,fdc_branch gridley_fdc,$(eval $(call flow_route_level,$(level))))
+$(foreach level,fdc_branch gridley_fdc,$(foreach stage,$(FLOW_ROUTE_STAGES),$(eval $(call flow_stage,$(level),$(stage)))))

@@ -1,20 +1,42 @@
 # ----------------------------------------------------------------------------
-# image.tcl: placed design as DEF for the layout picture
+# image.tcl: outlines of a placed level for its picture
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/scripts/load.tcl
 
 read_libraries {slow}
 read_db $level_dir/detail_place.odb
-write_def $level_dir/image.def
 
-set lefs [list $platform_dir/lef/sg13g2_tech.lef $platform_dir/lef/sg13g2_stdcell.lef]
-foreach master $sram_masters {
-    lappend lefs $lib_dir/sg13g2_sram/lef/$master.lef
+set block [ord::get_db_block]
+set handle [open $level_dir/image.boxes w]
+
+# Die, cells and macros
+set die [$block getDieArea]
+puts $handle "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+foreach inst [$block getInsts] {
+    set box  [$inst getBBox]
+    set kind cell
+    if {[[$inst getMaster] isBlock]} {
+        set kind macro
+    }
+    puts $handle "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
-foreach master $block_masters {
-    lappend lefs $::env(BLOCK_DIR)/$master.lef
+
+# Supply straps on the top layers
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia]} {
+                continue
+            }
+            set layer [[$wire getTechLayer] getName]
+            if {$layer in {TopMetal1 TopMetal2}} {
+                puts $handle "$layer [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]"
+            }
+        }
+    }
 }
-set handle [open $level_dir/image.lefs w]
-puts $handle [join $lefs \n]
 close $handle

@@ -97,7 +97,9 @@ module fdc_equalizer (
   logic signed [32:0] main_product_im;
 
   // Each product is negated, because the output subtracts y[n].
-  fdc_complex_product u_tap_product (
+  fdc_complex_product #(
+    .LATE_COEF (1'b1)
+  ) u_tap_product (
     .clk        (clk),
     .rst_n      (rst_n),
     .load       (|stage[6:4]),

@@ -1,0 +1,99 @@
+=================================
+gridley-fdc integration notes
+=================================
+
+1 Block
+=======
+
+``gridley_fdc`` is one hard block for the modem's baseband die. It takes the
+transmit observations and receive samples of four branches on its west edge,
+gives the cancelled samples on its east edge, and is controlled through a
+32-bit request/acknowledge register port on its south edge. Clocks, resets
+and scan enter on the north edge. The ports, registers and the outcome of
+every access are specified in the interface specification, and the function
+and timing in the block plan.
+
+2 Clocks and resets
+===================
+
+2.1 Clocks
+----------
+
+The block needs the clocks below. The carrier clocks and ``clk_cfg`` are
+asynchronous to each other, and the block times no path between them except
+through its synchronizers.
+
+========== ========= =========================================================
+Clock      Period    Notes
+========== ========= =========================================================
+clk_c0     7.518 ns  carrier-0 converter PLL
+clk_c1     7.518 ns  carrier-1 converter PLL; may stop only while carrier 1 shows stopped
+clk_cfg    40 ns     control processor
+scan_clk   20 ns     scan shift only, with test_mode = 1
+========== ========= =========================================================
+
+Port budgets count from the mean clock arrival at the block's port
+registers, not from the clock pin. The carrier clock's insertion delay from
+the pin to those registers must therefore be added by the integrator when the
+budgets are turned into pin timing. Its value is published here once the
+clock trees are built and signed off; until then the plan's budget of at most
+5.1 ns (derated, slow corner) stands.
+
+2.2 Resets
+----------
+
+Each reset pin is asynchronous, active low, and synchronized inside the block.
+It must be held low for the minimum time below, with its clock running when
+it is released.
+
+=========== ========== =================================================
+Reset       Minimum    Clears
+=========== ========== =================================================
+rst_c0_n    160 ns     carrier 0: agent, boundary registers, basis, branches 0 and 1
+rst_c1_n    160 ns     carrier 1: agent, boundary registers, basis, branches 2 and 3
+rst_cfg_n   80 ns      register port, controllers, requesting bridge halves
+=========== ========== =================================================
+
+A reset of one domain leaves the others running. At power-up all three are
+asserted together.
+
+3 Software sequences
+====================
+
+3.1 Bring-up
+------------
+
+After the resets, software writes the bank sets of each branch through its
+tap bank window (16 words per profile), sets the step fields, selects a
+profile by writing ``PROFILE`` (which loads the set because the live set is
+not yet valid), waits for ``PROFILE.busy`` to clear and enables adaptation
+through ``ADAPT``. Outputs become valid 260 symbols after the first symbol
+that the branch accepts.
+
+3.2 Carrier retune
+------------------
+
+To retune carrier N, software writes 1 to ``CTRL_CN`` and polls ``STATUS``
+until the carrier shows stopped. The carrier's live sets have then been saved
+into their profiles' bank slots and its outputs are idle. ``clk_cN`` may now
+stop. Software then writes 0 to ``CTRL_CN``. The restart completes once
+``clk_cN`` runs again, and ``STATUS`` shows running. The first valid output
+of each branch follows within 1,100 cycles of that acknowledge. Register
+accesses to a carrier that is stopping, stopped or starting are refused at
+once and set ``ERROR.access_cN``.
+
+4 Hand-off views
+================
+
+The Makefile builds the views below from the committed sources. The results
+that are not yet signed off are listed in the README.
+
+=============================== =================================================
+View                            Make target and file
+=============================== =================================================
+synthesized netlist             ``synth-LEVEL``: build/LEVEL/synth.v
+placed database and netlist     ``place-LEVEL``: build/LEVEL/detail_place.odb, placed.v
+partition abstract              ``abstract-fdc_branch``: build/fdc_branch/fdc_branch.lef
+partition timing models         ``abstract-fdc_branch``: build/fdc_branch/fdc_branch_{slow,typ,fast}.lib
+constraints                     constraints/LEVEL.{func,shift}.sdc
+=============================== =================================================
