@@ -29,7 +29,7 @@ signoff-lock:
 	signoff lock
 
 $(CI_TARGETS): ci-signoff-%:
-	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_VARS_$*) --only lock,design,bench --out $(SIGNOFF_OUT)/$*.ci
+	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_VARS_$*) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/$*.ci
 
 $(EARLY_TARGETS): early-%:
 	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_VARS_$*) --early $(call early_input,$*) --out $(SIGNOFF_OUT)/$*.early
