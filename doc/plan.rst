@@ -777,3 +777,41 @@ partitions 2 and 3 and the ``clk_c1`` top logic, and chain 8 holds the
 ``clk_cfg`` logic. No chain crosses a clock root, so no lockup latch is
 needed. Local clock gates take ``scan_en`` as test enable and the root gates
 take ``test_mode``.
+
+11 Sizes from synthesis
+=======================
+
+11.1 Cell counts and NTAPS
+--------------------------
+
+The partition was synthesized at three tap counts with the project flow.
+Logic cells exclude buffers and ties. The sparse products are shared by the
+three slots of each history copy, so four to six taps use the same datapath
+and only a third copy (seven or eight taps) adds one.
+
+====== ============== ============ ======= ====================
+NTAPS  History copies Total cells  Flops   SRAMs (four branches)
+====== ============== ============ ======= ====================
+4      2              63,280       4,183   12
+6      2              63,794       4,366   12
+8      3              83,275       5,451   16
+====== ============== ============ ======= ====================
+
+``NTAPS`` stays at 6. It gives the planned 12 SRAMs, and four taps would
+save under 1% of the cells while giving up two taps. At six taps the
+partition has 61,053 logic cells (4,366 flops) and the top 18,451 logic
+cells (1,852 flops), 262,663 logic cells in all against the estimate of
+86,000. The estimate assumed compact multipliers. Without a full-adder cell
+in the library, and with every product split into two register stages for
+the clock, the twenty real products of a branch make up most of its cells.
+The partition is therefore over the size bar of the specification (54,000
+logic cells), which stands as an open item.
+
+11.2 Outlines
+-------------
+
+The partition's cell area after synthesis is 835,292 um2, with 235,850 um2
+of SRAM. At 54% starting utilization and two to one this gives a partition
+of 2012.16 x 1020.60 um. The top is then 2341.44 x 4183.20 um: a west column
+of at least 300 um for the top logic, four partitions with 20 um channels,
+and the 25 um east strip.

@@ -1,0 +1,30 @@
+========
+Run list
+========
+
+Every run below is in mode func at the slow corner (1.08 V, 125 C) with the
+5% derate and 3% setup uncertainty of the SDC. Hold is at the fast corner,
+with ideal clocks before a tree exists. No run has reached routing yet, so
+there is no DRC count yet. Area is the placed design area, cells and macros
+(the partitions count as macros at the top). Records exist for the runs that decided something.
+
+======= ============ ================== ========== ========== ========== ========= ============ ========================
+Run     Level        Stage reached      WNS (ns)   TNS (ns)   Hold (ns)  Overflow  Area (mm2)   Record
+======= ============ ================== ========== ========== ========== ========= ============ ========================
+s01     fdc_branch   synthesis          -2.2       n/a        n/a        n/a       n/a          s01_product_stages.rst
+p01     fdc_branch   detailed placement -2.870     -682.1     -0.469     none      1.230        p01_mapping.rst
+p02     fdc_branch   detailed placement -0.301     -5.1       -0.524     none      1.092        p01_mapping.rst
+p03     fdc_branch   detailed placement -1.703     -14.7      -0.536     none      1.231        p03_wireload.rst
+p04     fdc_branch   detailed placement -1.571     -42.9      -0.534     none      1.231        p03_wireload.rst
+p05     fdc_branch   detailed placement -2.064     -21.5      -0.546     none      1.215        p05_control_paths.rst
+p06     fdc_branch   detailed placement -2.572     -66.3      -0.533     none      1.212        p05_control_paths.rst
+p07     fdc_branch   detailed placement -0.387     -5.3       -0.525     none      1.214        p05_control_paths.rst
+p08     fdc_branch   detailed placement -0.594     -55.9      -0.385     none      1.236        p05_control_paths.rst
+t01     gridley_fdc  detailed placement -22.630    -3061.8    0.049      none      8.849        t01_top_column.rst
+t02     gridley_fdc  detailed placement -0.884     -14.0      0.051      none      8.836        t01_top_column.rst
+t03     gridley_fdc  detailed placement -8.081     -58.2      0.060      none      8.539        t01_top_column.rst
+======= ============ ================== ========== ========== ========== ========= ============ ========================
+
+Runs p01 to p04 and t01 to t02 came before the ABC sizing fix of record
+p03, so their cell counts include ABC's buffers. Run s01 is the worst
+synthesized stage (9.25 ns) against the period, with ideal clocks.

@@ -1,0 +1,101 @@
+# gridley-fdc
+
+gridley-fdc is the same-frequency full-duplex echo canceller of a dual-carrier
+backhaul modem. Two carriers (40 MHz channels, 33.25 Mbaud) with two
+polarizations each give four receive branches. Each branch subtracts an
+estimate of its own transmitter's echo, formed from linear, cubic and quintic
+bases of the transmit signal through six sparse taps (proportionate NLMS) and
+a four-tap residual equalizer (LMS), and passes one cancelled 24-bit complex
+sample every four cycles to the demodulator. The block is built for IHP
+SG13G2 at 133 MHz with its own Yosys and OpenROAD flow: four copies of one
+hardened partition (`fdc_branch`, three SRAMs each) under a top level
+(`gridley_fdc`) that holds the boundary registers, the basis generators, the
+clock stop and restart control of both carrier clocks and the register port.
+
+![placed partition](runs/fdc_branch_placed.png)
+
+The picture shows the placed partition: history copies A (north-west) and B
+(south-west), the tap bank (north-east), the logic between them and the
+TopMetal1 straps.
+
+## Status
+
+The design is **not signed off**. Both levels are synthesized at full size
+and placed; no clock tree, routing, GDS or full `signoff run` exists yet, so
+every layout and timing sign-off item is open. The RTL is not frozen. The
+open items stand in `signoff/pending` with their figures:
+
+- placed setup at the slow corner misses the goal of -0.38 ns: partition
+  -0.594 ns (run p08), top -8.081 ns (run t03, a rebuffer chain on one basis
+  path; -0.884 ns in run t02);
+- the partition has 61,053 logic cells against the size bar of 54,000;
+- the top's `levels` check waits for a whole sign-off run of the partition.
+
+The project's own checks that stand in for what the sign-off command does not
+measure (scan shift simulation, clock insertion and skew, flat timing across
+the hierarchy, the IR-drop sum of the two levels) need a clock tree and
+routing and have not been written yet.
+
+## Targets and results
+
+The table gives each target of the specification, the result measured so
+far and the run that gave it. Bench runs are named by their plusargs
+(`make sim`), layout runs by their entry in `runs/runs.rst`.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Clock, carrier domains | 133 MHz (7.518 ns) | placed WNS -0.594 ns partition, -8.081 ns top; not signed off | runs p08, t03 |
+| Throughput | 1 sample per branch every 4 cycles | 4 cycles, every branch | bench `test=workload` |
+| Receive-to-output latency | fixed, equal, at most 16 cycles | 15 cycles in every branch and at every polarization phase | bench `test=workload`, `test=phases` |
+| Symbol error to updated taps | at most 12 cycles | 3 to 6 cycles (cycle table, RTL write-back assertions) | bench, every run |
+| Stop-restart run, 40,000 cycles | carrier 0 no mismatch; carrier 1 bit-exact, first output within 1,100 cycles | 0 mismatches; bit-exact; 1,021 cycles | bench `test=stop_restart` |
+| Setup and hold, all functional clocks | met, slow and fast, with OCV | not measured on a clock tree | open |
+| Recovery and removal, every reset pin | met, both modes, all corners | not measured on a clock tree | open |
+| Skew per carrier domain | at most 0.7 ns | not measured | open |
+| Insertion delay | at most 5.1 ns | not measured | open |
+| Starting utilization | 54% per partition | 53.9% (2012.16 x 1020.60 um) | run p08 |
+| Top channels | at most 25 um | 20 um channels, 25 um east strip | run t03 |
+| Static IR drop | at most 3% per rail | not measured | open |
+| SRAMs | 12 | 12 (three per partition) | synthesis |
+| Cells | about 86,000 | 262,663 logic cells (4 x 61,053 + 18,451) | synthesis, plan 11.1 |
+| Mutants (sign-off) | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | `signoff run --only mutants` |
+| Coverage (sign-off) | 90% lines and branches | passed | `signoff run --only coverage` |
+| Sign-off subset at both levels | lock, design, bench | passed | `make ci-signoff` |
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| doc/ | block plan (specification), interface specification, design review, integration notes |
+| rtl/ | SystemVerilog: `common/` wrappers, `branch/` the partition, `top/` the top level |
+| model/ | bit-exact reference model (SystemVerilog package) |
+| tb/ | self-checking top-level testbench |
+| tests/ | generated stimulus with its generator (`cases/`), four-state check (`xcheck/`) |
+| constraints/ | SDC by level and mode (`func`, `shift`) |
+| flow/ | Yosys and OpenROAD scripts, one per stage, and settings per level |
+| scripts/ | project checks that the sign-off command does not make |
+| signoff/ | sign-off configuration, locked limits and open items (`pending`) |
+| runs/ | run table, run records, layout pictures |
+| .ci/ | the CI entry point |
+
+## Tools
+
+The project needs the tools of the chip machine image: Yosys (with
+`read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3, the IHP
+SG13G2 kit in `$PDK_ROOT` and the platform files in `$FLOW_HOME`, and the
+machine's sign-off command `signoff`, which is the project's sign-off. Only a
+`SIGNOFF PASS` from it counts as signed off.
+
+## Use
+
+```
+make sim                    # testbench, every run, on the RTL
+make xcheck                 # four-state check of control outputs after reset
+make place-fdc_branch       # partition: synthesis to detailed placement
+make place-gridley_fdc      # top level on the placed partition's views
+make ci-signoff             # sign-off subset run in CI, and --early on each level
+bash .ci/run                # the test command: everything CI runs, in about 40 minutes
+```
+
+Every build goes to `build/` (`BUILD=` moves it). A stage reruns when the
+content of its inputs changes.
