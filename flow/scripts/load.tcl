@@ -127,8 +127,12 @@ proc save_stage {stage} {
 
     # Cells added by scan and repair have no supply connection until the
     # rules that the power grid stage stored are applied again.
-    if {[llength [[ord::get_db_block] getGlobalConnects]] > 0} {
+    # Kept cells are skipped by global_connect, so they are released for it.
+    set block [ord::get_db_block]
+    if {[llength [$block getGlobalConnects]] > 0} {
+        set released [release_kept_cells $block]
         global_connect
+        restore_kept_cells $released
     }
     write_db $level_dir/$stage.odb
     set handle [open $level_dir/$stage.time w]

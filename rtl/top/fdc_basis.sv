@@ -147,8 +147,8 @@ module fdc_basis (
   logic signed [17:0] cubic_low_q;
   logic [17:0]        p_square_high;
   logic [17:0]        p_square_low;
-  logic [9:0]         ci;
-  logic [9:0]         cq;
+  logic signed [24:0] cubic_sum_i;
+  logic signed [24:0] cubic_sum_q;
   logic [11:0]        p2;
   logic signed [11:0] x5_i;
   logic signed [11:0] x5_q;
@@ -210,16 +210,18 @@ module fdc_basis (
     end
   end
 
-  // Rounding of the cubic terms and p2
+  // Cubic sums and p2. The cubic terms are rounded one stage later, beside
+  // the quintic products, because the sum, rounding and saturation did not
+  // fit one cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ci <= '0;
-      cq <= '0;
-      p2 <= '0;
+      cubic_sum_i <= '0;
+      cubic_sum_q <= '0;
+      p2          <= '0;
     end else if (valid_pipe[3]) begin
-      ci <= round_sat10(join_signed(cubic_high_i, cubic_low_i));
-      cq <= round_sat10(join_signed(cubic_high_q, cubic_low_q));
-      p2 <= round_usat12(join_unsigned(p_square_high, p_square_low));
+      cubic_sum_i <= join_signed(cubic_high_i, cubic_low_i);
+      cubic_sum_q <= join_signed(cubic_high_q, cubic_low_q);
+      p2          <= round_usat12(join_unsigned(p_square_high, p_square_low));
     end
   end
 
@@ -237,8 +239,8 @@ module fdc_basis (
       quintic_low_i  <= x5_i * signed'({1'b0, p2[5:0]});
       quintic_high_q <= x5_q * signed'({1'b0, p2[11:6]});
       quintic_low_q  <= x5_q * signed'({1'b0, p2[5:0]});
-      ci_out         <= ci;
-      cq_out         <= cq;
+      ci_out         <= round_sat10(cubic_sum_i);
+      cq_out         <= round_sat10(cubic_sum_q);
     end
   end
 
