@@ -63,7 +63,8 @@
       "+test=profile",
       "+test=regs",
       "+test=saturation",
-      "+test=low_level"
+      "+test=low_level",
+      "+test=corners"
     ]
   },
   "spec": "doc/plan.rst",

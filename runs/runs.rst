@@ -23,6 +23,9 @@ p08     fdc_branch   detailed placement -0.594     -55.9      -0.385     none   
 t01     gridley_fdc  detailed placement -22.630    -3061.8    0.049      none      8.849        t01_top_column.rst
 t02     gridley_fdc  detailed placement -0.884     -14.0      0.051      none      8.836        t01_top_column.rst
 t03     gridley_fdc  detailed placement -8.081     -58.2      0.060      none      8.539        t01_top_column.rst
+t04     gridley_fdc  detailed placement -4.492     -121.2     0.060      none      8.539        t01_top_column.rst
+p09     fdc_branch   detailed placement -0.594     -55.9      -0.385     none      1.236        p05_control_paths.rst
+t05     gridley_fdc  detailed placement -5.582     -153.4     0.050      none      8.521        t01_top_column.rst
 ======= ============ ================== ========== ========== ========== ========= ============ ========================
 
 Runs p01 to p04 and t01 to t02 came before the ABC sizing fix of record

@@ -24,6 +24,8 @@ Run                          WNS (ns)   TNS (ns)
 t01 150 um, flop guides      -22.630    -3061.8
 t02 300 um, grown guides     -0.884     -14.0
 t03 as t02, new synthesis    -8.081     -58.2
+t04 rebuffer chains removed  -4.492     -121.2
+t05 cubic rounding retimed   -5.582     -153.4
 ============================ ========== ==========
 
 Run t03 repeated t02 on the netlist synthesized without ABC's wire-load
@@ -31,4 +33,27 @@ sizing and on the views of partition run p07. Setup repair built a chain of
 more than 20 ``rebuffer`` cells on one basis path
 (``u_basis_c0.cubic_high_i[2]`` to ``u_basis_c0.ci[1]``) and then failed on
 it. The partition's flow removes such chains after repair; run t04 does the
-same at the top.
+same at the top and ended at -4.492 ns on the basis generator's cubic sum,
+rounding and saturation, which shared one stage. Run t05 rounds the cubic
+terms one stage later (the quintic products leave that stage free, so the
+latency and D_MIN are unchanged) and places against partition run p09.
+
+Run t05's worst path, -5.582 ns, runs from the agent's branch select
+through the bridge's read mux to its acknowledge, with four long wires
+(each driven through a ``buf_16`` of 0.2 to 0.3 pF):
+
+.. code-block:: text
+
+   agent_branch_c0$_DFFE_PN0P_/Q    0.900
+   wire728/X (sg13g2_buf_16)        5.561
+   wire88/X (sg13g2_buf_16)         8.485
+   wire41/X (sg13g2_buf_16)        12.222   data arrival
+                                   -5.582   slack
+
+The partition's ``cfg_*`` and ``ctl_*`` outputs were placed on its east
+edge, with every other output, while their loads are in the west column, so
+the read data crossed 2 mm of partition and came back through the channels.
+The plan puts them on the west edge, and the flow now places only
+``out_data`` and ``out_valid`` east. The basis products, the next group at
+-3.2 ns, start at the p register of the basis generator and spread across
+the hub, which the hub guides do not hold together.

@@ -200,7 +200,7 @@ if {$level_kind eq "partition"} {
         if {[$bterm getSigType] in {POWER GROUND}} {
             continue
         }
-        set side [expr {[$bterm getIoType] eq "OUTPUT" ? "east" : "west"}]
+        set side [expr {[matches [$bterm getName] $pins_east] ? "east" : "west"}]
         lappend pin_rules [list [$bterm getName]] $side $band_lo $band_hi
     }
 } else {

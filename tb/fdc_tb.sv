@@ -187,12 +187,16 @@ module fdc_tb;
   int              gap_left [4] = '{default: 0};
   int              gaps [4][$];
   int              ntaps       = 6;
+  bit              fixed_on [4] = '{default: 1'b0};
+  logic [47:0]     fixed_word [4] = '{default: '0};
   string           test        = "workload";
   int              seed        = 1;
 
   task automatic drive_symbol(input int b, input int c);
     logic [47:0] word;
-    case (source)
+    if (fixed_on[b])
+      word = fixed_word[b];
+    else case (source)
       SRC_STRESS: word = stress_mem[1024 * b + ptr[b] % 1024];
       SRC_QUIET:  word = quiet_mem[1024 * b + ptr[b] % 1024];
       default:    word = traffic_mem[4096 * b + ptr[b]];
@@ -213,10 +217,16 @@ module fdc_tb;
   // driven after rising edge T is on the pins in cycle T.
   task automatic carrier_edge(input int c);
     for (int b = 2 * c; b < 2 * c + 2; b++) begin
+      logic [63:0] noise;
       if ($realtime != reset_time[c])
         sb[b].observe(cyc[c], $realtime, out_valid[b], out_data[b]);
+      // Data pins carry other values between valid cycles, so a register
+      // that loads them without its valid shows in the outputs.
+      noise       = (64'(cyc[c]) + 64'(b)) * 64'h9e37_79b9_7f4a_7c15;
       tx_valid[b] = 1'b0;
       rx_valid[b] = 1'b0;
+      tx_data[b]  = noise[63:40];
+      rx_data[b]  = noise[39:16];
       if (traffic[b]) begin
         if ((cyc[c] + 64'(phase[b])) % 4 == 0)
           drive_symbol(b, c);
@@ -604,6 +614,7 @@ module fdc_tb;
     for (int b = 0; b < 4; b++) begin
       sb[b].mdl = new(ntaps);
       sb[b].epoch(sb[b].zero_set());
+      sb[b].exact_start = 1;
     end
   endtask
 
@@ -648,6 +659,8 @@ module fdc_tb;
     set_profile(2, 2);
     for (int b = 0; b < 4; b++)
       wait_valid(b, 2600);
+    check_bank(1, 1, "set saved by a change under traffic");
+    check_bank(2, 1, "set saved by a change under traffic");
     spacing = 0;
     lat     = sb[0].latency;
     for (int b = 0; b < 4; b++) begin
@@ -1591,6 +1604,103 @@ module fdc_tb;
   endtask
 
   // ==========================================================================
+  // Run: corners
+  // ==========================================================================
+
+  // Constant transmit words put the regressor energy at its limits. On branch
+  // 0, |u|^2 = 4090 lies just under a step of eps, and with delta 0 and
+  // gfloor 0 the energy D is 0, so one unit of eps moves the reciprocal. On
+  // branch 1, full-scale words with gfloor 15 give D above 2^28, where the
+  // top bits of D form the mantissa.
+  function automatic set_t corner_set(input logic [31:0] steps);
+    set_t words;
+    foreach (words[i])
+      words[i] = '0;
+    words[8]  = 32'h4000_0000;
+    words[15] = steps;
+    return words;
+  endfunction
+
+  // Each write of h_0 lands in a carrier cycle that the bench does not
+  // control. The writes are spread over the register clock phases, and the
+  // two branches run at different symbol phases, so that the writes land in
+  // different cycles of a symbol.
+  task automatic write_h0_in_traffic(input int b, input logic [31:0] value);
+    sb[b].live_begin(8, value);
+    wr(breg(b, O_LIVE + 8), value);
+    wait_carrier(carrier_of(b), 60);
+    sb[b].live_resolve();
+  endtask
+
+  // A change given to an idle branch takes its snapshot at once, and the
+  // next symbol to start is m. Traffic starts as the write is acknowledged,
+  // before the shadow set is full, so the swap must still wait for the
+  // symbol count: SWAP_SYM = m + 11.
+  task automatic change_at_traffic_start(input int b, input int q, input int ph);
+    logic [31:0] data;
+    logic [31:0] count;
+    int          n;
+    rd(breg(b, O_SYMCOUNT), count);
+    sb[b].change_begin(q, 0);
+    fork
+      wr(breg(b, O_PROFILE), q);
+      begin
+        @(posedge reg_ack);
+        set_traffic(b, 1, ph);
+      end
+    join
+    n = 0;
+    do begin
+      rd(breg(b, O_PROFILE), data);
+      if (++n > 500) begin
+        fail($sformatf("branch %0d: PROFILE.busy does not clear", b));
+        break;
+      end
+    end while (data[8]);
+    rd(breg(b, O_STATUS), data);
+    if (data[31:16] != count[15:0] + 16'd11)
+      fail($sformatf("branch %0d: SWAP_SYM %0d after a change given at symbol %0d of an idle branch, expected %0d",
+                     b, data[31:16], count[15:0], count[15:0] + 16'd11));
+    sb[b].change_resolve(int'(data[31:16]));
+  endtask
+
+  task automatic run_corners();
+    logic [31:0] h0 [4];
+    power_up(200.0, 100.0);
+    fixed_word[0] = {12'd11, 12'd63, 12'h200, 12'he00};
+    fixed_word[1] = {12'h800, 12'h800, 12'h100, 12'h080};
+    fixed_on[0]   = 1;
+    fixed_on[1]   = 1;
+    write_set_words(0, 7, corner_set(32'h0000_0002));
+    write_set_words(1, 7, corner_set(32'hffff_0f00));
+    for (int b = 0; b < 2; b++) begin
+      set_profile(b, 7);
+      set_adapt(b, 2'b01);
+    end
+    set_traffic(0, 1, 0);
+    set_traffic(1, 1, 3);
+    for (int b = 2; b < 4; b++) begin
+      write_set(b, 1, 1);
+      write_set(b, 2, 2);
+      set_profile(b, 1);
+      change_at_traffic_start(b, 2, b - 1);
+    end
+    for (int b = 0; b < 4; b++)
+      wait_valid(b, 60);
+
+    note("live h_0 writes during traffic with adaptation off");
+    h0 = '{32'h2000_e000, 32'h4000_0000, 32'hd000_1800, 32'h3800_0400};
+    for (int i = 0; i < 16; i++) begin
+      for (int b = 2; b < 4; b++)
+        write_h0_in_traffic(b, h0[i % 4]);
+      wait_cfg(1 + i % 4);
+    end
+    for (int b = 0; b < 4; b++)
+      wait_valid(b, sb[b].last_n - N_VALID + 20);
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // Run selection and watchdog
   // ==========================================================================
 
@@ -1619,6 +1729,7 @@ module fdc_tb;
       "regs":         run_regs();
       "saturation":   run_saturation();
       "low_level":    run_low_level();
+      "corners":      run_corners();
       default: begin
         fail($sformatf("unknown run %s", test));
         finish_run();

@@ -72,6 +72,15 @@ package fdc_tb_pkg;
     int               deferred_word [$];
     logic [31:0]      deferred_value [$];
 
+    // live word write in flight during traffic
+    bit               write_open;
+    int               write_from;
+    int               write_index;
+    logic [31:0]      write_value;
+
+    // the first symbol driven after the epoch began is the first accepted
+    bit               exact_start;
+
     // figures
     int               max_spacing;
     int               latency;
@@ -103,6 +112,8 @@ package fdc_tb_pkg;
       change_open      = 0;
       change_m         = -1;
       change_s         = -1;
+      write_open       = 0;
+      exact_start      = 0;
       clear_power();
       hold();
       state = ST_OFF;
@@ -131,6 +142,7 @@ package fdc_tb_pkg;
       i0             = -1;
       stop_allowed   = 0;
       change_open    = 0;
+      write_open     = 0;
       change_m       = -1;
       change_s       = -1;
     endfunction
@@ -150,6 +162,7 @@ package fdc_tb_pkg;
       epoch_first      = in_count;
       first_valid_time = 0;
       latency          = -1;
+      exact_start      = 0;
     endfunction
 
     // carrier reset: agent state cleared as well
@@ -269,6 +282,8 @@ package fdc_tb_pkg;
             end
             else if (k - N_VALID < epoch_first)
               fail($sformatf("%s: first valid output in cycle %0d comes fewer than %0d symbols after the branch restarted", tag(), cyc, N_VALID));
+            else if (exact_start && k - N_VALID != epoch_first)
+              fail($sformatf("%s: first valid output in cycle %0d is that of symbol %0d, expected symbol %0d", tag(), cyc, k - epoch_first, N_VALID));
             else if (in_cyc[k - in_base] - in_cyc[k - N_VALID - in_base] != 4 * N_VALID)
               fail($sformatf("%s: first valid output in cycle %0d but the traffic before it was not continuous", tag(), cyc));
             else begin
@@ -373,7 +388,7 @@ package fdc_tb_pkg;
       bit   snapped;
       if (state != ST_RUN && state != ST_FROZEN)
         return;
-      if (change_open)
+      if (change_open || write_open)
         return;
       void'(run_model(mdl, last_n, change_s, change_m, change_set, 1, snap, snapped));
       if (snapped)
@@ -521,6 +536,50 @@ package fdc_tb_pkg;
     function void live_write(int word, logic [31:0] value);
       mdl.write_word(word, value);
       live_valid = 1;
+    endfunction
+
+    // A live word write during traffic reaches a symbol that the bench cannot
+    // name in advance, so the model holds back until the outputs show it.
+    function void live_begin(int word, logic [31:0] value);
+      write_open  = 1;
+      write_from  = mdl.n;
+      write_index = word;
+      write_value = value;
+    endfunction
+
+    // The write must split the symbols into those that used the old word and
+    // those that used the new one. The search is valid only while no update
+    // is pending, because a swap in the model discards pending updates.
+    function void live_resolve();
+      set_t words;
+      set_t snap;
+      bit   snapped;
+      int   found;
+      write_open = 0;
+      if (state != ST_RUN) begin
+        live_write(write_index, write_value);
+        return;
+      end
+      words              = mdl.get_words();
+      words[write_index] = mdl.mask_word(write_index, write_value);
+      found              = -1;
+      for (int s = write_from; s <= last_n + 1 && found < 0; s++) begin
+        fdc_branch_model trial;
+        trial = mdl.copy();
+        if (run_model(trial, last_n, s, -1, words, 0, snap, snapped) == 0)
+          found = s;
+      end
+      if (found < 0) begin
+        fail($sformatf("%s: no symbol from %0d to %0d explains the outputs around the write of live word %0d",
+                       tag(), write_from, last_n + 1, write_index));
+        found = last_n + 1;
+      end
+      $display("INFO %s: live word %0d written at symbol %0d, outputs up to %0d", tag(), write_index, found, last_n);
+      void'(run_model(mdl, last_n, found, -1, words, 1, snap, snapped));
+      if (found > last_n)
+        mdl.write_word(write_index, write_value);
+      live_valid = 1;
+      advance();
     endfunction
 
   endclass

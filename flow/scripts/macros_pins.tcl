@@ -145,11 +145,22 @@ if {$level_kind eq "partition"} {
 
     cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-    # Pins between the SRAM rows, inputs west and outputs east.
+    # Pins between the SRAM rows. The outputs to the demodulator go east and
+    # every other pin west, where the top's hub drives and reads them.
     set band_lo [expr {$core_lly + $macro_h + $macro_halo + $pin_band_margin}]
     set band_hi [expr {$core_ury - $macro_h - $macro_halo - $pin_band_margin}]
-    set_io_pin_constraint -direction input  -region left:$band_lo-$band_hi
-    set_io_pin_constraint -direction output -region right:$band_lo-$band_hi
+    set east_pins [bterms_matching [ord::get_db_block] $pins_east]
+    set west_pins {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$bterm getName] ni $east_pins} {
+            lappend west_pins [$bterm getName]
+        }
+    }
+    set_io_pin_constraint -pin_names $west_pins -region left:$band_lo-$band_hi
+    set_io_pin_constraint -pin_names $east_pins -region right:$band_lo-$band_hi
 }
 
 # ----------------------------------------------------------------------------

@@ -94,7 +94,7 @@ make xcheck                 # four-state check of control outputs after reset
 make place-fdc_branch       # partition: synthesis to detailed placement
 make place-gridley_fdc      # top level on the placed partition's views
 make ci-signoff             # sign-off subset run in CI, and --early on each level
-bash .ci/run                # the test command: everything CI runs, in about 40 minutes
+bash .ci/run                # the test command: everything CI runs (18 minutes on this machine)
 ```
 
 Every build goes to `build/` (`BUILD=` moves it). A stage reruns when the
