@@ -1,12 +1,13 @@
 # ----------------------------------------------------------------------------
-# abstract.tcl: LEF abstract and timing model of the placed partition
+# abstract.tcl: LEF abstract and timing model of the partition
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/scripts/load.tcl
 
 set corner $::env(CORNER)
+set source $::env(ABSTRACT_SOURCE)
 read_libraries [list $corner]
-read_db $level_dir/detail_place.odb
+read_db $level_dir/$source.odb
 
 # The views are timed without the driving cells of the SDC, because the
 # timing model would otherwise count the clock driver into every arc.
@@ -23,10 +24,21 @@ set view_sdc $level_dir/abstract_$corner.sdc
 set handle [open $view_sdc w]
 puts $handle [join $filtered \n]
 close $handle
-read_sdc $view_sdc
 
+# A routed partition is timed on its extracted parasitics, a placed one on
+# estimates. Once the tree exists its clock is propagated, and the port
+# budgets count from the mean clock arrival.
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {$source ne "detail_place"} {
+    set ::clock_tree_built 1
+}
+if {$source eq "final"} {
+    read_spef $level_dir/final.spef
+    read_sdc $view_sdc
+} else {
+    read_sdc $view_sdc
+    estimate_parasitics -placement
+}
 
 write_timing_model -scene $corner -library_name ${design}_$corner \
     $level_dir/${design}_$corner.lib

@@ -37,6 +37,7 @@ set macro_row_gap          40.0
 set history_master         RM_IHPSG13_1P_256x64_c2_bm_bist
 set bank_master            RM_IHPSG13_1P_256x32_c2_bm_bist
 set macro_halo             12.0
+set pins_east              {out_data* out_valid}
 set pin_hor_layer          Metal3
 set pin_ver_layer          Metal2
 set pin_band_margin        20.0
@@ -84,3 +85,52 @@ set repair_max_util        85
 # ----------------------------------------------------------------------------
 
 set check_max_utilization  70.0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Liberty allows a fanout of 8, on clock nets too.
+set cts_cluster_size       8
+set cts_cluster_diameter   60
+set cts_macro_cluster_size 1
+set cts_buffer_distance    200
+set cts_buffers            {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer        sg13g2_buf_16
+set cts_repair_tns         100
+set cts_setup_passes       10
+set hold_margin            0.03
+set hold_buffer_percent    30
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Metal1 carries the rails and the cell pins, so signals are globally routed
+# from Metal2, while the detailed router may still reach down to Metal1.
+set route_min_layer        Metal2
+set route_max_layer        Metal5
+set route_adjustments      {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_congestion_iterations 50
+# Setup repair on global-route parasitics made the worst slack worse here
+# (-1.44 ns became -1.63 ns), so only hold is repaired at this stage.
+set route_repair_setup     0
+set route_setup_passes     5
+set antenna_diode          sg13g2_antennanp
+set antenna_iterations     5
+set antenna_ratio_margin   10
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+set droute_end_iteration   64
+set droute_antenna_rounds  3
+
+# ----------------------------------------------------------------------------
+# Fill and GDS
+# ----------------------------------------------------------------------------
+
+# Plain fill cells only, because the decap cells break M1.b.
+set fill_cells             {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules              rcx_patterns.rules
