@@ -4,8 +4,9 @@ Run list
 
 Every run below is in mode func at the slow corner (1.08 V, 125 C) with the
 5% derate and 3% setup uncertainty of the SDC. Hold is at the fast corner,
-with ideal clocks before a tree exists. No run has reached routing yet, so
-there is no DRC count yet. Area is the placed design area, cells and macros
+with ideal clocks before a tree exists. Run r01 is the first routed one, with
+its slack from the sign-off command on extracted parasitics and no router
+or antenna violation; the kit's DRC deck has not been run on any GDS yet. Area is the placed design area, cells and macros
 (the partitions count as macros at the top). Records exist for the runs that decided something.
 
 ======= ============ ================== ========== ========== ========== ========= ============ ========================
@@ -26,6 +27,7 @@ t03     gridley_fdc  detailed placement -8.081     -58.2      0.060      none   
 t04     gridley_fdc  detailed placement -4.492     -121.2     0.060      none      8.539        t01_top_column.rst
 p09     fdc_branch   detailed placement -0.594     -55.9      -0.385     none      1.236        p05_control_paths.rst
 t05     gridley_fdc  detailed placement -5.582     -153.4     0.050      none      8.521        t01_top_column.rst
+r01     fdc_branch   GDS (routed)       -0.577     -24.5      +0.005     none      1.27         r01_first_route.rst
 ======= ============ ================== ========== ========== ========== ========= ============ ========================
 
 Runs p01 to p04 and t01 to t02 came before the ABC sizing fix of record

@@ -1,0 +1,128 @@
+# ----------------------------------------------------------------------------
+# global_route.tcl: global routing, repair and antenna diodes
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/scripts/load.tcl
+
+set ::clock_tree_built 1
+load_stage cts {slow fast}
+
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+
+set_routing_layers -signal $route_min_layer-$route_max_layer \
+    -clock $route_min_layer-$route_max_layer
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set congestion $level_dir/global_route.congestion.rpt
+global_route -congestion_iterations $route_congestion_iterations \
+    -congestion_report_file $congestion -verbose
+
+estimate_parasitics -global_routing
+set routed_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set routed_hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "after global routing: setup WNS %.3f ns, hold WNS %.3f ns" $routed_setup $routed_hold]
+
+# ----------------------------------------------------------------------------
+# Repair on routed parasitics
+# ----------------------------------------------------------------------------
+
+set released [release_kept_cells $block]
+unset_case_analysis [get_ports $repair_free_ports]
+set_placement_padding -global -left $place_pad_left -right $place_pad_right
+
+global_route -start_incremental
+repair_design -max_utilization $repair_max_util
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+if {$route_repair_setup} {
+    repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_util \
+        -max_passes $route_setup_passes -skip_last_gasp -skip_buffering
+}
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_util \
+    -max_buffer_percent $hold_buffer_percent
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+restore_kept_cells $released
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+repair_antennas $antenna_diode -iterations $antenna_iterations \
+    -ratio_margin $antenna_ratio_margin
+check_placement -verbose
+check_antennas -report_file $level_dir/global_route.antenna.rpt
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+read_sdc $::env(SDC)
+estimate_parasitics -global_routing
+
+set report $level_dir/global_route
+report_checks -scenes slow -path_delay max -group_path_count 10 \
+    -fields {fanout capacitance slew input_pin} -digits 3 > $report.setup.rpt
+report_checks -scenes fast -path_delay min -group_path_count 5 -digits 3 > $report.hold.rpt
+report_checks -scenes slow -path_delay min -group_path_count 5 -digits 3 >> $report.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.drv.rpt
+report_clock_skew -setup -digits 3 >  $report.clock.rpt
+report_clock_skew -hold  -digits 3 >> $report.clock.rpt
+report_clock_latency -digits 3     >> $report.clock.rpt
+
+set core      [$block getCoreArea]
+set dbu       [$block getDbUnitsPerMicron]
+set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+set cell_area 0.0
+set cells     0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    if {![$master isBlock]} {
+        incr cells
+    }
+}
+
+# The congestion report holds one entry for each overflowing edge.
+set overflow 0
+if {[file exists $congestion]} {
+    set handle [open $congestion]
+    set overflow [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+}
+
+set handle [open $report.metrics.txt w]
+puts $handle [format "%-28s %12s" figure value]
+puts $handle [format "%-28s %12.3f" routed_setup_wns_ns $routed_setup]
+puts $handle [format "%-28s %12.3f" routed_hold_wns_ns $routed_hold]
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts $handle [format "%-28s %12.3f" setup_wns_${corner}_ns \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
+    puts $handle [format "%-28s %12.3f" hold_wns_${corner}_ns \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
+puts $handle [format "%-28s %12.3f" setup_tns_ns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $handle [format "%-28s %12.3f" hold_tns_ns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+puts $handle [format "%-28s %12d" overflow_edges $overflow]
+puts $handle [format "%-28s %12d" cells $cells]
+puts $handle [format "%-28s %12.1f" area_um2 $cell_area]
+puts $handle [format "%-28s %12.1f" utilization_pct [expr {100.0 * $cell_area / $core_area}]]
+puts $handle [format "%-28s %12d" run_time_s [expr {[clock seconds] - $stage_start}]]
+close $handle
+
+save_stage global_route

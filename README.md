@@ -21,8 +21,9 @@ TopMetal1 straps.
 ## Status
 
 The design is **not signed off**. Both levels are synthesized at full size
-and placed; no clock tree, routing, GDS or full `signoff run` exists yet, so
-every layout and timing sign-off item is open. The RTL is not frozen. The
+and placed. The partition has been taken once through clock tree, routing,
+fill and GDS (run r01); the top has not, and no full `signoff run` exists
+yet, so the layout and timing sign-off items are open. The RTL is not frozen. The
 open items stand in `signoff/pending` with their figures:
 
 - placed setup at the slow corner misses the goal of -0.38 ns: partition
@@ -31,10 +32,15 @@ open items stand in `signoff/pending` with their figures:
 - the partition has 61,053 logic cells against the size bar of 54,000;
 - the top's `levels` check waits for a whole sign-off run of the partition.
 
+On the routed partition the sign-off command's layout and timing checks pass
+except setup (-0.577 ns at the slow corner, equalizer product stage) and
+electrical (seven SRAM read-data pins over their capacitance limit, 98 ports
+without a buffer); DRC and LVS were not run (record r01).
+
 The project's own checks that stand in for what the sign-off command does not
-measure (scan shift simulation, clock insertion and skew, flat timing across
-the hierarchy, the IR-drop sum of the two levels) need a clock tree and
-routing and have not been written yet.
+measure (scan shift simulation, clock insertion and skew across the levels,
+flat timing across the hierarchy, the IR-drop sum of the two levels) need the
+routed top and have not been written yet.
 
 ## Targets and results
 
@@ -49,10 +55,10 @@ far and the run that gave it. Bench runs are named by their plusargs
 | Receive-to-output latency | fixed, equal, at most 16 cycles | 15 cycles in every branch and at every polarization phase | bench `test=workload`, `test=phases` |
 | Symbol error to updated taps | at most 12 cycles | 3 to 6 cycles (cycle table, RTL write-back assertions) | bench, every run |
 | Stop-restart run, 40,000 cycles | carrier 0 no mismatch; carrier 1 bit-exact, first output within 1,100 cycles | 0 mismatches; bit-exact; 1,021 cycles | bench `test=stop_restart` |
-| Setup and hold, all functional clocks | met, slow and fast, with OCV | not measured on a clock tree | open |
-| Recovery and removal, every reset pin | met, both modes, all corners | not measured on a clock tree | open |
-| Skew per carrier domain | at most 0.7 ns | not measured | open |
-| Insertion delay | at most 5.1 ns | not measured | open |
+| Setup and hold, all functional clocks | met, slow and fast, with OCV | routed partition: setup -0.577 ns (slow), hold +0.005 ns (fast); top not routed | run r01 |
+| Recovery and removal, every reset pin | met, both modes, all corners | routed partition: recovery +1.39 ns (slow), removal +0.329 ns (fast); top not routed | run r01 |
+| Skew per carrier domain | at most 0.7 ns | partition alone 0.328 ns; across partitions not measured | run r01 |
+| Insertion delay | at most 5.1 ns | partition alone about 2.19 ns derated (budget 2.5 ns); top not built | run r01 |
 | Starting utilization | 54% per partition | 53.9% (2012.16 x 1020.60 um) | run p08 |
 | Top channels | at most 25 um | 20 um channels, 25 um east strip | run t03 |
 | Static IR drop | at most 3% per rail | not measured | open |
