@@ -27,6 +27,8 @@ t03     gridley_fdc  detailed placement -8.081     -58.2      0.060      none   
 t04     gridley_fdc  detailed placement -4.492     -121.2     0.060      none      8.539        t01_top_column.rst
 p09     fdc_branch   detailed placement -0.594     -55.9      -0.385     none      1.236        p05_control_paths.rst
 t05     gridley_fdc  detailed placement -5.582     -153.4     0.050      none      8.521        t01_top_column.rst
+p10     fdc_branch   detailed placement -0.876     -60.7      -0.435     none      1.24         t01_top_column.rst
+t06     gridley_fdc  detailed placement -3.805     -64.8      0.051      none      8.52         t01_top_column.rst
 r01     fdc_branch   GDS (routed)       -0.577     -24.5      +0.005     none      1.27         r01_first_route.rst
 ======= ============ ================== ========== ========== ========== ========= ============ ========================
 

@@ -26,6 +26,7 @@ t02 300 um, grown guides     -0.884     -14.0
 t03 as t02, new synthesis    -8.081     -58.2
 t04 rebuffer chains removed  -4.492     -121.2
 t05 cubic rounding retimed   -5.582     -153.4
+t06 cfg and ctl pins west    -3.805     -64.8
 ============================ ========== ==========
 
 Run t03 repeated t02 on the netlist synthesized without ABC's wire-load
@@ -57,3 +58,14 @@ The plan puts them on the west edge, and the flow now places only
 ``out_data`` and ``out_valid`` east. The basis products, the next group at
 -3.2 ns, start at the p register of the basis generator and spread across
 the hub, which the hub guides do not hold together.
+
+Run t06 places the partition's ``cfg_*`` and ``ctl_*`` pins on its west edge
+(partition run p10) and ends at -3.805 ns, still on the bridge's
+acknowledge, now from the registered address (``cfg_addr_c0[5]``) through
+the read-data decode. The basis products follow at -1.7 ns. Both groups are
+hub logic spread beyond its guides, so the next step is the hub's placement
+(a fence sized from its cell area, level with the channel between its two
+partitions) rather than more repair. The partition itself lost 0.3 ns in
+p10 (-0.876 ns), on the shared equalizer product whose coefficient pre-add
+sits in the product stage; that stage needs its own register stage, which
+the one spare cycle before the output allows.

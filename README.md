@@ -27,8 +27,8 @@ yet, so the layout and timing sign-off items are open. The RTL is not frozen. Th
 open items stand in `signoff/pending` with their figures:
 
 - placed setup at the slow corner misses the goal of -0.38 ns: partition
-  -0.594 ns (run p08), top -8.081 ns (run t03, a rebuffer chain on one basis
-  path; -0.884 ns in run t02);
+  -0.876 ns (run p10; -0.387 ns in p07), top -3.805 ns (run t06, the hub's
+  bridge and basis logic spread beyond its guides);
 - the partition has 61,053 logic cells against the size bar of 54,000;
 - the top's `levels` check waits for a whole sign-off run of the partition.
 
@@ -50,7 +50,7 @@ far and the run that gave it. Bench runs are named by their plusargs
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, carrier domains | 133 MHz (7.518 ns) | placed WNS -0.594 ns partition, -8.081 ns top; not signed off | runs p08, t03 |
+| Clock, carrier domains | 133 MHz (7.518 ns) | placed WNS -0.876 ns partition, -3.805 ns top; routed partition -0.577 ns; not signed off | runs p10, t06, r01 |
 | Throughput | 1 sample per branch every 4 cycles | 4 cycles, every branch | bench `test=workload` |
 | Receive-to-output latency | fixed, equal, at most 16 cycles | 15 cycles in every branch and at every polarization phase | bench `test=workload`, `test=phases` |
 | Symbol error to updated taps | at most 12 cycles | 3 to 6 cycles (cycle table, RTL write-back assertions) | bench, every run |
@@ -59,12 +59,12 @@ far and the run that gave it. Bench runs are named by their plusargs
 | Recovery and removal, every reset pin | met, both modes, all corners | routed partition: recovery +1.39 ns (slow), removal +0.329 ns (fast); top not routed | run r01 |
 | Skew per carrier domain | at most 0.7 ns | partition alone 0.328 ns; across partitions not measured | run r01 |
 | Insertion delay | at most 5.1 ns | partition alone about 2.19 ns derated (budget 2.5 ns); top not built | run r01 |
-| Starting utilization | 54% per partition | 53.9% (2012.16 x 1020.60 um) | run p08 |
-| Top channels | at most 25 um | 20 um channels, 25 um east strip | run t03 |
+| Starting utilization | 54% per partition | 53.9% (2012.16 x 1020.60 um) | run p10 |
+| Top channels | at most 25 um | 20 um channels, 25 um east strip | run t06 |
 | Static IR drop | at most 3% per rail | not measured | open |
 | SRAMs | 12 | 12 (three per partition) | synthesis |
 | Cells | about 86,000 | 262,663 logic cells (4 x 61,053 + 18,451) | synthesis, plan 11.1 |
-| Mutants (sign-off) | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | `signoff run --only mutants` |
+| Mutants (sign-off) | 85% of 30, 70% of 20 | top 27 of 30 and 18 of 20; partition 28 of 30 and 15 of 20 | `make ci-signoff` |
 | Coverage (sign-off) | 90% lines and branches | passed | `signoff run --only coverage` |
 | Sign-off subset at both levels | lock, design, bench | passed | `make ci-signoff` |
 
