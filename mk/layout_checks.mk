@@ -1,0 +1,85 @@
+# ----------------------------------------------------------------------------
+# layout_checks.mk: flat clock, timing and IR checks across levels
+# ----------------------------------------------------------------------------
+
+LAYOUT_LEVELS    := fdc_branch gridley_fdc
+LAYOUT_DIR       := $(BUILD)/layout_checks
+LAYOUT_SIGNOFF   := $(BUILD)/signoff
+LAYOUT_THREADS   := $(shell t=$(THREADS); [ $$t -gt 8 ] && t=8; echo $$t)
+LAYOUT_STA       := sta -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
+
+# Limits of the specification
+CLOCK_INSERTION_NS := 5.1
+CLOCK_SKEW_NS      := 0.7
+IR_SUM_PCT         := 3.0
+
+LAYOUT_CLOCKS_fdc_branch  := clk
+LAYOUT_CLOCKS_gridley_fdc := clk_c0 clk_c1
+
+# The gate-enable flop beside each root gate runs ahead of the leaves by
+# design, so it counts for the insertion delay and not for the skew.
+LAYOUT_UNBALANCED_fdc_branch  :=
+LAYOUT_UNBALANCED_gridley_fdc := u_clock_root_c*.gate_enable*
+
+LAYOUT_PARTITION_fdc_branch  :=
+LAYOUT_PARTITION_gridley_fdc := fdc_branch
+
+layout_env = LEVEL=$(1) WORK_DIR=$(LAYOUT_DIR)/$(1) LEVEL_DIR=$(BUILD)/$(1) LEVEL_SIGNOFF=$(LAYOUT_SIGNOFF)/$(1) \
+             PARTITION=$(LAYOUT_PARTITION_$(1)) PARTITION_DIR=$(BUILD)/fdc_branch \
+             PARTITION_SIGNOFF=$(LAYOUT_SIGNOFF)/fdc_branch
+
+# A run passes when it exits with 0 and ends with its closing line. The
+# table and every FAIL line are printed.
+define layout_result
+	code=$$?; \
+	awk '/^(clock|mode) /{table = 1} table || /^(FAIL|source)/' $(1); \
+	if [ $$code -ne 0 ] || [ "$$(tail -n 1 $(1))" != "$(2)" ]; then \
+	  grep -q -E '^(FAIL|clock |mode )' $(1) || tail -n 20 $(1); \
+	  echo "failed, log in $(1)"; false; \
+	fi
+endef
+
+.PHONY: clock-tree-check flat-timing ir-sum
+.PHONY: $(addprefix clock-tree-check-,$(LAYOUT_LEVELS)) $(addprefix flat-timing-,$(LAYOUT_LEVELS))
+
+clock-tree-check: $(addprefix clock-tree-check-,$(LAYOUT_LEVELS))
+flat-timing: $(addprefix flat-timing-,$(LAYOUT_LEVELS))
+
+# ----------------------------------------------------------------------------
+# Clock insertion delay and skew
+# ----------------------------------------------------------------------------
+
+$(addprefix clock-tree-check-,$(LAYOUT_LEVELS)): clock-tree-check-%:
+	@mkdir -p $(LAYOUT_DIR)/$*
+	@env $(call layout_env,$*) CORNERS=slow SDC=constraints/$*.func.sdc \
+	    CLOCKS="$(LAYOUT_CLOCKS_$*)" SKEW_EXCLUDE="$(LAYOUT_UNBALANCED_$*)" \
+	    INSERTION_LIMIT=$(CLOCK_INSERTION_NS) SKEW_LIMIT=$(CLOCK_SKEW_NS) \
+	    $(LAYOUT_STA) scripts/clock_tree.tcl > $(LAYOUT_DIR)/$*/clock_tree.log 2>&1; \
+	  $(call layout_result,$(LAYOUT_DIR)/$*/clock_tree.log,clock_tree: all passed)
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+
+# One session per mode, so that each reads its own SDC.
+$(addprefix flat-timing-,$(LAYOUT_LEVELS)): flat-timing-%:
+	@mkdir -p $(LAYOUT_DIR)/$*
+	@status=0; \
+	for mode in func shift; do \
+	  log=$(LAYOUT_DIR)/$*/flat_timing_$$mode.log; \
+	  env $(call layout_env,$*) CORNERS="slow fast" MODE=$$mode SDC=constraints/$*.$$mode.sdc \
+	      $(LAYOUT_STA) scripts/flat_timing.tcl > $$log 2>&1; \
+	  ( $(call layout_result,$$log,flat_timing: all slacks met in mode $$mode) ) || status=1; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# IR drop of both levels
+# ----------------------------------------------------------------------------
+
+ir-sum:
+	@mkdir -p $(LAYOUT_DIR)
+	@python3 scripts/ir_sum.py --limit $(IR_SUM_PCT) \
+	    gridley_fdc=$(LAYOUT_SIGNOFF)/gridley_fdc/report.json \
+	    fdc_branch=$(LAYOUT_SIGNOFF)/fdc_branch/report.json > $(LAYOUT_DIR)/ir_sum.log 2>&1; \
+	  code=$$?; cat $(LAYOUT_DIR)/ir_sum.log; exit $$code
