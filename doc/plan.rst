@@ -308,13 +308,13 @@ Cycle Action
 2     history read, slot 1; slot 0 read data selected by bsel and registered (u); dfield of slot 2 read
 3     history read, slot 2; slot 0: w and gfloor read, partial products of w * u and of eps, lg formed
 4     slot 1 as slot 0 in cycle 3; slot 0 products completed
-5     slot 2 as slot 0 in cycle 3; slot 1 completed; slot 0 accumulated; delta read; h_1 read, h_1 * s[n-1] begun
-6     slot 2 completed; slot 1 accumulated; h_2 read, h_2 * s[n-2] begun
-7     slot 2 accumulated, acc[n] and D complete; h_3 read, h_3 * s[n-3] begun
-8     s[n] formed; h_0 read
-9     h_0 * s[n] begun; L, f and RT[f] formed; mu_w read; P[n] = h_1 s[n-1] + h_2 s[n-2] + h_3 s[n-3] complete
-10    y[n] formed; R * conj(u) of slot 0
-11    e[n] formed
+5     slot 2 as slot 0 in cycle 3; slot 1 completed; slot 0 accumulated; delta read; h_1 read
+6     slot 2 completed; slot 1 accumulated; h_1 * s[n-1] begun; h_2 read
+7     slot 2 accumulated, acc[n] and D complete; h_2 * s[n-2] begun; h_3 read
+8     s[n] formed; h_3 * s[n-3] begun; h_0 read
+9     h_0 * s[n] begun; L, f and RT[f] formed; mu_w read
+10    h_0 * s[n] completed; P[n] = h_1 s[n-1] + h_2 s[n-2] + h_3 s[n-3] complete; R * conj(u) of slot 0
+11    y[n] = h_0 s[n] + P[n] and e[n] formed
 12    out[n] in the partition output register; mu_h read; update products of slot 0 begun
 13    update products of slot 1 begun; equalizer update of h_1 begun in cycle 12, h_2 in 13, h_3 in 14, h_0 in 15
 14    w of slot 0 written (taps 0, 3, 6); h_1 written
@@ -326,12 +326,15 @@ Cycle Action
 "Written" means the new value is in the register from the start of the
 following cycle. Every product is formed in two register stages, partial
 products and then their sum, because no single-cycle multiplier of these
-widths meets 7.518 ns at the slow corner. With symbols four cycles apart,
-symbol n + 3 reads w of slot j in cycle 15 + j and h_1, h_2, h_3 and h_0 in
-cycles 17, 18, 19 and 20, while symbol n + 2 reads them four cycles earlier,
-before the writes, so the loop delays of Section 3.5 follow. The first update
-of every error lands three cycles after e[n] is formed and the last six cycles
-after, within the 12-cycle limit of the specification.
+widths meets 7.518 ns at the slow corner. The equalizer products use three
+multiplies, and the sums of operand parts that they need are registered with
+the operands in the read cycle, one cycle before the partial products. With
+symbols four cycles apart, symbol n + 3 reads w of slot j in cycle 15 + j and
+h_1, h_2, h_3 and h_0 in cycles 17, 18, 19 and 20, while symbol n + 2 reads
+them four cycles earlier, before the writes, so the loop delays of Section 3.5
+follow. The first update of every error lands three cycles after e[n] is
+formed and the last six cycles after, within the 12-cycle limit of the
+specification.
 
 4.3 History and D_MIN
 ---------------------

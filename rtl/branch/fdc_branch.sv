@@ -127,7 +127,6 @@ module fdc_branch #(
   logic [15:0][31:0] field_mask;
   logic [7:0][31:0]  coef_w_preload;
   logic [3:0][31:0]  coef_h;
-  logic [3:1][31:0]  coef_h_pending;
   logic [7:0][7:0]   delay_field;
   logic [7:0][1:0]   basis_select;
   logic [3:0]        mu_w;
@@ -209,7 +208,6 @@ module fdc_branch #(
     .estimate       (estimate),
     .estimate_next  (estimate_next),
     .coef_h         (coef_h),
-    .coef_h_pending (coef_h_pending),
     .mu_h           (mu_h),
     .error_next     (error_next),
     .out_data       (out_data),
@@ -282,7 +280,6 @@ module fdc_branch #(
     .shadow         (shadow_word),
     .word           (live_word),
     .coef_w_preload (coef_w_preload),
-    .coef_h_pending (coef_h_pending),
     .mask           (field_mask)
   );
 

@@ -2,9 +2,7 @@
 // fdc_complex_product.sv: negated complex product in three multiplies
 // ----------------------------------------------------------------------------
 
-module fdc_complex_product #(
-  parameter bit LATE_COEF = 1'b0
-) (
+module fdc_complex_product (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               load,
@@ -20,14 +18,12 @@ module fdc_complex_product #(
 
   // With h = a + jb and s = c + jd, the product is formed from
   // k1 = c (a + b), k2 = b (c + d) and k3 = a (d - c) as
-  // re = k1 - k2 and im = k1 + k3. The sums are formed on load, except a + b
-  // with LATE_COEF set, which is formed in the product stage because that
-  // coefficient arrives late from the live set's next-value logic.
+  // re = k1 - k2 and im = k1 + k3. The three sums are formed on load.
   logic signed [15:0] coef_re;
   logic signed [15:0] coef_im;
   logic signed [15:0] sample_re;
   logic signed [16:0] sample_sum;
-  logic signed [16:0] coef_sum_q;
+  logic signed [16:0] coef_sum;
   logic signed [16:0] sample_difference;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -35,14 +31,14 @@ module fdc_complex_product #(
       coef_re           <= '0;
       coef_im           <= '0;
       sample_re         <= '0;
-      coef_sum_q        <= '0;
+      coef_sum          <= '0;
       sample_sum        <= '0;
       sample_difference <= '0;
     end else if (load) begin
       coef_re           <= coef[31:16];
       coef_im           <= coef[15:0];
       sample_re         <= sample[31:16];
-      coef_sum_q        <= 17'($signed(coef[31:16])) + 17'($signed(coef[15:0]));
+      coef_sum          <= 17'($signed(coef[31:16])) + 17'($signed(coef[15:0]));
       sample_sum        <= 17'($signed(sample[31:16])) + 17'($signed(sample[15:0]));
       sample_difference <= 17'($signed(sample[15:0])) - 17'($signed(sample[31:16]));
     end
@@ -53,7 +49,6 @@ module fdc_complex_product #(
   // ---------------------------------------------------------------------------
 
   // The sample operands are split at bit 8.
-  logic signed [16:0] coef_sum;
   logic signed [7:0]  sample_re_high;
   logic signed [8:0]  sample_re_low;
   logic signed [8:0]  sample_sum_high;
@@ -67,7 +62,6 @@ module fdc_complex_product #(
   logic signed [24:0] k3_high;
   logic signed [24:0] k3_low;
 
-  assign coef_sum        = LATE_COEF ? 17'(coef_re) + 17'(coef_im) : coef_sum_q;
   assign sample_re_high  = sample_re[15:8];
   assign sample_re_low   = {1'b0, sample_re[7:0]};
   assign sample_sum_high = sample_sum[16:8];

@@ -13,7 +13,6 @@ module fdc_equalizer (
   input  logic [31:0]      estimate,
   input  logic [31:0]      estimate_next,
   input  logic [3:0][31:0] coef_h,
-  input  logic [3:1][31:0] coef_h_pending,
   input  logic [3:0]       mu_h,
   output logic [23:0]      error_next,
   output logic [23:0]      out_data,
@@ -64,31 +63,30 @@ module fdc_equalizer (
   end
 
   // ---------------------------------------------------------------------------
-  // Equalizer operands (h_1 cycle 4, h_2 5, h_3 6, h_0 8)
+  // Equalizer operands (h_1 cycle 5, h_2 6, h_3 7, h_0 8)
   // ---------------------------------------------------------------------------
 
-  // h_1 to h_3 share one multiplier. h_0 * s[n] starts in the same cycle
-  // phase as h_1 * s[n+1], so it has its own. The h_1 to h_3 operands take
-  // the value held in the product cycle, and no update of h_j lands in the
-  // cycle its operand is loaded.
+  // h_1 to h_3 share one multiplier and are loaded from their registers.
+  // h_0 has its own, so that s[n], formed in its load cycle, passes no
+  // operand mux.
   logic [31:0] tap_coef;
   logic [31:0] tap_sample;
 
   always_comb begin
-    if (stage[4]) begin
-      tap_coef   = coef_h_pending[1];
-      tap_sample = estimate_next;
-    end else if (stage[5]) begin
-      tap_coef   = coef_h_pending[2];
+    if (stage[5]) begin
+      tap_coef   = coef_h[1];
+      tap_sample = estimate;
+    end else if (stage[6]) begin
+      tap_coef   = coef_h[2];
       tap_sample = estimate_1;
     end else begin
-      tap_coef   = coef_h_pending[3];
+      tap_coef   = coef_h[3];
       tap_sample = estimate_2;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Equalizer products (begun in cycles 5, 6, 7 and 9)
+  // Equalizer products (begun in cycles 6, 7, 8 and 9)
   // ---------------------------------------------------------------------------
 
   logic signed [32:0] tap_product_re;
@@ -97,12 +95,10 @@ module fdc_equalizer (
   logic signed [32:0] main_product_im;
 
   // Each product is negated, because the output subtracts y[n].
-  fdc_complex_product #(
-    .LATE_COEF (1'b1)
-  ) u_tap_product (
+  fdc_complex_product u_tap_product (
     .clk        (clk),
     .rst_n      (rst_n),
-    .load       (|stage[6:4]),
+    .load       (|stage[7:5]),
     .coef       (tap_coef),
     .sample     (tap_sample),
     .product_re (tap_product_re),
@@ -120,15 +116,14 @@ module fdc_equalizer (
   );
 
   // ---------------------------------------------------------------------------
-  // Output accumulation (cycles 7 to 9) and cancelled output (cycle 11)
+  // Output accumulation (cycles 7 to 10) and cancelled output (cycle 11)
   // ---------------------------------------------------------------------------
 
   logic signed [36:0] partial_re;
   logic signed [36:0] partial_im;
-  logic signed [36:0] base_re;
-  logic signed [36:0] base_im;
   logic signed [36:0] total_re;
   logic signed [36:0] total_im;
+  logic               partial_add;
 
   function automatic logic [11:0] sat12(input logic signed [19:0] value);
     if (value > 20'sd2047) begin
@@ -140,25 +135,27 @@ module fdc_equalizer (
     end
   endfunction
 
-  // The partial sum starts as (r << 17) + 65536 and takes -h_j s[n-j] for
-  // j = 1 to 3. The h_0 term is added in cycle 11.
-  always_comb begin
-    if (stage[7]) begin
-      base_re = $signed({{8{rx_delay[23]}}, rx_delay[23:12], 17'h10000});
-      base_im = $signed({{8{rx_delay[11]}}, rx_delay[11:0], 17'h10000});
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_add <= 1'b0;
     end else begin
-      base_re = partial_re;
-      base_im = partial_im;
+      partial_add <= |stage[9:7];
     end
   end
 
+  // The partial sum is loaded with (r << 17) + 65536 in cycle 7, the last
+  // cycle that rx_delay holds r[n], and takes -h_j s[n-j] for j = 1 to 3 in
+  // cycles 8 to 10. The h_0 term is added in cycle 11.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       partial_re <= '0;
       partial_im <= '0;
-    end else if (|stage[9:7]) begin
-      partial_re <= base_re + 37'(tap_product_re);
-      partial_im <= base_im + 37'(tap_product_im);
+    end else if (stage[7]) begin
+      partial_re <= $signed({{8{rx_delay[23]}}, rx_delay[23:12], 17'h10000});
+      partial_im <= $signed({{8{rx_delay[11]}}, rx_delay[11:0], 17'h10000});
+    end else if (partial_add) begin
+      partial_re <= partial_re + 37'(tap_product_re);
+      partial_im <= partial_im + 37'(tap_product_im);
     end
   end
 

@@ -210,10 +210,22 @@ module fdc_estimate #(
   logic signed [32:0] acc_im_next;
   logic        [30:0] energy_sum;
   logic        [30:0] energy_sum_next;
+  logic               acc_enable;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_enable <= 1'b0;
+    end else begin
+      acc_enable <= |stage[6:4];
+    end
+  end
+
+  // The estimate accumulators are loaded with the rounding constant in
+  // cycle 4, while s[n-1] is formed from them, so that no stage select sits
+  // in front of their adders.
   always_comb begin
-    acc_re_next     = stage[5] ? 33'sd1024 : acc_re;
-    acc_im_next     = stage[5] ? 33'sd1024 : acc_im;
+    acc_re_next     = acc_re;
+    acc_im_next     = acc_im;
     energy_sum_next = stage[5] ? {15'd0, delta} : energy_sum;
     for (int copy = 0; copy < COPIES; copy++) begin
       acc_re_next     = acc_re_next + 33'($signed(product_re[copy]));
@@ -224,12 +236,21 @@ module fdc_estimate #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      acc_re     <= '0;
-      acc_im     <= '0;
+      acc_re <= '0;
+      acc_im <= '0;
+    end else if (stage[4]) begin
+      acc_re <= 33'sd1024;
+      acc_im <= 33'sd1024;
+    end else if (acc_enable) begin
+      acc_re <= acc_re_next;
+      acc_im <= acc_im_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       energy_sum <= '0;
-    end else if (|stage[7:5]) begin
-      acc_re     <= acc_re_next;
-      acc_im     <= acc_im_next;
+    end else if (acc_enable) begin
       energy_sum <= energy_sum_next;
     end
   end

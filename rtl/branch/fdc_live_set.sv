@@ -25,7 +25,6 @@ module fdc_live_set #(
   input  logic [15:0][31:0]       shadow,
   output logic [15:0][31:0]       word,
   output logic [7:0][31:0]        coef_w_preload,
-  output logic [3:1][31:0]        coef_h_pending,
   output logic [15:0][31:0]       mask
 );
 
@@ -111,20 +110,9 @@ module fdc_live_set #(
     end
 
     // The w operands of the estimate take the next value, because the update
-    // of a tap lands in the cycle its operand is loaded. No update of h_j
-    // lands in the load cycle of its operand, so those take the next value
-    // without the update.
+    // of a tap lands in the cycle its operand is loaded.
     if (index < 8) begin : g_preload
       assign coef_w_preload[index] = next;
-    end else if (index > 8 && index < 12) begin : g_pending
-      logic [31:0] pending;
-
-      always_comb begin
-        pending = (write && (write_index == 4'(index))) ? write_data : word[index];
-        pending = (pending & ~swap_mask[index]) | (shadow[index] & swap_mask[index]);
-      end
-
-      assign coef_h_pending[index - 8] = pending;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

@@ -47,16 +47,17 @@ module fdc_bridge (
     ACK
   } state_t;
 
-  state_t      state;
-  logic        req_sync;
-  logic [1:0]  count;
-  logic        commit;
-  logic        branch;
-  logic        agent_register;
-  logic [31:0] agent_rdata;
-  logic        branch_ack;
-  logic        branch_err;
-  logic        live_offset;
+  state_t           state;
+  logic             req_sync;
+  logic [1:0]       count;
+  logic             commit;
+  logic             branch;
+  logic             agent_register;
+  logic             live_offset;
+  logic [31:0]      agent_rdata;
+  logic [1:0]       response_ack;
+  logic [1:0]       response_err;
+  logic [1:0][31:0] response_rdata;
 
   // ==========================================================================
   // Request from clk_cfg
@@ -73,25 +74,49 @@ module fdc_bridge (
   // Captured payload
   // ==========================================================================
 
-  // Payload captured in the first cycle req is seen and held until the ack
+  // Payload captured in the first cycle req is seen and held until the ack.
+  // The address classes are decoded from the incoming payload, so that no
+  // path runs from the cfg_addr flops, which drive the partition pins, to
+  // the response logic.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_we    <= 1'b0;
-      branch    <= 1'b0;
-      cfg_addr  <= '0;
-      cfg_wdata <= '0;
+      cfg_we         <= 1'b0;
+      cfg_addr       <= '0;
+      cfg_wdata      <= '0;
+      branch         <= 1'b0;
+      agent_register <= 1'b0;
+      live_offset    <= 1'b0;
     end else if ((state == IDLE) && req_sync) begin
-      cfg_we    <= we;
-      branch    <= addr[9];
-      cfg_addr  <= addr[8:0];
-      cfg_wdata <= wdata;
+      cfg_we         <= we;
+      cfg_addr       <= addr[8:0];
+      cfg_wdata      <= wdata;
+      branch         <= addr[9];
+      agent_register <= !addr[8] && (addr[7:1] == 7'd0);
+      live_offset    <= !addr[8] && (addr[7:4] == 4'h1);
     end
   end
 
-  assign agent_register = !cfg_addr[8] && (cfg_addr[7:1] == 7'd0);
-  assign live_offset    = !cfg_addr[8] && (cfg_addr[7:4] == 4'h1);
-  assign branch_ack     = cfg_ack[branch];
-  assign branch_err     = cfg_err[branch];
+  // ==========================================================================
+  // Partition responses
+  // ==========================================================================
+
+  // Each partition's response is registered on its own before it is
+  // selected, because the two partitions' pins are about 1 mm apart.
+  for (genvar b = 0; b < 2; b++) begin : g_response
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        response_ack[b]   <= 1'b0;
+        response_err[b]   <= 1'b0;
+        response_rdata[b] <= '0;
+      end else begin
+        response_ack[b] <= cfg_ack[b];
+        if (cfg_ack[b]) begin
+          response_err[b]   <= cfg_err[b];
+          response_rdata[b] <= (cfg_we || cfg_err[b]) ? 32'd0 : cfg_rdata[b];
+        end
+      end
+    end
+  end
 
   // ==========================================================================
   // Agent registers
@@ -117,7 +142,8 @@ module fdc_bridge (
   assign busy = (state == BRANCH);
 
   for (genvar b = 0; b < 2; b++) begin : g_live
-    assign live_written[b] = busy && (branch == b) && branch_ack && !branch_err && cfg_we && live_offset;
+    assign live_written[b] = busy && (branch == b) && response_ack[b] && !response_err[b]
+                             && cfg_we && live_offset;
   end
 
   // ==========================================================================
@@ -172,9 +198,9 @@ module fdc_bridge (
         end
 
         BRANCH: begin
-          if (branch_ack) begin
-            err   <= branch_err;
-            rdata <= (cfg_we || branch_err) ? 32'd0 : cfg_rdata[branch];
+          if (response_ack[branch]) begin
+            err   <= response_err[branch];
+            rdata <= response_rdata[branch];
             ack   <= 1'b1;
             state <= ACK;
           end
