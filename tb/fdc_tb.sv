@@ -260,6 +260,7 @@ module fdc_tb;
   bit  last_acked  = 1'b0;
   int  last_cycles = 0;
   int  top_cycles  = 8;
+  int  hold_cycles = 0;
 
   task automatic reg_access(input bit we, input logic [11:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata);
@@ -292,6 +293,15 @@ module fdc_tb;
       if (n > 4000) begin
         fail($sformatf("no acknowledge of the access to %h", addr));
         break;
+      end
+    end
+    // The acknowledge and the read data must hold while reg_req stays high.
+    if (last_acked) begin
+      for (int i = 0; i < hold_cycles && rst_cfg_n; i++) begin
+        @(negedge clk_cfg);
+        if (reg_ack !== 1'b1 || reg_rdata !== rdata)
+          fail($sformatf("ack %b, rdata %h in cycle %0d of a request to %h held after its acknowledge",
+                         reg_ack, reg_rdata, i, addr));
       end
     end
     reg_req     = 1'b0;
@@ -1199,6 +1209,8 @@ module fdc_tb;
 
   task automatic run_profile();
     logic [31:0] data;
+    int          old_profile;
+    int          new_profile;
     logic [31:0] set0_words [16];
     power_up(200.0, 100.0);
     for (int b = 0; b < 4; b++) begin
@@ -1292,7 +1304,40 @@ module fdc_tb;
         check_bank(3, q, "set saved by a stop during a change");
       end
     end
+
+    // The window write waits in the branch for the change, so the carrier
+    // half is still busy with it when the stop command arrives after the
+    // register reset. The write is performed after the change's save, and
+    // the stop saves the new profile's set.
+    note("register reset with a window write waiting for a change, then a stop");
+    slow[1] = 20.0;
+    wait_carrier(1, 2);
+    old_profile = sb[3].live_profile;
+    new_profile = (old_profile == 1) ? 2 : 1;
+    sb[3].change_begin(new_profile, 0);
+    wr(breg(3, O_PROFILE), new_profile);
+    fork
+      wr(bwin(3, 16 * old_profile + 5), 32'h0a0b_0c0d);
+      begin
+        @(posedge reg_req);
+        #(2000.0);
+        cfg_reset(80.0);
+      end
+    join
+    if (last_acked)
+      fail("window write acknowledged across a register reset");
+    sb[3].bank_write(16 * old_profile + 5, 32'h0a0b_0c0d);
+    for (int b = 2; b < 4; b++)
+      sb[b].stop_allowed = 1;
+    wr(A_CTRL_C0 + 1, 1);
+    wait_state(1, ST_STOPPED, "stop after a register reset with a window write waiting");
+    for (int b = 2; b < 4; b++)
+      sb[b].stopped();
     slow[1] = 1.0;
+    start_carrier(1);
+    check_error(0, "stop after a register reset with a window write waiting");
+    check_bank(3, old_profile, "old slot after a window write cut off by a register reset");
+    check_bank(3, new_profile, "set saved by the stop after the change");
     for (int b = 0; b < 4; b++)
       wait_valid(b, sb[b].last_n - N_VALID + 20);
     finish_run();
@@ -1353,6 +1398,7 @@ module fdc_tb;
 
   task automatic run_regs();
     logic [31:0] data;
+    int          performed;
     int          state;
     bit          in_reset;
     power_up(200.0, 100.0);
@@ -1424,6 +1470,18 @@ module fdc_tb;
         expect_rd(breg(b, O_LIVE + i), sb[b].mdl.mask_word(i, sb[b].bank[3][i]), '1,
                   $sformatf("branch %0d live word %0d after a load", b, i));
     end
+
+    // A PROFILE write repeated while its change is busy would be refused
+    // and set ERROR.access_c0.
+    note("requests held after their acknowledge");
+    hold_cycles = 8;
+    expect_rd(A_ID, 32'h4644_4301, '1, "ID with the request held");
+    write_set(0, 1, 1);
+    set_profile(0, 1);
+    expect_rd(breg(0, O_LIVE + 12), sb[0].mdl.mask_word(12, sb[0].bank[1][12]), '1,
+              "live word 12 after a change with the requests held");
+    hold_cycles = 0;
+    check_error(0, "requests held after their acknowledge");
 
     note("symbol count, refill done and the cadence flag");
     carrier_reset(1, 200.0);
@@ -1519,6 +1577,107 @@ module fdc_tb;
     for (int b = 0; b < 2; b++)
       sb[b].stopped();
     start_carrier(0);
+
+    // The run command is written while the agent's acknowledge of the stop
+    // is still high, so the controller must wait for it to fall.
+    note("stop and run back to back, carrier 0 slowed");
+    slow[0] = 40.0;
+    wait_carrier(0, 2);
+    stop_carrier(0);
+    start_carrier(0);
+    slow[0] = 1.0;
+    check_error(0, "stop and run back to back");
+    for (int b = 0; b < 2; b++)
+      check_bank(b, sb[b].live_profile, "set saved by a stop followed at once by a run");
+    wait_valid(0, 4);
+    wait_valid(1, 4);
+
+    // Each register reset comes after the agent has taken the command, so
+    // the controller must take the carrier's state from the agent's flags
+    // and follow the sequence to its end.
+    note("register reset during a stop and during a run, carrier 0 slowed");
+    slow[0] = 16.0;
+    wait_carrier(0, 2);
+    for (int b = 0; b < 2; b++)
+      sb[b].stop_allowed = 1;
+    wr(A_CTRL_C0, 1);
+    wait_cfg(40);
+    cfg_reset(80.0);
+    expect_rd(A_STATUS, ST_STOPPING, '1, "STATUS after a register reset during a stop");
+    wr(A_CTRL_C0, 0);
+    check_error(e_busy(0), "run request while a stop continues after a register reset");
+    wait_state(0, ST_STOPPED, "stop continued after a register reset");
+    for (int b = 0; b < 2; b++)
+      sb[b].stopped();
+    expect_refused(breg(1, O_ADAPT), 0, "access to a carrier stopped across a register reset");
+    for (int b = 0; b < 2; b++)
+      sb[b].restarted();
+    wr(A_CTRL_C0, 0);
+    wait_cfg(40);
+    cfg_reset(80.0);
+    expect_rd(A_STATUS, ST_STOPPED, '1, "STATUS after a register reset during a run");
+    wait_state(0, ST_RUNNING, "run continued after a register reset");
+    slow[0] = 1.0;
+    check_error(0, "register resets during a stop and a run");
+    for (int b = 0; b < 2; b++)
+      check_bank(b, sb[b].live_profile, "set saved by a stop across a register reset");
+    wait_valid(0, 4);
+    wait_valid(1, 4);
+
+    // The second access starts while the carrier half still acknowledges
+    // the first one, and the carrier reset must end it with the error
+    // response before it reaches the carrier.
+    note("carrier reset while an access waits for the previous acknowledge");
+    slow[0] = 40.0;
+    wait_carrier(0, 2);
+    rd(breg(0, O_SYMCOUNT), data);
+    fork
+      expect_rd(breg(0, O_ADAPT), 0, '1, "access cut by a carrier reset while it waits for the previous acknowledge");
+      begin
+        wait_cfg(6);
+        carrier_reset(0, 8.0 * 40.0 * period_ns);
+      end
+    join
+    slow[0] = 1.0;
+    check_error(e_access(0), "carrier reset while an access waits for the previous acknowledge");
+    wait_state(0, ST_RUNNING, "carrier reset");
+    check_reset_state(0);
+
+    // The register reset clears the request half's payload while the
+    // carrier half may still be waiting for the branch. A write that was
+    // performed must still mark the live set valid.
+    note("register reset in the last cycles of a live word write, carrier 0 slowed");
+    slow[0]   = 20.0;
+    performed = 0;
+    for (int i = 0; i < 8; i++) begin
+      logic [31:0] profile;
+      carrier_reset(0, 8.0 * 20.0 * period_ns);
+      wait_state(0, ST_RUNNING, "carrier reset");
+      fork
+        wr(breg(0, O_LIVE + 2), 32'h1357_9bdf);
+        begin
+          @(posedge reg_req);
+          #(300.0 + 150.0 * i);
+          cfg_reset(80.0);
+        end
+      join
+      wait_carrier(0, 8);
+      rd(breg(0, O_LIVE + 2), data);
+      rd(breg(0, O_PROFILE), profile);
+      if (data !== 32'h0 && data !== 32'h1357_9bdf)
+        fail($sformatf("live word 2 reads %h after a register reset in its write", data));
+      else if (profile[9] !== (data == 32'h1357_9bdf))
+        fail($sformatf("PROFILE reads %h with live word 2 at %h after a register reset in its write", profile, data));
+      if (data == 32'h1357_9bdf) begin
+        sb[0].live_write(2, data);
+        performed++;
+      end
+    end
+    $display("INFO %0d of 8 live word writes cut by a register reset were performed", performed);
+    if (performed == 0 || performed == 8)
+      fail("the register resets do not fall on both sides of the live word write's commit");
+    slow[0] = 1.0;
+    check_error(0, "register reset in the last cycles of a live word write");
 
     note("abort: carrier resets during a stop and during a run command");
     slow[0] = 40.0;
@@ -1666,6 +1825,7 @@ module fdc_tb;
 
   task automatic run_corners();
     logic [31:0] h0 [4];
+    set_t        words;
     power_up(200.0, 100.0);
     fixed_word[0] = {12'd11, 12'd63, 12'h200, 12'he00};
     fixed_word[1] = {12'h800, 12'h800, 12'h100, 12'h080};
@@ -1695,6 +1855,15 @@ module fdc_tb;
         write_h0_in_traffic(b, h0[i % 4]);
       wait_cfg(1 + i % 4);
     end
+
+    // Tap 0 at full scale makes D about 2^27, while the zero taps keep
+    // exponent 0, so with mu_w 15 their shift of 32 is clamped to 31.
+    note("full-scale tap beside zero taps, step shift above 31");
+    words    = corner_set(32'h0000_000f);
+    words[0] = 32'h8000_8000;
+    write_set_words(1, 8, words);
+    set_profile(1, 8);
+    wait_valid(1, sb[1].last_n - N_VALID + 60);
     for (int b = 0; b < 4; b++)
       wait_valid(b, sb[b].last_n - N_VALID + 20);
     finish_run();
