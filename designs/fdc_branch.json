@@ -64,7 +64,8 @@
       "+test=regs",
       "+test=saturation",
       "+test=low_level",
-      "+test=corners"
+      "+test=corners",
+      "+test=cfg_reset_access"
     ]
   },
   "spec": "doc/plan.rst",

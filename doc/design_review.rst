@@ -101,3 +101,8 @@ The findings and their dispositions are listed below.
      - high
      - Every symbol carries the set it started with, and updates from symbols that started before the swap are discarded.
      - bench ``test=profile`` (bit-exact across the swap)
+   * - 16
+     - ``rst_cfg_n`` cuts a window read that waits in the partition behind a profile change. The carrier half still completes it and raises its acknowledge, which the next request after the reset takes as its own, so a read of ``ADAPT`` returned a tap bank word.
+     - high
+     - The carrier half discards the response of a partition access whose request fell while it was in flight (plan 7.3). Found by the bench while coverage was raised, after the plan's review.
+     - bench ``test=cfg_reset_access``

@@ -669,7 +669,9 @@ its own reset ended. It captures the payload in the first cycle it sees
 further cycles. A ``rst_cfg_n`` that clears ``req`` and the payload flops
 clears ``req`` at the carrier side within three carrier cycles of the earliest
 payload change, so a payload captured in a partly cleared state is never
-performed.
+performed. A partition access that is already in flight when ``req`` falls
+completes in the partition, but its response is discarded, so that it never
+answers the next request.
 
 8 Floorplan
 ===========
@@ -683,7 +685,9 @@ edge at the east end, both R0 with pins facing south. History copy B lies
 along the south edge from the west corner, mirrored (MX) with its pins facing
 north. The logic fills the band between the macro rows and the south-east
 corner. The input pins are on the west edge in the band between the macros,
-and the outputs on the east edge. Partitions route on Metal1 to Metal5, with
+and the outputs to the demodulator on the east edge. The clock and reset pins
+sit at the middle of the west edge, so that the top reaches both partitions
+of a carrier over equal distances. Partitions route on Metal1 to Metal5, with
 their power grid on Metal5 and TopMetal1. The SRAM power pins (Metal4) are
 crossed by Metal5 straps.
 
@@ -709,8 +713,11 @@ all R0, with channels of 20 um between them and along the north and south
 edges, and a 25 um east strip for the output registers. Each carrier's hub
 (basis generator, agent, bridge, root gate and reset synchronizer) lies in the
 column level with the channel between its two partitions, so both partitions'
-clock and reset pins are at the same distance. The register port sits at the
-south end of the column. The top routes signals on Metal1 to Metal5 and adds
+clock and reset pins are at the same distance. The scan mux and the root gate
+of each carrier are fixed side by side at the partitions' west edge, level with
+that channel. The register port sits at the south end of the column. Each east
+output pin is level with the partition pin that feeds it, so that the output
+registers in the east strip are reached straight across. The top routes signals on Metal1 to Metal5 and adds
 TopMetal2 for power, joining the partitions' TopMetal1 pins.
 
 9 Budgets

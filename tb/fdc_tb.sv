@@ -1869,6 +1869,41 @@ module fdc_tb;
     finish_run();
   endtask
 
+  // A register reset cuts a window read of branch 3 that waits behind a
+  // profile change. The next access must get its own response, not the
+  // cut access's data.
+  task automatic run_cfg_reset_access();
+    logic [31:0] data;
+    logic [31:0] adapt;
+    power_up(200.0, 100.0);
+    write_set(3, 1, 1);
+    write_set(3, 2, 2);
+    set_profile(3, 1);
+    set_adapt(3, 2'b11);
+    for (int i = 0; i < 200; i++)
+      gaps[3].push_back(16);
+    wait_carrier(1, 16 * 8);
+
+    note("window read behind a profile change, cut by rst_cfg_n");
+    wr(breg(3, O_PROFILE), 2);
+    fork
+      rd(bwin(3, 16 * 2 + 3), data);
+      begin
+        @(posedge reg_req);
+        #(300.0);
+        cfg_reset(80.0);
+      end
+    join
+
+    note("first accesses after the register reset");
+    for (int i = 0; i < 2; i++) begin
+      rd(breg(3, O_ADAPT), adapt);
+      if (adapt !== 32'd3)
+        fail($sformatf("ADAPT read %h after the register reset, expected 3", adapt));
+    end
+    finish_run();
+  endtask
+
   // ==========================================================================
   // Run selection and watchdog
   // ==========================================================================
@@ -1899,6 +1934,7 @@ module fdc_tb;
       "saturation":   run_saturation();
       "low_level":    run_low_level();
       "corners":      run_corners();
+      "cfg_reset_access": run_cfg_reset_access();
       default: begin
         fail($sformatf("unknown run %s", test));
         finish_run();

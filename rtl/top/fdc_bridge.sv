@@ -58,6 +58,7 @@ module fdc_bridge (
   logic [1:0]       response_ack;
   logic [1:0]       response_err;
   logic [1:0][31:0] response_rdata;
+  logic             abandoned;
 
   // ==========================================================================
   // Request from clk_cfg
@@ -152,14 +153,18 @@ module fdc_bridge (
 
   // The access is performed only after req has stayed high for four cycles
   // past the capture, so a payload cut short by a clk_cfg reset is dropped.
+  // A request that falls while its partition access is in flight was cut by
+  // a clk_cfg reset. Its response is discarded, so that it cannot answer the
+  // next request.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state   <= WAIT_LOW;
-      count   <= '0;
-      cfg_req <= '0;
-      ack     <= 1'b0;
-      err     <= 1'b0;
-      rdata   <= '0;
+      state     <= WAIT_LOW;
+      count     <= '0;
+      cfg_req   <= '0;
+      ack       <= 1'b0;
+      err       <= 1'b0;
+      rdata     <= '0;
+      abandoned <= 1'b0;
     end else begin
       cfg_req <= '0;
 
@@ -193,16 +198,24 @@ module fdc_bridge (
             state <= ACK;
           end else begin
             cfg_req[branch] <= 1'b1;
+            abandoned       <= 1'b0;
             state           <= BRANCH;
           end
         end
 
         BRANCH: begin
+          if (!req_sync) begin
+            abandoned <= 1'b1;
+          end
           if (response_ack[branch]) begin
-            err   <= response_err[branch];
-            rdata <= response_rdata[branch];
-            ack   <= 1'b1;
-            state <= ACK;
+            if (abandoned || !req_sync) begin
+              state <= IDLE;
+            end else begin
+              err   <= response_err[branch];
+              rdata <= response_rdata[branch];
+              ack   <= 1'b1;
+              state <= ACK;
+            end
           end
         end
 
