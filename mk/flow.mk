@@ -112,11 +112,12 @@ $(foreach level,fdc_branch gridley_fdc,$(foreach stage,$(FLOW_STAGES),$(eval $(c
 # Partition views for the top
 # ----------------------------------------------------------------------------
 
-# The views come from the placed partition, so that the top can start early,
-# or with FLOW_ABSTRACT_SOURCE=final from the routed one. Each corner's timing
-# model is written in a session of its own, because a session with several
-# corners gives every view the slow clock-to-output.
-FLOW_ABSTRACT_SOURCE ?= detail_place
+# The views come from the routed partition, or with
+# FLOW_ABSTRACT_SOURCE=detail_place from the placed one, so that the top can
+# start early. Each corner's timing model is written in a session of its
+# own, because a session with several corners gives every view the slow
+# clock-to-output.
+FLOW_ABSTRACT_SOURCE ?= final
 FLOW_ABSTRACT_INPUTS := $(BUILD)/fdc_branch/$(FLOW_ABSTRACT_SOURCE).odb \
                         $(if $(filter final,$(FLOW_ABSTRACT_SOURCE)),$(BUILD)/fdc_branch/final.spef)
 
@@ -137,7 +138,20 @@ $(FLOW_BLOCK_VIEWS) &: $(BUILD)/fdc_branch/abstract.digest $(FLOW_ABSTRACT_INPUT
 
 abstract-fdc_branch: $(FLOW_BLOCK_VIEWS)
 
-.PHONY: abstract-fdc_branch
+# Hand-off views of the routed partition
+FLOW_HANDOFF := $(BUILD)/fdc_branch/handoff
+
+views-fdc_branch: $(BUILD)/fdc_branch/final.gds $(FLOW_BLOCK_VIEWS)
+	@test "$(FLOW_ABSTRACT_SOURCE)" = final || { echo "hand-off views come from the routed partition"; exit 1; }
+	mkdir -p $(FLOW_HANDOFF)
+	cp -f $(BUILD)/fdc_branch/final.gds $(FLOW_HANDOFF)/fdc_branch.gds
+	cp -f $(BUILD)/fdc_branch/final.v $(FLOW_HANDOFF)/fdc_branch.v
+	cp -f $(BUILD)/fdc_branch/final.spef $(FLOW_HANDOFF)/fdc_branch.spef
+	cp -f $(FLOW_BLOCK_VIEWS) $(FLOW_HANDOFF)/
+	cp -f constraints/fdc_branch.func.sdc constraints/fdc_branch.shift.sdc $(FLOW_HANDOFF)/
+	ls -l $(FLOW_HANDOFF)
+
+.PHONY: abstract-fdc_branch views-fdc_branch
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing, fill and GDS

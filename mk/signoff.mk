@@ -29,7 +29,7 @@ signoff-lock:
 	signoff lock
 
 $(CI_TARGETS): ci-signoff-%:
-	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_VARS_$*) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/$*.ci
+	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_VARS_$*) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/$*.ci
 
 $(EARLY_TARGETS): early-%:
 	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_VARS_$*) --early $(call early_input,$*) --out $(SIGNOFF_OUT)/$*.early
@@ -38,11 +38,24 @@ $(EARLY_TARGETS): early-%:
 # Full sign-off
 # ----------------------------------------------------------------------------
 
-# The top's check of its levels reads the partition's report, so the
-# partition is signed off first.
-signoff: signoff-gridley_fdc
-
-signoff-gridley_fdc: signoff-fdc_branch
+# Every level is built to GDS first. The top's check of its levels reads
+# the partition's report, so make signoff runs the partition first.
+signoff-fdc_branch: gds-fdc_branch
+signoff-gridley_fdc: gds-gridley_fdc
 
 $(SIGNOFF_TARGETS): signoff-%:
 	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_VARS_$*) --out $(SIGNOFF_OUT)/$*
+
+# The sign-off command, then the project's own scripts on the final layout.
+# Every step runs, and the target fails if any of them failed.
+SIGNOFF_STEPS := signoff-fdc_branch signoff-gridley_fdc \
+                 scan-shift-fdc_branch scan-shift-gridley_fdc \
+                 clock-tree-check flat-timing ir-sum views-fdc_branch
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed steps:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"

@@ -79,9 +79,8 @@ reason = "scan chains are stitched through the existing scan ports after placeme
 # Clock domain crossings
 # ----------------------------------------------------------------------------
 
-# Launching flops are named as in the synthesized netlist, where a flop takes
-# the name of one alias of its output net. Capturing synchronizer stages keep
-# the names of their own module.
+# Flops are named by their unit's instance path and register, as the
+# synthesized netlist gives them.
 
 [[crossing]]
 scheme = "reset"
@@ -97,7 +96,7 @@ reason = "test_mode holds every synchronized reset inactive in shift, so the pin
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_agent_c*.cmd_ack", "u_agent_c*.stopping", "u_agent_c*.stopped", "rst_c*_sync_n"]
+from   = ["u_agent_c*.cmd_ack", "u_agent_c*.stopping", "u_agent_c*.stopped", "u_reset_sync_c*.rst_out_n"]
 to     = ["u_domain_ctrl_c*.u_sync_*.meta"]
 reason = "the agent acknowledge, its stop flags and the synchronized carrier reset are levels, each synchronized into clk_cfg"
 
@@ -126,10 +125,10 @@ reason = "the command bit is held stable while the request is high and is captur
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_bridge_c*.we", "bridge_addr*", "bridge_wdata*"]
+from   = ["u_regport.g_request*.u_request.we", "u_regport.g_request*.u_request.addr*", "u_regport.g_request*.u_request.wdata*"]
 reason = "the bridge payload is held stable while the request is high and is captured after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_bridge_c*.err", "bridge_rdata*"]
+from   = ["u_bridge_c*.err", "u_bridge_c*.rdata*"]
 reason = "the bridge response is held stable while the acknowledge is high and is captured after the synchronized acknowledge"

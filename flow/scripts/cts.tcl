@@ -34,8 +34,10 @@ clock_tree_synthesis \
     -apply_ndr                    none \
     -repair_clock_nets
 
+# Delay buffers that balance the top's registers against the partitions'
+# insertion delay can land over a partition, so they may move further.
 set_placement_padding -global -left $place_pad_left -right $place_pad_right
-detailed_placement
+detailed_placement -max_displacement $legalize_displacement
 
 # ----------------------------------------------------------------------------
 # Constraints with the built tree
@@ -60,14 +62,14 @@ puts [format "after the tree: setup WNS %.3f ns, hold WNS %.3f ns" $pre_repair_s
 # ----------------------------------------------------------------------------
 
 unset_case_analysis [get_ports $repair_free_ports]
-repair_design -max_utilization $repair_max_util
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin -max_utilization $repair_max_util
 
 # Buffering in this repair strings long rebuffer chains on side paths,
 # which later fail setup by more than they saved, so it is left out.
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_util \
     -repair_tns $cts_repair_tns -max_passes $cts_setup_passes -skip_last_gasp \
     -skip_buffering
-detailed_placement
+detailed_placement -max_displacement $legalize_displacement
 estimate_parasitics -placement
 puts [format "after setup repair: setup WNS %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 
@@ -75,7 +77,7 @@ puts [format "after setup repair: setup WNS %.3f ns" [sta::time_sta_ui [sta::wor
 # hold at the slow corner exceeds that at the fast corner.
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_util \
     -max_buffer_percent $hold_buffer_percent
-detailed_placement
+detailed_placement -max_displacement $legalize_displacement
 estimate_parasitics -placement
 puts [format "after hold repair: setup WNS %.3f ns, hold WNS %.3f ns" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
@@ -124,17 +126,18 @@ foreach corner {slow fast} {
 }
 # Register clock latencies, midway between early and late, as the port
 # budgets of the constraints measure them.
-set latencies [dict get [::clock_arrival::latencies] clk]
-foreach corner {slow fast} {
-    set times {}
-    dict for {pin corners} $latencies {
-        lappend times [sta::time_sta_ui [dict get $corners $corner]]
+dict for {clock latencies} [::clock_arrival::latencies] {
+    foreach corner {slow fast} {
+        set times {}
+        dict for {pin corners} $latencies {
+            lappend times [sta::time_sta_ui [dict get $corners $corner]]
+        }
+        set times [lsort -real $times]
+        puts $handle [format "%-36s %12.3f" latency_min_${clock}_${corner}_ns [lindex $times 0]]
+        puts $handle [format "%-36s %12.3f" latency_max_${clock}_${corner}_ns [lindex $times end]]
+        puts $handle [format "%-36s %12.3f" latency_spread_${clock}_${corner}_ns \
+            [expr {[lindex $times end] - [lindex $times 0]}]]
     }
-    set times [lsort -real $times]
-    puts $handle [format "%-28s %12.3f" clock_latency_min_${corner}_ns [lindex $times 0]]
-    puts $handle [format "%-28s %12.3f" clock_latency_max_${corner}_ns [lindex $times end]]
-    puts $handle [format "%-28s %12.3f" clock_spread_${corner}_ns \
-        [expr {[lindex $times end] - [lindex $times 0]}]]
 }
 puts $handle [format "%-28s %12.3f" setup_tns_ns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $handle [format "%-28s %12.3f" hold_tns_ns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]

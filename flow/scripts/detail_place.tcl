@@ -25,8 +25,12 @@ unset_case_analysis [get_ports $repair_free_ports]
 # A kept kit cell on a net (clock gate test enables, reset gates) stops the
 # buffering of that net, so the kept cells are released for this repair.
 set released [release_kept_cells $block]
+
+# Port buffers
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 estimate_parasitics -placement
-repair_design -max_utilization $repair_max_util
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin -max_utilization $repair_max_util
 restore_kept_cells $released
 
 # ----------------------------------------------------------------------------
@@ -75,6 +79,12 @@ if {$remove_rebuffer_chains} {
     }
 }
 
+# Legalization of the upsized cells can move a few of them far inside a
+# crowded guide, so sizing is repeated once on the legal placement.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_util \
+    -skip_buffering
 detailed_placement
 optimize_mirroring
 check_placement -verbose

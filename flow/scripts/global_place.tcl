@@ -20,4 +20,16 @@ set released [release_kept_cells [ord::get_db_block]]
 global_placement {*}$options
 restore_kept_cells $released
 
+# The guides have done their work once the cells are placed. Buffers from
+# repair and from the tree builder join no group, and the legalizer would
+# keep them out of every guide, away from their loads, so the guides are
+# removed here.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 save_stage global_place

@@ -42,8 +42,8 @@ unset_case_analysis [get_ports $repair_free_ports]
 set_placement_padding -global -left $place_pad_left -right $place_pad_right
 
 global_route -start_incremental
-repair_design -max_utilization $repair_max_util
-detailed_placement
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin -max_utilization $repair_max_util
+detailed_placement -max_displacement $legalize_displacement
 global_route -end_incremental -congestion_report_file $congestion
 
 estimate_parasitics -global_routing
@@ -54,7 +54,7 @@ if {$route_repair_setup} {
 }
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_util \
     -max_buffer_percent $hold_buffer_percent
-detailed_placement
+detailed_placement -max_displacement $legalize_displacement
 global_route -end_incremental -congestion_report_file $congestion
 restore_kept_cells $released
 

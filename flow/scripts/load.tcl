@@ -6,6 +6,11 @@ source $::env(SETTINGS)
 set level_dir     $::env(LEVEL_DIR)
 set platform_dir  $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set lib_dir       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# Cell timing is read from the flow platform's copy, as sign-off reads it.
+# The kit's own release is up to 0.3 ns slower on the partition's worst
+# path. The SRAM views stay the kit's, because the platform's copy of the
+# 256x64 view gives its read data a capacitance limit in the wrong unit.
+set timing_dir    $platform_dir/lib
 set stage_start   [clock seconds]
 
 set_thread_count [expr {min($::env(THREADS), 8)}]
@@ -26,7 +31,7 @@ array set sram_corner {
 }
 
 proc read_libraries {corners} {
-    global platform_dir lib_dir cell_corner sram_corner sram_masters
+    global platform_dir lib_dir timing_dir cell_corner sram_corner sram_masters
     global block_masters
 
     read_lef $platform_dir/lef/sg13g2_tech.lef
@@ -41,7 +46,7 @@ proc read_libraries {corners} {
     define_corners {*}$corners
     foreach corner $corners {
         read_liberty -corner $corner \
-            $lib_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
+            $timing_dir/sg13g2_stdcell_$cell_corner($corner).lib
         foreach master $sram_masters {
             read_liberty -corner $corner \
                 $lib_dir/sg13g2_sram/lib/${master}_$sram_corner($corner).lib

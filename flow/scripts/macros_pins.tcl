@@ -41,6 +41,29 @@ proc place_at {name x y orientation} {
     $inst setPlacementStatus FIRM
 }
 
+# Places a standard cell on the row and site nearest to x, y in um.
+proc place_on_row {name x y} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set inst  [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "cell $name is missing"
+    }
+    set target_y [expr {round($y * $dbu)}]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$target_y >= [$box yMin] && $target_y < [$box yMax]} {
+            set site_w [[$row getSite] getWidth]
+            set column [expr {(round($x * $dbu) - [$box xMin]) / $site_w}]
+            $inst setOrient [$row getOrient]
+            $inst setLocation [expr {[$box xMin] + $column * $site_w}] [$box yMin]
+            $inst setPlacementStatus FIRM
+            return
+        }
+    }
+    error "no row at y = $y um for $name"
+}
+
 proc bterms_matching {block patterns} {
     set names {}
     foreach bterm [$block getBTerms] {
@@ -67,61 +90,14 @@ proc members_of {block patterns} {
     return $members
 }
 
-# Flat synthesis leaves names on flops only, so a guide also takes in every
-# cell with at least a third of its neighbours on low-fanout nets inside.
-proc grow_members {block members passes} {
-    set inside [dict create]
-    foreach inst $members {
-        dict set inside [$inst getName] 1
-    }
-    for {set pass 0} {$pass < $passes} {incr pass} {
-        set added {}
-        foreach inst [$block getInsts] {
-            if {[dict exists $inside [$inst getName]] || [[$inst getMaster] isBlock]} {
-                continue
-            }
-            set neighbours 0
-            set inner 0
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-                    continue
-                }
-                set pins [$net getITerms]
-                if {[llength $pins] > 16} {
-                    continue
-                }
-                foreach pin $pins {
-                    set other [$pin getInst]
-                    if {$other eq $inst} {
-                        continue
-                    }
-                    incr neighbours
-                    if {[dict exists $inside [$other getName]]} {
-                        incr inner
-                    }
-                }
-            }
-            if {$neighbours > 0 && 3 * $inner >= $neighbours} {
-                lappend added $inst
-            }
-        }
-        foreach inst $added {
-            dict set inside [$inst getName] 1
-            lappend members $inst
-        }
-    }
-    return $members
-}
-
 proc guide_height {members column_w} {
-    global guide_density guide_min_height dbu
+    global guide_density guide_min_height guide_inset dbu
     set area 0.0
     foreach inst $members {
         set master [$inst getMaster]
         set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
     }
-    return [expr {max($guide_min_height, $area / ($column_w * $guide_density))}]
+    return [expr {max($guide_min_height, $area / (($column_w - 2 * $guide_inset) * $guide_density))}]
 }
 
 # ----------------------------------------------------------------------------
@@ -159,6 +135,17 @@ if {$level_kind eq "partition"} {
             lappend west_pins [$bterm getName]
         }
     }
+    # The clock and reset pins sit at the middle of the west edge, so that
+    # the top reaches both partitions of a carrier from the channel between
+    # them over equal distances.
+    set die_h   [expr {[$die dy] / double($dbu)}]
+    set centre  [expr {round($die_h / 2.0 / 0.42) * 0.42}]
+    place_pin -pin_name $clock_pin -layer $pin_hor_layer -location [list 0.36 $centre] \
+        -pin_size {0.72 0.2}
+    place_pin -pin_name $reset_pin -layer $pin_hor_layer \
+        -location [list 0.36 [expr {$centre + $reset_pin_offset}]] -pin_size {0.72 0.2}
+    set west_pins [lsearch -all -inline -not -exact \
+        [lsearch -all -inline -not -exact $west_pins $clock_pin] $reset_pin]
     set_io_pin_constraint -pin_names $west_pins -region left:$band_lo-$band_hi
     set_io_pin_constraint -pin_names $east_pins -region right:$band_lo-$band_hi
 }
@@ -185,29 +172,55 @@ if {$level_kind eq "top"} {
 
     cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+    # Each carrier's scan mux and root gate sit together at the west edge of
+    # its partitions, level with the channel between them, where the
+    # partitions' clock pins are equally far.
+    foreach {carrier upper lower} {c0 0 1 c1 2 3} {
+        set centre [expr {($block_lo($upper) + $block_hi($lower)) / 2.0}]
+        set x      [expr {$column_w - $clock_root_gap}]
+        place_on_row [string map [list {{C}} $carrier] $clock_mux_cell] $x $centre
+        place_on_row [string map [list {{C}} $carrier] $clock_gate_cell] $x [expr {$centre - 3.78}]
+    }
+
+    # Each east output sits level with the partition pin that feeds it, so
+    # that the output registers in the east strip are reached straight
+    # across and the strip carries no long vertical wires.
+    set die_urx_um [expr {[$die xMax] / double($dbu)}]
     for {set b 0} {$b < [llength $copies]} {incr b} {
         set west [bterms_matching $block [string map [list {{B}} $b] $pins_west_of_block]]
-        set east [bterms_matching $block [string map [list {{B}} $b] $pins_east_of_block]]
         set_io_pin_constraint -pin_names $west -region left:$block_lo($b)-$block_hi($b)
-        set_io_pin_constraint -pin_names $east -region right:$block_lo($b)-$block_hi($b)
+        set copy [$block findInst [lindex $copies $b]]
+        foreach name [bterms_matching $block [string map [list {{B}} $b] $pins_east_of_block]] {
+            set inner [string map [list "out${b}_" "out_"] $name]
+            set iterm [$copy findITerm $inner]
+            if {$iterm eq "NULL"} {
+                error "partition pin $inner for $name is missing"
+            }
+            set box [$iterm getBBox]
+            set y [expr {round(([$box yMin] + [$box yMax]) / 2.0 / $dbu / 0.42) * 0.42}]
+            place_pin -pin_name $name -layer $pin_hor_layer \
+                -location [list [expr {$die_urx_um - 0.36}] $y] -pin_size {0.72 0.2}
+        }
     }
     set_io_pin_constraint -pin_names [bterms_matching $block $pins_north] -region top:0-$column_w
     set_io_pin_constraint -pin_names [bterms_matching $block $pins_south] -region bottom:0-$column_w
 
     # Guides for the carrier hubs level with the channel between their two
     # partitions, and for the register port at the south end of the column.
-    # Each guide is as tall as its cells need at the guide density.
+    # Each guide is as tall as its cells need at the guide density, and
+    # leaves strips along both sides of the column free for the boundary
+    # registers and port buffers.
     set guides {}
     foreach {region patterns upper lower} [list \
         hub_c0  $hub_c0_cells  0 1 \
         hub_c1  $hub_c1_cells  2 3 \
     ] {
-        set members [grow_members $block [members_of $block $patterns] $guide_passes]
+        set members [members_of $block $patterns]
         set height  [guide_height $members $column_w]
         set centre  [expr {($block_lo($upper) + $block_hi($lower)) / 2.0}]
         lappend guides $region $members [expr {$centre - $height / 2.0}] [expr {$centre + $height / 2.0}]
     }
-    set members [grow_members $block [members_of $block $regport_cells] $guide_passes]
+    set members [members_of $block $regport_cells]
     lappend guides regport $members [expr {[$die yMin] / double($dbu)}] \
         [expr {[$die yMin] / double($dbu) + [guide_height $members $column_w]}]
 
@@ -217,8 +230,8 @@ if {$level_kind eq "top"} {
             continue
         }
         set db_region [odb::dbRegion_create $block $region]
-        odb::dbBox_create $db_region 0 [expr {round($lo * $dbu)}] \
-            [expr {round($column_w * $dbu)}] [expr {round($hi * $dbu)}]
+        odb::dbBox_create $db_region [expr {round($guide_inset * $dbu)}] [expr {round($lo * $dbu)}] \
+            [expr {round(($column_w - $guide_inset) * $dbu)}] [expr {round($hi * $dbu)}]
         set group [odb::dbGroup_create $db_region $region]
         foreach inst $members {
             $group addInst $inst

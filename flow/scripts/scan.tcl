@@ -60,6 +60,36 @@ foreach flop $flops {
     dict lappend members $roots $flop
 }
 
+# At the top, flops east of the partition stack (the output registers)
+# follow the others in one pass up the east strip, so that a chain crosses
+# the stack once rather than in every band.
+proc chain_order {flops dbu band} {
+    set block [ord::get_db_block]
+    set east_x {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set x [[$inst getBBox] xMin]
+            if {$east_x eq "" || $x < $east_x} {
+                set east_x $x
+            }
+        }
+    }
+    set west {}
+    set east {}
+    foreach flop $flops {
+        if {$east_x ne "" && [lindex [$flop getLocation] 0] > $east_x} {
+            lappend east [list [lindex [$flop getLocation] 1] $flop]
+        } else {
+            lappend west $flop
+        }
+    }
+    set ordered [serpentine $west $dbu $band]
+    foreach item [lsort -integer -index 0 $east] {
+        lappend ordered [lindex $item 1]
+    }
+    return $ordered
+}
+
 proc serpentine {flops dbu band} {
     set keyed {}
     foreach flop $flops {
@@ -86,7 +116,7 @@ dict for {group chains} $scan_groups {
     if {![dict exists $members $group]} {
         error "scan group $group has no flops"
     }
-    set ordered [serpentine [dict get $members $group] $dbu $scan_band]
+    set ordered [chain_order [dict get $members $group] $dbu $scan_band]
     set count   [llength $ordered]
     set pieces  [llength $chains]
     for {set piece 0} {$piece < $pieces} {incr piece} {

@@ -6,8 +6,8 @@ yosys -import
 
 source $::env(SETTINGS)
 set out_dir     $::env(LEVEL_DIR)
-set lib_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set cell_lib    $lib_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set timing_dir  $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set cell_lib    $timing_dir/sg13g2_stdcell_slow_1p08V_125C.lib
 set dont_use    [concat $dont_use_cells sg13g2_sdf*]
 
 # ----------------------------------------------------------------------------
@@ -16,10 +16,13 @@ set dont_use    [concat $dont_use_cells sg13g2_sdf*]
 
 read_liberty -lib $cell_lib
 foreach master $rtl_srams {
-    read_liberty -lib $lib_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+    read_liberty -lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
 }
 
 set slang_args [list --top $design --ignore-assertions]
+if {$synth_hierarchy} {
+    lappend slang_args --keep-hierarchy
+}
 foreach module $synth_blackboxes {
     lappend slang_args --blackboxed-module $module
 }
@@ -36,11 +39,6 @@ setattr -set keep 1 t:sg13g2_*
 foreach master $rtl_srams {
     setattr -set keep 1 t:$master
 }
-set handle [open $out_dir/keep_cells.txt w]
-foreach name [lsort [tee -q -s result.string select -list t:sg13g2_*]] {
-    puts $handle [lindex [split $name /] end]
-}
-close $handle
 
 # The front end flattens the design, so the flops of the synchronizers and
 # of the gate-enable flop are found by the source file of their process.
@@ -56,7 +54,8 @@ foreach module [concat $noscan_modules $noscan_root_module] {
 # Booth multipliers and parallel-prefix carry chains keep the arithmetic
 # shallow enough for one carrier period at the slow corner.
 set adder_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $design -flatten {*}$synth_options -run :fine
+set flatten_option [expr {$synth_hierarchy ? "" : "-flatten"}]
+synth -top $design {*}$flatten_option {*}$synth_options -run :fine
 synth -top $design {*}$synth_options -extra-map $adder_map -run fine:
 chformal -remove
 opt -purge
@@ -97,6 +96,20 @@ abc -script $abc_script -liberty $cell_lib {*}$dont_use_args -D $abc_delay_ps \
     -constr [file join $out_dir abc.constr]
 splitnets
 opt_clean -purge
+
+# Units kept apart through mapping are flattened now, so that every cell
+# carries its unit's instance name and the floorplan can find it.
+if {$synth_hierarchy} {
+    yosys rename -enumerate -pattern g%_ t:*
+    flatten
+    opt_clean -purge
+}
+
+set handle [open $out_dir/keep_cells.txt w]
+foreach name [lsort [tee -q -s result.string select -list t:sg13g2_* a:keep %i]] {
+    puts $handle [lindex [split $name /] end]
+}
+close $handle
 
 # ----------------------------------------------------------------------------
 # Scan flops

@@ -13,6 +13,7 @@ set rtl_dirs               {rtl/common rtl/branch}
 set synth_blackboxes       {}
 set noscan_modules         {fdc_sync fdc_reset_sync}
 set noscan_root_module     fdc_clock_root
+set synth_hierarchy        0
 set synth_options          {-booth}
 set abc_delay_ps           6500
 set sram_masters           {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
@@ -38,6 +39,9 @@ set history_master         RM_IHPSG13_1P_256x64_c2_bm_bist
 set bank_master            RM_IHPSG13_1P_256x32_c2_bm_bist
 set macro_halo             12.0
 set pins_east              {out_data* out_valid}
+set clock_pin              clk
+set reset_pin              rst_n
+set reset_pin_offset       10.08
 set pin_hor_layer          Metal3
 set pin_ver_layer          Metal2
 set pin_band_margin        20.0
@@ -70,10 +74,18 @@ set scan_band              30.0
 # ----------------------------------------------------------------------------
 
 set place_timing           1
-set place_density          0.62
+# The cells fill about 56% of the area free of SRAMs. A target just above
+# that spreads them over the whole partition; at 0.62 they crowded the band
+# between the west SRAMs and global routing overflowed there.
+set place_density          0.58
 set place_pad_left         0
 set place_pad_right        0
 set repair_free_ports      {scan_en}
+set port_buffer            sg13g2_buf_4
+# The routed wires load the SRAM read-data pins about 40% above the placed
+# estimate, so capacitance and slew are repaired with margin.
+set cap_margin             40
+set slew_margin            20
 # Rebuffer chains are removed after setup repair, because legalization
 # stretched them (placed WNS -1.70 ns with the removal, -2.85 ns without).
 set remove_rebuffer_chains 1
@@ -95,6 +107,7 @@ set cts_cluster_size       8
 set cts_cluster_diameter   60
 set cts_macro_cluster_size 1
 set cts_buffer_distance    200
+set legalize_displacement  {240 378}
 set cts_buffers            {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer        sg13g2_buf_16
 set cts_repair_tns         100
@@ -110,7 +123,7 @@ set hold_buffer_percent    30
 # from Metal2, while the detailed router may still reach down to Metal1.
 set route_min_layer        Metal2
 set route_max_layer        Metal5
-set route_adjustments      {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_adjustments      {Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.1}
 set route_congestion_iterations 50
 # Setup repair on global-route parasitics made the worst slack worse here
 # (-1.44 ns became -1.63 ns), so only hold is repaired at this stage.

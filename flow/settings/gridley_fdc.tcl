@@ -13,6 +13,9 @@ set rtl_dirs               {rtl/common rtl/branch rtl/top}
 set synth_blackboxes       {fdc_branch}
 set noscan_modules         {fdc_sync fdc_reset_sync}
 set noscan_root_module     fdc_clock_root
+# The units are mapped apart and flattened afterwards, so that the
+# floorplan can find every cell of a carrier hub by its instance name.
+set synth_hierarchy        1
 set synth_options          {-booth}
 set abc_delay_ps           6500
 set sram_masters           {}
@@ -42,11 +45,14 @@ set pins_west_of_block     {tx{B}_* rx{B}_*}
 set pins_east_of_block     {out{B}_*}
 set pins_north             {clk_* scan_* rst_* test_mode}
 set pins_south             {reg_*}
-set hub_c0_cells           {u_clock_root_c0.* u_reset_sync_c0.* u_agent_c0.* u_bridge_c0.* u_basis_c0.*}
-set hub_c1_cells           {u_clock_root_c1.* u_reset_sync_c1.* u_agent_c1.* u_bridge_c1.* u_basis_c1.*}
+set clock_mux_cell         u_clock_root_{C}.u_scan_mux.u_mux
+set clock_gate_cell        u_clock_root_{C}.u_root_gate.u_gate
+set clock_root_gap         30.0
+set hub_c0_cells           {u_reset_sync_c0.* u_agent_c0.* u_bridge_c0.* u_basis_c0.*}
+set hub_c1_cells           {u_reset_sync_c1.* u_agent_c1.* u_bridge_c1.* u_basis_c1.*}
 set regport_cells          {u_regport.* u_cfg_reset_sync.* u_domain_ctrl_c0.* u_domain_ctrl_c1.*}
-set guide_density          0.35
-set guide_passes           8
+set guide_density          0.45
+set guide_inset            40.0
 set guide_min_height       150.0
 set min_routing_layer      Metal1
 set max_routing_layer      Metal5
@@ -83,6 +89,11 @@ set place_density          0.60
 set place_pad_left         0
 set place_pad_right        0
 set repair_free_ports      {scan_en}
+set port_buffer            sg13g2_buf_4
+# The routed wires load the SRAM read-data pins about 40% above the placed
+# estimate, so capacitance and slew are repaired with margin.
+set cap_margin             40
+set slew_margin            20
 # Rebuffer chains are kept, because removing them and repairing again
 # without buffering cost more than it saved (-1.33 ns became -4.65 ns).
 set remove_rebuffer_chains 1
@@ -105,6 +116,7 @@ set cts_cluster_size       8
 set cts_cluster_diameter   60
 set cts_macro_cluster_size 1
 set cts_buffer_distance    200
+set legalize_displacement  {1100 1100}
 set cts_buffers            {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer        sg13g2_buf_16
 set cts_repair_tns         100
