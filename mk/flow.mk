@@ -29,6 +29,9 @@ FLOW_BLOCK_VIEWS := $(BUILD)/fdc_branch/fdc_branch.lef \
 FLOW_BLOCK_fdc_branch  :=
 FLOW_BLOCK_gridley_fdc := $(FLOW_BLOCK_VIEWS)
 
+# Scripts that a stage sources only at some levels
+FLOW_EXTRA_gridley_fdc_cts := $(FLOW_DIR)/scripts/cts_balance.tcl
+
 flow_env = LEVEL_DIR=$(BUILD)/$(1) SETTINGS=$(FLOW_DIR)/settings/$(1).tcl \
            SDC=$(FLOW_SDC_$(1)) BLOCK_DIR=$(BUILD)/fdc_branch FLOW_DIR=$(FLOW_DIR) \
            THREADS=$(FLOW_THREADS)
@@ -94,7 +97,7 @@ define flow_stage
 $(BUILD)/$(1)/$(2).digest: FORCE \
         $(BUILD)/$(1)/$(if $(filter floorplan,$(2)),synth.v,$(FLOW_PREVIOUS_$(2)).odb) $(FLOW_BLOCK_$(1))
 	$$(call flow_digest,$(FLOW_DIR)/scripts/load.tcl $(FLOW_DIR)/scripts/$(2).tcl \
-	    $(FLOW_DIR)/settings/$(1).tcl $(FLOW_SDC_$(1)) $(FLOW_BLOCK_$(1)) \
+	    $(FLOW_EXTRA_$(1)_$(2)) $(FLOW_DIR)/settings/$(1).tcl $(FLOW_SDC_$(1)) $(FLOW_BLOCK_$(1)) \
 	    $(BUILD)/$(1)/$(if $(filter floorplan,$(2)),synth.v,$(FLOW_PREVIOUS_$(2)).odb))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).digest \

@@ -50,6 +50,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 
+# Register trees of the top, balanced to the partitions
+if {[info exists balanced_trees] && [llength $balanced_trees]} {
+    source $::env(FLOW_DIR)/scripts/cts_balance.tcl
+}
+
 set report $level_dir/cts
 report_clock_latency -scenes slow -digits 3 >  $report.clock.rpt
 report_clock_latency -scenes fast -digits 3 >> $report.clock.rpt

@@ -121,6 +121,13 @@ set cts_buffers            {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer        sg13g2_buf_16
 set cts_repair_tns         100
 set cts_setup_passes       10
+# Register trees of each carrier and the partitions they are balanced to
+set balanced_trees         {clk_c0_gated_regs {u_branch0 u_branch1} clk_c0_root_regs {u_branch0 u_branch1}
+                            clk_c1_gated_regs {u_branch2 u_branch3} clk_c1_root_regs {u_branch2 u_branch3}}
+set block_clock_pin        clk
+set balance_buffer         sg13g2_buf_16
+set balance_step_ns        0.06
+set balance_max_buffers    40
 set hold_margin            0.03
 set hold_buffer_percent    30
 
