@@ -54,8 +54,8 @@ proc view_insertion {file} {
     close $handle
     set values {}
     foreach kind {min_clock_tree_path max_clock_tree_path} {
-        if {![regexp "timing_type : $kind;\\s*cell_rise\\(scalar\\) \\{\\s*values\\(\"(\[0-9.\]+)\"\\)" \
-                $text -> value]} {
+        set pattern "timing_type : $kind;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[0-9.\]+)\"\\)"
+        if {![regexp $pattern $text -> value]} {
             error "no $kind in $file"
         }
         lappend values $value
@@ -77,7 +77,23 @@ if {[llength $delay_buffers]} {
 }
 estimate_parasitics -placement
 
+# The scan mux and the root gate are weak cells, and the tree builder puts
+# the first buffer of each tree at the centre of its sinks, so each of them
+# gets a buffer of its own beside it.
 set dbu [$block getDbUnitsPerMicron]
+foreach {name pin} $root_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "clock root cell $name is missing"
+    }
+    lassign [$inst getLocation] x y
+    set net [[$inst findITerm $pin] getNet]
+    insert_buffer -buffer_cell $balance_buffer -net [$net getName] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name [string map {. _} $name]_drive
+}
+estimate_parasitics -placement
+
 foreach {tree partitions} $balanced_trees {
     set tree_net [$block findNet $tree]
     if {$tree_net eq "NULL"} {

@@ -125,6 +125,8 @@ set cts_setup_passes       10
 set balanced_trees         {clk_c0_gated_regs {u_branch0 u_branch1} clk_c0_root_regs {u_branch0 u_branch1}
                             clk_c1_gated_regs {u_branch2 u_branch3} clk_c1_root_regs {u_branch2 u_branch3}}
 set block_clock_pin        clk
+set root_cells             {u_clock_root_c0.u_scan_mux.u_mux X u_clock_root_c0.u_root_gate.u_gate GCLK
+                            u_clock_root_c1.u_scan_mux.u_mux X u_clock_root_c1.u_root_gate.u_gate GCLK}
 set balance_buffer         sg13g2_buf_16
 set balance_step_ns        0.06
 set balance_max_buffers    40
