@@ -88,12 +88,47 @@ once and set ``ERROR.access_cN``.
 The Makefile builds the views below from the committed sources. The results
 that are not yet signed off are listed in the README.
 
-=============================== =================================================
+=============================== ===========================================================
 View                            Make target and file
-=============================== =================================================
+=============================== ===========================================================
 synthesized netlist             ``synth-LEVEL``: build/LEVEL/synth.v
-placed database and netlist     ``place-LEVEL``: build/LEVEL/detail_place.odb, placed.v
-partition abstract              ``abstract-fdc_branch``: build/fdc_branch/fdc_branch.lef
-partition timing models         ``abstract-fdc_branch``: build/fdc_branch/fdc_branch_{slow,typ,fast}.lib
+routed database, DEF, netlist   ``final-LEVEL``: build/LEVEL/final.odb, final.def, final.v
+extracted parasitics            ``final-LEVEL``: build/LEVEL/final.spef (typical rules)
+GDS                             ``gds-LEVEL``: build/LEVEL/final.gds
+partition hand-off set          ``views-fdc_branch``: build/fdc_branch/handoff/ (GDS, LEF,
+                                Liberty for slow, typical and fast, netlist, SPEF, SDC)
 constraints                     constraints/LEVEL.{func,shift}.sdc
-=============================== =================================================
+=============================== ===========================================================
+
+Each Liberty view of the partition is written in an OpenROAD session of its
+own, from the routed partition and its parasitics, and without the SDC's
+driving cells, so that no arc carries the slow corner's clock-to-output or
+the clock driver's delay.
+
+5 Checks of the project
+=======================
+
+The sign-off command judges each level. The project's own scripts cover
+what it does not measure, and ``make signoff`` runs the command at both
+levels and then every script below on the final layout.
+
+=========================== ==================================================================
+Target                      What it checks
+=========================== ==================================================================
+``scan-shift-LEVEL``        shifts a random sequence through every chain of the final netlist
+                            (the top with the partition netlists) in Verilator, and each
+                            ``scan_out`` must return it delayed by the chain length of the list
+``clock-tree-check``        insertion delay (at most 5.1 ns) and skew (at most 0.7 ns) per
+                            carrier, over both partitions and the top registers, flat, at the
+                            slow corner with the 5% late derate
+``flat-timing``             setup, hold, recovery and removal across the hierarchy, both modes,
+                            slow and fast, on both levels' netlists and parasitics
+``ir-sum``                  the static IR drops of the two levels add to at most 3% per rail
+=========================== ==================================================================
+
+Each script was seen to fail on a bad input: a chain with one scan input
+opened or one flop bypassed, a leaf clock net with 400 times its
+resistance, a missing or unreadable report, and a sum over the limit. A
+script that cannot read its inputs fails. The scan shift simulation is two
+state with two random initial states, so an unknown value shows only as a
+random one, and it checks shift, not capture.

@@ -808,10 +808,10 @@ NTAPS  History copies Total cells  Flops   SRAMs (four branches)
 ====== ============== ============ ======= ====================
 
 ``NTAPS`` stays at 6. It gives the planned 12 SRAMs, and four taps would
-save under 1% of the cells while giving up two taps. At six taps the
-partition has 61,053 logic cells (4,366 flops) and the top 18,451 logic
-cells (1,852 flops), 262,663 logic cells in all against the estimate of
-86,000. The estimate assumed compact multipliers. Without a full-adder cell
+save under 1% of the cells while giving up two taps. At the RTL freeze the
+partition has 63,002 logic cells (4,385 flops) and the top 19,414 logic
+cells (2,006 flops), 271,422 logic cells in all against the estimate of
+86,000 (the first synthesis at six taps gave 61,053 and 18,451). The estimate assumed compact multipliers. Without a full-adder cell
 in the library, and with every product split into two register stages for
 the clock, the twenty real products of a branch make up most of its cells.
 The partition is therefore over the size bar of the specification (54,000
@@ -825,3 +825,10 @@ of SRAM. At 54% starting utilization and two to one this gives a partition
 of 2012.16 x 1020.60 um. The top is then 2341.44 x 4183.20 um: a west column
 of at least 300 um for the top logic, four partitions with 20 um channels,
 and the 25 um east strip.
+
+12 RTL freeze
+=============
+
+The RTL is frozen at commit ``c1972b2`` (bridge response of an access cut by
+``rst_cfg_n``). From then on an RTL change needs a reason from a report, a
+review or a failing test, and the reason is written in its commit message.

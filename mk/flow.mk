@@ -78,17 +78,26 @@ check-floorplan-$(1): $(BUILD)/$(1)/detail_place.odb
 	    [ $$$$status -eq 0 ] || { tail -5 $(BUILD)/$(1)/check_floorplan.log; exit 1; }
 
 image-$(1): $(BUILD)/$(1)/$(1).png
+image-routed-$(1): $(BUILD)/$(1)/$(1)_routed.png
 
 $(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/detail_place.odb $(FLOW_DIR)/scripts/image.tcl \
         $(FLOW_DIR)/scripts/image.py
-	env $$(call flow_env,$(1)) $(OPENROAD_RUN) $(FLOW_DIR)/scripts/image.tcl \
+	env $$(call flow_env,$(1)) IMAGE_STAGE=detail_place $(OPENROAD_RUN) $(FLOW_DIR)/scripts/image.tcl \
 	    > $(BUILD)/$(1)/image.log 2>&1
 	env $$(call flow_env,$(1)) QT_QPA_PLATFORM=offscreen klayout -zz \
-	    -rd boxes=$(BUILD)/$(1)/image.boxes -rd png=$$@ \
+	    -rd boxes=$(BUILD)/$(1)/image_detail_place.boxes -rd png=$$@ \
 	    -r $(FLOW_DIR)/scripts/image.py >> $(BUILD)/$(1)/image.log 2>&1
 
+$(BUILD)/$(1)/$(1)_routed.png: $(BUILD)/$(1)/final.odb $(FLOW_DIR)/scripts/image.tcl \
+        $(FLOW_DIR)/scripts/image.py
+	env $$(call flow_env,$(1)) IMAGE_STAGE=final $(OPENROAD_RUN) $(FLOW_DIR)/scripts/image.tcl \
+	    > $(BUILD)/$(1)/image_routed.log 2>&1
+	env $$(call flow_env,$(1)) QT_QPA_PLATFORM=offscreen klayout -zz \
+	    -rd boxes=$(BUILD)/$(1)/image_final.boxes -rd png=$$@ \
+	    -r $(FLOW_DIR)/scripts/image.py >> $(BUILD)/$(1)/image_routed.log 2>&1
+
 .PHONY: synth-$(1) floorplan-$(1) macros-$(1) pdn-$(1) scan-$(1) global-place-$(1) \
-        place-$(1) check-floorplan-$(1) image-$(1)
+        place-$(1) check-floorplan-$(1) image-$(1) image-routed-$(1)
 
 endef
 
@@ -103,6 +112,7 @@ $(BUILD)/$(1)/$(2).digest: FORCE \
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).digest \
         $(BUILD)/$(1)/$(if $(filter floorplan,$(2)),synth.v,$(FLOW_PREVIOUS_$(2)).odb) \
         $(FLOW_BLOCK_$(1))
+	rm -f $(BUILD)/$(1)/$(2).congestion.rpt
 	env $$(call flow_env,$(1)) $(OPENROAD_RUN) $(FLOW_DIR)/scripts/$(2).tcl \
 	    > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/$(2).log; exit 1; }
 

@@ -30,6 +30,13 @@ t05     gridley_fdc  detailed placement -5.582     -153.4     0.050      none   
 p10     fdc_branch   detailed placement -0.876     -60.7      -0.435     none      1.24         t01_top_column.rst
 t06     gridley_fdc  detailed placement -3.805     -64.8      0.051      none      8.52         t01_top_column.rst
 r01     fdc_branch   GDS (routed)       -0.577     -24.5      +0.005     none      1.27         r01_first_route.rst
+t07     gridley_fdc  detailed placement -0.631     -2.6       0.069      n/a       8.55         t07_hub_units.rst
+t08     gridley_fdc  detailed placement +0.003     0.0        0.069      n/a       8.55         t07_hub_units.rst
+t09     gridley_fdc  detailed placement +0.027     0.0        0.069      n/a       8.55         t07_hub_units.rst
+t10     gridley_fdc  global route       -0.132     n/a        +0.028     3,433     8.68         t07_hub_units.rst
+t11     gridley_fdc  global route       -0.684     -7.0       +0.010     none      8.68         t07_hub_units.rst
+p11     fdc_branch   global route       -0.521     -3.7       -0.302     2,950     1.24         p11_west_band.rst
+p12     fdc_branch   detailed placement -0.193     -1.7       -0.335     none      1.24         p11_west_band.rst
 ======= ============ ================== ========== ========== ========== ========= ============ ========================
 
 Runs p01 to p04 and t01 to t02 came before the ABC sizing fix of record

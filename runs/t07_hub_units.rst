@@ -66,3 +66,15 @@ sources sat in the middle of the edge. The top's east output pins are now
 placed level with the partition pins that feed them, and the scan order
 takes the flops of the east strip in one pass up the strip, rather than
 crossing the partition stack in every 30 um band.
+
+Run t11 placed the top against views written from the tree stage of
+partition run p12, with the pins above. Global routing had no overflow.
+The tree builder had balanced the ungated top registers about 1 ns after
+the partitions' registers and left the gated ones about 0.5 ns before them
+(latency spread 2.2 ns per carrier at the slow corner). Its delay buffers
+are now removed at the top, and each register tree gets a chain at its root
+until its mean latency equals the partition pin arrival plus the insertion
+delay of the partition's timing view. A buffer beside the scan mux and one
+beside the root gate took the mean latency from 4.19 to 3.37 ns (``clk_c0``)
+and from 5.05 to 4.30 ns (``clk_c1``). In run t10 the WNS column gives setup
+after the tree, because global routing stopped on the overflow.

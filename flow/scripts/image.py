@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# image.py: layout picture of a placed level
+# image.py: layout picture of a placed or routed level
 # ----------------------------------------------------------------------------
 
 import pya

@@ -5,15 +5,19 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
 
 read_libraries {slow}
-read_db $level_dir/detail_place.odb
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "detail_place"}]
+read_db $level_dir/$stage.odb
 
 set block [ord::get_db_block]
-set handle [open $level_dir/image.boxes w]
+set handle [open $level_dir/image_$stage.boxes w]
 
 # Die, cells and macros
 set die [$block getDieArea]
 puts $handle "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 foreach inst [$block getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+        continue
+    }
     set box  [$inst getBBox]
     set kind cell
     if {[[$inst getMaster] isBlock]} {
