@@ -820,11 +820,12 @@ logic cells), which stands as an open item.
 11.2 Outlines
 -------------
 
-The partition's cell area after synthesis is 835,292 um2, with 235,850 um2
-of SRAM. At 54% starting utilization and two to one this gives a partition
-of 2012.16 x 1020.60 um. The top is then 2341.44 x 4183.20 um: a west column
-of at least 300 um for the top logic, four partitions with 20 um channels,
-and the 25 um east strip.
+At the RTL freeze the partition's cell area after synthesis is 848,513 um2,
+with 235,853 um2 of SRAM. At 54% starting utilization and two to one this
+gives a partition of 2024.64 x 1028.16 um (the first synthesis gave
+2012.16 x 1020.60 um). The top is then 2350.08 x 4213.44 um: a west column of
+at least 300 um for the top logic, four partitions with 20 um channels, and
+the 25 um east strip.
 
 12 RTL freeze
 =============

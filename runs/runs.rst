@@ -4,9 +4,9 @@ Run list
 
 Every run below is in mode func at the slow corner (1.08 V, 125 C) with the
 5% derate and 3% setup uncertainty of the SDC. Hold is at the fast corner,
-with ideal clocks before a tree exists. Run r01 is the first routed one, with
-its slack from the sign-off command on extracted parasitics and no router
-or antenna violation; the kit's DRC deck has not been run on any GDS yet. Area is the placed design area, cells and macros
+with ideal clocks before a tree exists. Runs r01, r02 and t12 are
+routed, with their slack from the sign-off command on extracted parasitics
+(r02 and t12 at maximum RC), and no router or antenna violation. Area is the placed design area, cells and macros
 (the partitions count as macros at the top). Records exist for the runs that decided something.
 
 ======= ============ ================== ========== ========== ========== ========= ============ ========================
@@ -37,8 +37,14 @@ t10     gridley_fdc  global route       -0.132     n/a        +0.028     3,433  
 t11     gridley_fdc  global route       -0.684     -7.0       +0.010     none      8.68         t07_hub_units.rst
 p11     fdc_branch   global route       -0.521     -3.7       -0.302     2,950     1.24         p11_west_band.rst
 p12     fdc_branch   detailed placement -0.193     -1.7       -0.335     none      1.24         p11_west_band.rst
+r02     fdc_branch   GDS (routed)       -1.524     -609.6     -0.042     none      1.29         r02_first_full_pass.rst
+t12     gridley_fdc  GDS (routed)       -0.409     -2.1       -0.064     none      8.68         r02_first_full_pass.rst
 ======= ============ ================== ========== ========== ========== ========= ============ ========================
 
 Runs p01 to p04 and t01 to t02 came before the ABC sizing fix of record
 p03, so their cell counts include ABC's buffers. Run s01 is the worst
 synthesized stage (9.25 ns) against the period, with ideal clocks.
+
+The file ``signoff.csv`` is written by ``signoff run --record`` and holds the
+main figures that the command's ``record`` check compares against; its
+partition row comes from run r02.
