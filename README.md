@@ -28,13 +28,18 @@ command has been run in full on both. The RTL is frozen at commit `c1972b2`
 - setup at the slow corner: the partition misses by 1.524 ns at maximum RC
   on the sparse coefficient write (the saturated add of the update feeds the
   live set's next value and the operand loads in one cycle), and the top by
-  the figure of its own run;
+  0.409 ns on the basis generator's product stage;
 - hold at the fast corner on nine SRAM data inputs of the partition
   (-0.042 ns);
 - electrical: 17 pins over the slew limit and 24 over the capacitance limit
   in the partition, on nets that routing lengthened after repair;
 - the partition has 63,002 logic cells against the size bar of 54,000;
-- the top's `levels` check waits for a partition run that passes.
+- the top's `levels` check waits for a partition run that passes;
+- flat timing across the hierarchy misses recovery by 0.770 ns where the
+  carrier reset enters the partitions, and hold in mode shift by 2.05 ns;
+- the `clk_c1` skew is 0.764 ns against 0.7 ns;
+- the top's DRC step had not finished after two hours, so its whole run
+  wrote no report and the IR sum of the two levels was not run.
 
 Placed timing now meets the goal of -0.38 ns at both levels (partition
 -0.193 ns, run p12; top -0.018 ns, run t12).
@@ -48,24 +53,24 @@ check of `signoff run` on that run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, carrier domains | 133 MHz (7.518 ns) | partition setup -1.524 ns (slow, max RC); top see `signoff/pending`; not met | sign-off `slack` on r02, t12 |
+| Clock, carrier domains | 133 MHz (7.518 ns) | setup -1.524 ns partition, -0.409 ns top (slow, max RC); not met | sign-off `slack` on r02, t12 |
 | Throughput | 1 sample per branch every 4 cycles | 4 cycles, every branch | bench `test=workload` |
 | Receive-to-output latency | fixed, equal, at most 16 cycles | 15 cycles in every branch and at every polarization phase | bench `test=workload`, `test=phases` |
 | Symbol error to updated taps | at most 12 cycles | 3 to 6 cycles (cycle table, plan 4.2) | bench, every run |
 | Stop-restart run, 40,000 cycles | carrier 0 no mismatch; carrier 1 bit-exact, first output within 1,100 cycles | 0 mismatches; bit-exact; 1,019 cycles | bench `test=stop_restart` |
-| Hold, all functional clocks | met at fast | partition -0.042 ns (9 SRAM data inputs) | sign-off `slack` on r02 |
-| Recovery and removal, every reset pin | met, both modes, all corners | partition met | sign-off `slack` on r02 |
-| Skew per carrier domain | at most 0.7 ns | see `make clock-tree-check` | r02 with t12 |
-| Insertion delay | at most 5.1 ns | see `make clock-tree-check` | r02 with t12 |
+| Hold, all functional clocks | met at fast | partition -0.042 ns (9 SRAM data inputs), top -0.064 ns | sign-off `slack` on r02, t12 |
+| Recovery and removal, every reset pin | met, both modes, all corners | each level alone met; flat recovery -0.770 ns into the partitions | sign-off `slack`; `make flat-timing` on r02, t12 |
+| Skew per carrier domain | at most 0.7 ns | clk_c0 0.690 ns, clk_c1 0.764 ns (not met) | `make clock-tree-check` on r02, t12 |
+| Insertion delay | at most 5.1 ns | clk_c0 3.492 ns, clk_c1 4.101 ns | `make clock-tree-check` on r02, t12 |
 | Starting utilization | 54% per partition | 53.8% (2024.64 x 1028.16 um) | run p12 |
 | Top channels | at most 25 um | 20 um channels, 25 um east strip | run t12 |
-| Static IR drop | at most 3% per rail, both levels | partition passes its share (2%) | sign-off `ir` on r02 |
+| Static IR drop | at most 3% per rail, both levels | partition 0.13% (VDD), 0.12% (VSS); top passes its own share; sum not run | sign-off `ir` on r02, t12 |
 | SRAMs | 12 | 12 (three per partition) | synthesis |
 | Cells | about 86,000 | 271,422 logic cells (4 x 63,002 + 19,414) | synthesis, plan 11.1 |
 | Scan shift through every chain | all chains | 2 partition chains and 9 top chains pass on the final netlists | `make scan-shift-LEVEL` on r02, t12 |
 | Mutants (sign-off) | 85% of 30, 70% of 20 | top 28 of 30 and 18 of 20; partition 28 of 30 and 15 of 20 | `make ci-signoff` |
 | Coverage (sign-off) | 90% lines and branches | partition 99.4% and 98.6%; top 98.5% and 97.6% | `make ci-signoff` |
-| DRC and LVS | clean | partition LVS passes; DRC see `signoff/pending` | sign-off on r02 |
+| DRC and LVS | clean | partition DRC and LVS pass; top DRC unfinished, top LVS waits for the partition | sign-off on r02, t12 |
 
 ## Repository
 
@@ -101,7 +106,7 @@ make views-fdc_branch       # partition hand-off views (GDS, LEF, Liberty, netli
 make gds-gridley_fdc        # top level on the routed partition's views
 make signoff                # both levels to GDS, the sign-off command and the own checks
 make ci-signoff             # sign-off subset run in CI, and --early on each level
-bash .ci/run                # the test command: everything CI runs
+bash .ci/run                # the test command: everything CI runs (24 minutes here)
 ```
 
 Every build goes to `build/` (`BUILD=` moves it). A stage reruns when the
