@@ -61,5 +61,59 @@ The partition registers of each carrier lie within the top registers'
 range, so the skew is that of the top's own registers. The scan shift
 simulation passes on every chain at both levels (two partition chains of
 2,192 and 2,193 flops, nine top chains of 228 to 2,411). DRC and LVS pass
-on the partition (the SRAMs as the kit's black boxes). At the top, LVS
-waits for a partition that is signed off, as the command requires.
+on the partition (the SRAMs as the kit's black boxes). In the top's first
+whole run, LVS found no report that showed the partition clean; the
+second runs below settle DRC and LVS at the top.
+
+Second sign-off runs of r02 and t12
+-----------------------------------
+
+Both whole runs were made again on the same layouts.
+
+- The first whole run of the top had started before the partition's run
+  had written its report, so the command did not yet take the partition as
+  signed off and checked inside it. Its DRC then read the kit's SRAMs
+  inside each partition: 10,240 markers of ``metal1_pin_Offgrid``, every
+  one inside an SRAM instance (the partition's own run keeps the kit's
+  SRAMs as black boxes), and one rule deck was ended by the machine's
+  out-of-memory killer at 14 GB after 2.5 hours. The second run, with the
+  partition's report in place, takes the partition as a black box that
+  passed in its own run: DRC and LVS pass
+  (115,501 instances, 24,058 nets and 408 ports compared).
+- The partition's first whole run had read two RTL files
+  (``fdc_branch.sv``, ``fdc_sparse_update.sv``) with an uncommitted trial
+  edit in the working tree, while its netlist and layout came from the
+  committed RTL. The top's ``levels`` check showed this (the report's RTL
+  differed from the files). The second partition run reads the committed
+  RTL at the freeze. It gives the same figures as the first: setup
+  -1.524 ns, hold -0.042 ns, the same 17 slew and 24 capacitance pins, and
+  DRC, LVS, the bench, coverage, mutants, gate-level simulation and the
+  RTL comparison pass. Its ``record`` check found three figures that the
+  first run had not written (``exceptions``, ``excepted_endpoints``,
+  ``timed_endpoints``).
+- The top's second run wrote its figures to ``signoff.csv`` (``--record``).
+- The top's third whole run, with the rows that no longer fail taken out of
+  the pending list, ends SIGNOFF OPEN: open on slack, clocks, electrical
+  and levels, every other check passing.
+- ``make ir-sum`` on the two reports adds the levels' static drops: VDD
+  0.359% (top 0.243%, partition 0.116%) and VSS 0.335% (top 0.205%,
+  partition 0.130%), against 3%.
+
+The flat recovery miss of ``make flat-timing`` (-0.770 ns on 916 partition
+flops of carrier 1) was read path by path on t12: the carrier reset leaves
+the agent's ``hold_n`` register, passes the reset gate, a 0.66 ns hold
+delay cell and three top fan-out buffers of drive 1 and 2 (slews up to
+0.81 ns), and then up to eight partition fan-out buffers of drive 1 in
+series (slews up to 0.93 ns): about 6 ns from the gate to the flop. The
+partition's SDC gives ``rst_n`` the same 2.5 ns as every input, so neither
+level sees the whole path; both reset nets need a tree of strong buffers
+built for them.
+
+Trial p13 (stopped at detailed placement) took ``runs/p13_trial.patch``
+onto commit ``da15041``: the sparse write registered one cycle earlier
+(``fdc_sparse_update``) and ``rst_n`` given 4.0 ns in the partition SDC.
+Placement then read -6.45 ns on 5,532 endpoints (from ``coef_h`` and the
+estimate's products as well as the reset pins), and repair could not
+recover it; the trial was stopped after 24 minutes of repair in detailed
+placement. The two changes are to be judged apart, the reset budget only
+with a reset tree.

@@ -39,6 +39,7 @@ p11     fdc_branch   global route       -0.521     -3.7       -0.302     2,950  
 p12     fdc_branch   detailed placement -0.193     -1.7       -0.335     none      1.24         p11_west_band.rst
 r02     fdc_branch   GDS (routed)       -1.524     -609.6     -0.042     none      1.29         r02_first_full_pass.rst
 t12     gridley_fdc  GDS (routed)       -0.409     -2.1       -0.064     none      8.68         r02_first_full_pass.rst
+p13     fdc_branch   detailed placement -6.452     -2999.9    -0.376     n/a       1.28         r02_first_full_pass.rst
 ======= ============ ================== ========== ========== ========== ========= ============ ========================
 
 Runs p01 to p04 and t01 to t02 came before the ABC sizing fix of record
@@ -46,5 +47,8 @@ p03, so their cell counts include ABC's buffers. Run s01 is the worst
 synthesized stage (9.25 ns) against the period, with ideal clocks.
 
 The file ``signoff.csv`` is written by ``signoff run --record`` and holds the
-main figures that the command's ``record`` check compares against; its
-partition row comes from run r02.
+main figures that the command's ``record`` check compares against. Its
+partition rows come from run r02 (the first whole run, and three figures
+that the second run asked for from a run of ``--only
+exceptions,constrained``), its top rows from the second whole run of t12
+(record r02).

@@ -38,8 +38,13 @@ command has been run in full on both. The RTL is frozen at commit `c1972b2`
 - flat timing across the hierarchy misses recovery by 0.770 ns where the
   carrier reset enters the partitions, and hold in mode shift by 2.05 ns;
 - the `clk_c1` skew is 0.764 ns against 0.7 ns;
-- the top's DRC step had not finished after two hours, so its whole run
-  wrote no report and the IR sum of the two levels was not run.
+- in mode shift the top misses hold by 2.055 ns on the crossings (timed as
+  `scan_clk` paths, and repaired by the flow in mode func only) and output
+  hold by 0.972 ns on `reg_rdata`, and the `scan_clk` port skew is 1.55 ns
+  against 0.6 ns.
+
+DRC and LVS pass at both levels; the top takes the partition, whose own run
+passed DRC and LVS, as a black box (record r02).
 
 Placed timing now meets the goal of -0.38 ns at both levels (partition
 -0.193 ns, run p12; top -0.018 ns, run t12).
@@ -64,13 +69,13 @@ check of `signoff run` on that run.
 | Insertion delay | at most 5.1 ns | clk_c0 3.492 ns, clk_c1 4.101 ns | `make clock-tree-check` on r02, t12 |
 | Starting utilization | 54% per partition | 53.8% (2024.64 x 1028.16 um) | run p12 |
 | Top channels | at most 25 um | 20 um channels, 25 um east strip | run t12 |
-| Static IR drop | at most 3% per rail, both levels | partition 0.13% (VDD), 0.12% (VSS); top passes its own share; sum not run | sign-off `ir` on r02, t12 |
+| Static IR drop | at most 3% per rail, both levels | sum 0.359% (VDD), 0.335% (VSS): partition 0.116% and 0.130%, top 0.243% and 0.205% | `make ir-sum` on the sign-off `ir` of r02, t12 |
 | SRAMs | 12 | 12 (three per partition) | synthesis |
 | Cells | about 86,000 | 271,422 logic cells (4 x 63,002 + 19,414) | synthesis, plan 11.1 |
 | Scan shift through every chain | all chains | 2 partition chains and 9 top chains pass on the final netlists | `make scan-shift-LEVEL` on r02, t12 |
 | Mutants (sign-off) | 85% of 30, 70% of 20 | top 28 of 30 and 18 of 20; partition 28 of 30 and 15 of 20 | `make ci-signoff` |
 | Coverage (sign-off) | 90% lines and branches | partition 99.4% and 98.6%; top 98.5% and 97.6% | `make ci-signoff` |
-| DRC and LVS | clean | partition DRC and LVS pass; top DRC unfinished, top LVS waits for the partition | sign-off on r02, t12 |
+| DRC and LVS | clean | pass at both levels (the top with the partition, clean in its own run, as a black box) | sign-off `drc`, `lvs` on r02, t12 (second runs) |
 
 ## Repository
 
