@@ -95,6 +95,9 @@ Both whole runs were made again on the same layouts.
 - The top's third whole run, with the rows that no longer fail taken out of
   the pending list, ends SIGNOFF OPEN: open on slack, clocks, electrical
   and levels, every other check passing.
+- The partition's third whole run, with the three figures recorded, ends
+  SIGNOFF OPEN: open on size, slack and electrical, every other check
+  passing.
 - ``make ir-sum`` on the two reports adds the levels' static drops: VDD
   0.359% (top 0.243%, partition 0.116%) and VSS 0.335% (top 0.205%,
   partition 0.130%), against 3%.

@@ -22,8 +22,10 @@ TopMetal1 straps. The routed top is in `runs/gridley_fdc_routed.png`.
 
 The design is **not signed off**. Both levels have been taken through the
 whole flow to GDS once (partition run r02, top run t12), and the sign-off
-command has been run in full on both. The RTL is frozen at commit `c1972b2`
-(plan section 12). Every miss stands in `signoff/pending` with its figure:
+command has been run in full on both: the last whole run of each ends SIGNOFF
+OPEN (record r02). The RTL is frozen at
+commit `c1972b2` (plan section 12). Every miss stands in `signoff/pending`
+with its figure:
 
 - setup at the slow corner: the partition misses by 1.524 ns at maximum RC
   on the sparse coefficient write (the saturated add of the update feeds the
@@ -111,7 +113,7 @@ make views-fdc_branch       # partition hand-off views (GDS, LEF, Liberty, netli
 make gds-gridley_fdc        # top level on the routed partition's views
 make signoff                # both levels to GDS, the sign-off command and the own checks
 make ci-signoff             # sign-off subset run in CI, and --early on each level
-bash .ci/run                # the test command: everything CI runs (24 minutes here)
+bash .ci/run                # the test command: everything CI runs (27 minutes here)
 ```
 
 Every build goes to `build/` (`BUILD=` moves it). A stage reruns when the
