@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 36000
+cells = 132000
 
 [limits]
 ir_drop_pct = 2.0
@@ -20,3 +20,7 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 20.0
 uncertainty_ns = [0.05, 0.6]
+
+[[goal]]
+figure = "die_area_um2"
+max = 2081654

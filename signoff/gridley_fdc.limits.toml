@@ -73,3 +73,7 @@ max = 16.0
 [[goal]]
 figure = "bench_restart_cycles"
 max = 1100.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 9901922

@@ -90,46 +90,14 @@ proc snap {value grid} {
     return [expr {ceil($value / $grid - 1e-9) * $grid}]
 }
 
-if {$level_kind eq "partition"} {
-    # The north row (history copy A and the tap bank) sets a lower bound on
-    # the width, which binds when the logic is small.
-    set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-    set core_h    [expr {sqrt($core_area / $core_aspect)}]
-    set core_w    [expr {$core_aspect * $core_h}]
-    set history_w [expr {[[[ord::get_db] findMaster $history_master] getWidth] / double($dbu)}]
-    set bank_w    [expr {[[[ord::get_db] findMaster $bank_master] getWidth] / double($dbu)}]
-    set copies    0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq $history_master} {
-            incr copies
-        }
-    }
-    set south_w   [expr {($copies - 1) * $history_w + ($copies - 2) * $macro_row_gap}]
-    set row_w     [expr {max($history_w + $bank_w + $macro_row_gap, $south_w)}]
-    if {$core_w < $row_w} {
-        set core_w $row_w
-        set core_h [expr {$core_area / $core_w}]
-    }
-    set core_w [snap $core_w $site_w]
-    set core_h [snap $core_h $row_h]
-    set core_llx $core_margin_x
-    set core_lly $core_margin_y
-    set die_w [expr {$core_w + 2 * $core_margin_x}]
-    set die_h [expr {$core_h + 2 * $core_margin_y}]
-} else {
-    set block_master [[ord::get_db] findMaster [lindex $block_masters 0]]
-    set block_w [expr {[$block_master getWidth] / double($dbu)}]
-    set block_h [expr {[$block_master getHeight] / double($dbu)}]
-    set copies  [dict get $counts macros]
-    set core_h  [snap [expr {$copies * $block_h + ($copies + 1) * $block_channel - 2 * $core_margin_y}] $row_h]
-    set die_h   [expr {$core_h + 2 * $core_margin_y}]
-    set top_area [expr {$cell_area / $column_utilization}]
-    set column_w [snap [expr {max($top_area / $die_h, $column_min_width)}] $site_w]
-    set core_w  [snap [expr {$column_w + $block_w + $east_strip - 2 * $core_margin_x}] $site_w]
-    set die_w   [expr {$core_w + 2 * $core_margin_x}]
-    set core_llx $core_margin_x
-    set core_lly $core_margin_y
-}
+# The outline is fixed at the freeze size, so a change in cell area moves
+# the utilization and not the outline.
+set die_w    $die_width
+set die_h    $die_height
+set core_llx $core_margin_x
+set core_lly [snap $core_margin_y $row_h]
+set core_w   [expr {floor(($die_w - 2 * $core_margin_x) / $site_w + 1e-9) * $site_w}]
+set core_h   [expr {floor(($die_h - $core_margin_y - $core_lly) / $row_h + 1e-9) * $row_h}]
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_w $die_h] \
@@ -143,8 +111,9 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 puts $handle [format "%-28s %12.2f" die_width_um $die_w]
 puts $handle [format "%-28s %12.2f" die_height_um $die_h]
-puts $handle [format "%-28s %12.1f" start_utilization_pct \
-    [expr {100.0 * ($cell_area + $macro_area) / ($core_w * $core_h)}]]
+set start_utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_w * $core_h)}]
+puts $handle [format "%-28s %12.1f" start_utilization_pct $start_utilization]
+puts $handle [format "%-28s %12.1f" start_utilization_target_pct [expr {100.0 * $core_utilization}]]
 close $handle
 
 save_stage floorplan

@@ -25,11 +25,14 @@ set dont_use_cells         {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_d
 # Floorplan
 # ----------------------------------------------------------------------------
 
+# Freeze outline. The utilization target stays as the starting figure
+# that the floorplan check reports against.
+set die_width              2024.64
+set die_height             1028.16
 set core_utilization       0.54
 set core_aspect            2.0
 set core_margin_x          10.08
 set core_margin_y          11.34
-set macro_row_gap          40.0
 
 # ----------------------------------------------------------------------------
 # Macros and pins

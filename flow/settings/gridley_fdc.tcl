@@ -27,12 +27,13 @@ set dont_use_cells         {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_d
 # Floorplan
 # ----------------------------------------------------------------------------
 
+# Freeze outline
+set die_width              2350.08
+set die_height             4213.44
 set core_margin_x          0.96
 set core_margin_y          1.26
 set block_channel          20.0
 set east_strip             25.0
-set column_utilization     0.45
-set column_min_width       300.0
 
 # ----------------------------------------------------------------------------
 # Macros and pins
