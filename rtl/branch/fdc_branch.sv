@@ -163,6 +163,9 @@ module fdc_branch #(
   logic [COPIES-1:0][31:0] coef_w_next;
   logic [3:0]              coef_h_write;
   logic [31:0]             coef_h_next;
+  logic                    live_write;
+  logic [3:0]              live_index;
+  logic [31:0]             live_data;
 
   fdc_history #(
     .NTAPS  (NTAPS),
@@ -231,6 +234,9 @@ module fdc_branch #(
     .mu_w          (mu_w),
     .error_next    (error_next),
     .coef_preload  (coef_w_preload),
+    .write         (live_write),
+    .write_index   (live_index),
+    .write_data    (live_data),
     .coef_write    (coef_w_write),
     .coef_next     (coef_w_next)
   );
@@ -239,9 +245,6 @@ module fdc_branch #(
   // Live set, shadow set and sequences
   // ---------------------------------------------------------------------------
 
-  logic              live_write;
-  logic [3:0]        live_index;
-  logic [31:0]       live_data;
   logic              snapshot;
   logic [15:0][31:0] shadow_word;
   logic              shadow_load;

@@ -17,6 +17,9 @@ module fdc_sparse_update #(
   input  logic [3:0]              mu_w,
   input  logic [23:0]             error_next,
   input  logic [7:0][31:0]        coef_preload,
+  input  logic                    write,
+  input  logic [3:0]              write_index,
+  input  logic [31:0]             write_data,
   output logic [7:0]              coef_write,
   output logic [COPIES-1:0][31:0] coef_next
 );
@@ -72,15 +75,14 @@ module fdc_sparse_update #(
     logic signed [26:0] product_ii_low;
     logic signed [26:0] product_ri_low;
     logic signed [26:0] product_ir_low;
-    logic signed [33:0] sum_re;
-    logic signed [33:0] sum_im;
-    logic signed [17:0] increment_re_q;
-    logic signed [17:0] increment_im_q;
     logic        [31:0] coef;
-    logic signed [15:0] coef_re;
-    logic signed [15:0] coef_im;
-    logic signed [18:0] updated_re;
-    logic signed [18:0] updated_im;
+    logic               coef_written;
+    logic signed [34:0] sum_re;
+    logic signed [34:0] sum_im;
+    logic signed [34:0] written_sum_re;
+    logic signed [34:0] written_sum_im;
+    logic signed [18:0] updated_re_q;
+    logic signed [18:0] updated_im_q;
 
     // -------------------------------------------------------------------------
     // Sample and exponent delay to cycle 10 + slot
@@ -176,51 +178,71 @@ module fdc_sparse_update #(
     end
 
     // -------------------------------------------------------------------------
-    // Rounded update (cycle 13 + slot)
+    // Coefficient operand (cycle 12 + slot)
     // -------------------------------------------------------------------------
 
-    assign sum_re = 34'sd32768
-                  + (34'(product_rr_high) <<< 6) + 34'(product_rr_low)
-                  - (34'(product_ii_high) <<< 6) - 34'(product_ii_low);
-    assign sum_im = 34'sd32768
-                  + (34'(product_ri_high) <<< 6) + 34'(product_ri_low)
-                  + (34'(product_ir_high) <<< 6) + 34'(product_ir_low);
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        increment_re_q <= '0;
-        increment_im_q <= '0;
-      end else begin
-        increment_re_q <= sum_re[33:16];
-        increment_im_q <= sum_im[33:16];
-      end
-    end
-
-    // -------------------------------------------------------------------------
-    // Coefficient operand (cycle 13 + slot) and write (cycle 14 + slot)
-    // -------------------------------------------------------------------------
-
-    // The operand register takes the value that the live register holds in
-    // the write cycle. No update lands on a tap in the cycle before its own
-    // write.
+    // The operand is read one cycle ahead of the sum, as the value that the
+    // live register holds in the sum cycle. Only a register write can change
+    // the tap in that cycle, because the previous update of the tap landed
+    // four cycles earlier and a swap discards this one.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         coef <= '0;
-      end else if (stage[13]) begin
+      end else if (stage[12]) begin
         coef <= coef_preload[TAP0];
-      end else if (stage[14]) begin
+      end else if (stage[13]) begin
         coef <= coef_preload[TAP1];
-      end else if (stage[15]) begin
+      end else if (stage[14]) begin
         coef <= coef_preload[TAP2];
       end
     end
 
-    assign coef_re    = coef[31:16];
-    assign coef_im    = coef[15:0];
-    assign updated_re = 19'(coef_re) + 19'(increment_re_q);
-    assign updated_im = 19'(coef_im) + 19'(increment_im_q);
+    // -------------------------------------------------------------------------
+    // Rounded update and new coefficient (cycle 13 + slot)
+    // -------------------------------------------------------------------------
 
-    assign coef_next[copy] = {sat16(updated_re), sat16(updated_im)};
+    // The coefficient enters the rounded sum at bit 16, so w + dw is exact and
+    // leaves only the saturation for the write cycle.
+    assign sum_re = 35'($signed({coef[31:16], 16'h8000}))
+                  + (35'(product_rr_high) <<< 6) + 35'(product_rr_low)
+                  - (35'(product_ii_high) <<< 6) - 35'(product_ii_low);
+    assign sum_im = 35'($signed({coef[15:0], 16'h8000}))
+                  + (35'(product_ri_high) <<< 6) + 35'(product_ri_low)
+                  + (35'(product_ir_high) <<< 6) + 35'(product_ir_low);
+
+    // Bypass of a register write to the tap in the sum cycle, whose value the
+    // update must then add to. The sum is formed twice and selected last,
+    // because the write qualifier depends on rx_valid and arrives late.
+    assign written_sum_re = 35'($signed({write_data[31:16], 16'h8000}))
+                          + (35'(product_rr_high) <<< 6) + 35'(product_rr_low)
+                          - (35'(product_ii_high) <<< 6) - 35'(product_ii_low);
+    assign written_sum_im = 35'($signed({write_data[15:0], 16'h8000}))
+                          + (35'(product_ri_high) <<< 6) + 35'(product_ri_low)
+                          + (35'(product_ir_high) <<< 6) + 35'(product_ir_low);
+
+    assign coef_written = write
+                        & ((stage[13] & (write_index == 4'(TAP0)))
+                         | (stage[14] & (write_index == 4'(TAP1)))
+                         | (stage[15] & (write_index == 4'(TAP2))));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        updated_re_q <= '0;
+        updated_im_q <= '0;
+      end else if (coef_written) begin
+        updated_re_q <= written_sum_re[34:16];
+        updated_im_q <= written_sum_im[34:16];
+      end else begin
+        updated_re_q <= sum_re[34:16];
+        updated_im_q <= sum_im[34:16];
+      end
+    end
+
+    // -------------------------------------------------------------------------
+    // Saturation and write (cycle 14 + slot)
+    // -------------------------------------------------------------------------
+
+    assign coef_next[copy] = {sat16(updated_re_q), sat16(updated_im_q)};
 
     for (genvar slot = 0; slot < 3; slot++) begin : g_slot
       if (TAP0 + slot < NTAPS) begin : g_present
@@ -231,6 +253,17 @@ module fdc_sparse_update #(
 
   for (genvar tap = NTAPS; tap < 8; tap++) begin : g_absent
     assign coef_write[tap] = 1'b0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Operand hazard assertions
+  // ---------------------------------------------------------------------------
+
+  // No update of slot j may land in cycle 13 + j of another symbol, between
+  // the operand read and the write that the sum serves.
+  for (genvar slot = 0; slot < 3; slot++) begin : g_operand_check
+    a_operand_held: assert property (@(posedge clk) disable iff (!rst_n)
+      !(stage[13 + slot] && update[14 + slot]));
   end
 
 endmodule
