@@ -11,6 +11,6 @@ export BUILD THREADS
 all: help
 
 help:
-	@echo "make sim | xcheck | synth-LEVEL | place-LEVEL | early-LEVEL | ci-signoff | signoff"
+	@echo "make sim | xcheck | compare-frozen | synth-LEVEL | place-LEVEL | early-LEVEL | ci-signoff | signoff"
 
 include $(sort $(wildcard mk/*.mk))

@@ -1,0 +1,74 @@
+# ----------------------------------------------------------------------------
+# compare.mk: partition against the frozen RTL, cycle by cycle
+# ----------------------------------------------------------------------------
+
+COMPARE_COMMIT ?= c1972b2
+COMPARE_DIR    ?= $(BUILD)/compare
+COMPARE_RTL    ?= $(sort $(wildcard rtl/common/*.sv rtl/branch/*.sv))
+COMPARE_NTAPS  ?= 6 4 8
+COMPARE_SEEDS  ?= 1 2 3
+COMPARE_CYCLES ?= 1000000
+COMPARE_BENCH  := tb/compare/fdc_compare_tb.sv
+COMPARE_CELLS  := $(sort $(wildcard tb/cells/*.sv))
+COMPARE_FROZEN := $(COMPARE_DIR)/frozen_rtl.sv
+
+.PHONY: compare-frozen
+
+# ============================================================================
+# Frozen partition
+# ============================================================================
+
+# Every module of the frozen branch and common RTL gets the prefix frozen_,
+# so that both partitions build into one bench.
+$(COMPARE_FROZEN):
+	@rm -rf $(COMPARE_DIR)/frozen && mkdir -p $(COMPARE_DIR)/frozen
+	git archive $(COMPARE_COMMIT) rtl/common rtl/branch | tar -x -C $(COMPARE_DIR)/frozen
+	@names=$$(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' $(COMPARE_DIR)/frozen/rtl/*/*.sv | paste -sd'|'); \
+	  test -n "$$names" || { echo "compare-frozen: no module in the frozen RTL"; exit 1; }; \
+	  cat $(COMPARE_DIR)/frozen/rtl/common/*.sv $(COMPARE_DIR)/frozen/rtl/branch/*.sv \
+	    | sed -E "s/\\b($$names)\\b/frozen_\\1/g" > $@.new
+	@grep -q '^module frozen_fdc_branch' $@.new || { echo "compare-frozen: frozen_fdc_branch missing"; exit 1; }
+	@mv $@.new $@
+
+# ============================================================================
+# Bench per tap count, runs per seed
+# ============================================================================
+
+define compare_build
+$(COMPARE_DIR)/obj_$(1)/Vfdc_compare_tb: $(COMPARE_RTL) $(COMPARE_FROZEN) $(COMPARE_BENCH) $(COMPARE_CELLS)
+	@mkdir -p $(COMPARE_DIR)/obj_$(1)
+	verilator --binary --timing -j $$(SIM_JOBS) -O2 --top-module fdc_compare_tb -GNTAPS=$(1) \
+	  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+	  -DFUNCTIONAL --Mdir $(COMPARE_DIR)/obj_$(1) -o Vfdc_compare_tb \
+	  $(COMPARE_CELLS) $$(SIM_SRAM) $(COMPARE_RTL) $(COMPARE_FROZEN) $(COMPARE_BENCH) \
+	  > $(COMPARE_DIR)/build_$(1).log 2>&1 \
+	  || { tail -40 $(COMPARE_DIR)/build_$(1).log; exit 1; }
+endef
+
+$(foreach n,$(COMPARE_NTAPS),$(eval $(call compare_build,$(n))))
+
+# A run passes on exit code 0 with COMPARE PASS as its last bench line, every
+# requested cycle compared, and at least one sparse update and one register
+# write bypassed into an update, so a run that never reaches the case under
+# comparison fails.
+compare-frozen: $(foreach n,$(COMPARE_NTAPS),$(COMPARE_DIR)/obj_$(n)/Vfdc_compare_tb)
+	@rm -f $(COMPARE_DIR)/failed
+	@for n in $(COMPARE_NTAPS); do for s in $(COMPARE_SEEDS); do \
+	  log=$(COMPARE_DIR)/ntaps$$n-seed$$s.log; \
+	  timeout 900 $(COMPARE_DIR)/obj_$$n/Vfdc_compare_tb +seed=$$s +cycles=$(COMPARE_CYCLES) \
+	    +verilator+seed+$$s > $$log 2>&1; code=$$?; \
+	  cycles=$$(sed -n 's/^COMPARE cycles \([0-9]*\).*/\1/p' $$log | tail -n 1); \
+	  updates=$$(sed -n 's/^COMPARE events updates \([0-9]*\) .*/\1/p' $$log); \
+	  bypass=$$(sed -n 's/^COMPARE events .* bypass \([0-9]*\) .*/\1/p' $$log); \
+	  if [ $$code -eq 0 ] && [ "$$(grep '^COMPARE' $$log | tail -n 1)" = "COMPARE PASS" ] \
+	     && [ "$$cycles" = "$(COMPARE_CYCLES)" ] && [ "$${updates:-0}" -gt 0 ] && [ "$${bypass:-0}" -gt 0 ] \
+	     && ! grep -q "COMPARE FAIL\|%Error\|Assertion failed" $$log; then \
+	    echo "PASS  ntaps $$n seed $$s  $$(grep '^COMPARE events' $$log | cut -d' ' -f3-)  cycles $$cycles"; \
+	  else \
+	    echo "FAIL  ntaps $$n seed $$s  (exit $$code, cycles compared $${cycles:-none})"; \
+	    grep -m 3 "COMPARE FAIL\|COMPARE events\|%Error\|Assertion failed" $$log; \
+	    echo x >> $(COMPARE_DIR)/failed; \
+	  fi; \
+	done; done
+	@if [ -f $(COMPARE_DIR)/failed ]; then echo "compare-frozen: $$(wc -l < $(COMPARE_DIR)/failed) run(s) failed"; exit 1; fi
+	@echo "compare-frozen: every run matches $(COMPARE_COMMIT)"
