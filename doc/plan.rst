@@ -315,10 +315,10 @@ Cycle Action
 9     h_0 * s[n] begun; L, f and RT[f] formed; mu_w read
 10    h_0 * s[n] completed; P[n] = h_1 s[n-1] + h_2 s[n-2] + h_3 s[n-3] complete; R * conj(u) of slot 0
 11    y[n] = h_0 s[n] + P[n] and e[n] formed
-12    out[n] in the partition output register; mu_h read; update products of slot 0 begun
-13    update products of slot 1 begun; equalizer update of h_1 begun in cycle 12, h_2 in 13, h_3 in 14, h_0 in 15
-14    w of slot 0 written (taps 0, 3, 6); h_1 written
-15    w of slot 1 written; h_2 written
+12    out[n] in the partition output register; mu_h read; update products of slot 0 begun; w of slot 0 read for its update
+13    update products of slot 1 begun; w of slot 1 read for its update; w + dw of slot 0 registered; equalizer update of h_1 begun in cycle 12, h_2 in 13, h_3 in 14, h_0 in 15
+14    w of slot 0 written (taps 0, 3, 6); w of slot 2 read for its update; w + dw of slot 1 registered; h_1 written
+15    w of slot 1 written; w + dw of slot 2 registered; h_2 written
 16    w of slot 2 written; h_3 written
 17    h_0 written
 ===== ==============================================================================
@@ -335,6 +335,20 @@ them four cycles earlier, before the writes, so the loop delays of Section 3.5
 follow. The first update of every error lands three cycles after e[n] is
 formed and the last six cycles after, within the 12-cycle limit of the
 specification.
+
+The sparse update has a register stage ahead of its write. Slot j reads w in
+cycle 12 + j and adds it into the rounded update sum at bit 16, which keeps
+w + dw exact, and w + dw is registered in cycle 13 + j. The write cycle
+14 + j then holds only the saturation and the live set's selects. With the
+add in the write cycle as well, that cycle missed setup at the slow corner
+(run r02). The value read is the one that the live register holds in cycle
+13 + j, while the update must add to the one it holds in cycle 14 + j. Only a
+live set register write can make them differ, because the tap's previous
+update lands at least four cycles earlier and a swap in cycle 13 + j discards
+the update (Section 5.3). Such a write is bypassed: a second sum is formed on the write
+data and selected when the write lands on the tap, so the update adds to the
+written value. A register write in the write cycle itself replaces the value,
+and the update is lost.
 
 4.3 History and D_MIN
 ---------------------
@@ -839,3 +853,8 @@ floorplan still reports the starting utilization against the 54% target.
 The RTL is frozen at commit ``c1972b2`` (bridge response of an access cut by
 ``rst_cfg_n``). From then on an RTL change needs a reason from a report, a
 review or a failing test, and the reason is written in its commit message.
+
+A change after the freeze that keeps the behavior must give the same value at
+every output port of the partition in every cycle as the frozen RTL under the
+same stimulus (``make compare-frozen``, at NTAPS 4, 6 and 8). The register
+stage of the sparse coefficient write (Section 4.2) is such a change.
