@@ -11,6 +11,9 @@ COMPARE_CYCLES ?= 1000000
 COMPARE_BENCH  := tb/compare/fdc_compare_tb.sv
 COMPARE_CELLS  := $(sort $(wildcard tb/cells/*.sv))
 COMPARE_FROZEN := $(COMPARE_DIR)/frozen_rtl.sv
+COMPARE_TWIN   := tb/compare/fdc_frozen_twin.sv
+COMPARE_TOP    := $(COMPARE_DIR)/top/Vfdc_tb
+COMPARE_TOP_RTL = $(COMPARE_RTL) $(sort $(wildcard rtl/top/*.sv))
 
 .PHONY: compare-frozen
 
@@ -47,11 +50,22 @@ endef
 
 $(foreach n,$(COMPARE_NTAPS),$(eval $(call compare_build,$(n))))
 
+# The top bench with a frozen twin bound into each of its four partitions
+$(COMPARE_TOP): $(COMPARE_RTL) $(COMPARE_FROZEN) $(COMPARE_TWIN) $(COMPARE_CELLS) \
+        model/fdc_model_pkg.sv tb/fdc_tb_pkg.sv tb/fdc_tb.sv
+	@mkdir -p $(COMPARE_DIR)/top
+	verilator --binary --timing -j $(SIM_JOBS) -O2 --top-module fdc_tb \
+	  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+	  -DFUNCTIONAL --Mdir $(COMPARE_DIR)/top -o Vfdc_tb \
+	  $(COMPARE_CELLS) $(SIM_SRAM) $(COMPARE_TOP_RTL) $(COMPARE_FROZEN) $(COMPARE_TWIN) \
+	  model/fdc_model_pkg.sv tb/fdc_tb_pkg.sv tb/fdc_tb.sv > $(COMPARE_DIR)/build_top.log 2>&1 \
+	  || { tail -40 $(COMPARE_DIR)/build_top.log; exit 1; }
+
 # A run passes on exit code 0 with COMPARE PASS as its last bench line, every
 # requested cycle compared, and at least one sparse update and one register
 # write bypassed into an update, so a run that never reaches the case under
 # comparison fails.
-compare-frozen: $(foreach n,$(COMPARE_NTAPS),$(COMPARE_DIR)/obj_$(n)/Vfdc_compare_tb)
+compare-frozen: $(foreach n,$(COMPARE_NTAPS),$(COMPARE_DIR)/obj_$(n)/Vfdc_compare_tb) $(COMPARE_TOP)
 	@rm -f $(COMPARE_DIR)/failed
 	@for n in $(COMPARE_NTAPS); do for s in $(COMPARE_SEEDS); do \
 	  log=$(COMPARE_DIR)/ntaps$$n-seed$$s.log; \
@@ -70,5 +84,18 @@ compare-frozen: $(foreach n,$(COMPARE_NTAPS),$(COMPARE_DIR)/obj_$(n)/Vfdc_compar
 	    echo x >> $(COMPARE_DIR)/failed; \
 	  fi; \
 	done; done
+	@for r in $(SIM_RUNS); do \
+	  name=top-$$(echo "$$r" | tr ',' '_' | tr '=' '-'); log=$(COMPARE_DIR)/$$name.log; \
+	  timeout 300 $(COMPARE_TOP) $$(echo "+$$r" | sed 's/,/ +/g') +period_ns=$(SIM_PERIOD) > $$log 2>&1; code=$$?; \
+	  twins=$$(grep -c '^COMPARE .*u_frozen_twin cycles [1-9]' $$log); \
+	  if [ $$code -eq 0 ] && [ "$$(grep -v '^- ' $$log | grep -v '^COMPARE' | tail -n 1)" = "BENCH PASS" ] \
+	     && [ $$twins -eq 4 ] && ! grep -q "COMPARE FAIL\|BENCH FAIL\|%Error\|Assertion failed" $$log; then \
+	    echo "PASS  $$name  cycles $$(sed -n 's/^COMPARE .*cycles \([0-9]*\)$$/\1/p' $$log | paste -sd' ')"; \
+	  else \
+	    echo "FAIL  $$name  (exit $$code, $$twins partitions compared)"; \
+	    grep -m 3 "COMPARE FAIL\|BENCH FAIL\|%Error" $$log; \
+	    echo x >> $(COMPARE_DIR)/failed; \
+	  fi; \
+	done
 	@if [ -f $(COMPARE_DIR)/failed ]; then echo "compare-frozen: $$(wc -l < $(COMPARE_DIR)/failed) run(s) failed"; exit 1; fi
 	@echo "compare-frozen: every run matches $(COMPARE_COMMIT)"
