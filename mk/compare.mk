@@ -92,7 +92,7 @@ compare-frozen: $(foreach n,$(COMPARE_NTAPS),$(COMPARE_DIR)/obj_$(n)/Vfdc_compar
 	     && [ $$twins -eq 4 ] && ! grep -q "COMPARE FAIL\|BENCH FAIL\|%Error\|Assertion failed" $$log; then \
 	    echo "PASS  $$name  cycles $$(sed -n 's/^COMPARE .*cycles \([0-9]*\)$$/\1/p' $$log | paste -sd' ')"; \
 	  else \
-	    echo "FAIL  $$name  (exit $$code, $$twins partitions compared)"; \
+	    echo "FAIL  $$name  (exit $$code, $$twins of 4 twins finished)"; \
 	    grep -m 3 "COMPARE FAIL\|BENCH FAIL\|%Error" $$log; \
 	    echo x >> $(COMPARE_DIR)/failed; \
 	  fi; \

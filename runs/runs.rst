@@ -40,11 +40,14 @@ p12     fdc_branch   detailed placement -0.193     -1.7       -0.335     none   
 r02     fdc_branch   GDS (routed)       -1.524     -609.6     -0.042     none      1.29         r02_first_full_pass.rst
 t12     gridley_fdc  GDS (routed)       -0.409     -2.1       -0.064     none      8.68         r02_first_full_pass.rst
 p13     fdc_branch   detailed placement -6.452     -2999.9    -0.376     n/a       1.28         r02_first_full_pass.rst
+p14     fdc_branch   global route       -0.082     -0.1       -0.393     none      1.23         p14_sparse_write.rst
 ======= ============ ================== ========== ========== ========== ========= ============ ========================
 
-Runs p01 to p04 and t01 to t02 came before the ABC sizing fix of record
-p03, so their cell counts include ABC's buffers. Run s01 is the worst
-synthesized stage (9.25 ns) against the period, with ideal clocks.
+Runs p01 to p04 and t01 to t02 came before the ABC sizing fix of record p03,
+so their cell counts include ABC's buffers. The row of run p14 gives its
+placed figures, and its record gives those after the tree and global
+routing. Run s01 is the worst synthesized stage (9.25 ns) against the
+period, with ideal clocks.
 
 The file ``signoff.csv`` is written by ``signoff run --record`` and holds the
 main figures that the command's ``record`` check compares against. Its
