@@ -151,20 +151,7 @@ $(FLOW_BLOCK_VIEWS) &: $(BUILD)/fdc_branch/abstract.digest $(FLOW_ABSTRACT_INPUT
 
 abstract-fdc_branch: $(FLOW_BLOCK_VIEWS)
 
-# Hand-off views of the routed partition
-FLOW_HANDOFF := $(BUILD)/fdc_branch/handoff
-
-views-fdc_branch: $(BUILD)/fdc_branch/final.gds $(FLOW_BLOCK_VIEWS)
-	@test "$(FLOW_ABSTRACT_SOURCE)" = final || { echo "hand-off views come from the routed partition"; exit 1; }
-	mkdir -p $(FLOW_HANDOFF)
-	cp -f $(BUILD)/fdc_branch/final.gds $(FLOW_HANDOFF)/fdc_branch.gds
-	cp -f $(BUILD)/fdc_branch/final.v $(FLOW_HANDOFF)/fdc_branch.v
-	cp -f $(BUILD)/fdc_branch/final.spef $(FLOW_HANDOFF)/fdc_branch.spef
-	cp -f $(FLOW_BLOCK_VIEWS) $(FLOW_HANDOFF)/
-	cp -f constraints/fdc_branch.func.sdc constraints/fdc_branch.shift.sdc $(FLOW_HANDOFF)/
-	ls -l $(FLOW_HANDOFF)
-
-.PHONY: abstract-fdc_branch views-fdc_branch
+.PHONY: abstract-fdc_branch
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing, fill and GDS

@@ -1,0 +1,113 @@
+# ----------------------------------------------------------------------------
+# views.mk: hand-off views of the partition and the top
+# ----------------------------------------------------------------------------
+
+VIEWS_DIR       := $(BUILD)/views
+VIEWS_LEVELS    := fdc_branch gridley_fdc
+VIEWS_CORNERS   := slow typ fast
+VIEWS_TOP_LEF   := $(BUILD)/gridley_fdc/gridley_fdc.lef
+VIEWS_TOP_LIBS  := $(foreach c,$(VIEWS_CORNERS),$(BUILD)/gridley_fdc/gridley_fdc_$(c).lib)
+
+.PHONY: views $(addprefix views-,$(VIEWS_LEVELS)) abstract-gridley_fdc
+.PHONY: check-views $(addprefix check-views-,$(VIEWS_LEVELS)) view-timing
+
+views: $(addprefix views-,$(VIEWS_LEVELS))
+	$(MAKE) --no-print-directory check-views
+
+# ============================================================================
+# Top timing models and abstract
+# ============================================================================
+
+# One OpenROAD session per corner, because a session with several corners
+# gives every model the slow clock-to-output. The slow session also writes
+# the LEF abstract.
+$(VIEWS_TOP_LEF) $(VIEWS_TOP_LIBS) &: $(BUILD)/gridley_fdc/final.odb $(FLOW_BLOCK_VIEWS) \
+        $(FLOW_DIR)/scripts/abstract.tcl $(FLOW_SDC_gridley_fdc)
+	for corner in $(VIEWS_CORNERS); do \
+	    env $(call flow_env,gridley_fdc) CORNER=$$corner ABSTRACT_SOURCE=final \
+	        $(OPENROAD_RUN) $(FLOW_DIR)/scripts/abstract.tcl \
+	        > $(BUILD)/gridley_fdc/abstract_$$corner.log 2>&1 \
+	        || { tail -20 $(BUILD)/gridley_fdc/abstract_$$corner.log; exit 1; }; \
+	done
+
+abstract-gridley_fdc: $(VIEWS_TOP_LEF) $(VIEWS_TOP_LIBS)
+
+# ============================================================================
+# View sets
+# ============================================================================
+
+# The flow extracts a level either once (final.spef) or once per corner
+# (final_CORNER.spef). Both are accepted. A single extraction is written
+# under each corner's name and the manifest says so.
+define views_spef
+	for corner in $(VIEWS_CORNERS); do \
+	  if [ -f $(BUILD)/$(1)/final_$$corner.spef ]; then \
+	    cp -f $(BUILD)/$(1)/final_$$corner.spef $(VIEWS_DIR)/$(1)/$(1)_$$corner.spef; \
+	    echo "spef $$corner: final_$$corner.spef" >> $(VIEWS_DIR)/$(1)/manifest.new; \
+	  elif [ -f $(BUILD)/$(1)/final.spef ]; then \
+	    cp -f $(BUILD)/$(1)/final.spef $(VIEWS_DIR)/$(1)/$(1)_$$corner.spef; \
+	    echo "spef $$corner: final.spef, one extraction for every corner" >> $(VIEWS_DIR)/$(1)/manifest.new; \
+	  else \
+	    echo "$(1): no final.spef or final_$$corner.spef"; exit 1; \
+	  fi; \
+	done
+endef
+
+define views_copy
+	rm -rf $(VIEWS_DIR)/$(1)
+	mkdir -p $(VIEWS_DIR)/$(1)
+	cp -f $(BUILD)/$(1)/final.gds $(VIEWS_DIR)/$(1)/$(1).gds
+	cp -f $(BUILD)/$(1)/final.v $(VIEWS_DIR)/$(1)/$(1).v
+	cp -f $(BUILD)/$(1)/$(1).lef $(VIEWS_DIR)/$(1)/$(1).lef
+	for corner in $(VIEWS_CORNERS); do \
+	  cp -f $(BUILD)/$(1)/$(1)_$$corner.lib $(VIEWS_DIR)/$(1)/ || exit 1; \
+	done
+	for mode in func shift; do \
+	  cp -f constraints/$(1).$$mode.sdc $(VIEWS_DIR)/$(1)/ || exit 1; \
+	done
+	@$(call views_spef,$(1))
+	@cd $(VIEWS_DIR)/$(1) && sha256sum $$(ls | grep -v '^manifest') >> manifest.new \
+	  && mv -f manifest.new manifest.txt
+	@ls -l $(VIEWS_DIR)/$(1)
+endef
+
+views-fdc_branch: $(BUILD)/fdc_branch/final.gds $(FLOW_BLOCK_VIEWS)
+	@test "$(FLOW_ABSTRACT_SOURCE)" = final || { echo "hand-off views come from the routed partition"; exit 1; }
+	$(call views_copy,fdc_branch)
+
+views-gridley_fdc: $(BUILD)/gridley_fdc/final.gds $(VIEWS_TOP_LEF) $(VIEWS_TOP_LIBS)
+	$(call views_copy,gridley_fdc)
+
+# ============================================================================
+# Abstract against layout and netlist
+# ============================================================================
+
+# CHECK_VIEWS_BREAK=pin, obs or port runs the check on a damaged copy of the
+# LEF, which must fail.
+CHECK_VIEWS_BREAK ?=
+
+$(addprefix check-views-,$(VIEWS_LEVELS)): check-views-%:
+	$(PYTHON_EXE) scripts/check_views.py --level $* --views $(VIEWS_DIR)/$* \
+	    $(if $(CHECK_VIEWS_BREAK),--break $(CHECK_VIEWS_BREAK))
+
+check-views: $(addprefix check-views-,$(VIEWS_LEVELS))
+
+# ============================================================================
+# Top timing on the partition views against flat timing
+# ============================================================================
+
+VIEW_TIMING_DIR := $(BUILD)/layout_checks/view_timing
+
+view-timing:
+	@mkdir -p $(VIEW_TIMING_DIR)
+	@status=0; \
+	for view in abstract flat; do \
+	  log=$(VIEW_TIMING_DIR)/$$view.log; \
+	  env $(call layout_env,gridley_fdc) \
+	      VIEW=$$view MODE=func CORNERS="slow fast" SDC=constraints/gridley_fdc.func.sdc \
+	      $(LAYOUT_STA) scripts/view_timing.tcl > $$log 2>&1; \
+	  if [ $$? -ne 0 ] || [ "$$(tail -n 1 $$log)" != "view_timing: $$view done" ]; then \
+	    tail -n 20 $$log; status=1; \
+	  fi; \
+	done; \
+	[ $$status -eq 0 ] && grep -h '^GROUP' $(VIEW_TIMING_DIR)/abstract.log $(VIEW_TIMING_DIR)/flat.log
