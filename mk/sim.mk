@@ -41,20 +41,23 @@ sim-build: $(SIM_BIN)
 # A run passes when its last line is BENCH PASS and no line reports a failure.
 # Lines starting with "- " are the statistics trailer that Verilator prints
 # after $finish, so they are skipped.
+# The gate-level runs pass their binary, folder, time-out and extra
+# plusargs as arguments 2 to 5.
 define sim_run
 	name=$$(echo "$(1)" | tr ',' '_' | tr '=' '-'); \
-	args="+$$(echo "$(1)" | sed 's/,/ +/g') +period_ns=$(SIM_PERIOD)"; \
+	dir=$(or $(3),$(SIM_DIR)); \
+	args="+$$(echo "$(1)" | sed 's/,/ +/g') +period_ns=$(SIM_PERIOD) $(5)"; \
 	start=$$(date +%s.%N); \
-	timeout 120 $(SIM_BIN) $$args > $(SIM_DIR)/$$name.log 2>&1; \
+	timeout $(or $(4),120) $(or $(2),$(SIM_BIN)) $$args > $$dir/$$name.log 2>&1; \
 	code=$$?; \
 	secs=$$(awk -v a=$$start -v b=$$(date +%s.%N) 'BEGIN { print b - a }'); \
-	if [ $$code -eq 0 ] && [ "$$(grep -v '^- ' $(SIM_DIR)/$$name.log | tail -n 1)" = "BENCH PASS" ] \
-	   && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" $(SIM_DIR)/$$name.log; then \
+	if [ $$code -eq 0 ] && [ "$$(grep -v '^- ' $$dir/$$name.log | tail -n 1)" = "BENCH PASS" ] \
+	   && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" $$dir/$$name.log; then \
 	  printf "PASS  %-28s %6.1f s\n" "$$name" "$$secs"; \
 	else \
 	  printf "FAIL  %-28s %6.1f s  (exit %s)\n" "$$name" "$$secs" "$$code"; \
-	  grep -m 5 "BENCH FAIL\|%Error" $(SIM_DIR)/$$name.log; \
-	  echo x >> $(SIM_DIR)/failed; \
+	  grep -m 5 "BENCH FAIL\|%Error" $$dir/$$name.log; \
+	  echo x >> $$dir/failed; \
 	fi
 endef
 
@@ -69,6 +72,51 @@ sim-one: $(SIM_BIN) $(SIM_DATA)
 	@rm -f $(SIM_DIR)/failed
 	@$(call sim_run,$(RUN))
 	@if [ -f $(SIM_DIR)/failed ]; then exit 1; fi
+
+# ============================================================================
+# Gate-level bench on both final netlists
+# ============================================================================
+
+GATE_DIR       := $(SIM_DIR)/gate
+GATE_BIN       := $(GATE_DIR)/obj/Vfdc_tb
+GATE_NETLISTS   = $(BUILD)/gridley_fdc/final.v $(BUILD)/fdc_branch/final.v
+GATE_LIBERTY   := $(SIM_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+GATE_SEED      ?= 1
+GATE_TIMEOUT   ?= 3600
+GATE_RUNS       = $(or $(RUN),test=stop_restart)
+
+# The kit's Verilog cells take their inputs from the delayed nets of their
+# timing checks, which Verilator drops, so the cell functions come from the
+# Liberty file. The clock gate has no function there and uses the bench model.
+$(GATE_DIR)/cells.v: $(GATE_LIBERTY)
+	@mkdir -p $(GATE_DIR)
+	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@.new" \
+	  > $(GATE_DIR)/cells.log 2>&1 || { cat $(GATE_DIR)/cells.log; exit 1; }
+	mv -f $@.new $@
+
+# Small functions and light C++ optimization keep the build of the
+# 270,000 cell instances to minutes.
+$(GATE_BIN): $(GATE_DIR)/cells.v tb/cells/sg13g2_slgcp_1.sv $(GATE_NETLISTS) $(SIM_BENCH)
+	verilator --binary --timing -j $(SIM_JOBS) -O1 --top-module fdc_tb \
+	  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+	  --x-assign unique --x-initial unique --output-split-cfuncs 1000 \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  -DFUNCTIONAL --Mdir $(GATE_DIR)/obj -o Vfdc_tb \
+	  $(GATE_DIR)/cells.v tb/cells/sg13g2_slgcp_1.sv $(SIM_SRAM) $(GATE_NETLISTS) $(SIM_BENCH) \
+	  > $(GATE_DIR)/build.log 2>&1 || { tail -40 $(GATE_DIR)/build.log; exit 1; }
+	@grep "Walltime" $(GATE_DIR)/build.log
+
+sim-gate-build: $(GATE_BIN)
+
+# Each run starts from random flop and memory contents (seed GATE_SEED).
+sim-gate: $(GATE_BIN) $(SIM_DATA)
+	@rm -f $(GATE_DIR)/failed
+	@$(foreach r,$(GATE_RUNS),$(call sim_run,$(r),$(GATE_BIN),$(GATE_DIR),$(GATE_TIMEOUT),+verilator+rand+reset+2 +verilator+seed+$(GATE_SEED));)
+	@grep -h "^RESTART\|^FIGURE" $(GATE_DIR)/*.log || true
+	@if [ -f $(GATE_DIR)/failed ]; then echo "sim-gate: $$(wc -l < $(GATE_DIR)/failed) run(s) failed"; exit 1; fi
+	@echo "sim-gate: all runs passed"
+
+.PHONY: sim-gate sim-gate-build
 
 # ============================================================================
 # Four-state check with Icarus

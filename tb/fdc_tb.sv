@@ -523,11 +523,26 @@ module fdc_tb;
     end while (state != wanted || in_reset);
   endtask
 
+  // carrier cycles of the last stop and restart, for the restart report
+  longint stop_request_cyc  = 0;
+  longint stopped_cyc       = 0;
+  longint run_request_cyc   = 0;
+  longint ack_after_cyc     = 0;
+  longint ack_before_cyc    = 0;
+  int     stop_last_n [4]   = '{default: 0};
+  longint stop_last_cyc [4] = '{default: 0};
+
   task automatic stop_carrier(input int c);
     for (int b = 2 * c; b < 2 * c + 2; b++)
       sb[b].stop_allowed = 1;
+    stop_request_cyc = cyc[c];
     wr(A_CTRL_C0 + 12'(c), 32'd1);
     wait_state(c, ST_STOPPED, "stop");
+    stopped_cyc = cyc[c];
+    for (int b = 2 * c; b < 2 * c + 2; b++) begin
+      stop_last_n[b]   = sb[b].last_n;
+      stop_last_cyc[b] = sb[b].last_valid_cyc;
+    end
     for (int b = 2 * c; b < 2 * c + 2; b++)
       sb[b].stopped();
   endtask
@@ -541,16 +556,24 @@ module fdc_tb;
     for (int b = 2 * c; b < 2 * c + 2; b++)
       sb[b].restarted();
     starting_time = $realtime;
+    run_request_cyc = cyc[c];
+    ack_after_cyc   = cyc[c];
     wr(A_CTRL_C0 + 12'(c), 32'd0);
     n = 0;
     forever begin
       realtime t;
-      t = $realtime;
+      longint  t_cyc;
+      t     = $realtime;
+      t_cyc = cyc[c];
       carrier_state(c, state, in_reset);
-      if (state == ST_STARTING || state == ST_STOPPED)
+      if (state == ST_STARTING || state == ST_STOPPED) begin
         starting_time = t;
-      if (state == ST_RUNNING && !in_reset)
+        ack_after_cyc = t_cyc;
+      end
+      if (state == ST_RUNNING && !in_reset) begin
+        ack_before_cyc = cyc[c];
         break;
+      end
       if (++n > 2000) begin
         fail($sformatf("run: carrier %0d does not return to running (shows %0d)", c, state));
         break;
@@ -695,6 +718,34 @@ module fdc_tb;
   // Run: stop_restart
   // ==========================================================================
 
+  int restart_count [2] = '{0, 0};
+  int mismatch_mark [2] = '{0, 0};
+
+  function automatic int carrier_mismatches(int c);
+    return sb[2 * c].mismatches + sb[2 * c + 1].mismatches;
+  endfunction
+
+  // The acknowledge is seen only through STATUS reads, so it is given as a
+  // window from the last read that showed the carrier starting to the end of
+  // the first that showed it running. Cycles after it count from the start.
+  task automatic report_restart(input int c);
+    int     added [2];
+    longint first;
+    for (int k = 0; k < 2; k++) begin
+      added[k]         = carrier_mismatches(k) - mismatch_mark[k];
+      mismatch_mark[k] = carrier_mismatches(k);
+    end
+    first = sb[2 * c].first_valid_cyc;
+    if (sb[2 * c + 1].first_valid_cyc > first)
+      first = sb[2 * c + 1].first_valid_cyc;
+    $display("RESTART carrier %0d number %0d stop_request %0d last_output %0d:%0d %0d:%0d stopped %0d run_request %0d ack %0d..%0d first_valid %0d %0d after_ack %0d mismatches_c0 %0d mismatches_c1 %0d errors %0d",
+             c, ++restart_count[c], stop_request_cyc, stop_last_n[2 * c], stop_last_cyc[2 * c],
+             stop_last_n[2 * c + 1], stop_last_cyc[2 * c + 1],
+             stopped_cyc, run_request_cyc, ack_after_cyc, ack_before_cyc,
+             sb[2 * c].first_valid_cyc, sb[2 * c + 1].first_valid_cyc, first - ack_after_cyc,
+             added[0], added[1], errors);
+  endtask
+
   // One stop and restart of carrier c with both branches adapting. With
   // quiet set, that branch carries no traffic at the stop, so it is drained
   // at once and the other branch alone decides when the save may start.
@@ -736,6 +787,7 @@ module fdc_tb;
     measure_restart(c);
     for (int b = 2 * c; b < 2 * c + 2; b++)
       wait_valid(b, 100 + 10 * phase_step);
+    report_restart(c);
   endtask
 
   task automatic clear_carrier(input int c);
@@ -818,6 +870,7 @@ module fdc_tb;
     while (cyc[0] < 40000)
       wait_carrier(0, 100);
     $display("FIGURE restart_cycles %0d", restart_max);
+    $display("INFO mismatches over the run: carrier 0 %0d, carrier 1 %0d", carrier_mismatches(0), carrier_mismatches(1));
     finish_run();
   endtask
 

@@ -87,7 +87,9 @@ package fdc_tb_pkg;
     int               lat;
     bit               lat_reported;
     realtime          first_valid_time;
+    longint           first_valid_cyc;
     int               compared;
+    int               mismatches;
     real              pow_early;
     real              pow_late;
     int               cnt_early;
@@ -108,7 +110,9 @@ package fdc_tb_pkg;
       lat              = LATENCY;
       lat_reported     = 0;
       compared         = 0;
+      mismatches       = 0;
       first_valid_time = 0;
+      first_valid_cyc  = -1;
       change_open      = 0;
       change_m         = -1;
       change_s         = -1;
@@ -161,6 +165,7 @@ package fdc_tb_pkg;
       state            = ST_WAIT;
       epoch_first      = in_count;
       first_valid_time = 0;
+      first_valid_cyc  = -1;
       latency          = -1;
       exact_start      = 0;
     endfunction
@@ -293,6 +298,7 @@ package fdc_tb_pkg;
               obs_n0           = N_VALID;
               last_valid_cyc   = cyc;
               first_valid_time = now;
+              first_valid_cyc  = cyc;
               obs.push_back(data);
             end
           end
@@ -360,8 +366,10 @@ package fdc_tb_pkg;
           seen = obs[n - obs_n0];
           if (seen !== e) begin
             mism++;
-            if (report)
+            if (report) begin
+              mismatches++;
               fail($sformatf("%s: symbol %0d (sample cycle %0d) out %h, model %h", tag(), n, in_cyc[idx], seen, e));
+            end
           end
           else if (report) begin
             real pi;
