@@ -5,46 +5,126 @@ gridley-fdc integration notes
 1 Block
 =======
 
-``gridley_fdc`` is one hard block for the modem's baseband die. It takes the
-transmit observations and receive samples of four branches on its west edge,
-gives the cancelled samples on its east edge, and is controlled through a
-32-bit request/acknowledge register port on its south edge. Clocks, resets
-and scan enter on the north edge. The ports, registers and the outcome of
-every access are specified in the interface specification, and the function
-and timing in the block plan.
+``gridley_fdc`` is one hard block for the modem's baseband die, 2350.08 by
+4213.44 um. It takes the transmit observations and receive samples of four
+branches on its west edge, gives the cancelled samples on its east edge, and
+is controlled through a 32-bit request/acknowledge register port on its
+south edge. Clocks, resets and scan enter on the north edge. Inside, four
+copies of the hardened partition ``fdc_branch`` are stacked north to south
+(``u_branch0`` at the north) east of a column that holds the top logic. The
+ports, registers and the outcome of every access are specified in the
+interface specification, and the function and timing in the block plan.
 
-2 Clocks and resets
+Every figure below names the run that produced it. Routed figures come from
+the partition run r02 and the top run t12 (run list), and bench figures from
+the testbench runs named by their plusargs. Section 11 lists what is
+measured and what is estimated.
+
+2 Pins
+======
+
+2.1 Pins by edge
+----------------
+
+The signal pins lie on the die edges as below (final layout of t12).
+Positions are the range of pin centres along the edge, measured from the
+south-west corner.
+
+======= ========== ================================================== ======================
+Edge    Layer      Pins                                               Position (um)
+======= ========== ================================================== ======================
+north   Metal2     clk_c0, clk_c1, clk_cfg, scan_clk                  x 272.2 to 279.8
+north   Metal2     rst_c0_n, rst_c1_n, rst_cfg_n                      x 286.6 to 289.4
+north   Metal2     test_mode, scan_en, scan_in[8:0], scan_out[8:0]    x 277.0 to 300.0
+south   Metal2     reg_req, reg_we, reg_addr[11:0], reg_wdata[31:0]   x 226.1 to 300.0
+south   Metal2     reg_ack, reg_rdata[31:0]                           x 225.1 to 288.5
+west    Metal3     tx0_*, rx0_* (branch 0)                            y 3165.5 to 3206.7
+west    Metal3     tx1_*, rx1_* (branch 1)                            y 2117.2 to 2158.4
+west    Metal3     tx2_*, rx2_* (branch 2)                            y 2055.9 to 2097.1
+west    Metal3     tx3_*, rx3_* (branch 3)                            y 1007.6 to 1048.7
+east    Metal3     out0_data, out0_valid                              y 3668.7 to 3688.9
+east    Metal3     out1_data, out1_valid                              y 2620.8 to 2641.0
+east    Metal3     out2_data, out2_valid                              y 1572.5 to 1592.6
+east    Metal3     out3_data, out3_valid                              y 524.6 to 544.7
+======= ========== ================================================== ======================
+
+Each east output pin is level with the partition pin that drives its output
+register, so the pins of one branch are spread over about 20 um. The exact
+positions are in the LEF view (Section 10). The supply pins are described in
+Section 7.
+
+2.2 Port timing
+---------------
+
+Port budgets count from the mean clock arrival at the block's port registers,
+not from the clock pin. An input budget is the part of the cycle that the
+logic outside the block may use, and an output budget is the part that the
+block leaves to the logic outside. The table gives what the block needs at
+its inputs and gives at its outputs, and the worst slack against those
+budgets.
+
+=========== ========= ============================================== ================= ================
+Ports       Clock     Needs (inputs) or gives (outputs)              Worst slack, slow Worst slack, fast
+=========== ========= ============================================== ================= ================
+txB_*, rxB_* clk_cN   data valid at most 3.4 ns after the mean       setup 0.631 ns    setup 2.569 ns
+                      arrival at the west registers, held until      hold 0.129 ns     hold 0.012 ns
+                      0 ns after it
+outB_*      clk_cN    data valid 4.518 ns after the mean arrival at  setup 3.060 ns    setup 3.767 ns
+                      the east registers (3.0 ns left outside),      hold 0.342 ns     hold 0.122 ns
+                      held until 0 ns after it
+reg_* in    clk_cfg   valid at most 20 ns after the mean arrival,    setup 13.993 ns   setup 16.791 ns
+                      held until 0 ns after it                       hold 0.399 ns     hold 0.115 ns
+reg_* out   clk_cfg   valid 20 ns after the mean arrival (20 ns      setup 18.079 ns   setup 18.497 ns
+                      left outside), held until 0 ns after it        hold 0.484 ns     hold 0.173 ns
+scan_in,    scan_clk  40% of the scan period (8 ns) in and out,      not measured      not measured
+scan_out              mode shift only
+rst_*_n     none      asynchronous; at most 7.5 ns from the pin to   met at sign-off   met at sign-off
+                      the synchronizer, minimum lengths in 3.2
+=========== ========= ============================================== ================= ================
+
+The slacks are from ``make view-timing`` on t12 in mode func, with the
+partition's timing models and the flow's own extraction of the top (typical
+rules read at both corners), so they are estimates. The sign-off command
+reads the output hold slack on t12 as 0.389 ns at slow and 0.136 ns at fast
+on ``out2_data[0]``, and the worst input setup as 1.905 ns at typical on
+``tx2_valid``. Inputs are driven by ``sg13g2_buf_4`` and outputs load 20 fF
+in every figure.
+
+2.3 Clock insertion delay
+-------------------------
+
+.. The table of insertion delay per clock port is placed here.
+
+3 Clocks and resets
 ===================
 
-2.1 Clocks
+3.1 Clocks
 ----------
 
 The block needs the clocks below. The carrier clocks and ``clk_cfg`` are
 asynchronous to each other, and the block times no path between them except
-through its synchronizers.
+through its synchronizers, bounded at 7.5 ns.
 
 ========== ========= =========================================================
-Clock      Period    Notes
+Clock      Period    Requirement
 ========== ========= =========================================================
-clk_c0     7.518 ns  carrier-0 converter PLL
+clk_c0     7.518 ns  carrier-0 converter PLL; may stop only while carrier 0 shows stopped
 clk_c1     7.518 ns  carrier-1 converter PLL; may stop only while carrier 1 shows stopped
-clk_cfg    40 ns     control processor
-scan_clk   20 ns     scan shift only, with test_mode = 1
+clk_cfg    40 ns     control processor; must run while a carrier reset is applied
+scan_clk   20 ns     scan shift only, with test_mode = 1; not used in mode func
 ========== ========= =========================================================
 
-Port budgets count from the mean clock arrival at the block's port
-registers, not from the clock pin. The carrier clock's insertion delay from
-the pin to those registers must therefore be added by the integrator when the
-budgets are turned into pin timing. Its value is published here once the
-clock trees are built and signed off; until then the plan's budget of at most
-5.1 ns (derated, slow corner) stands.
+A carrier clock must stop and restart without pulses shorter than half a
+period, because the agent, the bridge's carrier half and the reset
+synchronizer run on the ungated root and see every edge at the pin.
 
-2.2 Resets
+3.2 Resets
 ----------
 
-Each reset pin is asynchronous, active low, and synchronized inside the block.
-It must be held low for the minimum time below, with its clock running when
-it is released.
+Each reset pin is asynchronous and active low. Assertion clears every flop
+of its domain at once, and release passes a two-stage synchronizer on the
+domain's clock. Each pin must be held low for at least the time below, and
+released while its clock runs.
 
 =========== ========== =================================================
 Reset       Minimum    Clears
@@ -54,59 +134,315 @@ rst_c1_n    160 ns     carrier 1: agent, boundary registers, basis, branches 2 a
 rst_cfg_n   80 ns      register port, controllers, requesting bridge halves
 =========== ========== =================================================
 
-A reset of one domain leaves the others running. At power-up all three are
-asserted together.
+The lengths follow from the clocks that must see each reset. The register
+port and its controllers clear on assertion, and two ``clk_cfg`` periods
+(2 x 40 ns) let the ``clk_cfg`` reset synchronizer fill with zeros before
+release. A carrier reset must also reach that carrier's controller, which
+samples the carrier's synchronized reset through a two-stage synchronizer
+on ``clk_cfg``. Four ``clk_cfg`` periods (160 ns) give at least four
+sampling edges within the pulse, so that the first stage captures it even
+when the edges nearest the pulse's ends go metastable. The carrier clock is
+faster, so the carrier's own synchronizer is covered as well. The bench
+run ``test=reset_length`` applies all three resets together at exactly these
+minimums, and sweeps each carrier reset across every cycle of a register
+access, and passes.
 
-3 Software sequences
-====================
+3.3 Sequencing
+--------------
 
-3.1 Bring-up
-------------
+At power-up all three resets are asserted together, with ``test_mode`` and
+``scan_en`` low. Each reset must be released while its clock runs. The
+bench releases ``rst_cfg_n`` 100 ns and the carrier resets 200 ns after
+power-up, and makes its first access two ``clk_cfg`` cycles later. A reset
+of one domain leaves the other domains running. ``test_mode`` is a static
+input and changes only between test and function.
 
-After the resets, software writes the bank sets of each branch through its
-tap bank window (16 words per profile), sets the step fields, selects a
-profile by writing ``PROFILE`` (which loads the set because the live set is
-not yet valid), waits for ``PROFILE.busy`` to clear and enables adaptation
-through ``ADAPT``. Outputs become valid 260 symbols after the first symbol
-that the branch accepts.
+4 Stop and restart
+==================
 
-3.2 Carrier retune
-------------------
+4.1 Stop sequence
+-----------------
 
-To retune carrier N, software writes 1 to ``CTRL_CN`` and polls ``STATUS``
-until the carrier shows stopped. The carrier's live sets have then been saved
-into their profiles' bank slots and its outputs are idle. ``clk_cN`` may now
-stop. Software then writes 0 to ``CTRL_CN``. The restart completes once
-``clk_cN`` runs again, and ``STATUS`` shows running. The first valid output
-of each branch follows within 1,100 cycles of that acknowledge. Register
-accesses to a carrier that is stopping, stopped or starting are refused at
-once and set ``ERROR.access_cN``.
+Software writes 1 to ``CTRL_CN``. The request crosses into the carrier
+through a two-stage synchronizer and is performed only after it has stayed
+high for four further carrier cycles. The agent then refuses new accesses,
+waits for a profile change in progress, raises ``freeze`` and waits until
+both branches have been drained for 20 cycles, so that every output has left
+the block. It saves each valid live set (16 bank writes per branch), then
+closes the root gate. The gate-enable flop adds one cycle, so the last gated
+edge is the one after the enable falls, and the hold that resets the rest of
+the carrier is set one edge after that. The agent then raises its
+acknowledge, which reaches ``STATUS`` through a two-stage synchronizer on
+``clk_cfg``.
 
-4 Hand-off views
+4.2 Restart sequence
+--------------------
+
+Software writes 0 to ``CTRL_CN``. The command waits in the agent's request
+synchronizer until ``clk_cN`` runs. The agent clears the hold and
+``freeze`` and waits two cycles, opens the root gate and waits two cycles,
+loads each valid live set from its profile's bank slot, then raises its
+acknowledge. ``STATUS`` showing running is the acknowledge for software.
+History refill starts with the first symbol after the gate opens, and the
+first valid output of each branch follows 260 symbols later.
+
+4.3 Ports during a stop
+-----------------------
+
+The ports of the stopping carrier behave as below. The other carrier and
+the register domain carry on unchanged.
+
+========================= ===================================================================
+Ports                     Behaviour from the stop request to the restart acknowledge
+========================= ===================================================================
+outB_valid, outB_data     outputs continue until ``freeze``; the last output is that of the
+                          last symbol accepted before ``freeze``; ``outB_valid`` is low before
+                          the gate closes, and ``outB_data`` is 0 while it is low
+txB_*, rxB_*              ignored from ``freeze`` until the gate opens again
+reg_* to the carrier      refused at once: read 0, write dropped, ``ERROR.access_cN`` set
+CTRL_CN                   a write of the other state while stopping or starting is refused
+                          and sets ``ERROR.busy_cN``
+========================= ===================================================================
+
+4.4 Measured stop and restart
+-----------------------------
+
+The bench run ``test=stop_restart`` stops and restarts carrier 1 eight times
+while carrier 0 carries traffic, the fourth time with ``clk_c1`` absent for
+1,000 cycles, and then stops carrier 0 four times and each carrier with
+cleared live sets. It runs 40,000 cycles of ``clk_c0``. The table gives the
+eight restarts of carrier 1 in ``clk_c1`` cycles from power-up. The last
+output of each branch after the stop request is given as its symbol number
+in the branch's epoch and the cycle in which it left the block. The bench
+sees the acknowledge only through ``STATUS`` reads, so the acknowledge
+column is the last read that still showed the carrier starting, and the
+cycles to the first valid output (of the later branch) count from there,
+which makes them an upper bound. Mismatches against the reference model
+are counted per restart for each carrier, on the RTL and at gate level.
+
+=== ========= =============== =============== ======= ======== ===== =========== ========= ======== ========
+No. Stop req. Last out, br. 2 Last out, br. 3 Stopped Run req. Ack   First valid After ack Mism. c0 Mism. c1
+=== ========= =============== =============== ======= ======== ===== =========== ========= ======== ========
+1   6761      309 / 6794      309 / 6794      6856    6904     6968  7982        1014      0 / 0    0 / 0
+2   8555      401 / 8546      411 / 8586      8649    8697     8761  9778        1017      0 / 0    0 / 0
+3   10325     406 / 10359     405 / 10358     10421   10469    10532 11549       1017      0 / 0    0 / 0
+4   12120     411 / 12151     400 / 12109     12214   12262    12310 13328       1018      0 / 0    0 / 0
+5   13874     406 / 13911     405 / 13908     13970   14018    14082 15099       1017      0 / 0    0 / 0
+6   15686     404 / 15675     415 / 15719     15779   15827    15891 16907       1016      0 / 0    0 / 0
+7   17511     419 / 17543     419 / 17542     17604   17652    17716 18733       1017      0 / 0    0 / 0
+8   19400     435 / 19431     424 / 19389     19493   19541    19605 20620       1015      0 / 0    0 / 0
+=== ========= =============== =============== ======= ======== ===== =========== ========= ======== ========
+
+The RTL run and the gate-level run on the final netlists of t12 and r02
+(Section 9) printed the same cycles in every column, and both end with no
+mismatch on either carrier (``make sim-one RUN=test=stop_restart`` and
+``make sim-gate``, record g01). The first valid output comes 1,014 to 1,018
+cycles after the acknowledge, against the 1,100 allowed. Where a branch
+carried no traffic at the stop (restarts 2, 4, 6 and 8 for one branch), its
+last output precedes the request.
+
+A stop takes 93 to 96 cycles from the request to the read that shows the
+carrier stopped, and a restart 63 to 96 cycles from the run request to the
+acknowledge. In the fourth restart the run request was written while
+``clk_c1`` was absent, and the table gives the cycle of a repeated request
+after the clock returned (48 to 80 cycles). All counts include the register
+port, both crossings and the ``STATUS`` reads.
+
+5 Software rules
 ================
 
-The Makefile builds the views below from the committed sources. The results
-that are not yet signed off are listed in the README.
+The rules below keep a stop and a restart within the behaviour of Section 4.
 
-=============================== ===========================================================
-View                            Make target and file
-=============================== ===========================================================
-synthesized netlist             ``synth-LEVEL``: build/LEVEL/synth.v
-routed database, DEF, netlist   ``final-LEVEL``: build/LEVEL/final.odb, final.def, final.v
-extracted parasitics            ``final-LEVEL``: build/LEVEL/final.spef (typical rules)
-GDS                             ``gds-LEVEL``: build/LEVEL/final.gds
-partition hand-off set          ``views-fdc_branch``: build/fdc_branch/handoff/ (GDS, LEF,
-                                Liberty for slow, typical and fast, netlist, SPEF, SDC)
-constraints                     constraints/LEVEL.{func,shift}.sdc
-=============================== ===========================================================
+1. Stop a carrier by writing 1 to ``CTRL_CN`` and polling ``STATUS`` until
+   the carrier's state reads stopped (2). Its live sets are then saved and
+   its outputs are idle.
+2. Stop ``clk_cN`` only while the carrier reads stopped, and restart it
+   before or after the run request.
+3. Restart by writing 0 to ``CTRL_CN`` and polling ``STATUS`` until the
+   state reads running (0). The first valid output of each branch follows
+   within 1,100 cycles of that acknowledge.
+4. Never write the other state while the carrier reads stopping (1) or
+   starting (3). Such a write is refused and sets ``ERROR.busy_cN``.
+5. Make no access to a carrier's registers or tap bank windows unless it
+   reads running. Such an access is refused and sets ``ERROR.access_cN``.
+6. A carrier reset ends any stop. The live profiles return to 0 and the
+   live sets must be loaded again. A command in progress is withdrawn and
+   sets ``ERROR.abort_cN``.
+7. A ``rst_cfg_n`` pulse keeps each carrier's state. A stopped carrier
+   reads stopped after it.
 
-Each Liberty view of the partition is written in an OpenROAD session of its
-own, from the routed partition and its parasitics, and without the SDC's
-driving cells, so that no arc carries the slow corner's clock-to-output or
-the clock driver's delay.
+6 Scan
+======
 
-5 Checks of the project
+Every flop except the synchronizer stages and the gate-enable flops is a
+scan flop, in nine chains at the top. No chain crosses a clock root, so no
+chain needs a lockup latch.
+
+====== ========= ========================= ============= ==============================
+Chain  Root      Through                   Flops         Ports
+====== ========= ========================= ============= ==============================
+0, 1   clk_c0    u_branch0 chains 0 and 1  2,409, 2,411  scan_in[0:1], scan_out[0:1]
+2, 3   clk_c0    u_branch1 chains 0 and 1  2,410, 2,411  scan_in[2:3], scan_out[2:3]
+4, 5   clk_c1    u_branch2 chains 0 and 1  2,409, 2,411  scan_in[4:5], scan_out[4:5]
+6, 7   clk_c1    u_branch3 chains 0 and 1  2,410, 2,411  scan_in[6:7], scan_out[6:7]
+8      clk_cfg   top register logic only   228           scan_in[8], scan_out[8]
+====== ========= ========================= ============= ==============================
+
+Each partition chain holds 2,192 or 2,193 flops and the rest are top flops.
+The settings of the test pins are listed below.
+
+=========== =========== ===========================================================
+Pin         Shift       Effect
+=========== =========== ===========================================================
+test_mode   1           every clock root switched to scan_clk, root gates open, resets held inactive
+scan_en     1           every scan flop takes its scan input, local clock gates open
+scan_clk    20 ns       shift clock of all nine chains
+=========== =========== ===========================================================
+
+In mode func both ``test_mode`` and ``scan_en`` are 0. Capture
+(``test_mode`` 1, ``scan_en`` 0) is not constrained and has not been timed.
+Scan shift passes through every chain on the final netlists of r02 and t12
+(``make scan-shift-LEVEL``). Timing in mode shift is open: hold misses by up
+to 2.055 ns on the crossings, which become single-clock paths under
+``scan_clk``, and output hold on ``reg_rdata`` by 0.972 ns (sign-off on t12).
+
+7 Power
+=======
+
+The block has one supply, VDD and VSS. The top's supply pins are its
+TopMetal2 straps (2.2 um wide, 75.6 um pitch, 58 VDD and 59 VSS shapes). The
+grid of each level is listed below.
+
+=========== =================================== ===================================
+Level       Layers                              Pins
+=========== =================================== ===================================
+top         Metal1 rails 0.44 um, TopMetal1 and TopMetal2, TopMetal2 straps
+            TopMetal2 straps 2.2 um at 75.6 um
+partition   Metal1 rails 0.44 um, Metal5 straps TopMetal1 straps
+            2.2 um at 25.2 um, TopMetal1 straps
+            2.2 um at 75.6 um
+=========== =================================== ===================================
+
+The top's TopMetal2 straps join the partitions' TopMetal1 pins. Static IR
+drop was analysed per level with ideal supplies at that level's pins, and
+the drops of the two levels are added (``make ir-sum``).
+
+=========== ============ ============ =============================
+Rail        Partition    Top          Sum (limit 3%)
+=========== ============ ============ =============================
+VDD         0.116%       0.243%       0.359%
+VSS         0.130%       0.205%       0.335%
+=========== ============ ============ =============================
+
+The partition figures are from sign-off on r02 and the top figures from
+sign-off on t12. The drop of the die's grid up to the block's TopMetal2 pins
+comes on top of these and is the chip team's. The figures rest on typical
+activity and typical SRAM power, so they are estimates of the drop in use.
+
+8 SRAMs
+=======
+
+Each partition holds three single-port SRAMs of the kit: two
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` (history copies A and B) and one
+``RM_IHPSG13_1P_256x32_c2_bm_bist`` (tap bank), twelve in the block. The
+pins that the function does not use are tied as below, and no SRAM pin
+reaches the block's ports.
+
+=============================== ========= ===========================================
+Pins                            Tie       Reason
+=============================== ========= ===========================================
+A_DLY                           1         read delay select held constant
+A_BM                            all 1     every write is a full word
+A_BIST_EN                       0         BIST multiplexer off, functional port selected
+A_BIST_CLK, A_BIST_MEN,         0         unused behind A_BIST_EN
+A_BIST_WEN, A_BIST_REN,
+A_BIST_ADDR, A_BIST_DIN,
+A_BIST_BM
+=============================== ========= ===========================================
+
+The SRAMs are therefore not reachable by a memory BIST from outside the
+block. They are covered by the functional bench and the scan chains reach
+their address and data registers only.
+
+9 Gate-level simulation
 =======================
+
+``make sim-gate`` runs the testbench on both final netlists together: the
+top's ``final.v`` with the partition's ``final.v`` for all four instances,
+the kit's SRAM models, and cell models written from the kit's typical
+Liberty file, with zero delay. The kit's Verilog cells take their inputs
+from the delayed nets of their timing checks, which Verilator drops, so
+they cannot be used there, and the clock gate, which has no function in the
+Liberty file, uses the bench's model. Each run starts from random flop and
+memory contents. The build of the 271,000 cell instances took 12.0 minutes
+with Verilator on 4 threads (2.7 minutes to C++, 9.2 minutes to compile,
+most of it one 24 MB file of the bench), and the 40,000-cycle run 12 to
+20 seconds (record g01).
+
+The sign-off command runs every bench run on the synthesized and the final
+netlist of each level, from three random starts and from all ones. At the
+partition it puts the partition's netlist under the top's RTL, and at the
+top it puts the partitions' RTL under the top's netlist. Neither of its
+runs joins the two final netlists. That run is the project's own
+``make sim-gate``.
+
+10 Hand-off views
+=================
+
+``make views`` builds the sets below into ``build/views/LEVEL`` from a clean
+checkout, through the whole flow of both levels, and then checks them.
+
+=========== ======================================================================
+Level       Views
+=========== ======================================================================
+gridley_fdc GDS, LEF abstract, Liberty for slow, typical and fast, netlist, SPEF
+            for slow, typical and fast, SDC for modes func and shift
+fdc_branch  GDS, LEF abstract, Liberty for slow, typical and fast, netlist, SPEF,
+            SDC for modes func and shift
+=========== ======================================================================
+
+Each Liberty view is written in an OpenROAD session with that corner alone,
+from the routed level and its parasitics and without the SDC's driving
+cells, because a session with several corners gives the fast view the slow
+clock-to-output. The flow extracts each level once with typical rules, and
+that extraction is written under each corner's name. A flow that extracts
+once per corner (``final_CORNER.spef``) is taken as it is. Each folder
+holds ``manifest.txt`` with the source of each SPEF and the checksum of
+every file. The SDC files source the sign-off command's helper for the
+mean clock arrival, so they are read with that helper or with the arrival
+of Section 2.3 written in.
+
+``make check-views`` compares each LEF with its GDS and netlist. The LEF
+pins must be the netlist's ports with the same directions. Each pin shape
+must lie on GDS pin shapes of its layer and carry the pin's label there, and
+every GDS label must be a LEF pin. Every drawn shape of a routing layer must
+lie under that layer's obstruction or a pin, and a layer carries an
+obstruction exactly when the GDS has shapes on it. The LEF outline must
+hold the GDS. The check failed as it should on copies with one pin moved,
+one layer's obstruction dropped, one pin renamed and one obstruction
+shrunk.
+
+11 Measured and estimated
+=========================
+
+The table separates what was measured on the final layout from what rests
+on a model that is not the final one.
+
+=============================================== =========== ================================================
+Figure                                          Kind        Basis
+=============================================== =========== ================================================
+stop and restart cycles, mismatches (4.4)       measured    bench on RTL and on both final netlists, zero delay
+slack of the top at sign-off (t12)              estimate    partition timing models, not flat
+flat slack across the hierarchy                 measured    both netlists and both levels' parasitics; an
+                                                            estimate where the flow's typical extraction is read
+port slack (2.2)                                estimate    partition timing models, typical-rule extraction
+IR drop (7)                                     estimate    per level, ideal supplies, typical SRAM power
+scan shift (6)                                  measured    final netlists of r02 and t12, zero delay
+SPEF for slow and fast (10)                     estimate    one extraction with typical rules
+=============================================== =========== ================================================
+
+12 Checks of the project
+========================
 
 The sign-off command judges each level. The project's own scripts cover
 what it does not measure, and ``make signoff`` runs the command at both
@@ -124,11 +460,15 @@ Target                      What it checks
 ``flat-timing``             setup, hold, recovery and removal across the hierarchy, both modes,
                             slow and fast, on both levels' netlists and parasitics
 ``ir-sum``                  the static IR drops of the two levels add to at most 3% per rail
+``sim-gate``                the bench on both final netlists together (Section 9)
+``check-views``             each LEF against its GDS and netlist (Section 10)
+``view-timing``             the top's slack per path group on the partition's timing models
+                            against flat timing
 =========================== ==================================================================
 
 Each script was seen to fail on a bad input: a chain with one scan input
 opened or one flop bypassed, a leaf clock net with 400 times its
-resistance, a missing or unreadable report, and a sum over the limit. A
-script that cannot read its inputs fails. The scan shift simulation is two
-state with two random initial states, so an unknown value shows only as a
-random one, and it checks shift, not capture.
+resistance, a missing or unreadable report, a sum over the limit, and a
+damaged LEF. A script that cannot read its inputs fails. The scan shift
+simulation is two state with two random initial states, so an unknown value
+shows only as a random one, and it checks shift, not capture.

@@ -52,3 +52,7 @@ partition rows come from run r02 (the first whole run, and three figures
 that the second run asked for from a run of ``--only
 exceptions,constrained``), its top rows from the second whole run of t12
 (record r02).
+
+Records g01 (the stop-restart run at gate level) and v01 (the hand-off
+views and the top's timing on the partition's views against flat timing)
+check the final layouts of r02 and t12 and are not layout runs.
