@@ -6,6 +6,7 @@
 import argparse
 import re
 import sys
+import tempfile
 from pathlib import Path
 
 import klayout.db as db
@@ -137,7 +138,8 @@ def main():
     # renames one pin.
     if args.broken:
         text = lef_path.read_text()
-        broken = views / f"{args.level}.broken_{args.broken}.lef"
+        scratch = tempfile.TemporaryDirectory()
+        broken = Path(scratch.name) / f"{args.level}.lef"
         if args.broken == "pin":
             text, count = re.subn(r"(^  PIN (?!VDD|VSS)\S+\s*$.*?RECT\s+)([\d.]+)", lambda m: m.group(1) + "7.2",
                                   text, count=1, flags=re.M | re.S)
@@ -150,8 +152,8 @@ def main():
         if count != 1:
             stop(f"could not damage {lef_path} for --break {args.broken}")
         broken.write_text(text)
+        print(f"damaged copy of {lef_path} (--break {args.broken})")
         lef_path = broken
-        print(f"damaged copy: {broken}")
 
     size, pins, obstructions = read_lef(lef_path, args.level)
     ports = read_ports(netlist, args.level)
