@@ -63,28 +63,30 @@ block leaves to the logic outside. The table gives what the block needs at
 its inputs and gives at its outputs, and the worst slack against those
 budgets.
 
-=========== ========= ============================================== ================= ================
-Ports       Clock     Needs (inputs) or gives (outputs)              Worst slack, slow Worst slack, fast
-=========== ========= ============================================== ================= ================
-txB_*, rxB_* clk_cN   data valid at most 3.4 ns after the mean       setup 0.631 ns    setup 2.569 ns
-                      arrival at the west registers, held until      hold 0.129 ns     hold 0.012 ns
+============ ======== ============================================= ================= =================
+Ports        Clock    Needs (inputs) or gives (outputs)             Worst slack, slow Worst slack, fast
+============ ======== ============================================= ================= =================
+txB_*, rxB_* clk_cN   data valid at most 3.4 ns after the mean      setup 0.553 ns    setup 2.496 ns
+                      arrival at the west registers, held until     hold 0.199 ns     hold 0.079 ns
                       0 ns after it
-outB_*      clk_cN    data valid 4.518 ns after the mean arrival at  setup 3.060 ns    setup 3.767 ns
-                      the east registers (3.0 ns left outside),      hold 0.342 ns     hold 0.122 ns
+outB_*       clk_cN   data valid 4.518 ns after the mean arrival at setup 3.236 ns    setup 3.909 ns
+                      the east registers (3.0 ns left outside),     hold 0.271 ns     hold 0.054 ns
                       held until 0 ns after it
-reg_* in    clk_cfg   valid at most 20 ns after the mean arrival,    setup 13.993 ns   setup 16.791 ns
-                      held until 0 ns after it                       hold 0.399 ns     hold 0.115 ns
-reg_* out   clk_cfg   valid 20 ns after the mean arrival (20 ns      setup 18.079 ns   setup 18.497 ns
-                      left outside), held until 0 ns after it        hold 0.484 ns     hold 0.173 ns
-scan_in,    scan_clk  40% of the scan period (8 ns) in and out,      not measured      not measured
-scan_out              mode shift only
-rst_*_n     none      asynchronous; at most 7.5 ns from the pin to   met at sign-off   met at sign-off
+reg_* in     clk_cfg  valid at most 20 ns after the mean arrival,   setup 13.993 ns   setup 16.791 ns
+                      held until 0 ns after it                      hold 0.399 ns     hold 0.115 ns
+reg_* out    clk_cfg  valid 20 ns after the mean arrival (20 ns     setup 18.079 ns   setup 18.497 ns
+                      left outside), held until 0 ns after it       hold 0.484 ns     hold 0.173 ns
+scan_*       scan_clk 40% of the scan period (8 ns) in and out,     not measured      not measured
+                      mode shift only
+rst_*_n      none     asynchronous; at most 7.5 ns from the pin to  met at sign-off   met at sign-off
                       the synchronizer, minimum lengths in 3.2
-=========== ========= ============================================== ================= ================
+============ ======== ============================================= ================= =================
 
-The slacks are from ``make view-timing`` on t12 in mode func, with the
-partition's timing models and the flow's own extraction of the top (typical
-rules read at both corners), so they are estimates. The sign-off command
+The slacks are flat figures from ``make view-timing`` on t12 and r02 in
+mode func (record v01), with both netlists and the flow's own extraction of
+each level, whose typical rules are read at both corners, so they are
+estimates. On the partition's timing models instead, the carrier port slacks
+differ by up to 0.18 ns and the register port slacks not at all. The sign-off command
 reads the output hold slack on t12 as 0.389 ns at slow and 0.136 ns at fast
 on ``out2_data[0]``, and the worst input setup as 1.905 ns at typical on
 ``tx2_valid``. Inputs are driven by ``sg13g2_buf_4`` and outputs load 20 fF
@@ -411,6 +413,11 @@ holds ``manifest.txt`` with the source of each SPEF and the checksum of
 every file. The SDC files source the sign-off command's helper for the
 mean clock arrival, so they are read with that helper or with the arrival
 of Section 2.3 written in.
+
+Each LEF abstract obstructs every routing layer over the whole outline
+(TopMetal2 included at the top), and the pins lie inside that obstruction
+at the edges. The top was routed on a partition abstract of the same form,
+and OpenROAD's router reached its pins with no violation (t12).
 
 ``make check-views`` compares each LEF with its GDS and netlist. The LEF
 pins must be the netlist's ports with the same directions. Each pin shape

@@ -110,4 +110,4 @@ view-timing:
 	    tail -n 20 $$log; status=1; \
 	  fi; \
 	done; \
-	[ $$status -eq 0 ] && grep -h '^GROUP' $(VIEW_TIMING_DIR)/abstract.log $(VIEW_TIMING_DIR)/flat.log
+	[ $$status -eq 0 ] && grep -h "^GROUP\|^PORT" $(VIEW_TIMING_DIR)/abstract.log $(VIEW_TIMING_DIR)/flat.log
