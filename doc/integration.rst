@@ -414,6 +414,14 @@ every file. The SDC files source the sign-off command's helper for the
 mean clock arrival, so they are read with that helper or with the arrival
 of Section 2.3 written in.
 
+The timing models time each reset pin as a setup and hold check of one
+value against its clock (``rst_c0_n`` of the top, for example, against
+``clk_c0``), not as recovery and removal. The reset pins are asynchronous
+and are used as Section 3.2 states. Inside the block this form hides the
+carrier reset into the partitions from the top's timing on the partition's
+model: flat, that reset misses recovery by 0.425 ns at slow, where the
+model shows 0.022 ns of setup slack (record v01, flow extraction).
+
 Each LEF abstract obstructs every routing layer over the whole outline
 (TopMetal2 included at the top), and the pins lie inside that obstruction
 at the edges. The top was routed on a partition abstract of the same form,
@@ -440,9 +448,10 @@ Figure                                          Kind        Basis
 =============================================== =========== ================================================
 stop and restart cycles, mismatches (4.4)       measured    bench on RTL and on both final netlists, zero delay
 slack of the top at sign-off (t12)              estimate    partition timing models, not flat
+top on partition models against flat (v01)      estimate    typical-rule extraction read at slow and fast
 flat slack across the hierarchy                 measured    both netlists and both levels' parasitics; an
                                                             estimate where the flow's typical extraction is read
-port slack (2.2)                                estimate    partition timing models, typical-rule extraction
+port slack (2.2)                                estimate    flat, typical-rule extraction read at slow and fast
 IR drop (7)                                     estimate    per level, ideal supplies, typical SRAM power
 scan shift (6)                                  measured    final netlists of r02 and t12, zero delay
 SPEF for slow and fast (10)                     estimate    one extraction with typical rules
