@@ -220,7 +220,7 @@ sees the acknowledge only through ``STATUS`` reads, so the acknowledge
 column is the last read that still showed the carrier starting, and the
 cycles to the first valid output (of the later branch) count from there,
 which makes them an upper bound. Mismatches against the reference model
-are counted per restart for each carrier, on the RTL and at gate level.
+are counted per restart for each carrier and given as RTL / gate level.
 
 === ========= =============== =============== ======= ======== ===== =========== ========= ======== ========
 No. Stop req. Last out, br. 2 Last out, br. 3 Stopped Run req. Ack   First valid After ack Mism. c0 Mism. c1
@@ -238,7 +238,8 @@ No. Stop req. Last out, br. 2 Last out, br. 3 Stopped Run req. Ack   First valid
 The RTL run and the gate-level run on the final netlists of t12 and r02
 (Section 9) printed the same cycles in every column, and both end with no
 mismatch on either carrier (``make sim-one RUN=test=stop_restart`` and
-``make sim-gate``, record g01). The first valid output comes 1,014 to 1,018
+``make sim-gate``, record g01), so carrier 1 is bit-exact from its first
+valid output after every restart. The first valid output comes 1,014 to 1,018
 cycles after the acknowledge, against the 1,100 allowed. Where a branch
 carried no traffic at the stop (restarts 2, 4, 6 and 8 for one branch), its
 last output precedes the request.

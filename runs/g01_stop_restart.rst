@@ -56,7 +56,7 @@ the same lines each time.
 Step                     RTL                Gate level
 ======================== ================== ==================
 Verilator build          578.5 s, 1 thread  718.6 s, 4 threads
-C++ compile in it       573.9 s            552.0 s
+C++ compile in it        573.9 s            552.0 s
 stop_restart run         0.5 to 0.7 s       12.2 to 19.8 s
 ======================== ================== ==================
 
@@ -68,3 +68,9 @@ more threads help little. The Verilator conversion of the netlists took
 Not run at gate level: the other eleven bench runs, and a start from all
 ones. Timing is not simulated. The figures hold for the r02 and t12
 netlists as built. A new netlist of either level needs the run again.
+
+The sign-off command's own gate-level runs (group ``gatesim``) take every
+bench run on the synthesized and final netlist of each level. At the
+partition the partition's netlist stands under the top's RTL, and at the
+top the top's netlist over the partitions' RTL, so none of them joins the
+two final netlists. ``make sim-gate`` is the project's run that does.
