@@ -59,5 +59,5 @@ exceptions,constrained``), its top rows from the second whole run of t12
 Records g01 (the stop-restart run at gate level) and v01 (the hand-off
 views and the top's timing on the partition's views against flat timing)
 check the final layouts of r02 and t12 and are not layout runs.
-Record c01 gives the CI run time before and after the steps were run in
+Record i01 gives the CI run time before and after the steps were run in
 parallel lanes.

@@ -1,5 +1,5 @@
 ====================================
-c01: CI run time with parallel lanes
+i01: CI run time with parallel lanes
 ====================================
 
 ``bash .ci/run`` ran its steps in two lanes: the partition's flow chain in
