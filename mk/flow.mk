@@ -125,16 +125,17 @@ $(foreach level,fdc_branch gridley_fdc,$(foreach stage,$(FLOW_STAGES),$(eval $(c
 # Partition views for the top
 # ----------------------------------------------------------------------------
 
-# The views come from the routed partition, or with
-# FLOW_ABSTRACT_SOURCE=detail_place from the placed one, so that the top can
-# start early. Each corner's timing model is written in a session of its
-# own, because a session with several corners gives every view the slow
-# clock-to-output.
+# The views come from the routed partition, each corner from that corner's
+# parasitics. FLOW_ABSTRACT_SOURCE=detail_place takes the placed partition
+# instead, so that the top can start early. Each corner's timing model is
+# written in a session of its own, because a session with several corners
+# gives every view the slow clock-to-output.
 FLOW_ABSTRACT_SOURCE ?= final
 FLOW_ABSTRACT_INPUTS := $(BUILD)/fdc_branch/$(FLOW_ABSTRACT_SOURCE).odb \
-                        $(if $(filter final,$(FLOW_ABSTRACT_SOURCE)),$(BUILD)/fdc_branch/final.spef)
+                        $(if $(filter final,$(FLOW_ABSTRACT_SOURCE)), \
+                            $(foreach c,$(FLOW_CORNERS),$(BUILD)/fdc_branch/final_$(c).spef))
 
-$(BUILD)/fdc_branch/final.spef: $(BUILD)/fdc_branch/final.odb
+$(foreach c,$(FLOW_CORNERS),$(BUILD)/fdc_branch/final_$(c).spef): $(BUILD)/fdc_branch/final.odb
 
 $(BUILD)/fdc_branch/abstract.digest: FORCE $(FLOW_ABSTRACT_INPUTS)
 	$(call flow_digest,$(FLOW_DIR)/scripts/load.tcl $(FLOW_DIR)/scripts/abstract.tcl \
@@ -159,7 +160,8 @@ views-fdc_branch: $(BUILD)/fdc_branch/final.gds $(FLOW_BLOCK_VIEWS)
 	mkdir -p $(FLOW_HANDOFF)
 	cp -f $(BUILD)/fdc_branch/final.gds $(FLOW_HANDOFF)/fdc_branch.gds
 	cp -f $(BUILD)/fdc_branch/final.v $(FLOW_HANDOFF)/fdc_branch.v
-	cp -f $(BUILD)/fdc_branch/final.spef $(FLOW_HANDOFF)/fdc_branch.spef
+	for corner in $(FLOW_CORNERS); do \
+	    cp -f $(BUILD)/fdc_branch/final_$$corner.spef $(FLOW_HANDOFF)/fdc_branch_$$corner.spef; done
 	cp -f $(FLOW_BLOCK_VIEWS) $(FLOW_HANDOFF)/
 	cp -f constraints/fdc_branch.func.sdc constraints/fdc_branch.shift.sdc $(FLOW_HANDOFF)/
 	ls -l $(FLOW_HANDOFF)

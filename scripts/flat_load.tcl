@@ -35,8 +35,8 @@ proc elapsed {} {
 
 # A level is read from its sign-off output folder, where the netlist and the
 # parasitics of every corner were written from the same database. The flow's
-# own final.v and final.spef stand in when that folder is incomplete, with
-# one extraction for both corners. Files are never mixed between the two.
+# own final.v and final_CORNER.spef stand in when that folder is incomplete.
+# Files are never mixed between the two.
 proc level_sources {name build signoff} {
     global corners cell_corner
     set netlist $signoff/layout/final.v
@@ -63,10 +63,10 @@ proc level_sources {name build signoff} {
     if {![file exists $netlist]} {
         fail "$name: missing [join [concat $missing [list $netlist]] {, }]"
     }
-    puts "source $name: flow output $build, one extraction for all corners"
+    puts "source $name: flow output $build"
     puts "      (not found: [join $missing {, }])"
     foreach corner $corners {
-        set spef($corner) $build/final.spef
+        set spef($corner) $build/final_$corner.spef
     }
     return [list $netlist [array get spef]]
 }

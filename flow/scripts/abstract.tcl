@@ -28,12 +28,12 @@ close $handle
 # A routed partition is timed on its extracted parasitics, a placed one on
 # estimates. Once the tree exists its clock is propagated, and the port
 # budgets count from the mean clock arrival.
-source $platform_dir/setRC.tcl
+set_corner_rc
 if {$source ne "detail_place"} {
     set ::clock_tree_built 1
 }
-if {$source eq "final"} {
-    read_spef $level_dir/final.spef
+if {$source in {final eco}} {
+    read_spef -corner $corner $level_dir/${source}_$corner.spef
     read_sdc $view_sdc
 } else {
     read_sdc $view_sdc

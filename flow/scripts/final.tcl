@@ -47,9 +47,12 @@ write_verilog $level_dir/final.v
 # Timing on extracted parasitics
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform_dir/$rcx_rules
-write_spef $level_dir/final.spef
-read_spef $level_dir/final.spef
+# One extraction with sign-off's rules, written for each corner
+extract_parasitics -ext_model_file $rcx_rules
+write_corner_spefs $level_dir/final
+foreach corner $loaded_corners {
+    read_spef -corner $corner $level_dir/final_$corner.spef
+}
 read_sdc $::env(SDC)
 
 set report $level_dir/final

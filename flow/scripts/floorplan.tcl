@@ -8,7 +8,7 @@ read_libraries {slow fast}
 read_verilog $level_dir/synth.v
 link_design $design
 read_sdc $::env(SDC)
-source $platform_dir/setRC.tcl
+set_corner_rc
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

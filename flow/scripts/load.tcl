@@ -32,8 +32,9 @@ array set sram_corner {
 
 proc read_libraries {corners} {
     global platform_dir lib_dir timing_dir cell_corner sram_corner sram_masters
-    global block_masters
+    global block_masters loaded_corners
 
+    set loaded_corners $corners
     read_lef $platform_dir/lef/sg13g2_tech.lef
     read_lef $platform_dir/lef/sg13g2_stdcell.lef
     foreach master $sram_masters {
@@ -54,6 +55,55 @@ proc read_libraries {corners} {
         foreach master $block_masters {
             read_liberty -corner $corner $::env(BLOCK_DIR)/${master}_$corner.lib
         }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Wire parasitics by corner
+# ----------------------------------------------------------------------------
+
+# Estimates use the settings' typical layer and wire RC, with capacitance
+# scaled to each corner as sign-off scales its extraction. Via resistance
+# per cut is the technology LEF's, as in the extraction.
+proc set_corner_rc {} {
+    global loaded_corners layer_rc wire_rc rc_scale
+    set tech [ord::get_db_tech]
+    foreach corner $loaded_corners {
+        set scale [dict get $rc_scale $corner]
+        foreach {layer resistance capacitance} $layer_rc {
+            set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+                -capacitance [expr {$capacitance * $scale}]
+        }
+        foreach cut {Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
+            set ohms [[$tech findLayer $cut] getResistance]
+            set_layer_rc -corner $corner -via $cut -resistance [expr {$ohms / 1000.0}]
+        }
+        foreach {kind resistance capacitance} $wire_rc {
+            set_wire_rc -$kind -corner $corner -resistance $resistance \
+                -capacitance [expr {$capacitance * $scale}]
+        }
+    }
+}
+
+# Writes the typical extraction and its copies scaled to the other corners.
+# Only the capacitance unit differs between them, as in sign-off.
+proc write_corner_spefs {prefix} {
+    global loaded_corners rc_scale
+    write_spef ${prefix}_typ.spef
+    set handle [open ${prefix}_typ.spef]
+    set text [read $handle]
+    close $handle
+    if {![regexp -indices -line {^\*C_UNIT 1 PF$} $text unit]} {
+        error "${prefix}_typ.spef: no capacitance unit of 1 PF"
+    }
+    foreach corner [lsort -unique [concat $loaded_corners typ]] {
+        if {$corner eq "typ"} {
+            continue
+        }
+        set handle [open ${prefix}_$corner.spef w]
+        puts -nonewline $handle [string replace $text {*}$unit \
+            "*C_UNIT [dict get $rc_scale $corner] PF"]
+        close $handle
     }
 }
 
@@ -124,7 +174,7 @@ proc load_stage {checkpoint {corners {slow fast}}} {
     read_libraries $corners
     read_db $level_dir/$checkpoint.odb
     read_sdc $::env(SDC)
-    source $platform_dir/setRC.tcl
+    set_corner_rc
 }
 
 proc save_stage {stage} {

@@ -149,4 +149,29 @@ set droute_antenna_rounds  3
 
 # Plain fill cells only, because the decap cells break M1.b.
 set fill_cells             {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set rcx_rules              rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# Sign-off extracts with the kit's rules and scales capacitance by corner.
+set rcx_rules              $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set rc_scale               {slow 1.12 typ 1.0 fast 0.88}
+
+# Typical RC per um (kohm, pF), fitted to the extraction of run r02's
+# routed nets. Routed signal length: Metal2 14%, Metal3 33%, Metal4 16%,
+# Metal5 36%, Metal1 0.1%.
+set layer_rc {
+    Metal1  7.35e-4  1.02e-4
+    Metal2  4.58e-4  1.55e-4
+    Metal3  4.46e-4  1.90e-4
+    Metal4  4.38e-4  1.81e-4
+    Metal5  4.43e-4  2.11e-4
+}
+# Placement estimates have no vias, so the wire resistance carries the
+# routed nets' vias (0.103 a um on signals, 0.128 on clocks, 20 ohm each).
+set wire_rc {
+    signal  2.50e-3  1.91e-4
+    clock   3.01e-3  1.81e-4
+}
+

@@ -163,4 +163,29 @@ set droute_antenna_rounds  3
 
 # Plain fill cells only, because the decap cells break M1.b.
 set fill_cells             {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set rcx_rules              rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# Sign-off extracts with the kit's rules and scales capacitance by corner.
+set rcx_rules              $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set rc_scale               {slow 1.12 typ 1.0 fast 0.88}
+
+# Typical RC per um (kohm, pF), fitted to the extraction of run t12's
+# routed nets. Routed signal length: Metal2 25%, Metal3 24%, Metal4 45%,
+# Metal5 5%, Metal1 0.2%.
+set layer_rc {
+    Metal1  7.66e-4  1.59e-4
+    Metal2  4.38e-4  1.30e-4
+    Metal3  4.49e-4  1.31e-4
+    Metal4  4.36e-4  1.60e-4
+    Metal5  4.37e-4  1.22e-4
+}
+# Placement estimates have no vias, so the wire resistance carries the
+# routed nets' vias (0.098 a um on signals, 0.073 on clocks, 20 ohm each).
+set wire_rc {
+    signal  2.41e-3  1.44e-4
+    clock   1.89e-3  1.48e-4
+}
+
