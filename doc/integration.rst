@@ -92,18 +92,22 @@ that are not yet signed off are listed in the README.
 View                            Make target and file
 =============================== ===========================================================
 synthesized netlist             ``synth-LEVEL``: build/LEVEL/synth.v
-routed database, DEF, netlist   ``final-LEVEL``: build/LEVEL/final.odb, final.def, final.v
-extracted parasitics            ``final-LEVEL``: build/LEVEL/final.spef (typical rules)
-GDS                             ``gds-LEVEL``: build/LEVEL/final.gds
+routed database before the ECO  ``final-LEVEL``: build/LEVEL/final.odb
+routed database, DEF, netlist   ``eco-LEVEL``: build/LEVEL/eco.odb, eco.def, eco.v
+extracted parasitics            ``eco-LEVEL``: build/LEVEL/eco_{slow,typ,fast}.spef
+GDS                             ``gds-LEVEL``: build/LEVEL/eco.gds
 partition hand-off set          ``views-fdc_branch``: build/fdc_branch/handoff/ (GDS, LEF,
-                                Liberty for slow, typical and fast, netlist, SPEF, SDC)
+                                netlist, Liberty and SPEF for slow, typical and fast, SDC)
 constraints                     constraints/LEVEL.{func,shift}.sdc
 =============================== ===========================================================
 
-Each Liberty view of the partition is written in an OpenROAD session of its
-own, from the routed partition and its parasitics, and without the SDC's
-driving cells, so that no arc carries the slow corner's clock-to-output or
-the clock driver's delay.
+The parasitics are extracted with the kit's rules, and capacitance is
+scaled by 1.12 at the slow corner (maximum RC) and by 0.88 at the fast
+corner (minimum RC), as in sign-off. Each Liberty view of the partition is
+written in an OpenROAD session of its own, from the routed partition and
+its own corner's parasitics, and without the SDC's driving cells, so that
+no arc carries the slow corner's clock-to-output or the clock driver's
+delay.
 
 5 Checks of the project
 =======================

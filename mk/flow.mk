@@ -88,12 +88,12 @@ $(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/detail_place.odb $(FLOW_DIR)/scripts/image
 	    -rd boxes=$(BUILD)/$(1)/image_detail_place.boxes -rd png=$$@ \
 	    -r $(FLOW_DIR)/scripts/image.py >> $(BUILD)/$(1)/image.log 2>&1
 
-$(BUILD)/$(1)/$(1)_routed.png: $(BUILD)/$(1)/final.odb $(FLOW_DIR)/scripts/image.tcl \
+$(BUILD)/$(1)/$(1)_routed.png: $(BUILD)/$(1)/eco.odb $(FLOW_DIR)/scripts/image.tcl \
         $(FLOW_DIR)/scripts/image.py
-	env $$(call flow_env,$(1)) IMAGE_STAGE=final $(OPENROAD_RUN) $(FLOW_DIR)/scripts/image.tcl \
+	env $$(call flow_env,$(1)) IMAGE_STAGE=eco $(OPENROAD_RUN) $(FLOW_DIR)/scripts/image.tcl \
 	    > $(BUILD)/$(1)/image_routed.log 2>&1
 	env $$(call flow_env,$(1)) QT_QPA_PLATFORM=offscreen klayout -zz \
-	    -rd boxes=$(BUILD)/$(1)/image_final.boxes -rd png=$$@ \
+	    -rd boxes=$(BUILD)/$(1)/image_eco.boxes -rd png=$$@ \
 	    -r $(FLOW_DIR)/scripts/image.py >> $(BUILD)/$(1)/image_routed.log 2>&1
 
 .PHONY: synth-$(1) floorplan-$(1) macros-$(1) pdn-$(1) scan-$(1) global-place-$(1) \
@@ -125,17 +125,15 @@ $(foreach level,fdc_branch gridley_fdc,$(foreach stage,$(FLOW_STAGES),$(eval $(c
 # Partition views for the top
 # ----------------------------------------------------------------------------
 
-# The views come from the routed partition, each corner from that corner's
-# parasitics. FLOW_ABSTRACT_SOURCE=detail_place takes the placed partition
-# instead, so that the top can start early. Each corner's timing model is
-# written in a session of its own, because a session with several corners
-# gives every view the slow clock-to-output.
-FLOW_ABSTRACT_SOURCE ?= final
+# The views come from the routed partition after its ECO, each corner from
+# that corner's parasitics. FLOW_ABSTRACT_SOURCE=detail_place takes the
+# placed partition instead, so that the top can start early. Each corner's
+# timing model is written in a session of its own, because a session with
+# several corners gives every view the slow clock-to-output.
+FLOW_ABSTRACT_SOURCE ?= eco
 FLOW_ABSTRACT_INPUTS := $(BUILD)/fdc_branch/$(FLOW_ABSTRACT_SOURCE).odb \
-                        $(if $(filter final,$(FLOW_ABSTRACT_SOURCE)), \
-                            $(foreach c,$(FLOW_CORNERS),$(BUILD)/fdc_branch/final_$(c).spef))
-
-$(foreach c,$(FLOW_CORNERS),$(BUILD)/fdc_branch/final_$(c).spef): $(BUILD)/fdc_branch/final.odb
+                        $(if $(filter final eco,$(FLOW_ABSTRACT_SOURCE)), \
+                            $(foreach c,$(FLOW_CORNERS),$(BUILD)/fdc_branch/$(FLOW_ABSTRACT_SOURCE)_$(c).spef))
 
 $(BUILD)/fdc_branch/abstract.digest: FORCE $(FLOW_ABSTRACT_INPUTS)
 	$(call flow_digest,$(FLOW_DIR)/scripts/load.tcl $(FLOW_DIR)/scripts/abstract.tcl \
@@ -155,13 +153,13 @@ abstract-fdc_branch: $(FLOW_BLOCK_VIEWS)
 # Hand-off views of the routed partition
 FLOW_HANDOFF := $(BUILD)/fdc_branch/handoff
 
-views-fdc_branch: $(BUILD)/fdc_branch/final.gds $(FLOW_BLOCK_VIEWS)
-	@test "$(FLOW_ABSTRACT_SOURCE)" = final || { echo "hand-off views come from the routed partition"; exit 1; }
+views-fdc_branch: $(BUILD)/fdc_branch/eco.gds $(FLOW_BLOCK_VIEWS)
+	@test "$(FLOW_ABSTRACT_SOURCE)" = eco || { echo "hand-off views come from the partition after its ECO"; exit 1; }
 	mkdir -p $(FLOW_HANDOFF)
-	cp -f $(BUILD)/fdc_branch/final.gds $(FLOW_HANDOFF)/fdc_branch.gds
-	cp -f $(BUILD)/fdc_branch/final.v $(FLOW_HANDOFF)/fdc_branch.v
+	cp -f $(BUILD)/fdc_branch/eco.gds $(FLOW_HANDOFF)/fdc_branch.gds
+	cp -f $(BUILD)/fdc_branch/eco.v $(FLOW_HANDOFF)/fdc_branch.v
 	for corner in $(FLOW_CORNERS); do \
-	    cp -f $(BUILD)/fdc_branch/final_$$corner.spef $(FLOW_HANDOFF)/fdc_branch_$$corner.spef; done
+	    cp -f $(BUILD)/fdc_branch/eco_$$corner.spef $(FLOW_HANDOFF)/fdc_branch_$$corner.spef; done
 	cp -f $(FLOW_BLOCK_VIEWS) $(FLOW_HANDOFF)/
 	cp -f constraints/fdc_branch.func.sdc constraints/fdc_branch.shift.sdc $(FLOW_HANDOFF)/
 	ls -l $(FLOW_HANDOFF)
@@ -169,14 +167,18 @@ views-fdc_branch: $(BUILD)/fdc_branch/final.gds $(FLOW_BLOCK_VIEWS)
 .PHONY: abstract-fdc_branch views-fdc_branch
 
 # ----------------------------------------------------------------------------
-# Clock tree, routing, fill and GDS
+# Clock tree, routing, fill, ECO and GDS
 # ----------------------------------------------------------------------------
 
-FLOW_ROUTE_STAGES             := cts global_route detail_route final
+# final.odb is the routed and filled layout before the ECO. The ECO stage
+# writes eco.odb, eco.def, eco.v and eco_CORNER.spef, which the GDS, the
+# partition's views and sign-off read.
+FLOW_ROUTE_STAGES             := cts global_route detail_route final eco
 FLOW_PREVIOUS_cts             := detail_place
 FLOW_PREVIOUS_global_route    := cts
 FLOW_PREVIOUS_detail_route    := global_route
 FLOW_PREVIOUS_final           := detail_route
+FLOW_PREVIOUS_eco             := final
 
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 FLOW_GDS_fdc_branch  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
@@ -186,7 +188,7 @@ FLOW_LEF_fdc_branch  = $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef
                        $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
                        $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 FLOW_GDS_gridley_fdc = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
-                       $(BUILD)/fdc_branch/final.gds
+                       $(BUILD)/fdc_branch/eco.gds
 FLOW_LEF_gridley_fdc = $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
                        $(BUILD)/fdc_branch/fdc_branch.lef
 
@@ -200,26 +202,30 @@ cts-$(1): $(BUILD)/$(1)/cts.odb
 global-route-$(1): $(BUILD)/$(1)/global_route.odb
 route-$(1): $(BUILD)/$(1)/detail_route.odb
 final-$(1): $(BUILD)/$(1)/final.odb
-gds-$(1): $(BUILD)/$(1)/final.gds
+eco-$(1): $(BUILD)/$(1)/eco.odb
+gds-$(1): $(BUILD)/$(1)/eco.gds
+
+$(foreach c,$(FLOW_CORNERS),$(BUILD)/$(1)/final_$(c).spef): $(BUILD)/$(1)/final.odb
+$(foreach c,$(FLOW_CORNERS),$(BUILD)/$(1)/eco_$(c).spef): $(BUILD)/$(1)/eco.odb
 
 # The layer technology names its LEF files relative to the DEF's folder,
 # so it is written there.
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(filter $(BUILD)/%,$(FLOW_GDS_$(1)))
+$(BUILD)/$(1)/eco.gds: $(BUILD)/$(1)/eco.odb $(filter $(BUILD)/%,$(FLOW_GDS_$(1)))
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
-	    --template $(FLOW_PLATFORM)/sg13g2.lyt --output $(BUILD)/$(1)/final.lyt \
+	    --template $(FLOW_PLATFORM)/sg13g2.lyt --output $(BUILD)/$(1)/eco.lyt \
 	    --lef-files $(FLOW_LEF_$(1)) --reference-dir $(BUILD)/$(1) \
 	    --map-files $(FLOW_PLATFORM)/sg13g2.map
 	GDS_ALLOW_EMPTY='$(FLOW_GDS_EMPTY)' QT_QPA_PLATFORM=offscreen klayout -zz \
-	    -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/final.def \
+	    -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/eco.def \
 	    -rd in_files="$(FLOW_GDS_$(1))" -rd seal_file= -rd layer_map= \
-	    -rd tech_file=$(BUILD)/$(1)/final.lyt -rd out_file=$(BUILD)/$(1)/final.new.gds \
+	    -rd tech_file=$(BUILD)/$(1)/eco.lyt -rd out_file=$(BUILD)/$(1)/eco.new.gds \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/gds.log 2>&1 \
 	    || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
 	@if grep -E '^\[(ERROR|WARNING)\]|[Ww]arning' $(BUILD)/$(1)/gds.log | grep -v GDS_ALLOW_EMPTY; then \
-	    echo "stream warnings in $(BUILD)/$(1)/gds.log"; rm -f $(BUILD)/$(1)/final.new.gds; exit 1; fi
-	mv -f $(BUILD)/$(1)/final.new.gds $$@
+	    echo "stream warnings in $(BUILD)/$(1)/gds.log"; rm -f $(BUILD)/$(1)/eco.new.gds; exit 1; fi
+	mv -f $(BUILD)/$(1)/eco.new.gds $$@
 
-.PHONY: cts-$(1) global-route-$(1) route-$(1) final-$(1) gds-$(1)
+.PHONY: cts-$(1) global-route-$(1) route-$(1) final-$(1) eco-$(1) gds-$(1)
 
 endef
 

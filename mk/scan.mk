@@ -4,7 +4,7 @@
 
 SCAN_SHIFT_LEVELS := fdc_branch gridley_fdc
 SCAN_SHIFT_JOBS   := $(shell t=$(or $(THREADS),4); [ $$t -gt 4 ] && t=4; echo $$t)
-SCAN_SHIFT_STAGE  ?= final
+SCAN_SHIFT_STAGE  ?= eco
 SCAN_SHIFT_BREAK  ?=
 SCAN_SHIFT_CHAIN  ?= 1
 

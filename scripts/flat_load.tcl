@@ -35,7 +35,7 @@ proc elapsed {} {
 
 # A level is read from its sign-off output folder, where the netlist and the
 # parasitics of every corner were written from the same database. The flow's
-# own final.v and final_CORNER.spef stand in when that folder is incomplete.
+# own eco.v and eco_CORNER.spef stand in when that folder is incomplete.
 # Files are never mixed between the two.
 proc level_sources {name build signoff} {
     global corners cell_corner
@@ -51,7 +51,7 @@ proc level_sources {name build signoff} {
         }
     }
     if {![llength $missing]} {
-        set database $build/final.odb
+        set database $build/eco.odb
         if {[file exists $database] && [file mtime $database] > [file mtime $netlist]} {
             fail "$name: $database is newer than the sign-off output $signoff, which must be run again"
         }
@@ -59,14 +59,14 @@ proc level_sources {name build signoff} {
         return [list $netlist [array get spef]]
     }
 
-    set netlist $build/final.v
+    set netlist $build/eco.v
     if {![file exists $netlist]} {
         fail "$name: missing [join [concat $missing [list $netlist]] {, }]"
     }
     puts "source $name: flow output $build"
     puts "      (not found: [join $missing {, }])"
     foreach corner $corners {
-        set spef($corner) $build/final_$corner.spef
+        set spef($corner) $build/eco_$corner.spef
     }
     return [list $netlist [array get spef]]
 }

@@ -11,8 +11,8 @@ level = "build/fdc_branch"
 
 [files]
 synth = "$level/synth.v"
-odb   = "$level/final.odb"
-gds   = "$level/final.gds"
+odb   = "$level/eco.odb"
+gds   = "$level/eco.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -13,8 +13,8 @@ partition = "build/fdc_branch"
 
 [files]
 synth = "$level/synth.v"
-odb   = "$level/final.odb"
-gds   = "$level/final.gds"
+odb   = "$level/eco.odb"
+gds   = "$level/eco.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -62,7 +62,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "fdc_branch"
 lef  = "$partition/fdc_branch.lef"
-gds  = "$partition/final.gds"
+gds  = "$partition/eco.gds"
 lib  = { slow = "$partition/fdc_branch_slow.lib", typical = "$partition/fdc_branch_typ.lib", fast = "$partition/fdc_branch_fast.lib" }
 
 # ----------------------------------------------------------------------------

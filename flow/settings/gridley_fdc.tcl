@@ -189,3 +189,14 @@ set wire_rc {
     clock   1.89e-3  1.48e-4
 }
 
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# Repair on the extracted parasitics of the routed layout. Every changed
+# net is routed again, so the margins are kept small.
+set eco_slew_margin        20
+set eco_cap_margin         20
+set eco_hold_margin        0.03
+set eco_setup_margin       0.0
+set eco_setup_passes       10

@@ -1,0 +1,232 @@
+# ----------------------------------------------------------------------------
+# eco.tcl: repair on extracted parasitics and reroute
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/scripts/load.tcl
+
+set ::clock_tree_built 1
+load_stage final {slow fast}
+
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set report $level_dir/eco
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+
+proc eco_figures {label} {
+    set figures {}
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        lappend figures [list ${label}_setup_wns_${corner}_ns \
+            [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]]
+        lappend figures [list ${label}_hold_wns_${corner}_ns \
+            [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]]
+    }
+    lappend figures [list ${label}_setup_tns_ns \
+        [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]]
+    lappend figures [list ${label}_slew_violations [sta::max_slew_violation_count]]
+    lappend figures [list ${label}_cap_violations [sta::max_capacitance_violation_count]]
+    puts "$label: [join $figures {, }]"
+    return $figures
+}
+
+# Instance, master and place of each pin of each net
+proc net_pins {block} {
+    set pins [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set terms {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend terms [list [$inst getName] [[$iterm getMTerm] getName] \
+                [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        }
+        dict set pins [$net getName] [lsort $terms]
+    }
+    return $pins
+}
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics of the final stage
+# ----------------------------------------------------------------------------
+
+remove_fillers
+set released [release_kept_cells $block]
+set_placement_padding -global -left $place_pad_left -right $place_pad_right
+
+# Placement estimates are made first and then overwritten by the SPEF, so
+# that nets which the repair changes get an estimated wire. After the SPEF
+# alone they get none (EST-0027). Global-route estimates stop repair_design
+# (RSZ-0074), because the routes miss the diodes of detailed routing.
+if {![grt::have_routes]} {
+    error "final.odb holds no global routes"
+}
+set_routing_layers -signal $route_min_layer-$route_max_layer \
+    -clock $route_min_layer-$route_max_layer
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+estimate_parasitics -placement
+foreach corner $loaded_corners {
+    read_spef -corner $corner $level_dir/final_$corner.spef
+}
+read_sdc $::env(SDC)
+set before [eco_figures before]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.drv_before.rpt
+unset_case_analysis [get_ports $repair_free_ports]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set old_pins [net_pins $block]
+
+repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin \
+    -max_utilization $repair_max_util
+repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_max_util \
+    -max_buffer_percent $hold_buffer_percent
+
+# Buffering here strings rebuffer chains on side paths, as after the tree,
+# so setup is repaired by sizing and pin swaps only.
+repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_max_util \
+    -max_passes $eco_setup_passes -skip_last_gasp -skip_buffering
+
+# Only new and resized cells are legalized. The others are locked around
+# detailed placement, so that their wires stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set new_cells [expr {[llength [$block getInsts]] - [dict size $masters]}]
+detailed_placement -max_displacement $legalize_displacement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+restore_kept_cells $released
+check_placement -verbose
+
+# Wires of every net whose pins changed or moved are removed, so that the
+# router connects them anew from the incremental global routes.
+set new_pins [net_pins $block]
+set rerouted 0
+dict for {name terms} $new_pins {
+    if {[dict exists $old_pins $name] && [dict get $old_pins $name] eq $terms} {
+        continue
+    }
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+}
+puts "eco: $new_cells cells added, $rerouted nets to route"
+# The patched routes may overflow a few edges around the new cells
+# (GRT-0116), which the detailed router clears.
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $level_dir/eco.congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock $min_routing_layer-$max_routing_layer
+set route_options [list \
+    -droute_end_iter      $droute_end_iteration \
+    -output_drc           $level_dir/eco.drc.rpt \
+    -verbose              1]
+detailed_route {*}$route_options
+
+for {set round 0} {$round < $droute_antenna_rounds} {incr round} {
+    if {![check_antennas]} {
+        break
+    }
+    repair_antennas $antenna_diode -iterations 1
+    detailed_route {*}$route_options
+}
+check_antennas -report_file $level_dir/eco.antenna.rpt
+set antenna_nets [check_antennas]
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+filler_placement $fill_cells
+check_placement -verbose
+
+set released [release_kept_cells $block]
+global_connect
+restore_kept_cells $released
+
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr unconnected
+        }
+    }
+}
+if {$unconnected} {
+    error "$unconnected supply pins are left unconnected"
+}
+
+# ----------------------------------------------------------------------------
+# Database, DEF and netlist
+# ----------------------------------------------------------------------------
+
+# Extraction drops the router's patches, so every view of the layout is
+# written before it.
+save_stage eco
+write_def $level_dir/eco.def
+write_verilog $level_dir/eco.v
+
+# ----------------------------------------------------------------------------
+# Timing on extracted parasitics
+# ----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $rcx_rules
+write_corner_spefs $level_dir/eco
+foreach corner $loaded_corners {
+    read_spef -corner $corner $level_dir/eco_$corner.spef
+}
+read_sdc $::env(SDC)
+set after [eco_figures after]
+
+report_checks -scenes slow -path_delay max -group_path_count 10 \
+    -fields {fanout capacitance slew input_pin} -digits 3 > $report.setup.rpt
+report_checks -scenes fast -path_delay min -group_path_count 5 -digits 3 > $report.hold.rpt
+report_checks -scenes slow -path_delay min -group_path_count 5 -digits 3 >> $report.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.drv.rpt
+
+set markers 0
+if {[file exists $level_dir/eco.drc.rpt]} {
+    set handle [open $level_dir/eco.drc.rpt]
+    set markers [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+}
+
+set handle [open $report.metrics.txt w]
+puts $handle [format "%-28s %12s" figure value]
+foreach figure [concat $before $after] {
+    puts $handle [format "%-28s %12s" {*}$figure]
+}
+puts $handle [format "%-28s %12d" cells_added $new_cells]
+puts $handle [format "%-28s %12d" nets_rerouted $rerouted]
+puts $handle [format "%-28s %12d" drc_markers $markers]
+puts $handle [format "%-28s %12s" antenna_violations $antenna_nets]
+puts $handle [format "%-28s %12d" run_time_s [expr {[clock seconds] - $stage_start}]]
+close $handle
