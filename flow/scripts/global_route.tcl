@@ -46,6 +46,13 @@ repair_design -cap_margin $cap_margin -slew_margin $slew_margin -max_utilization
 detailed_placement -max_displacement $legalize_displacement
 global_route -end_incremental -congestion_report_file $congestion
 
+# Again for the nets that the incremental routes lengthened
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin -max_utilization $repair_max_util
+detailed_placement -max_displacement $legalize_displacement
+global_route -end_incremental -congestion_report_file $congestion
+
 estimate_parasitics -global_routing
 global_route -start_incremental
 if {$route_repair_setup} {
