@@ -68,3 +68,13 @@ set_input_delay  {*}$outside -max $arrival   $data_inputs
 set_input_delay  {*}$outside -min 0.0        $data_inputs
 set_output_delay {*}$outside -max $departure [all_outputs]
 set_output_delay {*}$outside -min 0.0        [all_outputs]
+
+# Reset from the carrier's synchronizer, whose clock arrives with the
+# partition's registers: clock-to-output 0.5 ns and the top's reset tree
+# 2.0 ns. The partition's own tree then has 4.0 ns, and recovery with
+# uncertainty 0.5 ns. The earliest arrival stays 0.0, so that removal is
+# met inside the partition whatever the top's tree.
+set reset_arrival [expr {0.5 + 2.0}]
+
+set_input_delay  {*}$outside -max $reset_arrival [get_ports rst_n]
+set_input_delay  {*}$outside -min 0.0            [get_ports rst_n]

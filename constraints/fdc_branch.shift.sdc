@@ -70,3 +70,10 @@ set_input_delay  {*}$outside -max $arrival   $data_inputs
 set_input_delay  {*}$outside -min 0.0        $data_inputs
 set_output_delay {*}$outside -max $departure [all_outputs]
 set_output_delay {*}$outside -min 0.0        [all_outputs]
+
+# Reset from the carrier's synchronizer as in mode func: clock-to-output
+# 0.5 ns and the top's reset tree 2.0 ns, earliest 0.0.
+set reset_arrival [expr {0.5 + 2.0}]
+
+set_input_delay  {*}$outside -max $reset_arrival [get_ports rst_n]
+set_input_delay  {*}$outside -min 0.0            [get_ports rst_n]

@@ -31,6 +31,8 @@ FLOW_BLOCK_gridley_fdc := $(FLOW_BLOCK_VIEWS)
 
 # Scripts that a stage sources only at some levels
 FLOW_EXTRA_gridley_fdc_cts := $(FLOW_DIR)/scripts/cts_balance.tcl
+FLOW_EXTRA_fdc_branch_detail_place  := $(FLOW_DIR)/scripts/reset_tree.tcl
+FLOW_EXTRA_gridley_fdc_detail_place := $(FLOW_DIR)/scripts/reset_tree.tcl
 
 flow_env = LEVEL_DIR=$(BUILD)/$(1) SETTINGS=$(FLOW_DIR)/settings/$(1).tcl \
            SDC=$(FLOW_SDC_$(1)) BLOCK_DIR=$(BUILD)/fdc_branch FLOW_DIR=$(FLOW_DIR) \

@@ -24,6 +24,26 @@ LAYOUT_UNBALANCED_gridley_fdc := u_clock_root_c*.gate_enable*
 LAYOUT_PARTITION_fdc_branch  :=
 LAYOUT_PARTITION_gridley_fdc := fdc_branch
 
+# Reset sources per domain (CLOCK:CELLS), followed to every recovery and
+# removal check. A carrier is released by its synchronizer and by the
+# agent's hold flop behind the reset gate.
+RESET_SOURCES_fdc_branch  := clk:rst_n
+RESET_SOURCES_gridley_fdc := clk_c0:u_reset_sync_c0.rst_out_n* clk_c0:u_agent_c0.hold_n* \
+                             clk_c1:u_reset_sync_c1.rst_out_n* clk_c1:u_agent_c1.hold_n* \
+                             clk_cfg:u_cfg_reset_sync.rst_out_n*
+
+# Synchronizer stages take the reset pins straight, so they stay live in
+# mode shift while every other reset is held inactive.
+RESET_LIVE_gridley_fdc    := u_reset_sync_c*.* u_cfg_reset_sync.*
+
+# Requesting halves of the bridges: req and the payload flops. The carrier
+# half commits four cycles after the capture, and its synchronizer takes up
+# to three, so the clearing of these flops may spread over one carrier cycle.
+RESET_SPREAD_CLOCK_gridley_fdc := clk_cfg
+RESET_SPREAD_CELLS_gridley_fdc := u_regport.g_request*.u_request.req* u_regport.g_request*.u_request.we* \
+                                  u_regport.g_request*.u_request.addr* u_regport.g_request*.u_request.wdata*
+RESET_SPREAD_NS                := 7.518
+
 layout_env = LEVEL=$(1) WORK_DIR=$(LAYOUT_DIR)/$(1) LEVEL_DIR=$(BUILD)/$(1) LEVEL_SIGNOFF=$(LAYOUT_SIGNOFF)/$(1) \
              PARTITION=$(LAYOUT_PARTITION_$(1)) PARTITION_DIR=$(BUILD)/fdc_branch \
              PARTITION_SIGNOFF=$(LAYOUT_SIGNOFF)/fdc_branch
@@ -67,7 +87,10 @@ $(addprefix flat-timing-,$(LAYOUT_LEVELS)): flat-timing-%:
 	@status=0; \
 	for mode in func shift; do \
 	  log=$(LAYOUT_DIR)/$*/flat_timing_$$mode.log; \
-	  env $(call layout_env,$*) CORNERS="slow fast" MODE=$$mode SDC=constraints/$*.$$mode.sdc \
+	  env $(call layout_env,$*) CORNERS="slow typ fast" MODE=$$mode SDC=constraints/$*.$$mode.sdc \
+	      RESET_SOURCES="$(RESET_SOURCES_$*)" RESET_LIVE_CELLS="$(RESET_LIVE_$*)" \
+	      RESET_SPREAD_CLOCK="$(RESET_SPREAD_CLOCK_$*)" RESET_SPREAD_CELLS="$(RESET_SPREAD_CELLS_$*)" \
+	      RESET_SPREAD_LIMIT=$(RESET_SPREAD_NS) \
 	      $(LAYOUT_STA) scripts/flat_timing.tcl > $$log 2>&1; \
 	  ( $(call layout_result,$$log,flat_timing: all slacks met in mode $$mode) ) || status=1; \
 	done; \

@@ -12,10 +12,12 @@ file mkdir $work_dir
 
 array set cell_corner {
     slow  slow_1p08V_125C
+    typ   typ_1p20V_25C
     fast  fast_1p32V_m40C
 }
 array set sram_corner {
     slow  slow_1p08V_125C
+    typ   typ_1p20V_25C
     fast  fast_1p32V_m55C
 }
 set sram_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}

@@ -32,6 +32,7 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 estimate_parasitics -placement
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin -max_utilization $repair_max_util
 restore_kept_cells $released
+source $::env(FLOW_DIR)/scripts/reset_tree.tcl
 
 # ----------------------------------------------------------------------------
 # Legalization and setup repair
@@ -100,6 +101,7 @@ report_checks -corner slow -path_delay max -group_path_count 10 -fields {fanout 
     -digits 3 > $report.setup.rpt
 report_checks -corner fast -path_delay min -group_path_count 5 -digits 3 > $report.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.drv.rpt
+report_reset_tree $report.reset.rpt
 
 set core      [$block getCoreArea]
 set dbu       [$block getDbUnitsPerMicron]

@@ -101,7 +101,7 @@ proc clock_roots {net depth} {
 proc release_kept_cells {block} {
     set released {}
     foreach inst [$block getInsts] {
-        if {[$inst isDoNotTouch]} {
+        if {[$inst isDoNotTouch] && ![string match reset_tree_* [$inst getName]]} {
             $inst setDoNotTouch 0
             lappend released $inst
         }

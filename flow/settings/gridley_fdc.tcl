@@ -103,6 +103,20 @@ set setup_margin           0.0
 set repair_max_util        99
 
 # ----------------------------------------------------------------------------
+# Reset tree
+# ----------------------------------------------------------------------------
+
+# Reset nets rebuilt as trees after electrical repair, by driver pin or port
+set reset_tree_roots       {u_core_reset_gate_c0.u_gate/X u_core_reset_gate_c1.u_gate/X
+                            u_agent_reset_gate_c0.u_gate/X u_agent_reset_gate_c1.u_gate/X
+                            u_cfg_reset_gate.u_gate/X}
+set reset_tree_fanout      8
+set reset_tree_buffer      sg13g2_buf_8
+set reset_tree_root_buffer sg13g2_buf_16
+# Longest driver-to-load distance (um) before a repeater is placed
+set reset_tree_span        400.0
+
+# ----------------------------------------------------------------------------
 # Floorplan check
 # ----------------------------------------------------------------------------
 
