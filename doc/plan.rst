@@ -740,21 +740,37 @@ port registers of one carrier                       within 150 ps of their mean
 ---------
 
 Each carrier's reset leaves one synchronizer and must reach every flop of the
-carrier's top logic and both partitions within one cycle.
+carrier's top logic and both partitions within one cycle. The synchronizer
+and the agent's hold flop are clocked as balanced leaves, so the budget
+counts from the same clock arrival as the loads.
 
 =========================================== =========
 Segment at the slow corner                   Budget
 =========================================== =========
 synchronizer clock to output                 0.5 ns
-top reset tree                               1.5 ns
+top reset tree, to the partition pins        2.0 ns
 partition reset tree                         4.0 ns
 recovery and uncertainty                     0.5 ns
-total, against 7.518 ns                      6.5 ns
+total, against 7.518 ns                      7.0 ns
 =========================================== =========
 
-At the fast corner the synchronizer and its loads are balanced leaves, so the
-shortest reset path (about 0.45 ns) must exceed the skew plus the removal time
-(about 0.35 ns). No timing exception is placed on any reset path.
+The partition constraints give ``rst_n`` an arrival of 2.5 ns, the first two
+rows, and an earliest arrival of 0 ns. The 2.5 ns is also the least input
+delay that the specification allows at a partition pin.
+
+Each reset net is a tree of kept buffers, built after electrical repair in
+placement. The leaves and the levels above them drive clusters of at most
+eight loads (``sg13g2_buf_8``), one ``sg13g2_buf_16`` at the driver is the
+root, and a repeater (``sg13g2_buf_16``) is placed every 400 um of a longer
+connection. At the top the reset gate in the hub drives the root, the
+partition pins hang on the root over their own repeaters, and the top's own
+flops on the clustered levels. Repair, hold repair and the clock tree builder
+leave the tree cells and nets alone.
+
+At the fast corner the shortest reset path must exceed the clock skew between
+the synchronizer or hold flop and its loads plus the removal time (about
+0.35 ns). It is met by the clock arrival of those flops, never by delay cells
+on the reset path.
 
 9.3 Ports
 ---------

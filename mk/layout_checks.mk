@@ -96,6 +96,22 @@ $(addprefix flat-timing-,$(LAYOUT_LEVELS)): flat-timing-%:
 	done; \
 	exit $$status
 
+# The reset report must fail on a partition whose reset arrives too late.
+flat-timing-late-reset:
+	@mkdir -p $(LAYOUT_DIR)/late_reset
+	@log=$(LAYOUT_DIR)/late_reset/flat_timing_func.log; \
+	env $(call layout_env,fdc_branch) WORK_DIR=$(LAYOUT_DIR)/late_reset CORNERS="slow typ fast" MODE=func \
+	    SDC=tests/cases/fdc_branch_late_reset.sdc RESET_SOURCES="$(RESET_SOURCES_fdc_branch)" \
+	    $(LAYOUT_STA) scripts/flat_timing.tcl > $$log 2>&1; code=$$?; \
+	grep -E '^(reset|func |spread|FAIL)' $$log; \
+	if [ $$code -ne 0 ] && grep -q -E '^FAIL  func slow clk from rst_n: recovery slack' $$log; then \
+	  echo "late reset: the reset report failed as it must"; \
+	else \
+	  echo "late reset: the reset report did not fail, log in $$log"; false; \
+	fi
+
+.PHONY: flat-timing-late-reset
+
 # ----------------------------------------------------------------------------
 # IR drop of both levels
 # ----------------------------------------------------------------------------

@@ -67,6 +67,7 @@ foreach corner $corners {
 # RESET_SOURCES lists CLOCK:CELLS items: the register that releases the
 # domain's reset, or the reset port of a partition. Arrival counts from the
 # clock pin of that register, so it holds the clock-to-output and the tree.
+# From a port it counts from the pin, the partition's own tree alone.
 proc reset_start_points {pattern} {
     set ports [get_ports -quiet $pattern]
     if {[llength $ports]} {
@@ -81,6 +82,26 @@ proc reset_start_points {pattern} {
         }
     }
     return $pins
+}
+
+# Clock arrival at a source register, late for the latest reset arrival and
+# early for the earliest. A hold check at its D pin captures with the late
+# clock and a setup check with the early one.
+proc launch_latency {start corner side} {
+    if {[llength [get_ports -quiet [get_full_name $start]]]} {
+        return 0.0
+    }
+    set check [expr {$side eq "max" ? "min" : "max"}]
+    foreach pin [get_pins -of_objects [get_cells -of_objects $start]] {
+        if {[get_property $pin lib_pin_name] eq "D"} {
+            set ends [find_timing_paths -to $pin -path_delay $check -corner $corner \
+                -group_path_count 1 -endpoint_path_count 1]
+            if {[llength $ends]} {
+                return [[lindex $ends 0] target_clk_delay]
+            }
+        }
+    }
+    fail "no clock arrival at [get_full_name $start] at the $corner corner"
 }
 
 proc matches_any {name patterns} {
@@ -147,6 +168,10 @@ foreach item $reset_sources {
         set ends_max    0
         set ends_min    0
         foreach side {max min} {
+            set launch {}
+            foreach start $starts {
+                dict set launch [get_full_name $start] [launch_latency $start $corner $side]
+            }
             set ends [find_timing_paths -from $starts -path_delay $side -corner $corner \
                 -group_path_count 10000000 -endpoint_path_count 1]
             foreach end $ends {
@@ -155,7 +180,13 @@ foreach item $reset_sources {
                     continue
                 }
                 set pin     [get_full_name [$end pin]]
-                set arrival [expr {([$end data_arrival_time] - [$end source_clk_latency]) * 1e9}]
+                set start   [get_property $end startpoint]
+                if {[llength [get_ports -quiet [get_full_name $start]]]} {
+                    set latency [expr {[get_property [lindex [get_property $end points] 0] arrival] * 1e-9}]
+                } else {
+                    set latency [dict get $launch [file dirname [get_full_name $start]]/CLK]
+                }
+                set arrival [expr {([$end data_arrival_time] - $latency) * 1e9}]
                 set slack   [expr {[$end slack] * 1e9}]
                 if {$side eq "max"} {
                     incr ends_max

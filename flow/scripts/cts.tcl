@@ -80,8 +80,12 @@ puts [format "after setup repair: setup WNS %.3f ns" [sta::time_sta_ui [sta::wor
 
 # Hold is repaired over both corners, which covers the SRAM inputs whose
 # hold at the slow corner exceeds that at the fast corner.
+# Removal is met by the clock arrival of the reset sources, so hold repair
+# puts no delay cell on a reset path.
+sta::set_recovery_removal_checks_enabled 0
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_util \
     -max_buffer_percent $hold_buffer_percent
+sta::set_recovery_removal_checks_enabled 1
 detailed_placement -max_displacement $legalize_displacement
 estimate_parasitics -placement
 puts [format "after hold repair: setup WNS %.3f ns, hold WNS %.3f ns" \

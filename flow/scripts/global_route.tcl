@@ -52,8 +52,12 @@ if {$route_repair_setup} {
     repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_util \
         -max_passes $route_setup_passes -skip_last_gasp -skip_buffering
 }
+# Removal is met by the clock arrival of the reset sources, so hold repair
+# puts no delay cell on a reset path.
+sta::set_recovery_removal_checks_enabled 0
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_util \
     -max_buffer_percent $hold_buffer_percent
+sta::set_recovery_removal_checks_enabled 1
 detailed_placement -max_displacement $legalize_displacement
 global_route -end_incremental -congestion_report_file $congestion
 restore_kept_cells $released
