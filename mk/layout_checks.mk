@@ -52,7 +52,7 @@ layout_env = LEVEL=$(1) WORK_DIR=$(LAYOUT_DIR)/$(1) LEVEL_DIR=$(BUILD)/$(1) LEVE
 # table and every FAIL line are printed.
 define layout_result
 	code=$$?; \
-	awk '/^(clock|mode) /{table = 1} table || /^(FAIL|source)/' $(1); \
+	awk '/^(clock|mode) /{table = 1} table || /^(FAIL|source|reset:)/' $(1); \
 	if [ $$code -ne 0 ] || [ "$$(tail -n 1 $(1))" != "$(2)" ]; then \
 	  grep -q -E '^(FAIL|clock |mode )' $(1) || tail -n 20 $(1); \
 	  echo "failed, log in $(1)"; false; \
