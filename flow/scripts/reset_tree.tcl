@@ -44,7 +44,40 @@ proc reset_tree_loads {net buffers_var nets_var} {
     return $loads
 }
 
+# Macro outlines with their halo, where no cell can be placed
+proc reset_tree_blocked {} {
+    set boxes {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            set halo [expr {$::macro_halo + 1.0}]
+            lappend boxes [list [expr {[$box xMin] / double($::dbu) - $halo}] \
+                                [expr {[$box yMin] / double($::dbu) - $halo}] \
+                                [expr {[$box xMax] / double($::dbu) + $halo}] \
+                                [expr {[$box yMax] / double($::dbu) + $halo}]]
+        }
+    }
+    return $boxes
+}
+
+# A location over a macro moves to the nearest side of it, so that the
+# cell lands in the channel or band beside it rather than where the
+# legalizer finds room.
+proc reset_tree_free {x y} {
+    foreach box $::reset_tree_blocked {
+        lassign $box x0 y0 x1 y1
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+            continue
+        }
+        set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+        lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    }
+    return [list $x $y]
+}
+
 proc reset_tree_cell {master name x y} {
+    lassign [reset_tree_free $x $y] x y
     set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
     $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
     $inst setPlacementStatus PLACED
@@ -158,8 +191,7 @@ proc reset_tree_build {root} {
                 set sx [expr {$sx + [lindex $item 0]}]
                 set sy [expr {$sy + [lindex $item 1]}]
             }
-            set x [expr {$sx / [llength $group]}]
-            set y [expr {$sy / [llength $group]}]
+            lassign [reset_tree_free [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]] x y
             set name ${label}_${level}_[incr index]
             set inst [reset_tree_cell $reset_tree_buffer $name $x $y]
             set out  [reset_tree_net $name]
@@ -192,6 +224,7 @@ proc reset_tree_build {root} {
 # ----------------------------------------------------------------------------
 
 set db [ord::get_db]
+set reset_tree_blocked [reset_tree_blocked]
 set reset_tree_cells {}
 set reset_tree_nets  {}
 set reset_tree_count 0
