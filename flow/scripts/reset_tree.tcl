@@ -2,13 +2,9 @@
 # reset_tree.tcl: placed buffer tree for each reset net
 # ----------------------------------------------------------------------------
 
-# Sourced after electrical repair. Each net of reset_tree_roots loses the
-# buffers that synthesis and repair put on it, and gets a tree of strong
-# buffers: leaves over clusters of at most reset_tree_fanout reset pins,
-# levels above them built the same way, and one root buffer beside the
-# driver. Partition pins hang on the root buffer, each over its own
-# repeaters. Every tree cell and net is kept, so that later repair, hold
-# repair and the clock tree builder leave them as built.
+# Tree cells and nets are kept, and release_kept_cells passes over the
+# cells, so that later repair, hold repair and the clock tree builder leave
+# the tree as built.
 
 set dbu [$block getDbUnitsPerMicron]
 
@@ -181,7 +177,7 @@ proc reset_tree_build {root} {
 
     # Levels from the reset pins up
     set level 0
-    while {[llength $items] + [llength $direct] > $reset_tree_fanout} {
+    while {[llength $items] > 1 && [llength $items] + [llength $direct] > $reset_tree_fanout} {
         set next {}
         set index 0
         foreach group [reset_tree_groups $items $reset_tree_fanout] {
