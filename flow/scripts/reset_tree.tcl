@@ -107,10 +107,13 @@ proc reset_tree_connect {net from item label} {
     $iterm connect $net
 }
 
-# Splits items ({x y iterm}) into compact groups of at most size items,
-# across the longer side of their bounding box each time.
-proc reset_tree_groups {items size} {
-    if {[llength $items] <= $size} {
+# Splits items ({x y iterm}) into compact groups of at most size items and
+# at most reach across, cutting the longer side of their bounding box each
+# time. Leaves are held to half the repeater span, because a leaf group in a
+# narrow strip (the east output registers) would otherwise stretch along it
+# and run a repeater chain to each load.
+proc reset_tree_groups {items size reach} {
+    if {[llength $items] <= 1} {
         return [list $items]
     }
     set xs {}
@@ -121,12 +124,17 @@ proc reset_tree_groups {items size} {
     }
     set xs [lsort -real $xs]
     set ys [lsort -real $ys]
-    set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
-    set items [lsort -real -index $axis $items]
+    set width  [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {[llength $items] <= $size && max($width, $height) <= $reach} {
+        return [list $items]
+    }
+    set axis   [expr {$width >= $height ? 0 : 1}]
+    set items  [lsort -real -index $axis $items]
     set groups [expr {int(ceil([llength $items] / double($size)))}]
-    set split  [expr {$size * (($groups + 1) / 2)}]
-    return [concat [reset_tree_groups [lrange $items 0 [expr {$split - 1}]] $size] \
-        [reset_tree_groups [lrange $items $split end] $size]]
+    set split  [expr {$groups > 1 ? $size * (($groups + 1) / 2) : [llength $items] / 2}]
+    return [concat [reset_tree_groups [lrange $items 0 [expr {$split - 1}]] $size $reach] \
+        [reset_tree_groups [lrange $items $split end] $size $reach]]
 }
 
 proc reset_tree_label {root} {
@@ -134,7 +142,7 @@ proc reset_tree_label {root} {
 }
 
 proc reset_tree_build {root} {
-    global block reset_tree_fanout reset_tree_buffer reset_tree_root_buffer
+    global block reset_tree_fanout reset_tree_buffer reset_tree_root_buffer reset_tree_span
 
     # Root driver and its net
     if {[string first / $root] >= 0} {
@@ -180,7 +188,8 @@ proc reset_tree_build {root} {
     while {[llength $items] > 1 && [llength $items] + [llength $direct] > $reset_tree_fanout} {
         set next {}
         set index 0
-        foreach group [reset_tree_groups $items $reset_tree_fanout] {
+        set reach [expr {$level ? 1e9 : $reset_tree_span / 2.0}]
+        foreach group [reset_tree_groups $items $reset_tree_fanout $reach] {
             set sx 0.0
             set sy 0.0
             foreach item $group {
