@@ -60,22 +60,22 @@ set_load 0.020 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-set outside [at_mean_arrival scan_clk]
-set budget  [expr {0.4 * $scan_period}]
+set scan_outside [at_mean_arrival scan_clk]
+set budget       [expr {0.4 * $scan_period}]
 
 # scan chains
-set_input_delay  {*}$outside -max $budget [get_ports scan_in*]
-set_input_delay  {*}$outside -min 0.0     [get_ports scan_in*]
-set_output_delay {*}$outside -max $budget [get_ports scan_out*]
-set_output_delay {*}$outside -min 0.0     [get_ports scan_out*]
+set_input_delay  {*}$scan_outside -max $budget [get_ports scan_in*]
+set_input_delay  {*}$scan_outside -min 0.0     [get_ports scan_in*]
+set_output_delay {*}$scan_outside -max $budget [get_ports scan_out*]
+set_output_delay {*}$scan_outside -min 0.0     [get_ports scan_out*]
 
 # functional ports, held by the tester during shift
 set held_inputs  [get_ports {tx* rx* reg_req reg_we reg_addr* reg_wdata*}]
 set held_outputs [get_ports {out* reg_ack reg_rdata*}]
-set_input_delay  {*}$outside -max $budget $held_inputs
-set_input_delay  {*}$outside -min 0.0     $held_inputs
-set_output_delay {*}$outside -max $budget $held_outputs
-set_output_delay {*}$outside -min 0.0     $held_outputs
+set_input_delay  {*}$scan_outside -max $budget $held_inputs
+set_input_delay  {*}$scan_outside -min 0.0     $held_inputs
+set_output_delay {*}$scan_outside -max $budget $held_outputs
+set_output_delay {*}$scan_outside -min 0.0     $held_outputs
 
 # ----------------------------------------------------------------------------
 # Asynchronous reset inputs

@@ -4,11 +4,69 @@
 
 source $::env(FLOW_DIR)/scripts/load.tcl
 
-load_stage detail_place {slow fast}
+source $::env(FLOW_DIR)/scripts/modes.tcl
+
+load_stage_scenes detail_place {slow fast}
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# East strip trunks
+# ----------------------------------------------------------------------------
+
+# The registers in the strip east of the partitions get a trunk of their
+# own from the root cell along the channel between the carrier's partitions,
+# so that no clock wire or buffer crosses a partition and the register tree
+# of the west column stays compact. The tree builder skips a net that holds
+# one of its buffers and takes any other cell on a root net for a macro, so
+# the strip's registers hang on a weak stand-in at the strip, with its input
+# open, while the tree is built. The trunk is built up to it afterwards, and
+# the stand-in then takes the trunk's buffer.
+proc driver_of {pin} {
+    set net [get_nets -of_objects $pin]
+    return [sta::sta_to_db_inst [get_cells -of_objects \
+        [get_pins -of_objects $net -filter "direction == output"]]]
+}
+
+set clock_nets {}
+set east_trunks {}
+if {[info exists east_trunk_roots]} {
+    set die       [$block getDieArea]
+    set strip_x   [expr {[$die xMax] / double($dbu) - $east_strip}]
+    set strip_mid [expr {[$die xMax] / double($dbu) - $east_strip / 2.0}]
+
+    foreach {trunk name pin upper lower} $east_trunk_roots {
+        set root [$block findInst $name]
+        set net  [[$root findITerm $pin] getNet]
+        set loads {}
+        foreach load [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+            lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] x y
+            if {$x / double($dbu) >= $strip_x} {
+                lappend loads $load
+            }
+        }
+        if {![llength $loads]} {
+            continue
+        }
+
+        # Channel centre between the two partitions
+        set top    [[$block findInst $upper] getBBox]
+        set bottom [[$block findInst $lower] getBBox]
+        set y [expr {([$top yMin] + [$bottom yMax]) / 2.0 / $dbu}]
+
+        insert_buffer -buffer_cell $east_trunk_stand_in -load_pins $loads \
+            -location [list $strip_mid $y] -buffer_name ${trunk}_strip
+        set stand_in [driver_of [lindex $loads 0]]
+        [[$stand_in findITerm X] getNet] rename ${trunk}_strip
+        [$stand_in findITerm A] disconnect
+        lappend east_trunks $trunk [list $root $pin $stand_in $y]
+        lappend clock_nets ${trunk}_strip
+        puts [format "east strip %s: %d registers, trunk along y %.1f um" $trunk [llength $loads] $y]
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -19,6 +77,17 @@ set block [ord::get_db_block]
 set released [release_kept_cells $block]
 
 repair_clock_inverters
+
+# With east trunks the tree builder gets its nets by name, because it would
+# otherwise buffer the trunks again.
+set net_option {}
+if {[llength $clock_nets]} {
+    foreach {name pin} $tree_roots {
+        lappend clock_nets [[[[$block findInst $name] findITerm $pin] getNet] getName]
+    }
+    set net_option [list -clk_nets $clock_nets]
+    puts "tree nets: $clock_nets"
+}
 
 # The Liberty fanout limit of 8 also binds the clock tree, which sets the
 # cluster size. Each SRAM gets a leaf buffer of its own, because one buffer
@@ -32,12 +101,41 @@ clock_tree_synthesis \
     -buf_list                     $cts_buffers \
     -root_buf                     $cts_root_buffer \
     -apply_ndr                    none \
-    -repair_clock_nets
+    -repair_clock_nets \
+    {*}$net_option
 
 # Delay buffers that balance the top's registers against the partitions'
 # insertion delay can land over a partition, so they may move further.
 set_placement_padding -global -left $place_pad_left -right $place_pad_right
 detailed_placement -max_displacement $legalize_displacement
+
+dict for {trunk cells} $east_trunks {
+    lassign $cells root pin stand_in y
+    lassign [$root getLocation] x0 y0
+    set head [odb::dbInst_create $block [[ord::get_db] findMaster $east_trunk_buffer] ${trunk}_0]
+    $head setLocation $x0 $y0
+    $head setPlacementStatus PLACED
+    [$head findITerm A] connect [[$root findITerm $pin] getNet]
+    set net [odb::dbNet_create $block $trunk]
+    $net setSigType CLOCK
+    [$head findITerm X] connect $net
+    [$stand_in findITerm A] connect $net
+
+    set output [get_pins -of_objects [get_nets ${trunk}_strip] -filter "direction == output"]
+    set input  [get_pins -of_objects [get_cells -of_objects $output] -filter "direction == input"]
+    set x0 [expr {$x0 / double($dbu)}]
+    set steps [expr {int(ceil(($strip_mid - $x0) / $east_trunk_step)) - 1}]
+    for {set step 1} {$step <= $steps} {incr step} {
+        insert_buffer -buffer_cell $east_trunk_buffer -load_pins $input \
+            -location [list [expr {$x0 + $step * $east_trunk_step}] $y] -buffer_name ${trunk}_$step
+    }
+    $stand_in swapMaster [[ord::get_db] findMaster $east_trunk_buffer]
+    puts [format "east trunk %s: %d buffers from x %.1f to %.1f um" $trunk [expr {$steps + 2}] \
+        $x0 $strip_mid]
+}
+if {[dict size $east_trunks]} {
+    detailed_placement -max_displacement $legalize_displacement
+}
 
 # ----------------------------------------------------------------------------
 # Constraints with the built tree
@@ -47,12 +145,14 @@ detailed_placement -max_displacement $legalize_displacement
 # read again once the tree exists.
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_constraints
 estimate_parasitics -placement
 
 # Register trees of the top, balanced to the partitions
 if {[info exists balanced_trees] && [llength $balanced_trees]} {
     source $::env(FLOW_DIR)/scripts/cts_balance.tcl
+    read_constraints
+    estimate_parasitics -placement
 }
 
 set report $level_dir/cts
@@ -66,7 +166,7 @@ puts [format "after the tree: setup WNS %.3f ns, hold WNS %.3f ns" $pre_repair_s
 # Electrical, setup and hold repair
 # ----------------------------------------------------------------------------
 
-unset_case_analysis [get_ports $repair_free_ports]
+free_ports $repair_free_ports
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin -max_utilization $repair_max_util
 
 # Buffering in this repair strings long rebuffer chains on side paths,
@@ -78,10 +178,13 @@ detailed_placement -max_displacement $legalize_displacement
 estimate_parasitics -placement
 puts [format "after setup repair: setup WNS %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 
-# Hold is repaired over both corners, which covers the SRAM inputs whose
-# hold at the slow corner exceeds that at the fast corner.
+# Hold is repaired over both corners, and in both modes where the level has
+# a shift SDC, which covers the SRAM inputs whose hold at the slow corner
+# exceeds that at the fast corner.
+set sram_pins [set_sram_hold_margin]
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_util \
     -max_buffer_percent $hold_buffer_percent
+clear_sram_hold_margin $sram_pins
 detailed_placement -max_displacement $legalize_displacement
 estimate_parasitics -placement
 puts [format "after hold repair: setup WNS %.3f ns, hold WNS %.3f ns" \
@@ -90,7 +193,7 @@ restore_kept_cells $released
 
 optimize_mirroring
 check_placement -verbose
-read_sdc $::env(SDC)
+read_constraints
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -101,12 +204,17 @@ report_checks -scenes slow -path_delay max -group_path_count 10 \
     -fields {fanout capacitance slew input_pin} -digits 3 > $report.setup.rpt
 report_checks -scenes fast -path_delay min -group_path_count 5 -digits 3 > $report.hold.rpt
 report_checks -scenes slow -path_delay min -group_path_count 5 -digits 3 >> $report.hold.rpt
+if {[info exists shift_sdc]} {
+    foreach corner {slow fast} {
+        report_checks -scenes shift_$corner -path_delay min -group_path_count 5 -digits 3 \
+            >> $report.hold.rpt
+    }
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.drv.rpt
 report_clock_latency -scenes slow -digits 3 >> $report.clock.rpt
 report_clock_latency -scenes fast -digits 3 >> $report.clock.rpt
 
 set core      [$block getCoreArea]
-set dbu       [$block getDbUnitsPerMicron]
 set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
 set cell_area 0.0
 set cells     0
@@ -118,24 +226,30 @@ foreach inst [$block getInsts] {
     }
 }
 
+set scenes [stage_scenes]
 set handle [open $report.metrics.txt w]
-puts $handle [format "%-28s %12s" figure value]
-puts $handle [format "%-28s %12.3f" tree_setup_wns_ns $pre_repair_setup]
-puts $handle [format "%-28s %12.3f" tree_hold_wns_ns $pre_repair_hold]
-foreach corner {slow fast} {
+puts $handle [format "%-36s %12s" figure value]
+puts $handle [format "%-36s %12.3f" tree_setup_wns_ns $pre_repair_setup]
+puts $handle [format "%-36s %12.3f" tree_hold_wns_ns $pre_repair_hold]
+foreach corner $scenes {
     set scene [sta::find_scene $corner]
-    puts $handle [format "%-28s %12.3f" setup_wns_${corner}_ns \
+    puts $handle [format "%-36s %12.3f" setup_wns_${corner}_ns \
         [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
-    puts $handle [format "%-28s %12.3f" hold_wns_${corner}_ns \
+    puts $handle [format "%-36s %12.3f" hold_wns_${corner}_ns \
         [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
 }
 # Register clock latencies, midway between early and late, as the port
 # budgets of the constraints measure them.
 dict for {clock latencies} [::clock_arrival::latencies] {
-    foreach corner {slow fast} {
+    foreach corner $scenes {
         set times {}
         dict for {pin corners} $latencies {
-            lappend times [sta::time_sta_ui [dict get $corners $corner]]
+            if {[dict exists $corners $corner]} {
+                lappend times [sta::time_sta_ui [dict get $corners $corner]]
+            }
+        }
+        if {![llength $times]} {
+            continue
         }
         set times [lsort -real $times]
         puts $handle [format "%-36s %12.3f" latency_min_${clock}_${corner}_ns [lindex $times 0]]
@@ -144,12 +258,12 @@ dict for {clock latencies} [::clock_arrival::latencies] {
             [expr {[lindex $times end] - [lindex $times 0]}]]
     }
 }
-puts $handle [format "%-28s %12.3f" setup_tns_ns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-puts $handle [format "%-28s %12.3f" hold_tns_ns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
-puts $handle [format "%-28s %12d" cells $cells]
-puts $handle [format "%-28s %12.1f" area_um2 $cell_area]
-puts $handle [format "%-28s %12.1f" utilization_pct [expr {100.0 * $cell_area / $core_area}]]
-puts $handle [format "%-28s %12d" run_time_s [expr {[clock seconds] - $stage_start}]]
+puts $handle [format "%-36s %12.3f" setup_tns_ns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $handle [format "%-36s %12.3f" hold_tns_ns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+puts $handle [format "%-36s %12d" cells $cells]
+puts $handle [format "%-36s %12.1f" area_um2 $cell_area]
+puts $handle [format "%-36s %12.1f" utilization_pct [expr {100.0 * $cell_area / $core_area}]]
+puts $handle [format "%-36s %12d" run_time_s [expr {[clock seconds] - $stage_start}]]
 close $handle
 
 save_stage cts

@@ -1,48 +1,49 @@
 # ----------------------------------------------------------------------------
-# cts_balance.tcl: top register trees balanced to the partitions
+# cts_balance.tcl: clock roots balanced to one insertion target
 # ----------------------------------------------------------------------------
 
-# The tree builder balances the ungated top registers against the
-# partitions' insertion delay coarsely (about 1 ns late at the slow corner)
-# and leaves the gated ones at the top's own depth (about 0.5 ns early).
-# Its delay buffers are removed, and each register tree of a carrier gets a
-# chain of buffers at its root until its mean latency at the slow corner
-# matches the mean latency of the registers inside that carrier's
-# partitions: clock arrival at the partition pin plus the insertion delay
-# of the partition's timing view.
+# The tree builder balances the top's registers against the partitions'
+# insertion delay coarsely and leaves each root at its own depth. Its delay
+# buffers are removed, and every register tree and every partition clock pin
+# is then delayed by buffer chains until its mean latency at the slow corner
+# reaches one target for all clock ports: the latest of the partitions'
+# insertion (arrival at the partition pin plus the insertion delay of the
+# timing view) and the register trees' own latency. In mode shift, scan_clk
+# reaches every root through its scan mux, and the scan inputs of the muxes
+# are delayed until the roots' mean latencies agree there too.
 
 proc tree_sinks {net} {
     set sinks {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            set next [[$inst findITerm X] getNet]
-            if {$next ne "NULL"} {
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
+            set next [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            if {[llength $next]} {
                 lappend sinks {*}[tree_sinks $next]
             }
         } else {
-            lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+            lappend sinks $pin
         }
     }
     return $sinks
 }
 
-proc mean_arrival {pins} {
+# Mean clock latency of the pins in one scene, midway between early and late
+# as the port budgets measure it
+proc mean_arrival {pins scene} {
+    sta::worst_slack_cmd max
     set sum 0.0
     set count 0
-    foreach name $pins {
-        set arrival [get_property [get_pins $name] arrival_max_rise]
-        if {$arrival eq "" || $arrival eq "INF"} {
-            continue
+    foreach pin $pins {
+        dict for {clock scenes} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+            if {[dict exists $scenes $scene]} {
+                set sum [expr {$sum + [sta::time_sta_ui [dict get $scenes $scene]]}]
+                incr count
+            }
         }
-        set sum [expr {$sum + $arrival}]
-        incr count
     }
     if {!$count} {
-        error "no timed clock pin among [lrange $pins 0 3]"
+        error "no clock pin timed in scene $scene among [llength $pins] pins"
     }
     return [expr {$sum / $count}]
 }
@@ -63,7 +64,52 @@ proc view_insertion {file} {
     return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
 
+proc location_of {inst} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$inst getLocation] x y
+    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Adds buffers by the insert command until the measured latency reaches the
+# target, several at a time from the delay that the last ones gave
+proc pad_to {target measure insert} {
+    global balance_step_ns balance_max_buffers
+    set added 0
+    set per_buffer 0.1
+    set now [{*}$measure]
+    while {$added < $balance_max_buffers && $now < $target - $balance_step_ns} {
+        set count [expr {max(1, int(0.8 * ($target - $now) / $per_buffer))}]
+        set count [expr {min($count, $balance_max_buffers - $added)}]
+        for {set index 0} {$index < $count} {incr index} {
+            {*}$insert $added
+            incr added
+        }
+        estimate_parasitics -placement
+        set later [{*}$measure]
+        set per_buffer [expr {max(0.02, ($later - $now) / $count)}]
+        set now $later
+    }
+    return [list $added $now]
+}
+
+proc insert_on_pin {pin location name index} {
+    global balance_buffer
+    insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins $pin] -location $location \
+        -buffer_name ${name}_$index
+}
+
+proc insert_on_net {net location index} {
+    global balance_buffer
+    insert_buffer -buffer_cell $balance_buffer -net $net -location $location \
+        -buffer_name ${net}_delay_$index
+}
+
 set insertion [view_insertion $::env(BLOCK_DIR)/[lindex $block_masters 0]_slow.lib]
+set dbu [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Tree builder delay buffers
+# ----------------------------------------------------------------------------
 
 set delay_buffers {}
 foreach inst [$block getInsts] {
@@ -77,50 +123,122 @@ if {[llength $delay_buffers]} {
 }
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------------------
+# Root and partition pin buffers
+# ----------------------------------------------------------------------------
+
 # The scan mux and the root gate are weak cells, and the tree builder puts
 # the first buffer of each tree at the centre of its sinks, so each of them
 # gets a buffer of its own beside it.
-set dbu [$block getDbUnitsPerMicron]
 foreach {name pin} $root_cells {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         error "clock root cell $name is missing"
     }
-    lassign [$inst getLocation] x y
     set net [[$inst findITerm $pin] getNet]
-    insert_buffer -buffer_cell $balance_buffer -net [$net getName] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    insert_buffer -buffer_cell $balance_buffer -net [$net getName] -location [location_of $inst] \
         -buffer_name [string map {. _} $name]_drive
+}
+
+# A partition clock pin loads its own wire and tree with about 0.27 pF, so
+# each gets a buffer beside it, which also carries its delay chain.
+foreach {clock partitions} $balanced_partitions {
+    foreach partition $partitions {
+        set iterm [[$block findInst $partition] findITerm $block_clock_pin]
+        set box   [$iterm getBBox]
+        set partition_location($partition) [list \
+            [expr {[$box xMin] / double($dbu) - $partition_buffer_gap}] \
+            [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins $partition/$block_clock_pin] \
+            -location $partition_location($partition) -buffer_name ${partition}_clock_drive
+    }
 }
 estimate_parasitics -placement
 
-foreach {tree partitions} $balanced_trees {
-    set tree_net [$block findNet $tree]
-    if {$tree_net eq "NULL"} {
+# ----------------------------------------------------------------------------
+# Insertion target
+# ----------------------------------------------------------------------------
+
+set trees [concat $balanced_trees [dict keys $east_trunks]]
+set target 0.0
+foreach {clock partitions} $balanced_partitions {
+    set pins [lmap partition $partitions {get_pins $partition/$block_clock_pin}]
+    set arrival [mean_arrival $pins slow]
+    puts [format "partitions of %s: pin arrival %.3f ns, insertion %.3f ns" $clock $arrival \
+        [expr {$arrival + $insertion}]]
+    set target [expr {max($target, $arrival + $insertion)}]
+}
+foreach tree $trees {
+    set net [get_nets -quiet $tree]
+    if {![llength $net]} {
         error "clock tree net $tree is missing"
     }
-    set pins {}
-    foreach partition $partitions {
-        lappend pins $partition/$block_clock_pin
-    }
-    set target [expr {[mean_arrival $pins] + $insertion}]
-
-    set driver [[$tree_net getFirstOutput] getInst]
-    lassign [$driver getLocation] x y
-    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    set added 0
-    while {$added < $balance_max_buffers} {
-        if {[mean_arrival [tree_sinks $tree_net]] > $target - $balance_step_ns} {
-            break
-        }
-        insert_buffer -buffer_cell $balance_buffer -net $tree -location $location \
-            -buffer_name ${tree}_delay_$added
-        set tree_net [$block findNet $tree]
-        estimate_parasitics -placement
-        incr added
-    }
-    puts [format "tree %s: %d buffers, mean latency %.3f ns, partitions %.3f ns" $tree $added \
-        [mean_arrival [tree_sinks $tree_net]] $target]
+    set natural [mean_arrival [tree_sinks $net] slow]
+    puts [format "tree %s: own latency %.3f ns" $tree $natural]
+    set target [expr {max($target, $natural)}]
 }
+puts [format "insertion target at the slow corner: %.3f ns" $target]
+
+# ----------------------------------------------------------------------------
+# Partition pins and register trees to the target
+# ----------------------------------------------------------------------------
+
+foreach {clock partitions} $balanced_partitions {
+    foreach partition $partitions {
+        set pin $partition/$block_clock_pin
+        lassign [pad_to [expr {$target - $insertion}] [list mean_arrival [get_pins $pin] slow] \
+            [list insert_on_pin $pin $partition_location($partition) ${partition}_clock_delay]] \
+            added arrival
+        puts [format "partition %s: %d buffers, insertion %.3f ns" $partition $added \
+            [expr {$arrival + $insertion}]]
+    }
+}
+
+foreach tree $trees {
+    set driver [[[$block findNet $tree] getFirstOutput] getInst]
+    lassign [pad_to $target [list mean_arrival [tree_sinks [get_nets $tree]] slow] \
+        [list insert_on_net $tree [location_of $driver]]] added latency
+    puts [format "tree %s: %d buffers, mean latency %.3f ns, target %.3f ns" $tree $added \
+        $latency $target]
+}
+
+# ----------------------------------------------------------------------------
+# Scan clock at the scan muxes
+# ----------------------------------------------------------------------------
+
+if {[info exists shift_sdc] && [info exists scan_roots]} {
+    set shift_means {}
+    foreach {mux roots} $scan_roots {
+        set pins {}
+        foreach tree $roots {
+            set net [get_nets -quiet $tree]
+            if {[llength $net]} {
+                lappend pins {*}[tree_sinks $net]
+            }
+        }
+        dict set shift_means $mux [mean_arrival $pins shift_slow]
+        dict set shift_pins $mux $pins
+    }
+    set shift_target [tcl::mathfunc::max {*}[dict values $shift_means]]
+    dict for {mux mean} $shift_means {
+        set inst [$block findInst $mux]
+        set scan_pin ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+                && $scan_clock in [clock_roots [$iterm getNet] 0]} {
+                set scan_pin "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        if {$scan_pin eq ""} {
+            error "no scan_clk input on $mux"
+        }
+        lassign [pad_to $shift_target [list mean_arrival [dict get $shift_pins $mux] shift_slow] \
+            [list insert_on_pin $scan_pin [location_of $inst] [string map {. _} $mux]_scan_delay]] \
+            added latency
+        puts [format "scan mux %s: %d buffers, shift latency %.3f ns, target %.3f ns" $mux $added \
+            $latency $shift_target]
+    }
+}
+
 detailed_placement -max_displacement $legalize_displacement
 estimate_parasitics -placement

@@ -3,9 +3,10 @@
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/scripts/load.tcl
+source $::env(FLOW_DIR)/scripts/modes.tcl
 
 set ::clock_tree_built 1
-load_stage cts {slow fast}
+load_stage_scenes cts {slow fast}
 
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
@@ -21,6 +22,55 @@ foreach {layer adjustment} $route_adjustments {
 }
 
 # ----------------------------------------------------------------------------
+# Partition edge diodes
+# ----------------------------------------------------------------------------
+
+# The partition's abstract carries no antenna values, so nets across its
+# edge can break the rule in the GDS while check_antennas passes. A diode
+# goes beside each partition input and beside each gate that a partition
+# drives.
+if {[info exists edge_diode] && $edge_diode ne ""} {
+    set diode_master [[ord::get_db] findMaster $edge_diode]
+    set dbu [$block getDbUnitsPerMicron]
+    set diodes 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set places {}
+            if {[$iterm isInputSignal]} {
+                set box [$iterm getBBox]
+                lappend places [list [expr {[$box xMin] - $edge_diode_gap * $dbu}] [$box yMin]]
+            } else {
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                        lappend places [[$load getInst] getLocation]
+                    }
+                }
+            }
+            foreach place $places {
+                set diode [odb::dbInst_create $block $diode_master edge_diode_$diodes]
+                $diode setLocation {*}[lmap value $place {expr {round($value)}}]
+                $diode setPlacementStatus PLACED
+                [$diode findITerm A] connect $net
+                incr diodes
+            }
+        }
+    }
+    puts "partition edge diodes: $diodes"
+    set released_diodes [release_kept_cells $block]
+    global_connect
+    restore_kept_cells $released_diodes
+    detailed_placement -max_displacement $legalize_displacement
+    estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
@@ -28,6 +78,8 @@ set congestion $level_dir/global_route.congestion.rpt
 global_route -congestion_iterations $route_congestion_iterations \
     -congestion_report_file $congestion -verbose
 
+estimate_parasitics -global_routing
+read_constraints
 estimate_parasitics -global_routing
 set routed_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set routed_hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -38,7 +90,7 @@ puts [format "after global routing: setup WNS %.3f ns, hold WNS %.3f ns" $routed
 # ----------------------------------------------------------------------------
 
 set released [release_kept_cells $block]
-unset_case_analysis [get_ports $repair_free_ports]
+free_ports $repair_free_ports
 set_placement_padding -global -left $place_pad_left -right $place_pad_right
 
 global_route -start_incremental
@@ -52,8 +104,12 @@ if {$route_repair_setup} {
     repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_util \
         -max_passes $route_setup_passes -skip_last_gasp -skip_buffering
 }
+
+# Hold in every scene of both modes, the SRAM inputs with their own margin
+set sram_pins [set_sram_hold_margin]
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_util \
     -max_buffer_percent $hold_buffer_percent
+clear_sram_hold_margin $sram_pins
 detailed_placement -max_displacement $legalize_displacement
 global_route -end_incremental -congestion_report_file $congestion
 restore_kept_cells $released
@@ -71,7 +127,8 @@ check_antennas -report_file $level_dir/global_route.antenna.rpt
 # Reports
 # ----------------------------------------------------------------------------
 
-read_sdc $::env(SDC)
+estimate_parasitics -global_routing
+read_constraints
 estimate_parasitics -global_routing
 
 set report $level_dir/global_route
@@ -79,10 +136,16 @@ report_checks -scenes slow -path_delay max -group_path_count 10 \
     -fields {fanout capacitance slew input_pin} -digits 3 > $report.setup.rpt
 report_checks -scenes fast -path_delay min -group_path_count 5 -digits 3 > $report.hold.rpt
 report_checks -scenes slow -path_delay min -group_path_count 5 -digits 3 >> $report.hold.rpt
+if {[info exists shift_sdc]} {
+    foreach corner {slow fast} {
+        report_checks -scenes shift_$corner -path_delay min -group_path_count 5 -digits 3 \
+            >> $report.hold.rpt
+    }
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.drv.rpt
-report_clock_skew -setup -digits 3 >  $report.clock.rpt
-report_clock_skew -hold  -digits 3 >> $report.clock.rpt
-report_clock_latency -digits 3     >> $report.clock.rpt
+report_clock_skew -setup -scenes slow -digits 3 >  $report.clock.rpt
+report_clock_skew -hold  -scenes fast -digits 3 >> $report.clock.rpt
+report_clock_latency -scenes slow -digits 3     >> $report.clock.rpt
 
 set core      [$block getCoreArea]
 set dbu       [$block getDbUnitsPerMicron]
@@ -109,7 +172,7 @@ set handle [open $report.metrics.txt w]
 puts $handle [format "%-28s %12s" figure value]
 puts $handle [format "%-28s %12.3f" routed_setup_wns_ns $routed_setup]
 puts $handle [format "%-28s %12.3f" routed_hold_wns_ns $routed_hold]
-foreach corner {slow fast} {
+foreach corner [stage_scenes] {
     set scene [sta::find_scene $corner]
     puts $handle [format "%-28s %12.3f" setup_wns_${corner}_ns \
         [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]

@@ -116,6 +116,10 @@ set cts_root_buffer        sg13g2_buf_16
 set cts_repair_tns         100
 set cts_setup_passes       10
 set hold_margin            0.03
+# Run r02 repaired hold at global route to +0.030 ns everywhere, and sign-off
+# read -0.042 ns on SRAM data inputs, so routing took 0.072 ns there. The
+# SRAM inputs keep 0.03 ns over that.
+set sram_hold_margin       0.10
 set hold_buffer_percent    30
 
 # ----------------------------------------------------------------------------

@@ -122,12 +122,36 @@ set cts_buffers            {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer        sg13g2_buf_16
 set cts_repair_tns         100
 set cts_setup_passes       10
-# Register trees of each carrier and the partitions they are balanced to
-set balanced_trees         {clk_c0_gated_regs {u_branch0 u_branch1} clk_c0_root_regs {u_branch0 u_branch1}
-                            clk_c1_gated_regs {u_branch2 u_branch3} clk_c1_root_regs {u_branch2 u_branch3}}
+# Hold is repaired in mode shift as well, one mode per corner beside func.
+set shift_sdc              constraints/gridley_fdc.shift.sdc
+# Roots of the trees that the tree builder builds
+set tree_roots             {u_clock_root_c0.u_scan_mux.u_mux X u_clock_root_c0.u_root_gate.u_gate GCLK
+                            u_clock_root_c1.u_scan_mux.u_mux X u_clock_root_c1.u_root_gate.u_gate GCLK
+                            u_cfg_mux.u_mux X}
+# East strip registers of each root, with the partitions whose channel
+# carries their trunk
+set east_trunk_roots       {clk_c0_root_east  u_clock_root_c0.u_scan_mux.u_mux X     u_branch0 u_branch1
+                            clk_c0_gated_east u_clock_root_c0.u_root_gate.u_gate GCLK u_branch0 u_branch1
+                            clk_c1_root_east  u_clock_root_c1.u_scan_mux.u_mux X     u_branch2 u_branch3
+                            clk_c1_gated_east u_clock_root_c1.u_root_gate.u_gate GCLK u_branch2 u_branch3}
+set east_trunk_buffer      sg13g2_buf_16
+set east_trunk_stand_in    sg13g2_buf_2
+set east_trunk_step        500.0
+# Register trees and partition pins, all balanced to one insertion target
+set balanced_trees         {clk_c0_gated_regs clk_c0_root_regs clk_c1_gated_regs clk_c1_root_regs
+                            clk_cfg_root}
+set balanced_partitions    {clk_c0 {u_branch0 u_branch1} clk_c1 {u_branch2 u_branch3}}
 set block_clock_pin        clk
+set partition_buffer_gap   4.0
 set root_cells             {u_clock_root_c0.u_scan_mux.u_mux X u_clock_root_c0.u_root_gate.u_gate GCLK
                             u_clock_root_c1.u_scan_mux.u_mux X u_clock_root_c1.u_root_gate.u_gate GCLK}
+# Register trees behind each scan mux, whose latencies in mode shift are
+# balanced by delay on the mux's scan_clk input
+set scan_roots             {u_clock_root_c0.u_scan_mux.u_mux {clk_c0_gated_regs clk_c0_root_regs
+                                                              clk_c0_gated_east clk_c0_root_east}
+                            u_clock_root_c1.u_scan_mux.u_mux {clk_c1_gated_regs clk_c1_root_regs
+                                                              clk_c1_gated_east clk_c1_root_east}
+                            u_cfg_mux.u_mux                  {clk_cfg_root}}
 set balance_buffer         sg13g2_buf_16
 set balance_step_ns        0.06
 set balance_max_buffers    40
@@ -147,6 +171,9 @@ set route_congestion_iterations 50
 set route_repair_setup     1
 set route_setup_passes     5
 set antenna_diode          sg13g2_antennanp
+# A diode beside every pin and gate on a partition edge, placed before routing
+set edge_diode             sg13g2_antennanp
+set edge_diode_gap         3.0
 set antenna_iterations     5
 set antenna_ratio_margin   10
 
