@@ -39,7 +39,7 @@ define layout_result
 	fi
 endef
 
-.PHONY: clock-tree-check flat-timing ir-sum
+.PHONY: clock-tree-check flat-timing ir-sum antenna-check antenna-check-cases
 .PHONY: $(addprefix clock-tree-check-,$(LAYOUT_LEVELS)) $(addprefix flat-timing-,$(LAYOUT_LEVELS))
 
 clock-tree-check: $(addprefix clock-tree-check-,$(LAYOUT_LEVELS))
@@ -83,3 +83,48 @@ ir-sum:
 	    gridley_fdc=$(LAYOUT_SIGNOFF)/gridley_fdc/report.json \
 	    fdc_branch=$(LAYOUT_SIGNOFF)/fdc_branch/report.json > $(LAYOUT_DIR)/ir_sum.log 2>&1; \
 	  code=$$?; cat $(LAYOUT_DIR)/ir_sum.log; exit $$code
+
+# ----------------------------------------------------------------------------
+# Strict antenna ratios of the top
+# ----------------------------------------------------------------------------
+
+# The kit's antenna deck counts a gate as protected by a diode that only a
+# higher metal joins, which passes the nets across the partition edge. This
+# copy counts a diode only on the layers that already join it. A ratio up to
+# ANTENNA_LIMIT, against the rule's 200, may stand.
+ANTENNA_LIMIT   := 220
+ANTENNA_THREADS ?= 2
+ANTENNA_DECK    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_GDS     ?= $(BUILD)/gridley_fdc/final.gds
+ANTENNA_DIR     := $(LAYOUT_DIR)/gridley_fdc
+
+antenna-check:
+	@mkdir -p $(ANTENNA_DIR)
+	@rm -f $(ANTENNA_DIR)/antenna.lyrdb $(ANTENNA_DIR)/antenna_strict.drc
+	@test -f $(ANTENNA_GDS) || { echo "FAIL: no GDS at $(ANTENNA_GDS)"; exit 1; }
+	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/' \
+	    -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECK)'|" \
+	    $(ANTENNA_DECK)/antenna.drc > $(ANTENNA_DIR)/antenna_strict.drc
+	@for edit in "has_diode', 0)" '"d" => diode, var =>' 'area(d) > 0.16 ? 0 : area(' "script_dir = '"; do \
+	  grep -qF "$$edit" $(ANTENNA_DIR)/antenna_strict.drc \
+	    || { echo "FAIL: the kit's antenna deck no longer takes the edit: $$edit"; exit 1; }; \
+	done
+	@klayout -b -r $(ANTENNA_DIR)/antenna_strict.drc -rd input=$(ANTENNA_GDS) -rd topcell=gridley_fdc \
+	    -rd report=$(ANTENNA_DIR)/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) \
+	    > $(ANTENNA_DIR)/antenna.log 2>&1 \
+	  || { tail -n 20 $(ANTENNA_DIR)/antenna.log; echo "FAIL: the antenna deck stopped"; exit 1; }
+	@python3 scripts/antenna_ratio.py --limit $(ANTENNA_LIMIT) $(ANTENNA_DIR)/antenna.lyrdb \
+	    > $(ANTENNA_DIR)/antenna_ratio.log 2>&1; \
+	  code=$$?; cat $(ANTENNA_DIR)/antenna_ratio.log; exit $$code
+
+# The ratio check passes on a report within the limit and fails on one over
+# it, on one with an unreadable marker and on a missing one.
+antenna-check-cases:
+	@python3 scripts/antenna_ratio.py --limit $(ANTENNA_LIMIT) tests/cases/antenna_within.lyrdb
+	@for report in tests/cases/antenna_over.lyrdb tests/cases/antenna_unparsed.lyrdb \
+	    tests/cases/antenna_missing.lyrdb; do \
+	  if python3 scripts/antenna_ratio.py --limit $(ANTENNA_LIMIT) $$report; then \
+	    echo "FAIL: $$report passed"; exit 1; fi; \
+	done
+	@echo "antenna-check-cases: all passed"
