@@ -169,6 +169,19 @@ puts [format "after the tree: setup WNS %.3f ns, hold WNS %.3f ns" $pre_repair_s
 free_ports $repair_free_ports
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin -max_utilization $repair_max_util
 
+# The port delays follow the tree as numbers, so they are read again once
+# the repair and the scan mux balance have moved the clock arrivals.
+if {[info exists shift_sdc]} {
+    if {[info exists scan_roots]} {
+        balance_scan_muxes
+        detailed_placement -max_displacement $legalize_displacement
+    }
+    estimate_parasitics -placement
+    read_constraints
+    free_ports $repair_free_ports
+    estimate_parasitics -placement
+}
+
 # Buffering in this repair strings long rebuffer chains on side paths,
 # which later fail setup by more than they saved, so it is left out.
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_util \
@@ -257,6 +270,9 @@ dict for {clock latencies} [::clock_arrival::latencies] {
         puts $handle [format "%-36s %12.3f" latency_spread_${clock}_${corner}_ns \
             [expr {[lindex $times end] - [lindex $times 0]}]]
     }
+}
+if {[info exists balanced_partitions]} {
+    clock_figures $handle [view_insertion $::env(BLOCK_DIR)/[lindex $block_masters 0]_slow.lib]
 }
 puts $handle [format "%-36s %12.3f" setup_tns_ns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $handle [format "%-36s %12.3f" hold_tns_ns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]

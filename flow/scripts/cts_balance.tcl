@@ -48,22 +48,6 @@ proc mean_arrival {pins scene} {
     return [expr {$sum / $count}]
 }
 
-# Mean of the rising minimum and maximum clock tree paths of a view
-proc view_insertion {file} {
-    set handle [open $file]
-    set text [read $handle]
-    close $handle
-    set values {}
-    foreach kind {min_clock_tree_path max_clock_tree_path} {
-        set pattern "timing_type : $kind;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[0-9.\]+)\"\\)"
-        if {![regexp $pattern $text -> value]} {
-            error "no $kind in $file"
-        }
-        lappend values $value
-    }
-    return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
-}
-
 proc location_of {inst} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     lassign [$inst getLocation] x y
@@ -202,11 +186,17 @@ foreach tree $trees {
         $latency $target]
 }
 
+detailed_placement -max_displacement $legalize_displacement
+estimate_parasitics -placement
+
 # ----------------------------------------------------------------------------
 # Scan clock at the scan muxes
 # ----------------------------------------------------------------------------
 
-if {[info exists shift_sdc] && [info exists scan_roots]} {
+# The scan_clk nets to the muxes are signal nets in mode func, so the
+# electrical repair may buffer them. This step therefore follows it.
+proc balance_scan_muxes {} {
+    global scan_roots scan_clock block
     set shift_means {}
     foreach {mux roots} $scan_roots {
         set pins {}
@@ -240,5 +230,3 @@ if {[info exists shift_sdc] && [info exists scan_roots]} {
     }
 }
 
-detailed_placement -max_displacement $legalize_displacement
-estimate_parasitics -placement

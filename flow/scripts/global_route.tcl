@@ -99,6 +99,11 @@ detailed_placement -max_displacement $legalize_displacement
 global_route -end_incremental -congestion_report_file $congestion
 
 estimate_parasitics -global_routing
+if {[info exists shift_sdc]} {
+    read_constraints
+    free_ports $repair_free_ports
+    estimate_parasitics -global_routing
+}
 global_route -start_incremental
 if {$route_repair_setup} {
     repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_util \
@@ -178,6 +183,9 @@ foreach corner [stage_scenes] {
         [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
     puts $handle [format "%-28s %12.3f" hold_wns_${corner}_ns \
         [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
+if {[info exists balanced_partitions]} {
+    clock_figures $handle [view_insertion $::env(BLOCK_DIR)/[lindex $block_masters 0]_slow.lib]
 }
 puts $handle [format "%-28s %12.3f" setup_tns_ns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $handle [format "%-28s %12.3f" hold_tns_ns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]

@@ -32,6 +32,8 @@ proc flow_modes::reference_arrival {pin clock side} {
             error "no $side arrival of $name at [sta::get_full_name $pin] in scene $scene: [dict keys $found]"
         }
         dict set arrivals $key [dict get $found $hit]
+        puts [format "port reference %s %s %s: %.3f ns" $name $scene $side \
+            [sta::time_sta_ui [dict get $found $hit]]]
     }
     return [dict get $arrivals $key]
 }
@@ -239,4 +241,84 @@ proc clear_sram_hold_margin {pins} {
     if {[llength $pins]} {
         unset_clock_uncertainty -hold $pins
     }
+}
+
+# ----------------------------------------------------------------------------
+# Clock figures
+# ----------------------------------------------------------------------------
+
+# Mean of the rising minimum and maximum clock tree paths of a view
+proc view_insertion {file} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set values {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        set pattern "timing_type : $kind;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[0-9.\]+)\"\\)"
+        if {![regexp $pattern $text -> value]} {
+            error "no $kind in $file"
+        }
+        lappend values $value
+    }
+    return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+# Register latencies per clock at the slow corner, midway between early and
+# late and without the registers that run ahead by design, the insertion of
+# the partition clock pins (pin arrival plus the view's insertion) and the
+# worst clock-pin slews. In mode shift the spread is over every register,
+# which bounds the port skew from above.
+proc clock_figures {handle insertion} {
+    global unbalanced_registers
+    set skip [::clock_arrival::macros]
+    dict for {clock pins} [::clock_arrival::latencies $skip] {
+        set scene [expr {$clock eq "scan_clk" ? "shift_slow" : "slow"}]
+        set times {}
+        dict for {pin scenes} $pins {
+            set name [sta::get_full_name $pin]
+            if {![dict exists $scenes $scene]} {
+                continue
+            }
+            set ahead 0
+            foreach pattern $unbalanced_registers {
+                if {[string match $pattern $name]} {
+                    set ahead 1
+                }
+            }
+            if {!$ahead || $clock eq "scan_clk"} {
+                lappend times [sta::time_sta_ui [dict get $scenes $scene]]
+            }
+        }
+        if {![llength $times]} {
+            continue
+        }
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set times [lsort -real $times]
+        foreach {label value} [list mean $mean min [lindex $times 0] max [lindex $times end] \
+                spread [expr {[lindex $times end] - [lindex $times 0]}] \
+                from_mean [expr {max($mean - [lindex $times 0], [lindex $times end] - $mean)}]] {
+            puts $handle [format "%-36s %12.3f" ${clock}_${scene}_${label}_ns $value]
+        }
+    }
+
+    set register_slew 0.0
+    set partition_slew 0.0
+    foreach pin [sta::all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+            set partition_slew [expr {max($partition_slew, $slew)}]
+            set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+            dict for {clock scenes} $arrival {
+                if {[dict exists $scenes slow]} {
+                    set name [string map {/ _} [sta::get_full_name $pin]]
+                    puts $handle [format "%-36s %12.3f" insertion_${name}_slow_ns \
+                        [expr {[sta::time_sta_ui [dict get $scenes slow]] + $insertion}]]
+                }
+            }
+        } else {
+            set register_slew [expr {max($register_slew, $slew)}]
+        }
+    }
+    puts $handle [format "%-36s %12.3f" clock_pin_slew_registers_ns $register_slew]
+    puts $handle [format "%-36s %12.3f" clock_pin_slew_partitions_ns $partition_slew]
 }

@@ -154,6 +154,8 @@ set scan_roots             {u_clock_root_c0.u_scan_mux.u_mux {clk_c0_gated_regs 
                             u_cfg_mux.u_mux                  {clk_cfg_root}}
 set balance_buffer         sg13g2_buf_16
 set balance_step_ns        0.06
+# The gate-enable flop beside each root gate runs ahead of the leaves
+set unbalanced_registers   {u_clock_root_c*.gate_enable*}
 set balance_max_buffers    40
 set hold_margin            0.03
 set hold_buffer_percent    30
