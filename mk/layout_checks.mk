@@ -134,7 +134,7 @@ ir-sum:
 ANTENNA_LIMIT   := 220
 ANTENNA_THREADS ?= 2
 ANTENNA_DECK    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-ANTENNA_GDS     ?= $(BUILD)/gridley_fdc/final.gds
+ANTENNA_GDS     ?= $(BUILD)/gridley_fdc/eco.gds
 ANTENNA_DIR     := $(LAYOUT_DIR)/gridley_fdc
 
 antenna-check:

@@ -79,7 +79,7 @@ sim-one: $(SIM_BIN) $(SIM_DATA)
 
 GATE_DIR       := $(SIM_DIR)/gate
 GATE_BIN       := $(GATE_DIR)/obj/Vfdc_tb
-GATE_NETLISTS   = $(BUILD)/gridley_fdc/final.v $(BUILD)/fdc_branch/final.v
+GATE_NETLISTS   = $(BUILD)/gridley_fdc/eco.v $(BUILD)/fdc_branch/eco.v
 GATE_LIBERTY   := $(SIM_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 GATE_SEED      ?= 1
 GATE_TIMEOUT   ?= 3600

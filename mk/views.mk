@@ -21,10 +21,10 @@ views: $(addprefix views-,$(VIEWS_LEVELS))
 # One OpenROAD session per corner, because a session with several corners
 # gives every model the slow clock-to-output. The slow session also writes
 # the LEF abstract.
-$(VIEWS_TOP_LEF) $(VIEWS_TOP_LIBS) &: $(BUILD)/gridley_fdc/final.odb $(FLOW_BLOCK_VIEWS) \
+$(VIEWS_TOP_LEF) $(VIEWS_TOP_LIBS) &: $(BUILD)/gridley_fdc/eco.odb $(FLOW_BLOCK_VIEWS) \
         $(FLOW_DIR)/scripts/abstract.tcl $(FLOW_SDC_gridley_fdc)
 	for corner in $(VIEWS_CORNERS); do \
-	    env $(call flow_env,gridley_fdc) CORNER=$$corner ABSTRACT_SOURCE=final \
+	    env $(call flow_env,gridley_fdc) CORNER=$$corner ABSTRACT_SOURCE=eco \
 	        $(OPENROAD_RUN) $(FLOW_DIR)/scripts/abstract.tcl \
 	        > $(BUILD)/gridley_fdc/abstract_$$corner.log 2>&1 \
 	        || { tail -20 $(BUILD)/gridley_fdc/abstract_$$corner.log; exit 1; }; \
@@ -36,28 +36,19 @@ abstract-gridley_fdc: $(VIEWS_TOP_LEF) $(VIEWS_TOP_LIBS)
 # View sets
 # ============================================================================
 
-# The flow extracts a level either once (final.spef) or once per corner
-# (final_CORNER.spef). Both are accepted. A single extraction is written
-# under each corner's name and the manifest says so.
+# The ECO stage writes one extraction for each corner (eco_CORNER.spef).
 define views_spef
 	for corner in $(VIEWS_CORNERS); do \
-	  if [ -f $(BUILD)/$(1)/final_$$corner.spef ]; then \
-	    cp -f $(BUILD)/$(1)/final_$$corner.spef $(VIEWS_DIR)/$(1)/$(1)_$$corner.spef; \
-	    echo "spef $$corner: final_$$corner.spef" >> $(VIEWS_DIR)/$(1)/manifest.new; \
-	  elif [ -f $(BUILD)/$(1)/final.spef ]; then \
-	    cp -f $(BUILD)/$(1)/final.spef $(VIEWS_DIR)/$(1)/$(1)_$$corner.spef; \
-	    echo "spef $$corner: final.spef, one extraction for every corner" >> $(VIEWS_DIR)/$(1)/manifest.new; \
-	  else \
-	    echo "$(1): no final.spef or final_$$corner.spef"; exit 1; \
-	  fi; \
+	  cp -f $(BUILD)/$(1)/eco_$$corner.spef $(VIEWS_DIR)/$(1)/$(1)_$$corner.spef || exit 1; \
+	  echo "spef $$corner: eco_$$corner.spef" >> $(VIEWS_DIR)/$(1)/manifest.new; \
 	done
 endef
 
 define views_copy
 	rm -rf $(VIEWS_DIR)/$(1)
 	mkdir -p $(VIEWS_DIR)/$(1)
-	cp -f $(BUILD)/$(1)/final.gds $(VIEWS_DIR)/$(1)/$(1).gds
-	cp -f $(BUILD)/$(1)/final.v $(VIEWS_DIR)/$(1)/$(1).v
+	cp -f $(BUILD)/$(1)/eco.gds $(VIEWS_DIR)/$(1)/$(1).gds
+	cp -f $(BUILD)/$(1)/eco.v $(VIEWS_DIR)/$(1)/$(1).v
 	cp -f $(BUILD)/$(1)/$(1).lef $(VIEWS_DIR)/$(1)/$(1).lef
 	for corner in $(VIEWS_CORNERS); do \
 	  cp -f $(BUILD)/$(1)/$(1)_$$corner.lib $(VIEWS_DIR)/$(1)/ || exit 1; \
@@ -71,11 +62,11 @@ define views_copy
 	@ls -l $(VIEWS_DIR)/$(1)
 endef
 
-views-fdc_branch: $(BUILD)/fdc_branch/final.gds $(FLOW_BLOCK_VIEWS)
-	@test "$(FLOW_ABSTRACT_SOURCE)" = final || { echo "hand-off views come from the routed partition"; exit 1; }
+views-fdc_branch: $(BUILD)/fdc_branch/eco.gds $(FLOW_BLOCK_VIEWS)
+	@test "$(FLOW_ABSTRACT_SOURCE)" = eco || { echo "hand-off views come from the partition after its ECO"; exit 1; }
 	$(call views_copy,fdc_branch)
 
-views-gridley_fdc: $(BUILD)/gridley_fdc/final.gds $(VIEWS_TOP_LEF) $(VIEWS_TOP_LIBS)
+views-gridley_fdc: $(BUILD)/gridley_fdc/eco.gds $(VIEWS_TOP_LEF) $(VIEWS_TOP_LIBS)
 	$(call views_copy,gridley_fdc)
 
 # ============================================================================

@@ -49,20 +49,22 @@ if {$view eq "flat"} {
         }
         read_liberty -corner $corner $view_lib
     }
-    read_verilog $level_dir/final.v
+    read_verilog $level_dir/eco.v
     if {![link_design gridley_fdc]} {
         fail "gridley_fdc does not link"
     }
 
-    # The flow writes one extraction of the top for every corner.
-    set spef $level_dir/final.spef
-    if {![file exists $spef]} {
-        fail "missing parasitics $spef"
+    # The ECO stage writes one extraction of the top for each corner.
+    foreach corner $corners {
+        set spef($corner) $level_dir/eco_$corner.spef
+        if {![file exists $spef($corner)]} {
+            fail "missing parasitics $spef($corner)"
+        }
     }
     # As in the flat load, the SDC finds the mean clock arrival on extracted
     # wires, and the parasitics are read again after it.
     foreach corner $corners {
-        read_spef -corner $corner $spef
+        read_spef -corner $corner $spef($corner)
     }
     set ::clock_tree_built 1
     read_sdc $::env(SDC)
@@ -75,9 +77,9 @@ if {$view eq "flat"} {
     sta::set_recovery_removal_checks_enabled 1
     sta::set_gated_clk_checks_enabled 1
     foreach corner $corners {
-        read_spef -corner $corner $spef
+        read_spef -corner $corner $spef($corner)
     }
-    puts "source abstract: $level_dir/final.v, $spef, partition views in $block_dir"
+    puts "source abstract: $level_dir/eco.v, $level_dir/eco_CORNER.spef, partition views in $block_dir"
 }
 
 # ----------------------------------------------------------------------------
