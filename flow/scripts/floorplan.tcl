@@ -113,7 +113,10 @@ puts $handle [format "%-28s %12.2f" die_width_um $die_w]
 puts $handle [format "%-28s %12.2f" die_height_um $die_h]
 set start_utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_w * $core_h)}]
 puts $handle [format "%-28s %12.1f" start_utilization_pct $start_utilization]
-puts $handle [format "%-28s %12.1f" start_utilization_target_pct [expr {100.0 * $core_utilization}]]
+# Only the partition has a starting utilization target.
+if {$level_kind eq "partition"} {
+    puts $handle [format "%-28s %12.1f" start_utilization_target_pct [expr {100.0 * $core_utilization}]]
+}
 close $handle
 
 save_stage floorplan
