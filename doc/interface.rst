@@ -128,6 +128,13 @@ is stopping or starting is refused and sets ``ERROR.busy_cN``. The stop and
 restart complete when ``STATUS`` shows stopped or running, which is the
 acknowledge. ``CTRL_CN`` reads back the state last requested.
 
+A ``rst_cfg_n`` clears the last request. Before the register port accepts
+its first access after the reset, each controller takes its carrier's
+condition from the carrier. If carrier N is stopped, it stays stopped with
+its saved sets, ``STATUS`` shows it stopped and ``CTRL_CN`` reads 1. A
+running carrier reads 0. Software restarts a carrier found stopped by
+writing 0 to ``CTRL_CN``. A write of 1 has no effect and sets no error.
+
 The error flags are listed below.
 
 ===== =========== ====================================================================
@@ -208,7 +215,7 @@ stop request during a profile change            the stop waits for the swap, the
 profile change and stop meet in the agent       the change, if accepted first, completes; PROFILE writes after stopping begins are refused
 stop or run while the other is in progress      refused: ERROR.busy_cN
 carrier reset during a stop or run command      command withdrawn: ERROR.abort_cN, state running
-rst_cfg_n while a carrier is stopped            the carrier stays stopped; STATUS shows stopped after the reset
+rst_cfg_n while a carrier is stopped            the carrier stays stopped; STATUS shows stopped and CTRL_CN reads 1 after the reset
 both polarizations at the basis generator       each observation is taken in its own slot parity; any relative phase gives the same words and the same D_MIN
 =============================================== ==================================================================
 

@@ -19,7 +19,7 @@ SIM_DATA    = tests/cases/traffic.hex tests/cases/stress.hex tests/cases/bank_se
 # one entry per run; commas separate the plusargs of a run
 SIM_RUNS    := test=workload test=stop_restart test=resets test=reset_length,seed=1 \
                test=reset_length,seed=2 test=phases test=profile test=regs test=saturation \
-               test=low_level test=corners test=cfg_reset_access
+               test=low_level test=corners test=cfg_reset_access test=cfg_reset_stopped
 SIM_BIN     := $(SIM_DIR)/obj/Vfdc_tb
 
 .PHONY: sim sim-one sim-build xcheck

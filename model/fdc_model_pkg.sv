@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// fdc_model_pkg.sv: bit-exact reference model of one branch
+// fdc_model_pkg.sv: reference model of a branch and the carrier controls
 // ----------------------------------------------------------------------------
 
 package fdc_model_pkg;
@@ -449,6 +449,71 @@ package fdc_model_pkg;
 
       n++;
       return {e_re[11:0], e_im[11:0]};
+    endfunction
+
+  endclass
+
+  // ==========================================================================
+  // Carrier controls
+  // ==========================================================================
+
+  typedef enum int {
+    CARRIER_RUNNING  = 0,
+    CARRIER_STOPPING = 1,
+    CARRIER_STOPPED  = 2,
+    CARRIER_STARTING = 3
+  } carrier_state_t;
+
+  // CTRL_CN and the carrier fields of STATUS, as software sees them
+  class fdc_control_model;
+
+    carrier_state_t state [2];
+    bit             ctrl [2];
+
+    function new();
+      for (int c = 0; c < 2; c++) begin
+        state[c] = CARRIER_RUNNING;
+        ctrl[c]  = 0;
+      end
+    endfunction
+
+    // CTRL_CN write; returns 1 when it is refused (ERROR.busy_cN)
+    function bit write_ctrl(int c, bit stop);
+      if (stop ? (state[c] == CARRIER_STARTING) : (state[c] == CARRIER_STOPPING))
+        return 1;
+      ctrl[c] = stop;
+      if (stop && state[c] == CARRIER_RUNNING)
+        state[c] = CARRIER_STOPPING;
+      else if (!stop && state[c] == CARRIER_STOPPED)
+        state[c] = CARRIER_STARTING;
+      return 0;
+    endfunction
+
+    // The agent has acknowledged the stop or restart
+    function void acknowledge(int c);
+      if (state[c] == CARRIER_STOPPING)
+        state[c] = CARRIER_STOPPED;
+      else if (state[c] == CARRIER_STARTING)
+        state[c] = CARRIER_RUNNING;
+    endfunction
+
+    // rst_cfg_n leaves no request to read back, so CTRL_CN shows the
+    // carrier's own condition: 1 for a stopped carrier, 0 for a running one.
+    // Carrier resets are not modelled.
+    function void cfg_reset();
+      for (int c = 0; c < 2; c++) begin
+        if (state[c] == CARRIER_STOPPING || state[c] == CARRIER_STARTING)
+          $fatal(1, "control model: rst_cfg_n during a stop or restart of carrier %0d is not modelled", c);
+        ctrl[c] = (state[c] == CARRIER_STOPPED);
+      end
+    endfunction
+
+    function logic [31:0] ctrl_word(int c);
+      return {31'd0, ctrl[c]};
+    endfunction
+
+    function logic [31:0] status_word();
+      return {26'd0, 2'(state[1]), 2'd0, 2'(state[0])};
     endfunction
 
   endclass

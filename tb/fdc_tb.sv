@@ -1905,6 +1905,67 @@ module fdc_tb;
   endtask
 
   // ==========================================================================
+  // Run: cfg_reset_stopped
+  // ==========================================================================
+
+  // rst_cfg_n while one carrier is stopped, carrier 1 also without its
+  // clock. CTRL_CN and STATUS must read as the control model gives them,
+  // a stop request must change nothing, and a run request must restart the
+  // carrier with its saved sets.
+  task automatic run_cfg_reset_stopped();
+    fdc_control_model control;
+    control = new();
+    power_up(200.0, 100.0);
+    for (int b = 0; b < 4; b++)
+      write_set(b, 1, 1);
+    resume_carrier(0, 1, 1);
+    resume_carrier(1, 1, 2);
+    for (int b = 0; b < 4; b++)
+      wait_valid(b, 20);
+
+    for (int c = 0; c < 2; c++) begin
+      note($sformatf("rst_cfg_n with carrier %0d stopped", c));
+      if (control.write_ctrl(c, 1'b1))
+        fail($sformatf("control model refuses the stop of carrier %0d", c));
+      stop_carrier(c);
+      control.acknowledge(c);
+      if (c == 1)
+        clk_on[1] = 0;
+      cfg_reset(100.0);
+      control.cfg_reset();
+
+      expect_rd(A_CTRL_C0 + 12'(c), control.ctrl_word(c), '1,
+                $sformatf("CTRL_C%0d after rst_cfg_n with the carrier stopped", c));
+      expect_rd(A_CTRL_C0 + 12'(1 - c), control.ctrl_word(1 - c), '1,
+                $sformatf("CTRL_C%0d of the running carrier after rst_cfg_n", 1 - c));
+      expect_rd(A_STATUS, control.status_word(), '1, "STATUS after rst_cfg_n");
+
+      if (control.write_ctrl(c, 1'b1))
+        fail($sformatf("control model refuses a stop request to stopped carrier %0d", c));
+      wr(A_CTRL_C0 + 12'(c), 32'd1);
+      wait_cfg(40);
+      expect_rd(A_STATUS, control.status_word(), '1, "STATUS after a stop request to the stopped carrier");
+      check_error(0, "stop request to the stopped carrier");
+
+      if (c == 1)
+        clk_on[1] = 1;
+      if (control.write_ctrl(c, 1'b0))
+        fail($sformatf("control model refuses the restart of carrier %0d", c));
+      start_carrier(c);
+      control.acknowledge(c);
+      expect_rd(A_CTRL_C0 + 12'(c), control.ctrl_word(c), '1,
+                $sformatf("CTRL_C%0d after the restart", c));
+      expect_rd(A_STATUS, control.status_word(), '1, "STATUS after the restart");
+      for (int b = 2 * c; b < 2 * c + 2; b++)
+        check_bank(b, sb[b].live_profile, "saved set after the restart");
+      measure_restart(c);
+      for (int b = 0; b < 4; b++)
+        wait_valid(b, sb[b].last_n - N_VALID + 20);
+    end
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // Run selection and watchdog
   // ==========================================================================
 
@@ -1935,6 +1996,7 @@ module fdc_tb;
       "low_level":    run_low_level();
       "corners":      run_corners();
       "cfg_reset_access": run_cfg_reset_access();
+      "cfg_reset_stopped": run_cfg_reset_stopped();
       default: begin
         fail($sformatf("unknown run %s", test));
         finish_run();
