@@ -384,6 +384,22 @@ products and p*p, their rounding, the quintic products, the output register).
 One 64-bit output register feeds both partitions of the carrier, each with its
 own ``bas_valid``.
 
+Each product of two 12-bit operands is formed from 6-bit halves. With
+x = 64a + b and p = 64c + d, where a is signed and b, c and d are unsigned,
+
+.. code-block:: text
+
+   x*p = 4096*a*c + b*d + 64*(a*d + b*c)        0 <= b*d < 4096
+
+so a*c and b*d fill one register side by side without an addition. A
+product stage therefore forms only 6x6 products, and the following stage
+adds the two (squares, p*p) or three (cubic, quintic) registered terms
+together with its rounding. p is held in three registers and p2 in two,
+so that no copy drives more than four products. Before this split each
+product stage formed two 12x6 partial products and ended with -0.02 to
+0.28 ns of setup slack at top placement, which left no margin for the
+clock skew of Section 9.1 (run t12, record t13).
+
 4.6 Latency
 -----------
 
