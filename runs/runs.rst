@@ -43,6 +43,7 @@ p13     fdc_branch   detailed placement -6.452     -2999.9    -0.376     n/a    
 p14     fdc_branch   global route       -0.082     -0.1       -0.393     none      1.23         p14_sparse_write.rst
 p15     fdc_branch   clock tree         -0.511     -4.5       +0.023     n/a       1.30         p15_reset_tree.rst
 t15     gridley_fdc  clock tree         -0.139     -0.3       -0.128     n/a       8.69         p15_reset_tree.rst
+t13     gridley_fdc  detailed placement +0.467     0.0        -0.193     n/a       8.65         t13_basis_product.rst
 ======= ============ ================== ========== ========== ========== ========= ============ ========================
 
 Runs p01 to p04 and t01 to t02 came before the ABC sizing fix of record p03,
