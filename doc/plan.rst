@@ -770,7 +770,7 @@ leave the tree cells and nets alone.
 On placement parasitics, the partition tree of run p15 has 643 buffers in
 nine stages and reaches its last flop 1.97 ns after ``rst_n``. The top of run
 t15 reaches the partition pins 1.77 ns after the synchronizer clock once the
-clock tree is built, with slews of at most 0.28 ns in either tree.
+clock tree is built, with slews of at most 0.31 ns in either tree.
 
 At the fast corner the shortest reset path must exceed the clock skew between
 the synchronizer or hold flop and its loads plus the removal time (about

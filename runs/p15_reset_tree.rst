@@ -30,8 +30,9 @@ Each reset net is now rebuilt after electrical repair in detailed placement
 pins are split into compact clusters of at most eight, a ``sg13g2_buf_8``
 drives each cluster and each level above, a ``sg13g2_buf_16`` beside the
 driver is the root, and a ``sg13g2_buf_16`` repeater is placed every 400 um
-of a longer connection. Partition pins hang on the root over their own
-repeaters. Cells that would land over a macro are moved to its nearest side.
+of a longer connection. Leaf clusters span at most half that distance.
+Partition pins hang on the root over their own repeaters. Cells that would
+land over a macro are moved to its nearest side.
 Tree cells and nets are kept (dont_touch), and the helper that releases kept
 cells for repair skips them, so repair_design, repair_timing and the clock
 tree builder leave the tree as built. Hold repair at the clock tree and
@@ -83,16 +84,27 @@ After: p15 and t15, placement and clock tree
 Partition run p15 resynthesized and placed the partition with the tree. The
 top run t15 placed the top on the views of r02 (kept with ``-o``), with the
 tree, and took both levels through the clock tree stage. Figures are on
-placement parasitics. The reset tree report of the top's placement:
+placement parasitics, with ideal clocks at placement (arrivals in ns from the
+synchronizer's clock edge, slews at the slow corner).
+
+The first top tree let a leaf cluster stretch along the 25 um east strip, so
+each output register there got a repeater chain of its own. Global routing of
+that top failed with an overflow of 6 at the strip (x = 2311 to 2340 um,
+y = 1563 to 1584 um), among the tree's repeater nets and the partition
+output nets. Leaves are now held to 200 um, and t15 was placed and built
+again. Its reset tree report:
 
 .. code-block:: text
 
    root                            sinks buffers depth  slew  root at  pins at  latest earliest
-   u_core_reset_gate_c0.u_gate/X     663     167    12  0.270   1.000    1.738   3.698   0.368
-   u_core_reset_gate_c1.u_gate/X     663     165    11  0.277   1.101    1.746   3.727   0.335
+   u_core_reset_gate_c0.u_gate/X     663     170    12  0.301   1.000    1.747   3.564   0.371
+   u_core_reset_gate_c1.u_gate/X     663     156    11  0.282   1.101    1.746   3.316   0.335
    u_agent_reset_gate_c0.u_gate/X    215      33     4  0.214   1.016        -   1.689   0.575
-   u_agent_reset_gate_c1.u_gate/X    215      35     5  0.243   1.115        -   1.977   0.631
+   u_agent_reset_gate_c1.u_gate/X    215      35     5  0.243   1.115        -   1.978   0.631
    u_cfg_reset_gate.u_gate/X         248      36     3  0.254   0.520        -   1.156   0.411
+
+The partition of p15 was placed before the limit on leaf span, and was not
+placed again.
 
 The following table compares the reset paths before and after.
 
@@ -103,17 +115,18 @@ partition tree: buffers, cells                      816, drive 1-2    643, buf_8
 partition tree: depth                               up to 8           9 (4 levels, root, repeaters)
 partition tree: worst slew                          0.93 ns           0.252 ns
 partition tree: pin to latest flop, slow            3.828 ns (routed) 1.972 ns (placed)
-top tree carrier 1: buffers                         119 + delay cell  165
-top tree: worst slew                                0.81 ns           0.277 ns
+top tree carrier 1: buffers                         119 + delay cell  156
+top tree: worst slew                                0.81 ns           0.301 ns
 partition pin arrival after synchronizer, slow      not reported      1.77 ns (tree built)
 delay cells ahead of the reset gates                1 (0.66 ns)       0
 partition recovery, slow, after the tree            not reported      +2.348 ns
 partition removal, fast, after the tree             not reported      +0.461 ns
 =================================================== ================= =================
 
-The pin arrival of 1.77 ns at the slow corner after the clock tree (t15,
-``u_reset_sync_c1`` to ``u_branch2/rst_n``) breaks down into 0.678 ns of
-synchronizer clock-to-output, 0.447 ns of reset gate and 0.65 ns of tree. The
+The pin arrival of 1.77 ns at the slow corner after the clock tree (first
+t15 tree, ``u_reset_sync_c1`` to ``u_branch2/rst_n``) breaks down into
+0.678 ns of synchronizer clock-to-output, 0.447 ns of reset gate and 0.65 ns
+of tree. The
 synchronizer's output also drives the long crossing into ``clk_cfg``
 (96 fF, 0.6 ns slew), which is above the plan's 0.5 ns for that segment.
 Against the partition view the pin met setup by 1.770 ns and hold by
@@ -125,7 +138,7 @@ Run          Placed WNS   Placed TNS   After tree    Cells        Area
 p12 (r02)    -0.193       -1.741       -0.347        80,326       1.241 mm2
 p15          -0.193       -1.481       -0.511        80,151       1.250 mm2
 t12          -0.018       -0.018       -0.043        22,355       8.649 mm2
-t15          -0.025       -0.025       -0.139        22,423       8.659 mm2
+t15          -0.025       -0.025       -0.027        22,423       8.659 mm2
 ============ ============ ============ ============= ============ =========
 
 The partition's worst path after the tree is the known update path
@@ -136,9 +149,9 @@ What failed or was not checked
 ==============================
 
 - At the top's clock tree stage, removal from ``u_agent_c1.hold_n`` to the
-  east-strip port registers reads -0.128 ns at the fast corner on placement
-  parasitics (hold TNS -5.767 ns), the miss that hold repair used to mend
-  with delay cells. The same paths read +0.83 ns extracted in t12, with the
+  east-strip port registers reads -0.169 ns at the fast corner on placement
+  parasitics (hold TNS -6.088 ns, -0.128 ns with the first tree), the miss
+  that hold repair used to mend with delay cells. The same paths read +0.83 ns extracted in t12, with the
   longer old tree. Whether the extracted figure stays positive with the
   faster tree was not measured: no routed partition with the tree exists,
   and no flat timing was run on p15/t15.
