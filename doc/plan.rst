@@ -762,15 +762,15 @@ Each reset net is a tree of kept buffers, built after electrical repair in
 placement. The leaves and the levels above them drive clusters of at most
 eight loads (``sg13g2_buf_8``), one ``sg13g2_buf_16`` at the driver is the
 root, and a repeater (``sg13g2_buf_16``) is placed every 400 um of a longer
-connection. At the top the reset gate in the hub drives the root, the
+connection. A leaf cluster spans at most 200 um. At the top the reset gate in the hub drives the root, the
 partition pins hang on the root over their own repeaters, and the top's own
 flops on the clustered levels. Repair, hold repair and the clock tree builder
 leave the tree cells and nets alone.
 
 On placement parasitics, the partition tree of run p15 has 643 buffers in
 nine stages and reaches its last flop 1.97 ns after ``rst_n``. The top of run
-t15 reaches the partition pins 1.77 ns after the synchronizer clock once the
-clock tree is built, with slews of at most 0.31 ns in either tree.
+t15 reaches the partition pins 1.75 ns after the synchronizer's clock edge,
+with slews of at most 0.31 ns in either tree.
 
 At the fast corner the shortest reset path must exceed the clock skew between
 the synchronizer or hold flop and its loads plus the removal time (about
