@@ -141,6 +141,9 @@ t12          -0.018       -0.018       -0.043        22,355       8.649 mm2
 t15          -0.025       -0.025       -0.027        22,423       8.659 mm2
 ============ ============ ============ ============= ============ =========
 
+At global route t15 read -0.741 ns of setup after repair (t12 -1.057 ns
+before its repair), with hold at the fast corner -0.025 ns.
+
 The partition's worst path after the tree is the known update path
 (``u_sparse_update.g_copy[0].coef[29]``), 0.16 ns worse than in r02. Its
 cause was not looked into.
@@ -151,12 +154,15 @@ What failed or was not checked
 - At the top's clock tree stage, removal from ``u_agent_c1.hold_n`` to the
   east-strip port registers reads -0.169 ns at the fast corner on placement
   parasitics (hold TNS -6.088 ns, -0.128 ns with the first tree), the miss
-  that hold repair used to mend with delay cells. The same paths read +0.83 ns extracted in t12, with the
-  longer old tree. Whether the extracted figure stays positive with the
-  faster tree was not measured: no routed partition with the tree exists,
-  and no flat timing was run on p15/t15.
+  that hold repair used to mend with delay cells. It is left unrepaired.
+  Once routed globally the same top reads no removal miss: the worst removal
+  slack at the fast corner is +0.437 ns (``u_cfg_reset_sync`` to
+  ``u_regport.g_request[1].u_request.wdata[14]``), and the worst recovery
+  slack at the slow corner +3.018 ns, on global-route parasitics. Detailed
+  routing, extraction, sign-off and flat timing of p15/t15 were not run.
 - The partition views of the top were not regenerated from p15, so the top
   was judged against the r02 partition and its old ``rst_n`` view.
-- The reset tree was not taken through routing, antenna repair or sign-off.
-  Whether antenna repair adds diodes to the kept nets was not checked.
+- The top went through global routing with no overflow (t15), and antenna
+  repair ended with no violation (198 diodes in all). Whether any diode sits
+  on a kept reset net was not checked. The partition tree was not routed.
 - The crossing load on the synchronizer output was left in place.

@@ -41,7 +41,7 @@ r02     fdc_branch   GDS (routed)       -1.524     -609.6     -0.042     none   
 t12     gridley_fdc  GDS (routed)       -0.409     -2.1       -0.064     none      8.68         r02_first_full_pass.rst
 p13     fdc_branch   detailed placement -6.452     -2999.9    -0.376     n/a       1.28         r02_first_full_pass.rst
 p15     fdc_branch   clock tree         -0.511     -4.5       +0.023     n/a       1.30         p15_reset_tree.rst
-t15     gridley_fdc  clock tree         -0.027     -0.1       -0.169     n/a       8.69         p15_reset_tree.rst
+t15     gridley_fdc  global route       -0.741     -10.1      -0.025     none      8.69         p15_reset_tree.rst
 ======= ============ ================== ========== ========== ========== ========= ============ ========================
 
 Runs p01 to p04 and t01 to t02 came before the ABC sizing fix of record
