@@ -141,8 +141,9 @@ t12          -0.018       -0.018       -0.043        22,355       8.649 mm2
 t15          -0.025       -0.025       -0.027        22,423       8.659 mm2
 ============ ============ ============ ============= ============ =========
 
-At global route t15 read -0.741 ns of setup after repair (t12 -1.057 ns
-before its repair), with hold at the fast corner -0.025 ns.
+At global route t15 read -0.856 ns of setup on global-route parasitics
+(t12 -1.057 ns) and -0.741 ns after repair, with hold at the fast corner
+-0.025 ns.
 
 The partition's worst path after the tree is the known update path
 (``u_sparse_update.g_copy[0].coef[29]``), 0.16 ns worse than in r02. Its
