@@ -28,11 +28,15 @@ foreach {layer adjustment} $route_adjustments {
 # The partition's abstract carries no antenna values, so nets across its
 # edge can break the rule in the GDS while check_antennas passes. A diode
 # goes beside each partition input and beside each gate that a partition
-# drives.
+# drives, except the gates in the east strip: there the strip's registers,
+# port buffers and shift hold buffers leave no room, and 1,134 diodes made
+# global routing overflow on 629 edges along the partitions' east edge.
 if {[info exists edge_diode] && $edge_diode ne ""} {
     set diode_master [[ord::get_db] findMaster $edge_diode]
     set dbu [$block getDbUnitsPerMicron]
+    set strip_x [expr {[[$block getDieArea] xMax] - $east_strip * $dbu}]
     set diodes 0
+    set skipped 0
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} {
             continue
@@ -49,7 +53,12 @@ if {[info exists edge_diode] && $edge_diode ne ""} {
             } else {
                 foreach load [$net getITerms] {
                     if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-                        lappend places [[$load getInst] getLocation]
+                        set place [[$load getInst] getLocation]
+                        if {[lindex $place 0] >= $strip_x} {
+                            incr skipped
+                        } else {
+                            lappend places $place
+                        }
                     }
                 }
             }
@@ -62,7 +71,7 @@ if {[info exists edge_diode] && $edge_diode ne ""} {
             }
         }
     }
-    puts "partition edge diodes: $diodes"
+    puts "partition edge diodes: $diodes, east strip gates without one: $skipped"
     set released_diodes [release_kept_cells $block]
     global_connect
     restore_kept_cells $released_diodes
