@@ -39,6 +39,22 @@ budgets are turned into pin timing. Its value is published here once the
 clock trees are built and signed off; until then the plan's budget of at most
 5.1 ns (derated, slow corner) stands.
 
+Every clock root is balanced to one insertion target. The table below gives
+the mean clock latency at the slow corner, midway between early and late,
+from the clock pin to the top's registers and to the partitions' registers
+(the partition pin's arrival plus the insertion of its timing view). The
+figures come from the clock tree stage of layout run t14 on placement
+estimates, and are not signed off.
+
+========== ================= ======================= ===================
+Clock pin  Top registers     Partition registers     Spread, top
+========== ================= ======================= ===================
+clk_c0     4.325 ns          4.262 ns, 4.249 ns      0.215 ns
+clk_c1     4.285 ns          4.246 ns, 4.243 ns      0.115 ns
+clk_cfg    4.290 ns          none                    0.031 ns
+scan_clk   5.145 ns (shift)  not measured            0.304 ns
+========== ================= ======================= ===================
+
 2.2 Resets
 ----------
 

@@ -40,6 +40,7 @@ p12     fdc_branch   detailed placement -0.193     -1.7       -0.335     none   
 r02     fdc_branch   GDS (routed)       -1.524     -609.6     -0.042     none      1.29         r02_first_full_pass.rst
 t12     gridley_fdc  GDS (routed)       -0.409     -2.1       -0.064     none      8.68         r02_first_full_pass.rst
 p13     fdc_branch   detailed placement -6.452     -2999.9    -0.376     n/a       1.28         r02_first_full_pass.rst
+t14     gridley_fdc  global route       -0.811     n/a        -0.199     120       8.69         t14_top_clocks.rst
 ======= ============ ================== ========== ========== ========== ========= ============ ========================
 
 Runs p01 to p04 and t01 to t02 came before the ABC sizing fix of record
