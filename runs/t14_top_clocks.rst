@@ -101,13 +101,21 @@ Global route
 Global routing did not finish: 120 edges still overflow after 50
 iterations, in the east strip and at the partitions' east edge (Metal4 63,
 Metal2 38), on the strip's clock tree, the output nets and the nets of the
-99 hold buffers that shift output hold put into the strip. The figures of
-global routing below come from the same stage script run outside the flow
-with congestion allowed, and are not a flow result.
+99 hold buffers that shift output hold put into the strip. The stage script was then run once outside the flow with
+congestion allowed in the first routing. It gave the figures below on
+global-route parasitics, before any repair, over all four scenes, and then
+stopped in the incremental routing after the electrical repair:
 
 .. code-block:: text
 
-   GLOBAL_ROUTE_FIGURES
+   Total          1221921        240115           19.65%             2 /  5 / 120
+   after global routing: setup WNS -0.811 ns, hold WNS -0.199 ns
+   [ERROR GRT-0232] Routing congestion too high.
+
+So hold repair at global route, and setup and hold after it, were not
+reached in t14. At t12 the same point read setup -1.057 ns and hold
+-0.219 ns in mode func alone. The strip needs room (a wider strip, or the
+shift output hold buffers outside it) before the next run.
 
 Not checked
 -----------
