@@ -95,7 +95,21 @@ in every figure.
 2.3 Clock insertion delay
 -------------------------
 
-.. The table of insertion delay per clock port is placed here.
+Every clock root is balanced to one insertion target. The table below gives
+the mean clock latency at the slow corner, midway between early and late,
+from the clock pin to the top's registers and to the partitions' registers
+(the partition pin's arrival plus the insertion of its timing view). The
+figures come from the clock tree stage of layout run t14 on placement
+estimates, and are not signed off.
+
+========== ================= ======================= ===================
+Clock pin  Top registers     Partition registers     Spread, top
+========== ================= ======================= ===================
+clk_c0     4.325 ns          4.262 ns, 4.249 ns      0.215 ns
+clk_c1     4.285 ns          4.246 ns, 4.243 ns      0.115 ns
+clk_cfg    4.290 ns          none                    0.031 ns
+scan_clk   5.145 ns (shift)  not measured            0.304 ns
+========== ================= ======================= ===================
 
 3 Clocks and resets
 ===================
