@@ -30,7 +30,11 @@ FLOW_BLOCK_fdc_branch  :=
 FLOW_BLOCK_gridley_fdc := $(FLOW_BLOCK_VIEWS)
 
 # Scripts that a stage sources only at some levels
-FLOW_EXTRA_gridley_fdc_cts := $(FLOW_DIR)/scripts/cts_balance.tcl
+FLOW_EXTRA_gridley_fdc_cts := $(FLOW_DIR)/scripts/cts_balance.tcl $(FLOW_DIR)/scripts/modes.tcl \
+                              constraints/gridley_fdc.shift.sdc
+FLOW_EXTRA_fdc_branch_cts  := $(FLOW_DIR)/scripts/modes.tcl
+FLOW_EXTRA_gridley_fdc_global_route := $(FLOW_DIR)/scripts/modes.tcl constraints/gridley_fdc.shift.sdc
+FLOW_EXTRA_fdc_branch_global_route  := $(FLOW_DIR)/scripts/modes.tcl
 FLOW_EXTRA_fdc_branch_detail_place  := $(FLOW_DIR)/scripts/reset_tree.tcl
 FLOW_EXTRA_gridley_fdc_detail_place := $(FLOW_DIR)/scripts/reset_tree.tcl
 

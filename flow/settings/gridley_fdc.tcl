@@ -33,7 +33,9 @@ set die_height             4213.44
 set core_margin_x          0.96
 set core_margin_y          1.26
 set block_channel          20.0
-set east_strip             25.0
+# The strip holds the east port registers, their buffers, the strip's
+# clock trunk and reset leaves; at 25 um global routing overflowed there.
+set east_strip             40.0
 
 # ----------------------------------------------------------------------------
 # Macros and pins
