@@ -155,7 +155,10 @@ for {set round 0} {$round < $droute_antenna_rounds} {incr round} {
     if {![check_antennas]} {
         break
     }
-    repair_antennas $antenna_diode -iterations 1
+    # The diodes' incremental routes inherit the overflow that the ECO's own
+    # routes left, so congestion is allowed here as well. Without it the
+    # router refused the guides (DRT-0352).
+    repair_antennas $antenna_diode -iterations 1 -allow_congestion
     detailed_route {*}$route_options
 }
 check_antennas -report_file $level_dir/eco.antenna.rpt
