@@ -6,46 +6,49 @@ Every run below is in mode func at the slow corner (1.08 V, 125 C) with the
 5% derate and 3% setup uncertainty of the SDC. Hold is at the fast corner,
 with ideal clocks before a tree exists. Runs r01, r02 and t12 are
 routed, with their slack from the sign-off command on extracted parasitics
-(r02 and t12 at maximum RC), and no router or antenna violation. Area is the placed design area, cells and macros
-(the partitions count as macros at the top). Records exist for the runs that decided something.
+(r02 and t12 at maximum RC), and no router or antenna violation. The DRC
+column gives the violations of the sign-off command's DRC decks on the GDS
+(run r02's second sign-off run for r02 and t12), and n/a where no GDS was
+written. Area is the placed design area, cells and macros (the partitions
+count as macros at the top). Records exist for the runs that decided something.
 
-======= ============ ================== ========== ========== ========== ========= ============ ========================
-Run     Level        Stage reached      WNS (ns)   TNS (ns)   Hold (ns)  Overflow  Area (mm2)   Record
-======= ============ ================== ========== ========== ========== ========= ============ ========================
-s01     fdc_branch   synthesis          -2.2       n/a        n/a        n/a       n/a          s01_product_stages.rst
-p01     fdc_branch   detailed placement -2.870     -682.1     -0.469     none      1.230        p01_mapping.rst
-p02     fdc_branch   detailed placement -0.301     -5.1       -0.524     none      1.092        p01_mapping.rst
-p03     fdc_branch   detailed placement -1.703     -14.7      -0.536     none      1.231        p03_wireload.rst
-p04     fdc_branch   detailed placement -1.571     -42.9      -0.534     none      1.231        p03_wireload.rst
-p05     fdc_branch   detailed placement -2.064     -21.5      -0.546     none      1.215        p05_control_paths.rst
-p06     fdc_branch   detailed placement -2.572     -66.3      -0.533     none      1.212        p05_control_paths.rst
-p07     fdc_branch   detailed placement -0.387     -5.3       -0.525     none      1.214        p05_control_paths.rst
-p08     fdc_branch   detailed placement -0.594     -55.9      -0.385     none      1.236        p05_control_paths.rst
-t01     gridley_fdc  detailed placement -22.630    -3061.8    0.049      none      8.849        t01_top_column.rst
-t02     gridley_fdc  detailed placement -0.884     -14.0      0.051      none      8.836        t01_top_column.rst
-t03     gridley_fdc  detailed placement -8.081     -58.2      0.060      none      8.539        t01_top_column.rst
-t04     gridley_fdc  detailed placement -4.492     -121.2     0.060      none      8.539        t01_top_column.rst
-p09     fdc_branch   detailed placement -0.594     -55.9      -0.385     none      1.236        p05_control_paths.rst
-t05     gridley_fdc  detailed placement -5.582     -153.4     0.050      none      8.521        t01_top_column.rst
-p10     fdc_branch   detailed placement -0.876     -60.7      -0.435     none      1.24         t01_top_column.rst
-t06     gridley_fdc  detailed placement -3.805     -64.8      0.051      none      8.52         t01_top_column.rst
-r01     fdc_branch   GDS (routed)       -0.577     -24.5      +0.005     none      1.27         r01_first_route.rst
-t07     gridley_fdc  detailed placement -0.631     -2.6       0.069      n/a       8.55         t07_hub_units.rst
-t08     gridley_fdc  detailed placement +0.003     0.0        0.069      n/a       8.55         t07_hub_units.rst
-t09     gridley_fdc  detailed placement +0.027     0.0        0.069      n/a       8.55         t07_hub_units.rst
-t10     gridley_fdc  global route       -0.132     n/a        +0.028     3,433     8.68         t07_hub_units.rst
-t11     gridley_fdc  global route       -0.684     -7.0       +0.010     none      8.68         t07_hub_units.rst
-p11     fdc_branch   global route       -0.521     -3.7       -0.302     2,950     1.24         p11_west_band.rst
-p12     fdc_branch   detailed placement -0.193     -1.7       -0.335     none      1.24         p11_west_band.rst
-r02     fdc_branch   GDS (routed)       -1.524     -609.6     -0.042     none      1.29         r02_first_full_pass.rst
-t12     gridley_fdc  GDS (routed)       -0.409     -2.1       -0.064     none      8.68         r02_first_full_pass.rst
-p13     fdc_branch   detailed placement -6.452     -2999.9    -0.376     n/a       1.28         r02_first_full_pass.rst
-p14     fdc_branch   global route       -0.082     -0.1       -0.393     none      1.23         p14_sparse_write.rst
-p15     fdc_branch   clock tree         -0.511     -4.5       +0.023     n/a       1.30         p15_reset_tree.rst
-t15     gridley_fdc  global route       -0.741     -10.1      -0.025     none      8.69         p15_reset_tree.rst
-t13     gridley_fdc  detailed placement +0.467     0.0        -0.193     n/a       8.65         t13_basis_product.rst
-t14     gridley_fdc  global route       -0.811     n/a        -0.199     120       8.69         t14_top_clocks.rst
-======= ============ ================== ========== ========== ========== ========= ============ ========================
+======= ============ ================== ========== ========== ========== ====== ========= ============ ========================
+Run     Level        Stage reached      WNS (ns)   TNS (ns)   Hold (ns)  DRC    Overflow  Area (mm2)   Record
+======= ============ ================== ========== ========== ========== ====== ========= ============ ========================
+s01     fdc_branch   synthesis          -2.2       n/a        n/a        n/a    n/a       n/a          s01_product_stages.rst
+p01     fdc_branch   detailed placement -2.870     -682.1     -0.469     n/a    none      1.230        p01_mapping.rst
+p02     fdc_branch   detailed placement -0.301     -5.1       -0.524     n/a    none      1.092        p01_mapping.rst
+p03     fdc_branch   detailed placement -1.703     -14.7      -0.536     n/a    none      1.231        p03_wireload.rst
+p04     fdc_branch   detailed placement -1.571     -42.9      -0.534     n/a    none      1.231        p03_wireload.rst
+p05     fdc_branch   detailed placement -2.064     -21.5      -0.546     n/a    none      1.215        p05_control_paths.rst
+p06     fdc_branch   detailed placement -2.572     -66.3      -0.533     n/a    none      1.212        p05_control_paths.rst
+p07     fdc_branch   detailed placement -0.387     -5.3       -0.525     n/a    none      1.214        p05_control_paths.rst
+p08     fdc_branch   detailed placement -0.594     -55.9      -0.385     n/a    none      1.236        p05_control_paths.rst
+t01     gridley_fdc  detailed placement -22.630    -3061.8    0.049      n/a    none      8.849        t01_top_column.rst
+t02     gridley_fdc  detailed placement -0.884     -14.0      0.051      n/a    none      8.836        t01_top_column.rst
+t03     gridley_fdc  detailed placement -8.081     -58.2      0.060      n/a    none      8.539        t01_top_column.rst
+t04     gridley_fdc  detailed placement -4.492     -121.2     0.060      n/a    none      8.539        t01_top_column.rst
+p09     fdc_branch   detailed placement -0.594     -55.9      -0.385     n/a    none      1.236        p05_control_paths.rst
+t05     gridley_fdc  detailed placement -5.582     -153.4     0.050      n/a    none      8.521        t01_top_column.rst
+p10     fdc_branch   detailed placement -0.876     -60.7      -0.435     n/a    none      1.24         t01_top_column.rst
+t06     gridley_fdc  detailed placement -3.805     -64.8      0.051      n/a    none      8.52         t01_top_column.rst
+r01     fdc_branch   GDS (routed)       -0.577     -24.5      +0.005     n/a    none      1.27         r01_first_route.rst
+t07     gridley_fdc  detailed placement -0.631     -2.6       0.069      n/a    n/a       8.55         t07_hub_units.rst
+t08     gridley_fdc  detailed placement +0.003     0.0        0.069      n/a    n/a       8.55         t07_hub_units.rst
+t09     gridley_fdc  detailed placement +0.027     0.0        0.069      n/a    n/a       8.55         t07_hub_units.rst
+t10     gridley_fdc  global route       -0.132     n/a        +0.028     n/a    3,433     8.68         t07_hub_units.rst
+t11     gridley_fdc  global route       -0.684     -7.0       +0.010     n/a    none      8.68         t07_hub_units.rst
+p11     fdc_branch   global route       -0.521     -3.7       -0.302     n/a    2,950     1.24         p11_west_band.rst
+p12     fdc_branch   detailed placement -0.193     -1.7       -0.335     n/a    none      1.24         p11_west_band.rst
+r02     fdc_branch   GDS (routed)       -1.524     -609.6     -0.042     0      none      1.29         r02_first_full_pass.rst
+t12     gridley_fdc  GDS (routed)       -0.409     -2.1       -0.064     0      none      8.68         r02_first_full_pass.rst
+p13     fdc_branch   detailed placement -6.452     -2999.9    -0.376     n/a    n/a       1.28         r02_first_full_pass.rst
+p14     fdc_branch   global route       -0.082     -0.1       -0.393     n/a    none      1.23         p14_sparse_write.rst
+p15     fdc_branch   clock tree         -0.511     -4.5       +0.023     n/a    n/a       1.30         p15_reset_tree.rst
+t15     gridley_fdc  global route       -0.741     -10.1      -0.025     n/a    none      8.69         p15_reset_tree.rst
+t13     gridley_fdc  detailed placement +0.467     0.0        -0.193     n/a    n/a       8.65         t13_basis_product.rst
+t14     gridley_fdc  global route       -0.811     n/a        -0.199     n/a    120       8.69         t14_top_clocks.rst
+======= ============ ================== ========== ========== ========== ====== ========= ============ ========================
 
 Runs p01 to p04 and t01 to t02 came before the ABC sizing fix of record p03,
 so their cell counts include ABC's buffers. The row of run p14 gives its
