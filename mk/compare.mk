@@ -5,7 +5,7 @@
 COMPARE_COMMIT ?= c1972b2
 COMPARE_DIR    ?= $(BUILD)/compare
 COMPARE_RTL    ?= $(sort $(wildcard rtl/common/*.sv rtl/branch/*.sv))
-COMPARE_NTAPS  ?= 6 4 8
+COMPARE_NTAPS  ?= 4 5 6 7 8
 COMPARE_SEEDS  ?= 1 2 3
 COMPARE_CYCLES ?= 1000000
 COMPARE_BENCH  := tb/compare/fdc_compare_tb.sv
@@ -61,9 +61,10 @@ $(COMPARE_TOP): $(COMPARE_RTL) $(COMPARE_FROZEN) $(COMPARE_TWIN) $(COMPARE_CELLS
 	  model/fdc_model_pkg.sv tb/fdc_tb_pkg.sv tb/fdc_tb.sv > $(COMPARE_DIR)/build_top.log 2>&1 \
 	  || { tail -40 $(COMPARE_DIR)/build_top.log; exit 1; }
 
-# A run passes on exit code 0 with COMPARE PASS as its last bench line, every
-# requested cycle compared, and at least one sparse update and one register
-# write bypassed into an update, so a run that never reaches the case under
+# A random run passes on exit code 0 with COMPARE PASS as its last bench
+# line, every requested cycle compared, and at least one sparse update and
+# one register write bypassed into an update. A directed run passes only if
+# every listed case was hit, so a run that never reaches a case under
 # comparison fails.
 compare-frozen: $(foreach n,$(COMPARE_NTAPS),$(COMPARE_DIR)/obj_$(n)/Vfdc_compare_tb) $(COMPARE_TOP)
 	@rm -f $(COMPARE_DIR)/failed
@@ -84,6 +85,21 @@ compare-frozen: $(foreach n,$(COMPARE_NTAPS),$(COMPARE_DIR)/obj_$(n)/Vfdc_compar
 	    echo x >> $(COMPARE_DIR)/failed; \
 	  fi; \
 	done; done
+	@for n in $(COMPARE_NTAPS); do \
+	  log=$(COMPARE_DIR)/ntaps$$n-directed.log; \
+	  timeout 300 $(COMPARE_DIR)/obj_$$n/Vfdc_compare_tb +directed +seed=1 +verilator+seed+1 > $$log 2>&1; code=$$?; \
+	  hit=$$(sed -n 's/^COMPARE cases \([0-9]*\) of [0-9]* hit$$/\1/p' $$log); \
+	  listed=$$(sed -n 's/^COMPARE cases [0-9]* of \([0-9]*\) hit$$/\1/p' $$log); \
+	  if [ $$code -eq 0 ] && [ "$$(grep '^COMPARE' $$log | tail -n 1)" = "COMPARE PASS" ] \
+	     && [ -n "$$hit" ] && [ "$$hit" = "$$listed" ] && [ "$$(grep -c '^COMPARE case ' $$log)" = "$$listed" ] \
+	     && ! grep -q "COMPARE FAIL\|%Error\|Assertion failed" $$log; then \
+	    echo "PASS  ntaps $$n directed  cases $$hit of $$listed  cycles $$(sed -n 's/^COMPARE cycles \([0-9]*\).*/\1/p' $$log)"; \
+	  else \
+	    echo "FAIL  ntaps $$n directed  (exit $$code, cases $${hit:-none} of $${listed:-none})"; \
+	    grep -m 5 "COMPARE FAIL\|%Error\|Assertion failed\| 0$$" $$log; \
+	    echo x >> $(COMPARE_DIR)/failed; \
+	  fi; \
+	done
 	@for r in $(SIM_RUNS); do \
 	  name=top-$$(echo "$$r" | tr ',' '_' | tr '=' '-'); log=$(COMPARE_DIR)/$$name.log; \
 	  timeout 300 $(COMPARE_TOP) $$(echo "+$$r" | sed 's/,/ +/g') +period_ns=$(SIM_PERIOD) > $$log 2>&1; code=$$?; \

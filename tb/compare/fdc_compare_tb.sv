@@ -115,9 +115,11 @@ module fdc_compare_tb;
   // Clock and run length
   // ==========================================================================
 
+  bit clock_stopped = 1'b0;
+
   initial begin : gen_clk
     forever begin
-      #3.759 clk = 1'b1;
+      #3.759 clk = !clock_stopped;
       #3.759 clk = 1'b0;
     end
   end
@@ -148,6 +150,21 @@ module fdc_compare_tb;
     compare_port("cfg_rdata", new_cfg_rdata, old_cfg_rdata);
     compare_port("ctl_done", 32'(new_ctl_done), 32'(old_ctl_done));
     compare_port("ctl_drained", 32'(new_ctl_drained), 32'(old_ctl_drained));
+  endtask
+
+  // Every live set word, so that a wrong coefficient that the outputs would
+  // hide (u = 0, saturation, a later write) still fails.
+  task automatic compare_registers();
+    string name;
+    for (int index = 0; index < 16; index++) begin
+      if (index < 8)
+        name = $sformatf("w%0d", index);
+      else if (index < 12)
+        name = $sformatf("h%0d", index - 8);
+      else
+        name = $sformatf("word%0d", index);
+      compare_port(name, u_new.u_live.word[index], u_frozen.u_live.word[index]);
+    end
   endtask
 
   // ==========================================================================
@@ -351,6 +368,498 @@ module fdc_compare_tb;
   endtask
 
   // ==========================================================================
+  // Directed cases
+  // ==========================================================================
+
+  // The directed run keeps a steady symbol every four cycles and places each
+  // register write, swap, reset and stop request at a chosen cycle of an
+  // adapting symbol. The cases are counted from the frozen partition, and a
+  // run in which a listed case was never hit fails.
+  localparam int COPIES = (NTAPS > 6) ? 3 : 2;
+
+  bit            directed   = 1'b0;
+  int unsigned   hits [string];
+  string         required [$];
+  longint        edge_count = 0;
+  int unsigned   edges_since_reset = 0;
+  logic          freeze_seen = 1'b0;
+  logic [18:17]  flag_tail = '0;
+  longint        nonzero_update [8];
+
+  typedef struct {
+    int     tap;
+    int     offset;
+    longint due;
+  } pending_t;
+
+  pending_t      pending [$];
+
+  // Update flags of the frozen partition by symbol cycle, extended past the
+  // last write so that a swap in cycle 18 can be classified.
+  wire [18:0] flag = {flag_tail, u_frozen.u_symbol.update_w_pipe};
+  wire [16:0] stage_now = u_frozen.stage;
+
+  logic [2:0] frozen_step_nonzero;
+
+  assign frozen_step_nonzero[0] = |{u_frozen.u_sparse_update.g_copy[0].increment_re_q,
+                                    u_frozen.u_sparse_update.g_copy[0].increment_im_q};
+  assign frozen_step_nonzero[1] = |{u_frozen.u_sparse_update.g_copy[1].increment_re_q,
+                                    u_frozen.u_sparse_update.g_copy[1].increment_im_q};
+  if (COPIES == 3) begin : g_copy2_step
+    assign frozen_step_nonzero[2] = |{u_frozen.u_sparse_update.g_copy[2].increment_re_q,
+                                      u_frozen.u_sparse_update.g_copy[2].increment_im_q};
+  end else begin : g_copy2_absent
+    assign frozen_step_nonzero[2] = 1'b0;
+  end
+
+  function automatic string write_case(int tap, int offset);
+    return $sformatf("write tap %0d lands %0d+j", tap, offset);
+  endfunction
+
+  function automatic string window_case(string kind, int slot, int offset);
+    return $sformatf("%s slot %0d at %0d+j", kind, slot, offset);
+  endfunction
+
+  task automatic hit(string name);
+    if (hits.exists(name))
+      hits[name]++;
+    else
+      hits[name] = 1;
+  endtask
+
+  // ------------------------------------------------------ rounding cases
+  // Ties with even and odd w, and both rails. Each case gives w and the
+  // update sum P for I and Q. The expected value is sat16(w + rnd(P, 16)).
+  string       round_kind [4] = '{"tie even", "tie odd", "rail high", "rail low"};
+  int          round_w_re [4] = '{100, 101, 32767, -32768};
+  int          round_w_im [4] = '{-100, -101, 32760, -32760};
+  longint      round_p_re [4] = '{32768, 98304, 32768, -98304};
+  longint      round_p_im [4] = '{-32768, -98304, 100 * 65536, -100 * 65536};
+
+  function automatic logic [15:0] expect_part(int w, longint sum);
+    longint value;
+    value = longint'(w) + ((sum + 32768) >>> 16);
+    if (value > 32767)
+      value = 32767;
+    else if (value < -32768)
+      value = -32768;
+    return 16'(value);
+  endfunction
+
+  function automatic string round_case(int kind, int path);
+    string name;
+    name = {"round ", round_kind[kind]};
+    if (path)
+      name = {name, " bypass"};
+    else
+      name = {name, " read"};
+    return name;
+  endfunction
+
+  // ----------------------------------------------------------- case list
+  task automatic list_cases();
+    for (int tap = 0; tap < NTAPS; tap++)
+      for (int offset = 11; offset <= 15; offset++)
+        required.push_back(write_case(tap, offset));
+    for (int slot = 0; slot < 3; slot++) begin
+      required.push_back(window_case("gated write", slot, 13));
+      for (int offset = 12; offset <= 14; offset++) begin
+        required.push_back(window_case("reset", slot, offset));
+        required.push_back(window_case("stop", slot, offset));
+      end
+    end
+    required.push_back(window_case("save", 0, 14));
+    required.push_back(window_case("save", 1, 13));
+    required.push_back(window_case("save", 2, 12));
+    required.push_back("swap S=n+2");
+    required.push_back("swap S=n+3");
+    required.push_back("swap S=n+4");
+    required.push_back("write in first cycle after reset");
+    required.push_back("restart reload");
+    foreach (round_kind[kind])
+      for (int path = 0; path < 2; path++)
+        required.push_back(round_case(kind, path));
+  endtask
+
+  // ------------------------------------------------------ classification
+  task automatic classify();
+    int     tap;
+    int     slot;
+    int     kept;
+
+    for (int index = 0; index < NTAPS; index++)
+      if (u_frozen.coef_w_write[index] && frozen_step_nonzero[index / 3])
+        nonzero_update[index] = edge_count;
+
+    if (u_frozen.live_write && u_frozen.live_index < 4'(NTAPS)) begin
+      tap  = int'(u_frozen.live_index);
+      slot = tap % 3;
+      for (int offset = 11; offset <= 15; offset++)
+        if (flag[offset + slot])
+          pending.push_back('{tap, offset, edge_count + 14 - offset});
+      if (stage_now[13 + slot] && !flag[13 + slot])
+        hit(window_case("gated write", slot, 13));
+      if (edges_since_reset == 1)
+        hit("write in first cycle after reset");
+    end
+
+    // a write case counts once its tap's update has been written with a
+    // nonzero step
+    kept = 0;
+    foreach (pending[index]) begin
+      if (pending[index].due > edge_count)
+        pending[kept++] = pending[index];
+      else if (nonzero_update[pending[index].tap] == pending[index].due)
+        hit(write_case(pending[index].tap, pending[index].offset));
+    end
+    while (pending.size() > kept)
+      void'(pending.pop_back());
+
+    if (u_frozen.load_coef_w) begin
+      if (flag[10])
+        hit("swap S=n+2");
+      if (flag[14])
+        hit("swap S=n+3");
+      if (flag[18])
+        hit("swap S=n+4");
+      if (u_frozen.u_sequencer.command_q == CMD_LOAD && !u_frozen.refill_done)
+        hit("restart reload");
+    end
+
+    for (slot = 0; slot < 3; slot++)
+      for (int offset = 12; offset <= 14; offset++) begin
+        if (u_frozen.snapshot && flag[offset + slot])
+          hit(window_case("save", slot, offset));
+        if (u_frozen.freeze_q && !freeze_seen && flag[offset + slot])
+          hit(window_case("stop", slot, offset));
+      end
+  endtask
+
+  task automatic classify_reset();
+    for (int slot = 0; slot < 3; slot++)
+      for (int offset = 12; offset <= 14; offset++)
+        if (flag[offset + slot])
+          hit(window_case("reset", slot, offset));
+  endtask
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      edges_since_reset = 0;
+      flag_tail         <= '0;
+    end
+    else begin
+      if (directed)
+        classify();
+      edges_since_reset++;
+      flag_tail <= {flag_tail[17], u_frozen.u_symbol.update_w_pipe[16]};
+    end
+    freeze_seen <= u_frozen.freeze_q;
+    edge_count++;
+  end
+
+  // --------------------------------------------------- product overrides
+  // The rounding cases set the update's partial products of one copy in
+  // both partitions for the sum cycle 13 + j, so that the sum hits a tie or
+  // a rail exactly.
+  logic signed [25:0] force_high_re = '0;
+  logic signed [26:0] force_low_re  = '0;
+  logic signed [25:0] force_high_im = '0;
+  logic signed [26:0] force_low_im  = '0;
+  int                 force_copy    = -1;
+  event               force_apply;
+  event               force_drop;
+
+  `define FDC_FORCE_COPY(side, copy) \
+    force side.u_sparse_update.g_copy[copy].product_rr_high = force_high_re; \
+    force side.u_sparse_update.g_copy[copy].product_rr_low  = force_low_re;  \
+    force side.u_sparse_update.g_copy[copy].product_ii_high = '0;            \
+    force side.u_sparse_update.g_copy[copy].product_ii_low  = '0;            \
+    force side.u_sparse_update.g_copy[copy].product_ri_high = force_high_im; \
+    force side.u_sparse_update.g_copy[copy].product_ri_low  = force_low_im;  \
+    force side.u_sparse_update.g_copy[copy].product_ir_high = '0;            \
+    force side.u_sparse_update.g_copy[copy].product_ir_low  = '0;
+
+  `define FDC_RELEASE_COPY(side, copy) \
+    release side.u_sparse_update.g_copy[copy].product_rr_high; \
+    release side.u_sparse_update.g_copy[copy].product_rr_low;  \
+    release side.u_sparse_update.g_copy[copy].product_ii_high; \
+    release side.u_sparse_update.g_copy[copy].product_ii_low;  \
+    release side.u_sparse_update.g_copy[copy].product_ri_high; \
+    release side.u_sparse_update.g_copy[copy].product_ri_low;  \
+    release side.u_sparse_update.g_copy[copy].product_ir_high; \
+    release side.u_sparse_update.g_copy[copy].product_ir_low;
+
+  always @(force_apply) begin
+    if (force_copy == 0) begin
+      `FDC_FORCE_COPY(u_new, 0)
+      `FDC_FORCE_COPY(u_frozen, 0)
+    end
+    if (force_copy == 1) begin
+      `FDC_FORCE_COPY(u_new, 1)
+      `FDC_FORCE_COPY(u_frozen, 1)
+    end
+  end
+
+  always @(force_drop) begin
+    if (force_copy == 0) begin
+      `FDC_RELEASE_COPY(u_new, 0)
+      `FDC_RELEASE_COPY(u_frozen, 0)
+    end
+    if (force_copy == 1) begin
+      `FDC_RELEASE_COPY(u_new, 1)
+      `FDC_RELEASE_COPY(u_frozen, 1)
+    end
+  end
+
+  if (COPIES == 3) begin : g_force_copy2
+    always @(force_apply) begin
+      if (force_copy == 2) begin
+        `FDC_FORCE_COPY(u_new, 2)
+        `FDC_FORCE_COPY(u_frozen, 2)
+      end
+    end
+
+    always @(force_drop) begin
+      if (force_copy == 2) begin
+        `FDC_RELEASE_COPY(u_new, 2)
+        `FDC_RELEASE_COPY(u_frozen, 2)
+      end
+    end
+  end
+
+  // --------------------------------------------------------- primitives
+  task automatic drive_steady();
+    logic [47:0] word;
+    logic [63:0] noise;
+    noise     = (64'(cycle) + 64'(seed)) * 64'h9e37_79b9_7f4a_7c15;
+    rx_valid  = 1'b0;
+    rx_data   = noise[63:40];
+    bas_valid = basis_pipe[6];
+    bas_data  = bas_valid ? {tx_last, noise[39:16] ^ {tx_last[11:0], tx_last[23:12]}, tx_last[15:0]} : noise;
+    until_valid--;
+    if (until_valid <= 0) begin
+      word        = traffic_mem[ptr % 16384];
+      ptr++;
+      rx_valid    = 1'b1;
+      rx_data     = word[23:0];
+      tx_last     = word[47:24];
+      until_valid = 4;
+    end
+    basis_pipe = {basis_pipe[5:0], rx_valid};
+  endtask
+
+  task automatic tick();
+    @(negedge clk);
+    compare_outputs();
+    compare_registers();
+    cycle++;
+    cfg_req       = 1'b0;
+    ctl_cmd_valid = 1'b0;
+    drive_steady();
+  endtask
+
+  task automatic ticks(int count);
+    repeat (count)
+      tick();
+  endtask
+
+  task automatic give_up(string what);
+    $display("COMPARE FAIL cycle %0d: directed run, %s", cycle, what);
+    $fatal(1, "directed run stalled");
+  endtask
+
+  task automatic wait_ack();
+    int waited;
+    waited = 0;
+    do begin
+      tick();
+      waited++;
+    end while (!u_frozen.cfg_ack && waited < 5000);
+    if (waited >= 5000)
+      give_up("register access not acknowledged");
+  endtask
+
+  task automatic register_write(logic [8:0] address, logic [31:0] data);
+    issue_cfg(1'b1, address, data);
+    wait_ack();
+  endtask
+
+  task automatic command(logic [1:0] code, logic [3:0] profile, logic [3:0] target);
+    int waited;
+    ctl_cmd_valid = 1'b1;
+    ctl_cmd       = code;
+    ctl_profile   = profile;
+    ctl_target    = target;
+    waited        = 0;
+    do begin
+      tick();
+      waited++;
+    end while (!u_frozen.ctl_done && waited < 20000);
+    if (waited >= 20000)
+      give_up("command not done");
+  endtask
+
+  // Returns in the cycle in which an adapting symbol is in cycle k.
+  task automatic wait_flag(int k);
+    int waited;
+    waited = 0;
+    do begin
+      tick();
+      waited++;
+    end while (!flag[k] && waited < 20000);
+    if (waited >= 20000)
+      give_up($sformatf("no adapting symbol in cycle %0d", k));
+  endtask
+
+  task automatic wait_symbol(int k);
+    int waited;
+    waited = 0;
+    do begin
+      tick();
+      waited++;
+    end while (!(stage_now[k] && !flag[k]) && waited < 20000);
+    if (waited >= 20000)
+      give_up($sformatf("no symbol without update in cycle %0d", k));
+  endtask
+
+  task automatic bring_up();
+    ctl_adapt = 2'b11;
+    command(CMD_LOAD, 4'd0, 4'd0);
+    wait_flag(18);
+  endtask
+
+  // ---------------------------------------------------------------- script
+  task automatic run_directed();
+    int          slot;
+    logic [31:0] data;
+    logic [31:0] expected;
+    int          waited;
+
+    list_cases();
+    rst_n = 1'b0;
+    ticks(4);
+    rst_n = 1'b1;
+
+    for (int word = 0; word < 4 * 16; word++)
+      register_write(9'(9'h100 + word), set_mem[16 * (SETS + 1 + word / 16) + word % 16]);
+    bring_up();
+
+    // -------------------------------- register write at each landing cycle
+    for (int tap = 0; tap < NTAPS; tap++)
+      for (int offset = 11; offset <= 15; offset++) begin
+        wait_flag(offset + tap % 3 - 1);
+        data = $urandom;
+        register_write(9'(9'h10 + tap), {data[31:16] & 16'h9fff, data[15:0] & 16'h9fff});
+        ticks(3);
+      end
+
+    // -------------------------------- write in the bypass cycle, no update
+    ctl_adapt = 2'b10;
+    ticks(24);
+    for (int tap = 0; tap < NTAPS; tap++) begin
+      wait_symbol(12 + tap % 3);
+      register_write(9'(9'h10 + tap), $urandom);
+    end
+    ctl_adapt = 2'b11;
+
+    // -------------------------------- ties and rails on both paths
+    for (int tap = 0; tap < NTAPS; tap++)
+      for (int path = 0; path < 2; path++)
+        foreach (round_kind[kind]) begin
+          slot = tap % 3;
+          data = {16'(round_w_re[kind]), 16'(round_w_im[kind])};
+          wait_flag(11 + path + slot);
+          issue_cfg(1'b1, 9'(9'h10 + tap), data);
+          tick();
+          if (!path)
+            tick();
+          if (!flag[13 + slot])
+            give_up("rounding case lost its symbol");
+          force_high_re = 26'(round_p_re[kind] >>> 6);
+          force_low_re  = 27'(round_p_re[kind] & 63);
+          force_high_im = 26'(round_p_im[kind] >>> 6);
+          force_low_im  = 27'(round_p_im[kind] & 63);
+          force_copy    = tap / 3;
+          -> force_apply;
+          tick();
+          -> force_drop;
+          tick();
+          expected = {expect_part(round_w_re[kind], round_p_re[kind]),
+                      expect_part(round_w_im[kind], round_p_im[kind])};
+          if (u_new.u_live.word[tap] !== expected) begin
+            $display("COMPARE FAIL cycle %0d: round %s tap %0d path %0d w %h, new %h frozen %h expected %h",
+                     cycle, round_kind[kind], tap, path, data, u_new.u_live.word[tap],
+                     u_frozen.u_live.word[tap], expected);
+            $fatal(1, "rounding case differs from sat16(w + rnd(P, 16))");
+          end
+          hit(round_case(kind, path));
+          ticks(4);
+        end
+
+    // -------------------------------- swaps and saves with symbols running
+    command(CMD_CHANGE, 4'd0, 4'd1);
+    ticks(40);
+    command(CMD_CHANGE, 4'd1, 4'd2);
+    ticks(40);
+    command(CMD_LOAD, 4'd2, 4'd0);
+    ticks(40);
+
+    // -------------------------------- carrier reset inside the window
+    for (int offset = 12; offset <= 16; offset++) begin
+      wait_flag(offset);
+      classify_reset();
+      rst_n = 1'b0;
+      ticks(3);
+      rst_n = 1'b1;
+      issue_cfg(1'b1, 9'h10, $urandom);
+      wait_ack();
+      bring_up();
+    end
+
+    // -------------------------------- stop request inside the window
+    for (int offset = 12; offset <= 16; offset++) begin
+      wait_flag(offset - 1);
+      ctl_freeze = 1'b1;
+      waited     = 0;
+      do begin
+        tick();
+        waited++;
+      end while (!u_frozen.ctl_drained && waited < 1000);
+      if (waited >= 1000)
+        give_up("branch not drained");
+      command(CMD_SAVE, 4'd0, 4'd0);
+      ticks(2);
+      clock_stopped = 1'b1;
+      #(40 * 7.518);
+      rst_n = 1'b0;
+      #(10 * 7.518);
+      clock_stopped = 1'b0;
+      ticks(3);
+      rst_n      = 1'b1;
+      ctl_freeze = 1'b0;
+      ticks(4);
+      bring_up();
+    end
+    ticks(100);
+  endtask
+
+  task automatic report_cases();
+    int missing;
+    missing = 0;
+    foreach (required[index]) begin
+      $display("COMPARE case %-32s %0d", required[index],
+               hits.exists(required[index]) ? hits[required[index]] : 0);
+      if (!hits.exists(required[index]))
+        missing++;
+    end
+    if (missing > 0) begin
+      $display("COMPARE FAIL %0d of %0d listed cases never hit", missing, required.size());
+      $fatal(1, "directed cases missing");
+    end
+    $display("COMPARE cases %0d of %0d hit", required.size(), required.size());
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -361,12 +870,20 @@ module fdc_compare_tb;
     $readmemh("tests/cases/stress.hex", stress_mem);
     $readmemh("tests/cases/bank_sets.hex", set_mem);
     void'($urandom(seed));
+    directed = $test$plusargs("directed");
 
-    while (cycle < cycles) begin
-      @(negedge clk);
-      compare_outputs();
-      drive_inputs();
-      cycle++;
+    if (directed) begin
+      run_directed();
+      report_cases();
+    end
+    else begin
+      while (cycle < cycles) begin
+        @(negedge clk);
+        compare_outputs();
+        compare_registers();
+        drive_inputs();
+        cycle++;
+      end
     end
 
     $display("COMPARE cycles %0d ntaps %0d seed %0d", cycle, NTAPS, seed);

@@ -33,7 +33,8 @@ module fdc_frozen_twin #(
   input logic [3:0]  ctl_profile,
   input logic [3:0]  ctl_target,
   input logic        ctl_done,
-  input logic        ctl_drained
+  input logic        ctl_drained,
+  input logic [15:0][31:0] live_word
 );
 
   logic [1:0]  old_scan_out;
@@ -89,6 +90,14 @@ module fdc_frozen_twin #(
                ctl_drained, old_ctl_drained, scan_out, old_scan_out);
       $display("COMPARE %m cycles %0d", cycles);
       $fatal(1, "partition differs from the frozen RTL");
+    end
+    for (int index = 0; index < 16; index++) begin
+      if (live_word[index] !== u_frozen.live_word[index]) begin
+        $display("COMPARE FAIL %m cycle %0d: live word %0d %h/%h (new/frozen)",
+                 cycles, index, live_word[index], u_frozen.live_word[index]);
+        $display("COMPARE %m cycles %0d", cycles);
+        $fatal(1, "partition differs from the frozen RTL");
+      end
     end
     cycles++;
   end
