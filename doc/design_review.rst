@@ -106,3 +106,63 @@ The findings and their dispositions are listed below.
      - high
      - The carrier half discards the response of a partition access whose request fell while it was in flight (plan 7.3). Found by the bench while coverage was raised, after the plan's review.
      - bench ``test=cfg_reset_access``
+
+3 Sparse write stage
+====================
+
+A fresh review of the changed plan sections (Sections 4.2 and 12 after the
+register stage of the sparse coefficient write, with Sections 3.5 and 5.3 that
+they cite) was made against the requirements alone. Its findings and their
+dispositions are listed below. The directed run is that of ``make
+compare-frozen``, which counts each case from the frozen partition and fails
+if a listed case is never hit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 17
+     - The plan named cycle 12 + j as the read and the value of cycle 13 + j as the one read. Taken as a read of the value held in 12 + j, a write made in 12 + j is neither read nor bypassed, and the update overwrites it.
+     - none (text)
+     - The RTL reads the live register's next value in 12 + j, so a write made in 12 + j is in the operand. The plan now says so and tabulates the outcome of a write in every cycle of the window.
+     - directed run, a write to every tap made in each cycle 11 + j to 15 + j of an adapting symbol, NTAPS 4 to 8; live words compared every cycle. An altered copy reading the value held in 12 + j fails at cycle 1,079.
+   * - 18
+     - A swap copy can fall on the read, sum or write cycle of an update, and an old-set step could be added to a new-set value.
+     - none (text)
+     - The copy clears the update flags of every symbol in cycles 3 to 15 and overrides any write in its own cycle, so no old-set step reaches the new set. The priority is now stated in Section 4.2.
+     - directed run, CHANGE and LOAD swaps with S = n + 2, n + 3 and n + 4 against adapting symbols, and snapshots in the window
+   * - 19
+     - A register write made in an update's write cycle loses the update, which Section 3.5 did not state.
+     - none (text)
+     - Stated in Section 3.5 and in the interface specification's colliding requests as existing behavior, the same in the frozen RTL. The model does not cover it, so it is checked against the frozen RTL.
+     - directed run, write made in 14 + j for every tap
+   * - 20
+     - Adding w before the rounding might not match rounding after the add at ties.
+     - none
+     - The identity floor((w 2^16 + 2^15 + P) / 2^16) = w + rnd(P, 16) holds for any integer w, and is now given in Section 4.2.
+     - directed run, ties with even and odd w and both rails on the read and the bypass path, each checked against sat16(w + rnd(P, 16)). An altered copy rounding ties down fails at cycle 1,293.
+   * - 21
+     - The bypass was underspecified: one sum per tap or per slot, partial writes, gated steps, the reload and the spacing of writes.
+     - none (text)
+     - Section 4.2 now states one second sum per slot with a per-tap select, whole-word writes, that the update flag alone decides whether a sum is written, that reloads are swap copies, and that no spacing is needed.
+     - directed run, write made in 13 + j with ``ADAPT`` bit 0 clear
+   * - 22
+     - A reset or a stop inside the window could leave a held w + dw to land later, and the save could read a coefficient mid-update.
+     - none
+     - Reset clears the operand, sum and flag registers. A stop drains the branch before its save, and the save reads the live registers.
+     - directed run, a carrier reset and a stop request (freeze, SAVE, clock stop, hold, reload) in each cycle 12 + j to 14 + j, and a write in the first cycle after reset
+   * - 23
+     - The output comparison of Section 12 can miss a wrong coefficient, rarely hits the one-cycle cases and leaves out NTAPS 5 and 7.
+     - medium
+     - Both benches compare every live set word in every cycle, the partition bench runs NTAPS 4 to 8, and the directed run covers the one-cycle cases. A sequential proof on a miter of both sparse update and live set pairs was tried (run p14 record).
+     - ``make compare-frozen``
+   * - 24
+     - No timing figure after the change shows the r02 miss closed.
+     - open
+     - The placed and globally routed figures of run p14 are recorded. Timing stays open until the partition is routed and signed off.
+     - run p14 record

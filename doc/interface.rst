@@ -197,7 +197,7 @@ as below.
 =============================================== ==================================================================
 Requests                                        Outcome
 =============================================== ==================================================================
-register write and adaptation on one coefficient the write replaces the value; an update landing in the same cycle is lost; later updates add to the written value
+register write and adaptation on one coefficient the write replaces the value; an update written in the same carrier cycle is lost; an update written later adds to the written value, even one formed before the write. The cycle follows from the crossing from ``clk_cfg``, so set ``ADAPT`` [0] to 0 first when the exact value matters
 live set write during a change (snapshot to swap) refused: ERROR.access_cN, live set unchanged
 live set write during stop or restart           refused (carrier not running)
 PROFILE write during a change of that branch    refused: ERROR.access_cN, change continues

@@ -273,6 +273,13 @@ only when all of these hold:
   symbol n started;
 - no profile swap has happened since symbol n started (Section 5.3).
 
+A live set register write to a coefficient made in the cycle in which an
+update of it is written replaces the value, and that update is lost. An
+update written in a later cycle adds to the written value (Section 4.2). The
+frozen RTL behaves the same. The reference model does not model register
+writes during adaptation, and the top bench makes none, so this case is
+checked against the frozen RTL alone (Section 12).
+
 4 Branch timing
 ===============
 
@@ -336,19 +343,62 @@ follow. The first update of every error lands three cycles after e[n] is
 formed and the last six cycles after, within the 12-cycle limit of the
 specification.
 
-The sparse update has a register stage ahead of its write. Slot j reads w in
-cycle 12 + j and adds it into the rounded update sum at bit 16, which keeps
-w + dw exact, and w + dw is registered in cycle 13 + j. The write cycle
-14 + j then holds only the saturation and the live set's selects. With the
-add in the write cycle as well, that cycle missed setup at the slow corner
-(run r02). The value read is the one that the live register holds in cycle
-13 + j, while the update must add to the one it holds in cycle 14 + j. Only a
-live set register write can make them differ, because the tap's previous
-update lands at least four cycles earlier and a swap in cycle 13 + j discards
-the update (Section 5.3). Such a write is bypassed: a second sum is formed on the write
-data and selected when the write lands on the tap, so the update adds to the
-written value. A register write in the write cycle itself replaces the value,
-and the update is lost.
+The sparse update has a register stage ahead of its write. In cycle 12 + j
+the operand register of slot j takes the live register's next value, so it
+holds w as the live register holds it in cycle 13 + j. A live set register
+write made in cycle 12 + j or earlier is therefore in the operand. The
+operand enters the rounded update sum at bit 16, and w + dw is registered in
+cycle 13 + j. The write cycle 14 + j then holds only the saturation and the
+live set's selects. With the add in the write cycle as well, that cycle
+missed setup at the slow corner (run r02).
+
+Adding w before the rounding gives exactly the result of Section 3.2. For an
+integer w and any update sum P,
+
+.. code-block:: text
+
+   floor((w 2^16 + 2^15 + P) / 2^16) = w + floor((2^15 + P) / 2^16) = w + rnd(P, 16)
+
+because a whole number moves out of a floor unchanged. Ties round up with
+either w, odd or even, and sat16 is applied to the same 19-bit value as
+before.
+
+Between the read and the write only a register write made in cycle 13 + j
+can change the tap. The tap's previous update is written in cycle 10 + j, and
+a swap copy discards the update (Section 5.3). The write in cycle 13 + j is
+bypassed. The sum unit of a slot serves its three taps in turn, one tap per
+cycle, so one second sum per slot is formed on the write data and selected
+when the write's index is the tap being summed. A register write always
+replaces the whole word (I and Q). The bypass sum uses the same products as
+the normal one, and whether a result is written at all is decided by the
+update flag in cycle 14 + j alone. With ``ADAPT`` bit 0 clear, on a symbol
+before N_VALID or after a discard, the register write therefore stands
+unchanged. The bypass needs no spacing between register writes. A reload
+after a restart and every profile load are swap copies, not register writes.
+
+The table gives the outcome of a register write to tap k of slot j against
+the update of symbol n, by the cycle of symbol n in which the write is made
+(its value is in the register from the following cycle).
+
+============= ============================================================
+Write cycle   Outcome
+============= ============================================================
+up to 12 + j  the update is added to the written value (operand read)
+13 + j        the update is added to the written value (bypass)
+14 + j        the written value replaces the update, which is lost
+15 + j on     the written value replaces the updated one
+============= ============================================================
+
+The frozen RTL (Section 12) gives the same outcome in every row.
+
+A swap copy of w overrides a register write and an update written in its own
+cycle, and it clears the update flags of every symbol then in cycles 3 to 15,
+so no later update of an earlier symbol is written. A live set write cannot
+meet the copy, because it is refused from the snapshot to the end of the
+swap. A reset clears the operand, sum and flag registers with the live set,
+so nothing computed before a reset is written after it. A stop drains the
+branch before the save (Section 6.3), and the save reads the live registers,
+not the operand or the sum.
 
 4.3 History and D_MIN
 ---------------------
@@ -855,6 +905,11 @@ The RTL is frozen at commit ``c1972b2`` (bridge response of an access cut by
 review or a failing test, and the reason is written in its commit message.
 
 A change after the freeze that keeps the behavior must give the same value at
-every output port of the partition in every cycle as the frozen RTL under the
-same stimulus (``make compare-frozen``, at NTAPS 4, 6 and 8). The register
-stage of the sparse coefficient write (Section 4.2) is such a change.
+every output port of the partition and in every live set word in every cycle
+as the frozen RTL under the same stimulus. ``make compare-frozen`` runs the
+partition beside its frozen twin at NTAPS 4 to 8 with random stimulus and
+with a directed run. The directed run places register writes, swaps, resets
+and stop requests in every cycle of the update window of every tap, and it
+fails if a listed case is never hit. The top bench carries a frozen twin in
+each partition as well. The register stage of the sparse coefficient write
+(Section 4.2) is such a change.
