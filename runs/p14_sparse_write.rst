@@ -121,3 +121,75 @@ not run on p14, so its routed setup, hold, electrical, DRC and LVS figures
 are open. The partition views were not rebuilt, and the top was not run on
 the new partition. Gate-level simulation, scan shift and the sign-off
 command's mutants and coverage were not run on the new RTL.
+
+Checks after the review
+=======================
+
+A fresh review of the changed plan sections raised eight findings (design
+review, Section 3). No test showed a difference from the frozen RTL, and the
+RTL is unchanged. The read cycle was a fault of the text only: the operand
+register takes the live register's next value in cycle 12 + j, so a write
+made in 12 + j is read and one made in 13 + j is bypassed.
+
+``make compare-frozen`` now compares every live set word of both partitions
+in every cycle besides the ports, runs the partition bench at NTAPS 4 to 8,
+and adds one directed run per tap count. Its cases are counted from the
+frozen partition, and a listed case never hit fails the run.
+
+================================ ==========================================
+Run (THREADS=3, 11 min 45 s)     Result
+================================ ==========================================
+random, NTAPS 4 to 8, seeds 1-3  15 of 15 match, 1,000,000 cycles each,
+                                 2,322 to 4,746 writes bypassed, 2,135 to
+                                 4,670 updates lost to a write
+directed, NTAPS 4 to 8           5 of 5 match, 57 to 77 of 57 to 77 cases
+                                 hit, 12,831 to 13,343 cycles
+top bench with twins             12 of 12 runs match, ports and live words
+================================ ==========================================
+
+The directed cases per run are a write to every tap made in each cycle
+11 + j to 15 + j of an adapting symbol with a nonzero step, a write in
+13 + j with ``ADAPT`` bit 0 clear, swaps at S = n + 2, n + 3 and n + 4, a
+save snapshot in the window of each slot, a carrier reset and a stop request
+(freeze, SAVE, clock stop, hold, reload) in each cycle 12 + j to 14 + j, a
+write in the first cycle after reset, a restart reload, and ties with even
+and odd w and both rails on the read and the bypass path. The rounding cases
+set the update products of one copy in both partitions for the sum cycle and
+check the result against sat16(w + rnd(P, 16)).
+
+Three altered copies in the build folder, not committed, were run:
+
+.. code-block:: text
+
+   operand takes the value held in 12 + j   random  FAIL cycle 1,935  w5 20a2e355 / a739bc6e
+                                            directed FAIL cycle 1,079 w0 058304c6 / 9df59dcc
+                                            make compare-frozen: 2 run(s) failed, top twins pass
+   ties rounded down (0x7fff)               random  FAIL cycle 1,943  w5 a739bc6c / a739bc6d
+                                            directed FAIL cycle 1,293 w2 d3d8fdd8 / d3d9fdd8
+   bench without the swap commands          directed FAIL, 6 of 67 listed cases never hit
+
+The top bench makes no register write into a sparse tap during adaptation,
+so its twins cannot see the first copy. The model does not model such a
+write, which is why the partition bench compares with the frozen RTL.
+
+A sequential miter was tried and is undecided, so it is not a check and has
+no make target. ``tb/formal/fdc_sparse_miter.sv`` puts the new sparse update
+and live set beside the frozen pair, with one shared symbol control (the swap
+load wired to the discard, as in the partition), free inputs for the
+estimate's results, the register writes, the swap loads and the shadow
+words, and identical front-end cells merged (``opt_merge -share_all``). It
+asserts equal live words and next values in every cycle out of reset. The
+bounded check (yices) found no difference to depth 39 in 20 minutes, but it
+is vacuous for updates, because no symbol is valid before 260 symbols
+(about 1,040 cycles). The induction at depth 20, the least that makes the
+update flags and the stage pipeline consistent from an arbitrary state, passed
+its base case in 2 minutes and was stopped undecided after 10 minutes. The
+update products (eight multipliers per copy in each frame) are the likely
+load. Replacing them with shared free inputs needs the products as a port
+of the module and was not done.
+
+Timing (review finding 8) stays open. The figures above are placed and
+globally routed only, and the update sum of cycle 13 + j is expected to miss
+by about 0.7 ns at sign-off until the product stages around it are closed.
+It is settled only when the partition is routed and signed off. Gate-level
+simulation, scan shift and the sign-off command were not run on this RTL.
