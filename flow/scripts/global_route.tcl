@@ -62,6 +62,10 @@ if {[info exists edge_diode] && $edge_diode ne ""} {
                     }
                 }
             }
+            # A kept reset tree net takes its diode too, so it is released
+            # for the connection.
+            set kept [$net isDoNotTouch]
+            $net setDoNotTouch 0
             foreach place $places {
                 set diode [odb::dbInst_create $block $diode_master edge_diode_$diodes]
                 $diode setLocation {*}[lmap value $place {expr {round($value)}}]
@@ -69,6 +73,7 @@ if {[info exists edge_diode] && $edge_diode ne ""} {
                 [$diode findITerm A] connect $net
                 incr diodes
             }
+            $net setDoNotTouch $kept
         }
     }
     puts "partition edge diodes: $diodes, east strip gates without one: $skipped"
