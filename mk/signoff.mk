@@ -50,7 +50,8 @@ $(SIGNOFF_TARGETS): signoff-%:
 # Every step runs, and the target fails if any of them failed.
 SIGNOFF_STEPS := signoff-fdc_branch signoff-gridley_fdc \
                  scan-shift-fdc_branch scan-shift-gridley_fdc \
-                 clock-tree-check flat-timing ir-sum views-fdc_branch
+                 clock-tree-check flat-timing ir-sum antenna-check \
+                 views sim-gate compare-frozen
 
 signoff:
 	@failed=""; \
