@@ -48,6 +48,7 @@ p15     fdc_branch   clock tree         -0.511     -4.5       +0.023     n/a    
 t15     gridley_fdc  global route       -0.741     -10.1      -0.025     n/a    none      8.69         p15_reset_tree.rst
 t13     gridley_fdc  detailed placement +0.467     0.0        -0.193     n/a    n/a       8.65         t13_basis_product.rst
 t14     gridley_fdc  global route       -0.811     n/a        -0.199     n/a    120       8.69         t14_top_clocks.rst
+p16     fdc_branch   detailed placement -0.914     -43.2      -0.403     n/a    n/a       1.29         p16_sparse_products.rst
 ======= ============ ================== ========== ========== ========== ====== ========= ============ ========================
 
 Runs p01 to p04 and t01 to t02 came before the ABC sizing fix of record p03,
