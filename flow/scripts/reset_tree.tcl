@@ -81,8 +81,10 @@ proc reset_tree_cell {master name x y} {
     return $inst
 }
 
+# A net named as its driver left the sign-off command's extraction check
+# without parasitics on every tree net, so the nets get a suffix.
 proc reset_tree_net {name} {
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block ${name}_net]
     lappend ::reset_tree_nets $net
     return $net
 }
