@@ -20,36 +20,33 @@ TopMetal1 straps. The routed top is in `runs/gridley_fdc_routed.png`.
 
 ## Status
 
-The design is **not signed off**. Both levels have been taken through the
-whole flow to GDS once (partition run r02, top run t12), and the sign-off
-command has been run in full on both: the last whole run of each ends SIGNOFF
-OPEN (record r02). The RTL is frozen at
-commit `c1972b2` (plan section 12). Every miss stands in `signoff/pending`
-with its figure:
+The design is **not signed off**. The last whole run (partition r03, top
+t16, record r03) took every closure change through the flow to GDS at both
+levels. Its flow files are those of commit `8524cd4`, and the figures below
+come from it unless a row names another run.
 
-- setup at the slow corner: the partition misses by 1.524 ns at maximum RC
-  on the sparse coefficient write (the saturated add of the update feeds the
-  live set's next value and the operand loads in one cycle), and the top by
-  0.409 ns on the basis generator's product stage;
-- hold at the fast corner on nine SRAM data inputs of the partition
-  (-0.042 ns);
-- electrical: 17 pins over the slew limit and 24 over the capacitance limit
-  in the partition, on nets that routing lengthened after repair;
-- the partition has 63,002 logic cells against the size bar of 54,000;
-- the top's `levels` check waits for a partition run that passes;
-- flat timing across the hierarchy misses recovery by 0.770 ns where the
-  carrier reset enters the partitions, and hold in mode shift by 2.05 ns;
-- the `clk_c1` skew is 0.764 ns against 0.7 ns;
-- in mode shift the top misses hold by 2.055 ns on the crossings (timed as
-  `scan_clk` paths, and repaired by the flow in mode func only) and output
-  hold by 0.972 ns on `reg_rdata`, and the `scan_clk` port skew is 1.55 ns
-  against 0.6 ns.
+- The sign-off command's run on r03 ended SIGNOFF FAIL. The reset tree
+  script had named each tree net after its driving buffer, which a Verilog
+  netlist cannot hold, so every check that reads the netlist written from
+  the layout (equiv, structure, crossings, power, IR, gate-level bench) and
+  the extraction check of the 647 tree nets failed. Commit `ca251a4` fixes
+  the naming. Run r04 from that commit was started and has not reached
+  sign-off.
+- DRC, LVS, placement, routing, antennas, the grid, clocks, constraints,
+  electrical, size (62,665 cells against 132,000), mutants and coverage
+  passed on r03.
+- The partition misses setup by 0.750 ns at the slow corner and maximum RC
+  on the first product stage of the sparse update (97 endpoints, TNS
+  -9.247 ns). The coefficient write that missed by 1.524 ns in r02 now has
+  its register stage (record p14). A split of the products (trial p16) moved
+  the miss into the sum stage and was not taken.
+- The top meets setup (+0.121 ns) and hold (+0.003 ns) in the flow's own
+  extraction, which matches the sign-off command's (record c01). The sign-off
+  command, flat timing, the clock-tree check, scan shift and the IR sum were
+  not run on t16.
 
-DRC and LVS pass at both levels; the top takes the partition, whose own run
-passed DRC and LVS, as a black box (record r02).
-
-Placed timing now meets the goal of -0.38 ns at both levels (partition
--0.193 ns, run p12; top -0.018 ns, run t12).
+Every known miss stands in `signoff/pending`. Work in progress is listed
+there and in the records of `runs/`.
 
 ## Targets and results
 
@@ -60,24 +57,24 @@ check of `signoff run` on that run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, carrier domains | 133 MHz (7.518 ns) | setup -1.524 ns partition, -0.409 ns top (slow, max RC); not met | sign-off `slack` on r02, t12 |
+| Clock, carrier domains | 133 MHz (7.518 ns) | partition setup -0.750 ns (slow, max RC), not met; top +0.121 ns in the flow's extraction | sign-off `slack` on r03; flow final and ECO of t16 |
 | Throughput | 1 sample per branch every 4 cycles | 4 cycles, every branch | bench `test=workload` |
 | Receive-to-output latency | fixed, equal, at most 16 cycles | 15 cycles in every branch and at every polarization phase | bench `test=workload`, `test=phases` |
 | Symbol error to updated taps | at most 12 cycles | 3 to 6 cycles (cycle table, plan 4.2) | bench, every run |
-| Stop-restart run, 40,000 cycles | carrier 0 no mismatch; carrier 1 bit-exact, first output within 1,100 cycles | 0 mismatches; bit-exact; 1,019 cycles | bench `test=stop_restart` |
-| Hold, all functional clocks | met at fast | partition -0.042 ns (9 SRAM data inputs), top -0.064 ns | sign-off `slack` on r02, t12 |
-| Recovery and removal, every reset pin | met, both modes, all corners | each level alone met; flat recovery -0.770 ns into the partitions | sign-off `slack`; `make flat-timing` on r02, t12 |
-| Skew per carrier domain | at most 0.7 ns | clk_c0 0.690 ns, clk_c1 0.764 ns (not met) | `make clock-tree-check` on r02, t12 |
-| Insertion delay | at most 5.1 ns | clk_c0 3.492 ns, clk_c1 4.101 ns | `make clock-tree-check` on r02, t12 |
-| Starting utilization | 54% per partition | 53.8% (2024.64 x 1028.16 um) | run p12 |
-| Top channels | at most 25 um | 20 um channels, 25 um east strip | run t12 |
+| Stop-restart run, 40,000 cycles | carrier 0 no mismatch; carrier 1 bit-exact, first output within 1,100 cycles | 0 mismatches on RTL and on the final netlists of r02/t12; first valid output 1,014 to 1,018 cycles after the acknowledge | bench `test=stop_restart`, `make sim-gate` (record g01) |
+| Hold, all functional clocks | met at fast | partition met (sign-off); top +0.003 ns func and +0.030 ns shift at global route | sign-off `slack` on r03; flow of t16 |
+| Recovery and removal, every reset pin | met, both modes, all corners | partition met; flat recovery -0.770 ns into the partitions on r02/t12; reset trees built since (record p15), flat check not run on r03/t16 | sign-off `slack` on r03; `make flat-timing` on r02, t12 |
+| Skew per carrier domain | at most 0.7 ns | top registers clk_c0 0.129 ns, clk_c1 0.229 ns at global route (estimate); 0.690 and 0.764 ns on r02/t12 by the clock-tree check | flow of t16; `make clock-tree-check` on r02, t12 |
+| Insertion delay | at most 5.1 ns | partition registers 3.87 to 4.22 ns at global route (estimate) | flow of t16 |
+| Starting utilization | 54% per partition | 53.7% (2024.64 x 1028.16 um, fixed outline) | run r03 |
+| Top channels | at most 25 um | 20 um channels; the east strip is 40 um (it holds the port registers, not a channel) | run t16 |
 | Static IR drop | at most 3% per rail, both levels | sum 0.359% (VDD), 0.335% (VSS): partition 0.116% and 0.130%, top 0.243% and 0.205% | `make ir-sum` on the sign-off `ir` of r02, t12 |
 | SRAMs | 12 | 12 (three per partition) | synthesis |
-| Cells | about 86,000 | 271,422 logic cells (4 x 63,002 + 19,414) | synthesis, plan 11.1 |
+| Cells | partition at most 132,000 | partition 62,665 logic cells (65,440 with buffers); plan 11.1 gives the corrected planned size | sign-off `size` on r03 |
 | Scan shift through every chain | all chains | 2 partition chains and 9 top chains pass on the final netlists | `make scan-shift-LEVEL` on r02, t12 |
 | Mutants (sign-off) | 85% of 30, 70% of 20 | top 28 of 30 and 18 of 20; partition 28 of 30 and 15 of 20 | `make ci-signoff` |
 | Coverage (sign-off) | 90% lines and branches | partition 99.4% and 98.6%; top 98.5% and 97.6% | `make ci-signoff` |
-| DRC and LVS | clean | pass at both levels (the top with the partition, clean in its own run, as a black box) | sign-off `drc`, `lvs` on r02, t12 (second runs) |
+| DRC and LVS | clean | partition pass on r03; top pass on t12 (not run on t16) | sign-off `drc`, `lvs` on r03; r02, t12 second runs |
 
 ## Repository
 
@@ -109,11 +106,13 @@ project's sign-off. Only a `SIGNOFF PASS` from it counts as signed off.
 make sim                    # testbench, every run, on the RTL
 make xcheck                 # four-state check of control outputs after reset
 make gds-fdc_branch         # partition: synthesis to GDS
-make views-fdc_branch       # partition hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)
+make views                  # hand-off views of both levels, checked against GDS and netlist
 make gds-gridley_fdc        # top level on the routed partition's views
+make sim-gate               # stop-restart bench run on both final netlists
+make compare-frozen         # partition against the frozen RTL, cycle by cycle
 make signoff                # both levels to GDS, the sign-off command and the own checks
 make ci-signoff             # sign-off subset run in CI, and --early on each level
-bash .ci/run                # the test command: everything CI runs (27 minutes here)
+bash .ci/run                # the test command: everything CI runs (about 15 minutes here, record i01)
 ```
 
 Every build goes to `build/` (`BUILD=` moves it). A stage reruns when the
