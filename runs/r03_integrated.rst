@@ -83,11 +83,25 @@ clock-pin slew, registers 53 ps      56 ps      n/a        281 ps
 partition insertion (ns)  4.28-4.32  3.87-4.22  n/a        3.49-4.10
 ========================= ========== ========== ========== ==========
 
-The clock figures are the flow's, at the slow corner on estimated or
-global-route parasitics, and the final stage times mode func only. The top
-holds the same reset tree naming as the partition, so its sign-off run
-would stop on the same netlist. The sign-off command and the project's own
-layout checks were not run on t16.
+The clock figures in the table are the flow's, at the slow corner on
+estimated or global-route parasitics. The sign-off command was run on t16
+for slack, clocks and electrical only (``--only``, SIGNOFF PARTIAL in
+effect, the other checks not run). Clocks and electrical passed, so their
+pending rows are removed. Slack is open on one item:
+
+.. code-block:: text
+
+   OPEN  slack        38 of 39 items passed, 42 s
+           fail hold/shift/fast_1p32V_m40C: -0.012936 ns (at least 0), tx1_data[11] to
+           u_io_c0.tx_reg_data[35]$_DFFE_PN0P_/D; 7 of 4883 endpoints miss
+   figures: period_ns=7.518 setup_slack_ns=0.12307 hold_slack_ns=-0.012936
+
+The ECO repairs hold in mode func only, so these seven shift-mode input
+paths stayed 13 ps short. The top holds the same reset tree naming as the
+partition, so a whole sign-off run would stop on the same netlist, and its
+reset nets carry no extracted parasitics in these figures. The project's
+own layout checks read the sign-off command's whole run and were not run
+on t16.
 
 Open
 ====
