@@ -14,7 +14,7 @@ clock stop and restart control of both carrier clocks and the register port.
 
 ![routed partition](runs/fdc_branch_routed.png)
 
-The picture shows the routed partition: history copies A (north-west) and B
+The picture shows the routed partition of run r02: history copies A (north-west) and B
 (south-west), the tap bank (north-east), the logic between them and the
 TopMetal1 straps. The routed top is in `runs/gridley_fdc_routed.png`.
 
@@ -40,10 +40,11 @@ come from it unless a row names another run.
   -9.247 ns). The coefficient write that missed by 1.524 ns in r02 now has
   its register stage (record p14). A split of the products (trial p16) moved
   the miss into the sum stage and was not taken.
-- The top meets setup (+0.121 ns) and hold (+0.003 ns) in the flow's own
-  extraction, which matches the sign-off command's (record c01). The sign-off
-  command, flat timing, the clock-tree check, scan shift and the IR sum were
-  not run on t16.
+- On t16 the sign-off command was run for slack, clocks and electrical
+  only. Clocks and electrical pass, setup passes (+0.123 ns), and hold in
+  mode shift misses by 0.013 ns on seven input paths, which the ECO stage
+  (mode func only) left. The other checks, flat timing, the clock-tree
+  check, scan shift and the IR sum were not run on t16.
 
 Every known miss stands in `signoff/pending`. Work in progress is listed
 there and in the records of `runs/`.
@@ -112,7 +113,7 @@ make sim-gate               # stop-restart bench run on both final netlists
 make compare-frozen         # partition against the frozen RTL, cycle by cycle
 make signoff                # both levels to GDS, the sign-off command and the own checks
 make ci-signoff             # sign-off subset run in CI, and --early on each level
-bash .ci/run                # the test command: everything CI runs (about 15 minutes here, record i01)
+bash .ci/run                # the test command: everything CI runs (15 minutes on a quiet machine, record i01)
 ```
 
 Every build goes to `build/` (`BUILD=` moves it). A stage reruns when the
