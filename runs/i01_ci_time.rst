@@ -39,3 +39,8 @@ previous script. The whole run took 14 minutes 49 seconds and passed 12 of
 the next gain. Placement took 10 to 19% longer than before and the
 partition's early run about twice as long, from sharing the cores with the
 other lanes.
+
+A later dry run from a clean clone of commit ``ca251a4`` passed 12 of 12
+steps in 32 minutes 35 seconds, while a partition run at 8 threads and two
+sign-off runs shared the machine. The partition's placement lane took
+1,793 s there against 756 s on the quiet machine.
