@@ -106,8 +106,11 @@ on t16.
 Open
 ====
 
-- A run from ``ca251a4`` to sign-off at both levels (run r04 started from
-  the partition's placement).
+- A run from ``ca251a4`` to sign-off at both levels. Run r04 started from
+  the partition's placement and had reached its final stage. Its netlist
+  reads into Yosys without error (``read_verilog final.v``), where r03's
+  stops at ``\reset_tree_rst_n_0_1``. The sign-off command was not run on
+  r04.
 - Partition setup on the sparse update's product stage, -0.750 ns.
 - Flat timing, the per-domain reset report, the clock-tree check, scan
   shift and the IR sum were not run on r03 and t16.
