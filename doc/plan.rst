@@ -343,6 +343,28 @@ follow. The first update of every error lands three cycles after e[n] is
 formed and the last six cycles after, within the 12-cycle limit of the
 specification.
 
+The partial products of the estimate (w * u), the sparse update
+(e[n] * step), the equalizer's LMS products (e * conj(s)) and the complex
+products of the equalizer are formed by one unit (``fdc_booth_product``)
+from radix-4 Booth digits of the narrow operand. Each operand x of the
+narrow side is split at bit k (6 for 12-bit operands, 8 for 16- and 17-bit
+ones) into two digit windows: the low window {x[k-1:0], 0} gives the
+product with x[k-1:0] read as signed, and the high window x[top:k-1] the
+product with x[top:k] read as signed plus x[k-1]. The two add up as
+
+.. code-block:: text
+
+   2^k * (x[top:k] + x[k-1]) + (x[k-1:0] - 2^k * x[k-1]) = x
+
+so the registered high and low products and their sum in the next cycle
+are as before, and only the split between the two registers differs. Each
+digit selects 0, b or 2b of the wide operand b, inverted when negative,
+and the +1 of each inversion is a row of its own. A window of three digits
+gives four rows, against the ten rows that synthesis made by Booth-encoding
+the wider operand of a '*'. In the partition (runs r04 and p18, placed at
+the slow corner) this took synthesis from 65,443 to 57,416 cells and the
+sparse update's product stage from -0.789 to -0.429 ns.
+
 The sparse update has a register stage ahead of its write. In cycle 12 + j
 the operand register of slot j takes the live register's next value, so it
 holds w as the live register holds it in cycle 13 + j. A live set register

@@ -49,6 +49,9 @@ t15     gridley_fdc  global route       -0.741     -10.1      -0.025     n/a    
 t13     gridley_fdc  detailed placement +0.467     0.0        -0.193     n/a    n/a       8.65         t13_basis_product.rst
 t14     gridley_fdc  global route       -0.811     n/a        -0.199     n/a    120       8.69         t14_top_clocks.rst
 p16     fdc_branch   detailed placement -0.914     -43.2      -0.403     n/a    n/a       1.29         p16_sparse_products.rst
+r04     fdc_branch   GDS (routed)       -0.908     -7.0       +0.040     n/a    none      1.35         p18_booth_products.rst
+p17     fdc_branch   detailed placement -0.838     -18.6      -0.328     n/a    n/a       1.24         p18_booth_products.rst
+p18     fdc_branch   detailed placement -0.429     -10.4      -0.319     n/a    n/a       1.18         p18_booth_products.rst
 ======= ============ ================== ========== ========== ========== ====== ========= ============ ========================
 
 Runs p01 to p04 and t01 to t02 came before the ABC sizing fix of record p03,

@@ -49,12 +49,18 @@ module fdc_complex_product (
   // ---------------------------------------------------------------------------
 
   // The sample operands are split at bit 8.
-  logic signed [7:0]  sample_re_high;
-  logic signed [8:0]  sample_re_low;
-  logic signed [8:0]  sample_sum_high;
-  logic signed [8:0]  sample_sum_low;
-  logic signed [8:0]  difference_high;
-  logic signed [8:0]  difference_low;
+  logic        [8:0]  sample_re_high;
+  logic        [8:0]  sample_re_low;
+  logic        [10:0] sample_sum_high;
+  logic        [8:0]  sample_sum_low;
+  logic        [10:0] difference_high;
+  logic        [8:0]  difference_low;
+  logic        [24:0] k1_high_next;
+  logic        [24:0] k1_low_next;
+  logic        [24:0] k2_high_next;
+  logic        [24:0] k2_low_next;
+  logic        [24:0] k3_high_next;
+  logic        [24:0] k3_low_next;
   logic signed [24:0] k1_high;
   logic signed [25:0] k1_low;
   logic signed [24:0] k2_high;
@@ -62,12 +68,27 @@ module fdc_complex_product (
   logic signed [24:0] k3_high;
   logic signed [24:0] k3_low;
 
-  assign sample_re_high  = sample_re[15:8];
-  assign sample_re_low   = {1'b0, sample_re[7:0]};
-  assign sample_sum_high = sample_sum[16:8];
-  assign sample_sum_low  = {1'b0, sample_sum[7:0]};
-  assign difference_high = sample_difference[16:8];
-  assign difference_low  = {1'b0, sample_difference[7:0]};
+  // Booth digits of the bits above bit 7 (with bit 7) and of bits 7 to 0,
+  // so that high * 256 + low is the product with the whole operand.
+  assign sample_re_high  = sample_re[15:7];
+  assign sample_re_low   = {sample_re[7:0], 1'b0};
+  assign sample_sum_high = {sample_sum[16], sample_sum[16:7]};
+  assign sample_sum_low  = {sample_sum[7:0], 1'b0};
+  assign difference_high = {sample_difference[16], sample_difference[16:7]};
+  assign difference_low  = {sample_difference[7:0], 1'b0};
+
+  fdc_booth_product #(.DIGITS(4), .BW(17), .PW(25)) u_k1_high (
+    .m(sample_re_high), .b(coef_sum), .p(k1_high_next));
+  fdc_booth_product #(.DIGITS(4), .BW(17), .PW(25)) u_k1_low (
+    .m(sample_re_low), .b(coef_sum), .p(k1_low_next));
+  fdc_booth_product #(.DIGITS(5), .BW(16), .PW(25)) u_k2_high (
+    .m(sample_sum_high), .b(coef_im), .p(k2_high_next));
+  fdc_booth_product #(.DIGITS(4), .BW(16), .PW(25)) u_k2_low (
+    .m(sample_sum_low), .b(coef_im), .p(k2_low_next));
+  fdc_booth_product #(.DIGITS(5), .BW(16), .PW(25)) u_k3_high (
+    .m(difference_high), .b(coef_re), .p(k3_high_next));
+  fdc_booth_product #(.DIGITS(4), .BW(16), .PW(25)) u_k3_low (
+    .m(difference_low), .b(coef_re), .p(k3_low_next));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -78,12 +99,12 @@ module fdc_complex_product (
       k3_high <= '0;
       k3_low  <= '0;
     end else begin
-      k1_high <= coef_sum * sample_re_high;
-      k1_low  <= coef_sum * sample_re_low;
-      k2_high <= coef_im * sample_sum_high;
-      k2_low  <= coef_im * sample_sum_low;
-      k3_high <= coef_re * difference_high;
-      k3_low  <= coef_re * difference_low;
+      k1_high <= k1_high_next;
+      k1_low  <= 26'($signed(k1_low_next));
+      k2_high <= k2_high_next;
+      k2_low  <= k2_low_next;
+      k3_high <= k3_high_next;
+      k3_low  <= k3_low_next;
     end
   end
 

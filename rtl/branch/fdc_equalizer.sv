@@ -220,10 +220,11 @@ module fdc_equalizer (
   // cycle.
   logic signed [11:0] e_re;
   logic signed [11:0] e_im;
-  logic signed [7:0]  u_re_high;
-  logic signed [7:0]  u_im_high;
-  logic signed [8:0]  u_re_low;
-  logic signed [8:0]  u_im_low;
+  logic        [8:0]  u_re_high;
+  logic        [8:0]  u_im_high;
+  logic        [8:0]  u_re_low;
+  logic        [8:0]  u_im_low;
+  logic        [7:0][19:0] lms_products;
   logic signed [19:0] lms_rr_high;
   logic signed [19:0] lms_ii_high;
   logic signed [19:0] lms_ir_high;
@@ -235,10 +236,30 @@ module fdc_equalizer (
 
   assign e_re      = error[23:12];
   assign e_im      = error[11:0];
-  assign u_re_high = update_sample[31:24];
-  assign u_im_high = update_sample[15:8];
-  assign u_re_low  = {1'b0, update_sample[23:16]};
-  assign u_im_low  = {1'b0, update_sample[7:0]};
+  // Booth digits of bits 15 to 7 and of bits 7 to 0 of each part of s, so
+  // that high * 256 + low = e * s.
+  assign u_re_high = update_sample[31:23];
+  assign u_im_high = update_sample[15:7];
+  assign u_re_low  = {update_sample[23:16], 1'b0};
+  assign u_im_low  = {update_sample[7:0], 1'b0};
+
+  // rr_high, ii_high, ir_high, ri_high, rr_low, ii_low, ir_low, ri_low
+  fdc_booth_product #(.DIGITS(4), .BW(12), .PW(20)) u_lms_rr_high (
+    .m(u_re_high), .b(e_re), .p(lms_products[0]));
+  fdc_booth_product #(.DIGITS(4), .BW(12), .PW(20)) u_lms_ii_high (
+    .m(u_im_high), .b(e_im), .p(lms_products[1]));
+  fdc_booth_product #(.DIGITS(4), .BW(12), .PW(20)) u_lms_ir_high (
+    .m(u_re_high), .b(e_im), .p(lms_products[2]));
+  fdc_booth_product #(.DIGITS(4), .BW(12), .PW(20)) u_lms_ri_high (
+    .m(u_im_high), .b(e_re), .p(lms_products[3]));
+  fdc_booth_product #(.DIGITS(4), .BW(12), .PW(20)) u_lms_rr_low (
+    .m(u_re_low), .b(e_re), .p(lms_products[4]));
+  fdc_booth_product #(.DIGITS(4), .BW(12), .PW(20)) u_lms_ii_low (
+    .m(u_im_low), .b(e_im), .p(lms_products[5]));
+  fdc_booth_product #(.DIGITS(4), .BW(12), .PW(20)) u_lms_ir_low (
+    .m(u_re_low), .b(e_im), .p(lms_products[6]));
+  fdc_booth_product #(.DIGITS(4), .BW(12), .PW(20)) u_lms_ri_low (
+    .m(u_im_low), .b(e_re), .p(lms_products[7]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -251,14 +272,14 @@ module fdc_equalizer (
       lms_ir_low  <= '0;
       lms_ri_low  <= '0;
     end else begin
-      lms_rr_high <= e_re * u_re_high;
-      lms_ii_high <= e_im * u_im_high;
-      lms_ir_high <= e_im * u_re_high;
-      lms_ri_high <= e_re * u_im_high;
-      lms_rr_low  <= e_re * u_re_low;
-      lms_ii_low  <= e_im * u_im_low;
-      lms_ir_low  <= e_im * u_re_low;
-      lms_ri_low  <= e_re * u_im_low;
+      lms_rr_high <= lms_products[0];
+      lms_ii_high <= lms_products[1];
+      lms_ir_high <= lms_products[2];
+      lms_ri_high <= lms_products[3];
+      lms_rr_low  <= 21'($signed(lms_products[4]));
+      lms_ii_low  <= 21'($signed(lms_products[5]));
+      lms_ir_low  <= 21'($signed(lms_products[6]));
+      lms_ri_low  <= 21'($signed(lms_products[7]));
     end
   end
 

@@ -115,10 +115,11 @@ module fdc_estimate #(
     logic signed [15:0] coef_im;
     logic signed [11:0] u_re;
     logic signed [11:0] u_im;
-    logic signed [5:0]  u_re_high;
-    logic signed [5:0]  u_im_high;
-    logic signed [6:0]  u_re_low;
-    logic signed [6:0]  u_im_low;
+    logic        [6:0]  u_re_high;
+    logic        [6:0]  u_im_high;
+    logic        [6:0]  u_re_low;
+    logic        [6:0]  u_im_low;
+    logic        [7:0][21:0] products;
     logic        [15:0] abs_re;
     logic        [15:0] abs_im;
     logic        [16:0] magnitude;
@@ -130,10 +131,30 @@ module fdc_estimate #(
     assign coef_im   = coef_q[copy][15:0];
     assign u_re      = sample[copy][23:12];
     assign u_im      = sample[copy][11:0];
-    assign u_re_high = u_re[11:6];
-    assign u_im_high = u_im[11:6];
-    assign u_re_low  = {1'b0, u_re[5:0]};
-    assign u_im_low  = {1'b0, u_im[5:0]};
+    // Booth digits of bits 11 to 5 and of bits 5 to 0 of u, so that
+    // high * 64 + low = w * u.
+    assign u_re_high = u_re[11:5];
+    assign u_im_high = u_im[11:5];
+    assign u_re_low  = {u_re[5:0], 1'b0};
+    assign u_im_low  = {u_im[5:0], 1'b0};
+
+    // rr_high, ii_high, ri_high, ir_high, rr_low, ii_low, ri_low, ir_low
+    fdc_booth_product #(.DIGITS(3), .BW(16), .PW(22)) u_rr_high (
+      .m(u_re_high), .b(coef_re), .p(products[0]));
+    fdc_booth_product #(.DIGITS(3), .BW(16), .PW(22)) u_ii_high (
+      .m(u_im_high), .b(coef_im), .p(products[1]));
+    fdc_booth_product #(.DIGITS(3), .BW(16), .PW(22)) u_ri_high (
+      .m(u_im_high), .b(coef_re), .p(products[2]));
+    fdc_booth_product #(.DIGITS(3), .BW(16), .PW(22)) u_ir_high (
+      .m(u_re_high), .b(coef_im), .p(products[3]));
+    fdc_booth_product #(.DIGITS(3), .BW(16), .PW(22)) u_rr_low (
+      .m(u_re_low), .b(coef_re), .p(products[4]));
+    fdc_booth_product #(.DIGITS(3), .BW(16), .PW(22)) u_ii_low (
+      .m(u_im_low), .b(coef_im), .p(products[5]));
+    fdc_booth_product #(.DIGITS(3), .BW(16), .PW(22)) u_ri_low (
+      .m(u_im_low), .b(coef_re), .p(products[6]));
+    fdc_booth_product #(.DIGITS(3), .BW(16), .PW(22)) u_ir_low (
+      .m(u_re_low), .b(coef_im), .p(products[7]));
 
     // |x| is formed as the ones' complement plus the sign bit.
     assign abs_re        = coef_re ^ {16{coef_re[15]}};
@@ -157,14 +178,14 @@ module fdc_estimate #(
         square_im[copy]       <= '0;
         gain_exponent[copy]   <= '0;
       end else begin
-        product_rr_high[copy] <= coef_re * u_re_high;
-        product_ii_high[copy] <= coef_im * u_im_high;
-        product_ri_high[copy] <= coef_re * u_im_high;
-        product_ir_high[copy] <= coef_im * u_re_high;
-        product_rr_low[copy]  <= coef_re * u_re_low;
-        product_ii_low[copy]  <= coef_im * u_im_low;
-        product_ri_low[copy]  <= coef_re * u_im_low;
-        product_ir_low[copy]  <= coef_im * u_re_low;
+        product_rr_high[copy] <= products[0];
+        product_ii_high[copy] <= products[1];
+        product_ri_high[copy] <= products[2];
+        product_ir_high[copy] <= products[3];
+        product_rr_low[copy]  <= 23'($signed(products[4]));
+        product_ii_low[copy]  <= 23'($signed(products[5]));
+        product_ri_low[copy]  <= 23'($signed(products[6]));
+        product_ir_low[copy]  <= 23'($signed(products[7]));
         square_re[copy]       <= u_re_squared[22:0];
         square_im[copy]       <= u_im_squared[22:0];
         gain_exponent[copy]   <= (magnitude_msb > {1'b0, gain_floor}) ? magnitude_msb : {1'b0, gain_floor};

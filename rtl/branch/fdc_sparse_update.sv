@@ -63,18 +63,19 @@ module fdc_sparse_update #(
     logic [23:0]        error;
     logic signed [11:0] error_re;
     logic signed [11:0] error_im;
-    logic signed [5:0]  error_re_high;
-    logic signed [5:0]  error_im_high;
-    logic signed [6:0]  error_re_low;
-    logic signed [6:0]  error_im_low;
+    logic        [6:0]  error_re_high;
+    logic        [6:0]  error_im_high;
+    logic        [6:0]  error_re_low;
+    logic        [6:0]  error_im_low;
+    logic        [7:0][25:0] products;
     logic signed [25:0] product_rr_high;
     logic signed [25:0] product_ii_high;
     logic signed [25:0] product_ri_high;
     logic signed [25:0] product_ir_high;
-    logic signed [26:0] product_rr_low;
-    logic signed [26:0] product_ii_low;
-    logic signed [26:0] product_ri_low;
-    logic signed [26:0] product_ir_low;
+    logic signed [25:0] product_rr_low;
+    logic signed [25:0] product_ii_low;
+    logic signed [25:0] product_ri_low;
+    logic signed [25:0] product_ir_low;
     logic        [31:0] coef;
     logic               coef_written;
     logic signed [34:0] sum_re;
@@ -139,7 +140,8 @@ module fdc_sparse_update #(
     // -------------------------------------------------------------------------
 
     // Each copy keeps its own error register to limit the load on e[n]. The
-    // products are split at bit 6 of the error.
+    // products are split at bit 6 of the error, into Booth digits of bits 11
+    // to 5 and of bits 5 to 0, so that high * 64 + low = error * step.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         error <= '0;
@@ -150,10 +152,28 @@ module fdc_sparse_update #(
 
     assign error_re      = error[23:12];
     assign error_im      = error[11:0];
-    assign error_re_high = error_re[11:6];
-    assign error_im_high = error_im[11:6];
-    assign error_re_low  = {1'b0, error_re[5:0]};
-    assign error_im_low  = {1'b0, error_im[5:0]};
+    assign error_re_high = error_re[11:5];
+    assign error_im_high = error_im[11:5];
+    assign error_re_low  = {error_re[5:0], 1'b0};
+    assign error_im_low  = {error_im[5:0], 1'b0};
+
+    // rr_high, ii_high, ri_high, ir_high, rr_low, ii_low, ri_low, ir_low
+    fdc_booth_product #(.DIGITS(3), .BW(20), .PW(26)) u_rr_high (
+      .m(error_re_high), .b(step_re_q), .p(products[0]));
+    fdc_booth_product #(.DIGITS(3), .BW(20), .PW(26)) u_ii_high (
+      .m(error_im_high), .b(step_im_q), .p(products[1]));
+    fdc_booth_product #(.DIGITS(3), .BW(20), .PW(26)) u_ri_high (
+      .m(error_re_high), .b(step_im_q), .p(products[2]));
+    fdc_booth_product #(.DIGITS(3), .BW(20), .PW(26)) u_ir_high (
+      .m(error_im_high), .b(step_re_q), .p(products[3]));
+    fdc_booth_product #(.DIGITS(3), .BW(20), .PW(26)) u_rr_low (
+      .m(error_re_low), .b(step_re_q), .p(products[4]));
+    fdc_booth_product #(.DIGITS(3), .BW(20), .PW(26)) u_ii_low (
+      .m(error_im_low), .b(step_im_q), .p(products[5]));
+    fdc_booth_product #(.DIGITS(3), .BW(20), .PW(26)) u_ri_low (
+      .m(error_re_low), .b(step_im_q), .p(products[6]));
+    fdc_booth_product #(.DIGITS(3), .BW(20), .PW(26)) u_ir_low (
+      .m(error_im_low), .b(step_re_q), .p(products[7]));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -166,14 +186,14 @@ module fdc_sparse_update #(
         product_ri_low  <= '0;
         product_ir_low  <= '0;
       end else begin
-        product_rr_high <= error_re_high * step_re_q;
-        product_ii_high <= error_im_high * step_im_q;
-        product_ri_high <= error_re_high * step_im_q;
-        product_ir_high <= error_im_high * step_re_q;
-        product_rr_low  <= error_re_low * step_re_q;
-        product_ii_low  <= error_im_low * step_im_q;
-        product_ri_low  <= error_re_low * step_im_q;
-        product_ir_low  <= error_im_low * step_re_q;
+        product_rr_high <= products[0];
+        product_ii_high <= products[1];
+        product_ri_high <= products[2];
+        product_ir_high <= products[3];
+        product_rr_low  <= products[4];
+        product_ii_low  <= products[5];
+        product_ri_low  <= products[6];
+        product_ir_low  <= products[7];
       end
     end
 
