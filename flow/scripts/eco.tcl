@@ -3,9 +3,15 @@
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/scripts/load.tcl
+source $::env(FLOW_DIR)/scripts/modes.tcl
 
+# A level with a shift SDC is repaired in modes func and shift together, so
+# that hold repair sees the shift paths too. Such a level estimates the new
+# nets with the platform's RC, as its tree and global-route stages do; the
+# other nets keep their extracted parasitics.
 set ::clock_tree_built 1
-load_stage final {slow fast}
+load_stage_scenes final {slow fast}
+set loaded_corners {slow fast}
 
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
@@ -17,11 +23,11 @@ set report $level_dir/eco
 
 proc eco_figures {label} {
     set figures {}
-    foreach corner {slow fast} {
-        set scene [sta::find_scene $corner]
-        lappend figures [list ${label}_setup_wns_${corner}_ns \
+    foreach name [stage_scenes] {
+        set scene [sta::find_scene $name]
+        lappend figures [list ${label}_setup_wns_${name}_ns \
             [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]]
-        lappend figures [list ${label}_hold_wns_${corner}_ns \
+        lappend figures [list ${label}_hold_wns_${name}_ns \
             [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]]
     }
     lappend figures [list ${label}_setup_tns_ns \
@@ -50,6 +56,16 @@ proc net_pins {block} {
     return $pins
 }
 
+# Each scene reads the extraction of its corner: slow and shift_slow the
+# slow one, fast and shift_fast the fast one.
+proc read_stage_spefs {stage} {
+    global level_dir
+    foreach scene [stage_scenes] {
+        set corner [string map {shift_ ""} $scene]
+        read_spef -corner $scene $level_dir/${stage}_$corner.spef
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Extracted parasitics of the final stage
 # ----------------------------------------------------------------------------
@@ -72,13 +88,11 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -start_incremental
 estimate_parasitics -placement
-foreach corner $loaded_corners {
-    read_spef -corner $corner $level_dir/final_$corner.spef
-}
-read_sdc $::env(SDC)
+read_stage_spefs final
+read_constraints
 set before [eco_figures before]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.drv_before.rpt
-unset_case_analysis [get_ports $repair_free_ports]
+free_ports $repair_free_ports
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -205,16 +219,18 @@ write_verilog $level_dir/eco.v
 
 extract_parasitics -ext_model_file $rcx_rules
 write_corner_spefs $level_dir/eco
-foreach corner $loaded_corners {
-    read_spef -corner $corner $level_dir/eco_$corner.spef
-}
-read_sdc $::env(SDC)
+read_stage_spefs eco
+read_constraints
 set after [eco_figures after]
 
 report_checks -scenes slow -path_delay max -group_path_count 10 \
     -fields {fanout capacitance slew input_pin} -digits 3 > $report.setup.rpt
 report_checks -scenes fast -path_delay min -group_path_count 5 -digits 3 > $report.hold.rpt
 report_checks -scenes slow -path_delay min -group_path_count 5 -digits 3 >> $report.hold.rpt
+if {"shift_fast" in [stage_scenes]} {
+    report_checks -scenes shift_fast -path_delay min -group_path_count 5 -digits 3 \
+        >> $report.hold.rpt
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.drv.rpt
 
 set markers 0
@@ -225,13 +241,13 @@ if {[file exists $level_dir/eco.drc.rpt]} {
 }
 
 set handle [open $report.metrics.txt w]
-puts $handle [format "%-28s %12s" figure value]
+puts $handle [format "%-34s %12s" figure value]
 foreach figure [concat $before $after] {
-    puts $handle [format "%-28s %12s" {*}$figure]
+    puts $handle [format "%-34s %12s" {*}$figure]
 }
-puts $handle [format "%-28s %12d" cells_added $new_cells]
-puts $handle [format "%-28s %12d" nets_rerouted $rerouted]
-puts $handle [format "%-28s %12d" drc_markers $markers]
-puts $handle [format "%-28s %12s" antenna_violations $antenna_nets]
-puts $handle [format "%-28s %12d" run_time_s [expr {[clock seconds] - $stage_start}]]
+puts $handle [format "%-34s %12d" cells_added $new_cells]
+puts $handle [format "%-34s %12d" nets_rerouted $rerouted]
+puts $handle [format "%-34s %12d" drc_markers $markers]
+puts $handle [format "%-34s %12s" antenna_violations $antenna_nets]
+puts $handle [format "%-34s %12d" run_time_s [expr {[clock seconds] - $stage_start}]]
 close $handle
