@@ -43,8 +43,12 @@ $(EARLY_TARGETS): early-%:
 signoff-fdc_branch: gds-fdc_branch
 signoff-gridley_fdc: gds-gridley_fdc
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, as
+# the release run does.
+SIGNOFF_FLAGS ?=
+
 $(SIGNOFF_TARGETS): signoff-%:
-	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_VARS_$*) --out $(SIGNOFF_OUT)/$*
+	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_VARS_$*) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$*
 
 # The sign-off command, then the project's own scripts on the final layout.
 # Every step runs, and the target fails if any of them failed.
