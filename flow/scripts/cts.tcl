@@ -104,6 +104,96 @@ clock_tree_synthesis \
     -repair_clock_nets \
     {*}$net_option
 
+# The tree builder balances the SRAM clocks against the registers with
+# chains of delay buffers (run r04: eleven, 1.1 ns, ahead of the history
+# SRAMs). The SRAM read paths bind, while the paths into the SRAMs had 4 ns
+# of setup to spare and gain hold from an early SRAM clock, so a delay
+# buffer that drives nothing but the way to SRAM clock pins is taken out
+# (sram_clock_early). Each is bypassed by joining its output net's pins to
+# its input net. The SRAM clock pins are buffered after that, since the
+# bypass lengthens their nets.
+proc sram_delay_buffers {} {
+    set found {}
+    foreach pin [sram_hold_pins] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects \
+            [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]
+        while {$inst ne "NULL"} {
+            set input [$inst findITerm A]
+            set output [$inst findITerm X]
+            if {$input eq "NULL" || $output eq "NULL"} {
+                break
+            }
+            set loads 0
+            foreach iterm [[$output getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {[string match delaybuf_* [$inst getName]] && $loads == 1} {
+                lappend found $inst
+            }
+            set inst NULL
+            foreach iterm [[$input getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set inst [$iterm getInst]
+                }
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+if {[info exists sram_clock_early] && $sram_clock_early} {
+    set bypassed 0
+    foreach inst [sram_delay_buffers] {
+        set upstream [[$inst findITerm A] getNet]
+        set downstream [[$inst findITerm X] getNet]
+        [$inst findITerm A] disconnect
+        [$inst findITerm X] disconnect
+        foreach iterm [$downstream getITerms] {
+            $iterm disconnect
+            $iterm connect $upstream
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $downstream
+        incr bypassed
+    }
+    puts "SRAM clocks: $bypassed delay buffers taken out"
+}
+
+# The macro tree can drive SRAMs that lie far apart from one buffer midway
+# between them: in run r04 one buf_16 drove both history SRAMs over 0.34 pF
+# of wire, and their clock pins saw 0.63 ns of slew against 0.60 ns. An SRAM
+# clock pin farther than sram_clock_reach from its driver gets a buffer of
+# its own halfway along, which halves each wire. A buffer at the pin made
+# the SRAM clock 0.39 ns later, and the SRAM read paths bind.
+if {[info exists sram_clock_reach]} {
+    foreach pin [sram_hold_pins] {
+        set net    [get_nets -of_objects $pin]
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {![llength $driver]} {
+            puts "SRAM clock pin [get_full_name $pin]: driven by a port, left as it is"
+            continue
+        }
+        set iterm  [sta::sta_to_db_pin $pin]
+        lassign [$iterm getAvgXY] found px py
+        if {!$found} {
+            error "no shape for SRAM clock pin [get_full_name $pin]"
+        }
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] dx dy
+        set reach [expr {(abs($px - $dx) + abs($py - $dy)) / double($dbu)}]
+        if {$reach <= $sram_clock_reach} {
+            continue
+        }
+        set name [string map {. _ [ _ ] _ / _} [get_full_name $pin]]
+        insert_buffer -buffer_cell $sram_clock_buffer -load_pins $pin \
+            -location [list [expr {($px + $dx) / 2.0 / $dbu}] [expr {($py + $dy) / 2.0 / $dbu}]] \
+            -buffer_name clkbuf_$name -net_name clknet_$name
+        puts [format "SRAM clock pin %s: %.0f um from its driver, buffered halfway" \
+            [get_full_name $pin] $reach]
+    }
+}
+
 # Delay buffers that balance the top's registers against the partitions'
 # insertion delay can land over a partition, so they may move further.
 set_placement_padding -global -left $place_pad_left -right $place_pad_right
