@@ -4,8 +4,8 @@ Run list
 
 Every run below is in mode func at the slow corner (1.08 V, 125 C) with the
 5% derate and 3% setup uncertainty of the SDC. Hold is at the fast corner,
-with ideal clocks before a tree exists. Runs r01, r02 and t12 are
-routed, with their slack from the sign-off command on extracted parasitics
+with ideal clocks before a tree exists. Runs r01, r02, t12 and r04
+are routed, with their slack from the sign-off command on extracted parasitics
 (r02 and t12 at maximum RC), and no router or antenna violation. The DRC
 column gives the violations of the sign-off command's DRC decks on the GDS
 (run r02's second sign-off run for r02 and t12), and n/a where no GDS was
@@ -49,7 +49,7 @@ t15     gridley_fdc  global route       -0.741     -10.1      -0.025     n/a    
 t13     gridley_fdc  detailed placement +0.467     0.0        -0.193     n/a    n/a       8.65         t13_basis_product.rst
 t14     gridley_fdc  global route       -0.811     n/a        -0.199     n/a    120       8.69         t14_top_clocks.rst
 p16     fdc_branch   detailed placement -0.914     -43.2      -0.403     n/a    n/a       1.29         p16_sparse_products.rst
-r04     fdc_branch   GDS (routed)       -0.908     -7.0       +0.040     n/a    none      1.35         p18_booth_products.rst
+r04     fdc_branch   GDS (routed)       -0.908     -7.0       +0.039     0      none      1.35         r04_signoff.rst
 p17     fdc_branch   detailed placement -0.838     -18.6      -0.328     n/a    n/a       1.24         p18_booth_products.rst
 p18     fdc_branch   detailed placement -0.429     -10.4      -0.319     n/a    n/a       1.18         p18_booth_products.rst
 ======= ============ ================== ========== ========== ========== ====== ========= ============ ========================
