@@ -4,6 +4,7 @@
     "rtl/common/fdc_clock_gate.sv",
     "rtl/common/fdc_sram_hist.sv",
     "rtl/common/fdc_sram_bank.sv",
+    "rtl/common/fdc_booth_product.sv",
     "rtl/branch/fdc_symbol_control.sv",
     "rtl/branch/fdc_history.sv",
     "rtl/branch/fdc_estimate.sv",

@@ -4,6 +4,7 @@
     "rtl/common/fdc_clock_gate.sv",
     "rtl/common/fdc_sram_hist.sv",
     "rtl/common/fdc_sram_bank.sv",
+    "rtl/common/fdc_booth_product.sv",
     "rtl/common/fdc_sync.sv",
     "rtl/common/fdc_reset_sync.sv",
     "rtl/common/fdc_reset_gate.sv",
