@@ -5,8 +5,8 @@ gridley-fdc integration notes
 1 Block
 =======
 
-``gridley_fdc`` is one hard block for the modem's baseband die, 2350.08 by
-4213.44 um. It takes the transmit observations and receive samples of four
+``gridley_fdc`` is one hard block for the modem's baseband die, 2271.36 by
+4032.00 um. It takes the transmit observations and receive samples of four
 branches on its west edge, gives the cancelled samples on its east edge, and
 is controlled through a 32-bit request/acknowledge register port on its
 south edge. Clocks, resets and scan enter on the north edge. Inside, four
