@@ -53,6 +53,7 @@ r04     fdc_branch   GDS (routed)       -0.908     -7.0       +0.039     0      
 p17     fdc_branch   detailed placement -0.838     -18.6      -0.328     n/a    n/a       1.24         p18_booth_products.rst
 p18     fdc_branch   detailed placement -0.429     -10.4      -0.319     n/a    n/a       1.18         p18_booth_products.rst
 p20     fdc_branch   detailed placement -1.267     -82.5      -0.334     n/a    n/a       1.16         p20_distinct_registers.rst
+p21     fdc_branch   detailed placement -0.775     -28.4      -0.337     n/a    n/a       1.17         p21_coef_write.rst
 ======= ============ ================== ========== ========== ========== ====== ========= ============ ========================
 
 Runs p01 to p04 and t01 to t02 came before the ABC sizing fix of record p03,

@@ -199,6 +199,29 @@ module fdc_compare_tb;
     live_index_q <= u_frozen.live_index;
   end
 
+  // The same events for the equalizer taps h_0 to h_3 (live words 8 to 11),
+  // and swap copies of h in the cycle before an h update would be written.
+  longint     h_updates      = 0;
+  longint     h_bypass_hits  = 0;
+  longint     h_write_losses = 0;
+  longint     h_swap_reads   = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (|u_frozen.coef_h_write)
+        h_updates++;
+      if (live_write_q && live_index_q >= 4'd8 && live_index_q < 4'd12
+          && u_frozen.coef_h_write[live_index_q[1:0]])
+        h_bypass_hits++;
+      if (u_frozen.live_write && u_frozen.live_index >= 4'd8 && u_frozen.live_index < 4'd12
+          && u_frozen.coef_h_write[u_frozen.live_index[1:0]])
+        h_write_losses++;
+      if (u_frozen.load_coef_h && (u_frozen.u_symbol.update_h_pipe[13] || u_frozen.u_symbol.update_h_pipe[14]
+                                   || u_frozen.u_symbol.update_h_pipe[15] || u_frozen.u_symbol.update_h_pipe[16]))
+        h_swap_reads++;
+    end
+  end
+
   // ==========================================================================
   // Stimulus
   // ==========================================================================
@@ -399,6 +422,21 @@ module fdc_compare_tb;
   wire [18:0] flag = {flag_tail, u_frozen.u_symbol.update_w_pipe};
   wire [16:0] stage_now = u_frozen.stage;
 
+  // Update flags of the equalizer by symbol cycle, extended to cycle 18.
+  logic       flag_h_tail = 1'b0;
+  wire [18:0] flag_h = {flag_h_tail, u_frozen.u_symbol.update_h_pipe};
+  longint     nonzero_h_update [4];
+  pending_t   pending_h [$];
+
+  // Write cycle of h_k: h_0 17, h_1 14, h_2 15, h_3 16.
+  function automatic int h_write_cycle(int tap);
+    return (tap == 0) ? 17 : 13 + tap;
+  endfunction
+
+  function automatic string h_write_case(int tap, int offset);
+    return $sformatf("write h%0d lands %0d", tap, offset);
+  endfunction
+
   logic [2:0] frozen_step_nonzero;
 
   assign frozen_step_nonzero[0] = |{u_frozen.u_sparse_update.g_copy[0].increment_re_q,
@@ -475,6 +513,13 @@ module fdc_compare_tb;
     required.push_back("swap S=n+3");
     required.push_back("swap S=n+4");
     required.push_back("write in first cycle after reset");
+    for (int tap = 0; tap < 4; tap++) begin
+      for (int offset = h_write_cycle(tap) - 3; offset <= h_write_cycle(tap) + 1; offset++)
+        required.push_back(h_write_case(tap, offset));
+      required.push_back($sformatf("gated write h%0d at %0d", tap, h_write_cycle(tap) - 1));
+      required.push_back($sformatf("reset h%0d at %0d", tap, h_write_cycle(tap) - 1));
+    end
+    required.push_back("swap of h at 16");
     required.push_back("restart reload");
     foreach (round_kind[kind])
       for (int path = 0; path < 2; path++)
@@ -502,6 +547,34 @@ module fdc_compare_tb;
       if (edges_since_reset == 1)
         hit("write in first cycle after reset");
     end
+
+    // equalizer taps, counted in the same way
+    for (int index = 0; index < 4; index++)
+      if (u_frozen.coef_h_write[index]
+          && |{u_frozen.u_equalizer.step_re, u_frozen.u_equalizer.step_im})
+        nonzero_h_update[index] = edge_count;
+
+    if (u_frozen.live_write && u_frozen.live_index >= 4'd8 && u_frozen.live_index < 4'd12) begin
+      tap = int'(u_frozen.live_index) - 8;
+      for (int offset = h_write_cycle(tap) - 3; offset <= h_write_cycle(tap) + 1; offset++)
+        if (flag_h[offset])
+          pending_h.push_back('{tap, offset, edge_count + h_write_cycle(tap) - offset});
+      if (stage_now[h_write_cycle(tap) - 1] && !flag_h[h_write_cycle(tap) - 1])
+        hit($sformatf("gated write h%0d at %0d", tap, h_write_cycle(tap) - 1));
+    end
+
+    kept = 0;
+    foreach (pending_h[index]) begin
+      if (pending_h[index].due > edge_count)
+        pending_h[kept++] = pending_h[index];
+      else if (nonzero_h_update[pending_h[index].tap] == pending_h[index].due)
+        hit(h_write_case(pending_h[index].tap, pending_h[index].offset));
+    end
+    while (pending_h.size() > kept)
+      void'(pending_h.pop_back());
+
+    if (u_frozen.load_coef_h && flag_h[16])
+      hit("swap of h at 16");
 
     // a write case counts once its tap's update has been written with a
     // nonzero step
@@ -536,6 +609,9 @@ module fdc_compare_tb;
   endtask
 
   task automatic classify_reset();
+    for (int tap = 0; tap < 4; tap++)
+      if (flag_h[h_write_cycle(tap) - 1])
+        hit($sformatf("reset h%0d at %0d", tap, h_write_cycle(tap) - 1));
     for (int slot = 0; slot < 3; slot++)
       for (int offset = 12; offset <= 14; offset++)
         if (flag[offset + slot])
@@ -546,12 +622,14 @@ module fdc_compare_tb;
     if (!rst_n) begin
       edges_since_reset = 0;
       flag_tail         <= '0;
+      flag_h_tail       <= 1'b0;
     end
     else begin
       if (directed)
         classify();
       edges_since_reset++;
       flag_tail <= {flag_tail[17], u_frozen.u_symbol.update_w_pipe[16]};
+      flag_h_tail <= u_frozen.u_symbol.update_h_pipe[17];
     end
     freeze_seen <= u_frozen.freeze_q;
     edge_count++;
@@ -711,6 +789,28 @@ module fdc_compare_tb;
       give_up($sformatf("no adapting symbol in cycle %0d", k));
   endtask
 
+  task automatic wait_flag_h(int k);
+    int waited;
+    waited = 0;
+    do begin
+      tick();
+      waited++;
+    end while (!flag_h[k] && waited < 20000);
+    if (waited >= 20000)
+      give_up($sformatf("no symbol adapting h in cycle %0d", k));
+  endtask
+
+  task automatic wait_symbol_h(int k);
+    int waited;
+    waited = 0;
+    do begin
+      tick();
+      waited++;
+    end while (!(stage_now[k] && !flag_h[k]) && waited < 20000);
+    if (waited >= 20000)
+      give_up($sformatf("no symbol without h update in cycle %0d", k));
+  endtask
+
   task automatic wait_symbol(int k);
     int waited;
     waited = 0;
@@ -752,6 +852,25 @@ module fdc_compare_tb;
         register_write(9'(9'h10 + tap), {data[31:16] & 16'h9fff, data[15:0] & 16'h9fff});
         ticks(3);
       end
+
+    // -------------------------------- equalizer taps, each landing cycle
+    for (int tap = 0; tap < 4; tap++)
+      for (int offset = h_write_cycle(tap) - 3; offset <= h_write_cycle(tap) + 1; offset++) begin
+        wait_flag_h(offset - 1);
+        data = $urandom;
+        register_write(9'(9'h18 + tap), {data[31:16] & 16'h9fff, data[15:0] & 16'h9fff});
+        ticks(3);
+      end
+
+    // -------------------------------- equalizer write in the read cycle, no update
+    ctl_adapt = 2'b01;
+    ticks(24);
+    for (int tap = 0; tap < 4; tap++) begin
+      wait_symbol_h(h_write_cycle(tap) - 2);
+      register_write(9'(9'h18 + tap), $urandom);
+    end
+    ctl_adapt = 2'b11;
+    ticks(24);
 
     // -------------------------------- write in the bypass cycle, no update
     ctl_adapt = 2'b10;
@@ -889,6 +1008,8 @@ module fdc_compare_tb;
     $display("COMPARE cycles %0d ntaps %0d seed %0d", cycle, NTAPS, seed);
     $display("COMPARE events updates %0d bypass %0d lost %0d outputs %0d swaps %0d",
              update_cycles, bypass_hits, write_losses, valid_outputs, swaps);
+    $display("COMPARE hevents updates %0d bypass %0d lost %0d swapread %0d",
+             h_updates, h_bypass_hits, h_write_losses, h_swap_reads);
     $display("COMPARE PASS");
     $finish;
   end
