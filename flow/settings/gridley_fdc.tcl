@@ -244,6 +244,13 @@ set wire_rc {
 # net is routed again, so the margins are kept small.
 set eco_slew_margin        20
 set eco_cap_margin         20
-set eco_hold_margin        0.03
+# The flow times the port budgets of mode shift from the reference
+# registers' arrivals as numbers (modes.tcl), which differed from the
+# sign-off command's by up to 0.06 ns on single ports: run t17's ECO at a
+# hold margin of 0.03 ns left the flow's shift hold at -0.044 ns on one
+# output, and sign-off found -0.014 ns on one input the flow had met. At
+# 0.12 ns (run t18) the ECO added 161 hold buffers and sign-off met hold in
+# both modes.
+set eco_hold_margin        0.12
 set eco_setup_margin       0.0
 set eco_setup_passes       10
