@@ -104,69 +104,15 @@ clock_tree_synthesis \
     -repair_clock_nets \
     {*}$net_option
 
-# The tree builder balances the SRAM clocks against the registers with
-# chains of delay buffers (run r04: eleven, 1.1 ns, ahead of the history
-# SRAMs). The SRAM read paths bind, while the paths into the SRAMs had 4 ns
-# of setup to spare and gain hold from an early SRAM clock, so a delay
-# buffer that drives nothing but the way to SRAM clock pins is taken out
-# (sram_clock_early). Each is bypassed by joining its output net's pins to
-# its input net. The SRAM clock pins are buffered after that, since the
-# bypass lengthens their nets.
-proc sram_delay_buffers {} {
-    set found {}
-    foreach pin [sram_hold_pins] {
-        set inst [sta::sta_to_db_inst [get_cells -of_objects \
-            [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]
-        while {$inst ne "NULL"} {
-            set input [$inst findITerm A]
-            set output [$inst findITerm X]
-            if {$input eq "NULL" || $output eq "NULL"} {
-                break
-            }
-            set loads 0
-            foreach iterm [[$output getNet] getITerms] {
-                if {[$iterm isInputSignal]} {
-                    incr loads
-                }
-            }
-            if {[string match delaybuf_* [$inst getName]] && $loads == 1} {
-                lappend found $inst
-            }
-            set inst NULL
-            foreach iterm [[$input getNet] getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set inst [$iterm getInst]
-                }
-            }
-        }
-    }
-    return [lsort -unique $found]
-}
-
-if {[info exists sram_clock_early] && $sram_clock_early} {
-    set bypassed 0
-    foreach inst [sram_delay_buffers] {
-        set upstream [[$inst findITerm A] getNet]
-        set downstream [[$inst findITerm X] getNet]
-        [$inst findITerm A] disconnect
-        [$inst findITerm X] disconnect
-        foreach iterm [$downstream getITerms] {
-            $iterm disconnect
-            $iterm connect $upstream
-        }
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $downstream
-        incr bypassed
-    }
-    puts "SRAM clocks: $bypassed delay buffers taken out"
-}
-
 # The macro tree can drive SRAMs that lie far apart from one buffer midway
 # between them: in run r04 one buf_16 drove both history SRAMs over 0.34 pF
 # of wire, and their clock pins saw 0.63 ns of slew against 0.60 ns. An SRAM
 # clock pin farther than sram_clock_reach from its driver gets a buffer of
 # its own halfway along, which halves each wire. A buffer at the pin made
-# the SRAM clock 0.39 ns later, and the SRAM read paths bind.
+# the SRAM clock 0.39 ns later, and the SRAM read paths bind. The delay
+# buffers ahead of the SRAMs are taken out later, once the clocks are
+# propagated, and only from the root end of each chain, so that an SRAM's
+# own net is not lengthened.
 if {[info exists sram_clock_reach]} {
     foreach pin [sram_hold_pins] {
         set net    [get_nets -of_objects $pin]
@@ -227,6 +173,118 @@ if {[dict size $east_trunks]} {
     detailed_placement -max_displacement $legalize_displacement
 }
 
+# The tree builder balances the SRAM clocks against the registers with
+# chains of delay buffers (run r04: eleven, 1.1 ns, ahead of the history
+# SRAMs). The SRAM read paths bind, while the paths into the SRAMs had 4 ns
+# of setup to spare and gain hold from an early SRAM clock, so delay
+# buffers that drive nothing but the way to SRAM clock pins are taken out,
+# from the root end of each chain, while every SRAM they serve stays within
+# sram_clock_skew_budget of the latest register clock (the skew limit of
+# the carrier domain counts the SRAM clock pins). Taking them all out
+# (release run r05) clocked the SRAMs 1.06 ns before the latest register.
+# Each is bypassed by joining its output net's pins to its input net.
+proc sram_delay_chains {} {
+    set chains [dict create]
+    foreach pin [sram_hold_pins] {
+        set found {}
+        set inst [sta::sta_to_db_inst [get_cells -of_objects \
+            [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]
+        while {$inst ne "NULL"} {
+            set input [$inst findITerm A]
+            set output [$inst findITerm X]
+            if {$input eq "NULL" || $output eq "NULL"} {
+                break
+            }
+            set loads 0
+            foreach iterm [[$output getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {[string match delaybuf_* [$inst getName]] && $loads == 1} {
+                set found [linsert $found 0 [$inst getName]]
+            }
+            set inst NULL
+            foreach iterm [[$input getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set inst [$iterm getInst]
+                }
+            }
+        }
+        dict set chains [get_full_name $pin] $found
+    }
+    return $chains
+}
+
+proc pin_arrival {name} {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    if {$arrival eq "" || ![string is double $arrival]} {
+        error "no clock arrival at $name"
+    }
+    return $arrival
+}
+
+proc bypass_delay_buffer {block name} {
+    set inst [$block findInst $name]
+    set upstream [[$inst findITerm A] getNet]
+    set downstream [[$inst findITerm X] getNet]
+    [$inst findITerm A] disconnect
+    [$inst findITerm X] disconnect
+    foreach iterm [$downstream getITerms] {
+        $iterm disconnect
+        $iterm connect $upstream
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $downstream
+}
+
+proc sram_clocks_early {block budget} {
+    set sram_pins {}
+    foreach pin [sram_hold_pins] {
+        lappend sram_pins [get_full_name $pin]
+    }
+    set latest 0.0
+    foreach pin [all_registers -clock_pins] {
+        if {[get_full_name $pin] ni $sram_pins} {
+            set latest [expr {max($latest, [pin_arrival [get_full_name $pin]])}]
+        }
+    }
+    set target [expr {$latest - $budget}]
+    set chains [sram_delay_chains]
+    set bypassed 0
+    set removed 1
+    while {$removed} {
+        set removed 0
+        dict for {sram chain} $chains {
+            set chain [lmap name $chain {expr {[$block findInst $name] ne "NULL" ? $name : [continue]}}]
+            if {![llength $chain]} {
+                continue
+            }
+            set name [lindex $chain 0]
+            set delay [expr {[pin_arrival $name/X] - [pin_arrival $name/A]}]
+            set excess 1e9
+            dict for {other members} $chains {
+                if {$name in $members} {
+                    set excess [expr {min($excess, [pin_arrival $other] - $target)}]
+                }
+            }
+            if {$delay > $excess} {
+                continue
+            }
+            bypass_delay_buffer $block $name
+            estimate_parasitics -placement
+            incr bypassed
+            set removed 1
+        }
+    }
+    set earliest 1e9
+    foreach pin $sram_pins {
+        set earliest [expr {min($earliest, [pin_arrival $pin])}]
+    }
+    puts [format "SRAM clocks: %d delay buffers taken out, latest register %.3f ns, earliest SRAM %.3f ns" \
+        $bypassed $latest $earliest]
+}
+
 # ----------------------------------------------------------------------------
 # Constraints with the built tree
 # ----------------------------------------------------------------------------
@@ -237,6 +295,12 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+if {[info exists sram_clock_skew_budget]} {
+    sram_clocks_early $block $sram_clock_skew_budget
+    detailed_placement -max_displacement $legalize_displacement
+    estimate_parasitics -placement
+}
 
 # Register trees of the top, balanced to the partitions
 if {[info exists balanced_trees] && [llength $balanced_trees]} {

@@ -140,13 +140,13 @@ set hold_buffer_percent    30
 # buffer of its own (run r04: 0.63 ns of slew at 897 um, against 0.60 ns).
 set sram_clock_reach       150.0
 set sram_clock_buffer      sg13g2_buf_8
-# The delay buffers that the tree builder puts ahead of the SRAM clocks
-# alone are taken out, so that the SRAMs are clocked early: their read paths
-# bind (p18's placement after the tree with a buffer at each far SRAM pin:
-# -0.653 ns from a history SRAM clocked 0.39 ns after the registers), their
-# inputs had 4.7 ns to spare. Without the delay buffers, hold after the tree
-# went from -0.709 to -0.052 ns before repair.
-set sram_clock_early       1
+# Delay buffers ahead of the SRAM clocks alone are taken out while each
+# SRAM stays within this much (ns) of the latest register clock. Their
+# read paths bind (p18's placement after the tree: -0.653 ns from a history
+# SRAM clocked 0.39 ns after the registers), their inputs had 4.7 ns to
+# spare, and the skew limit of 0.7 ns counts the SRAM clock pins (release
+# run r05, with every such buffer taken out: 1.061 ns).
+set sram_clock_skew_budget 0.5
 
 # ----------------------------------------------------------------------------
 # Global route
