@@ -51,7 +51,9 @@ $(SIGNOFF_TARGETS): signoff-%:
 	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_VARS_$*) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$*
 
 # The sign-off command, then the project's own scripts on the final layout.
-# Every step runs, and the target fails if any of them failed.
+# Every step runs, each with -k so that a failing level does not stop the
+# other level's check (release run r05 stopped the top's clock-tree check
+# and flat timing that way), and the target fails if any of them failed.
 SIGNOFF_STEPS := signoff-fdc_branch signoff-gridley_fdc \
                  scan-shift-fdc_branch scan-shift-gridley_fdc \
                  clock-tree-check flat-timing ir-sum antenna-check \
@@ -60,7 +62,7 @@ SIGNOFF_STEPS := signoff-fdc_branch signoff-gridley_fdc \
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  $(MAKE) --no-print-directory -k $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed steps:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
