@@ -131,6 +131,8 @@ ir-sum:
 # higher metal joins, which passes the nets across the partition edge. This
 # copy counts a diode only on the layers that already join it. A ratio up to
 # ANTENNA_LIMIT, against the rule's 200, may stand.
+# The deck opens a relative report path from the GDS's folder, so both
+# paths are given whole (release run r05 lost its report that way).
 ANTENNA_LIMIT   := 220
 ANTENNA_THREADS ?= 2
 ANTENNA_DECK    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
@@ -149,8 +151,8 @@ antenna-check:
 	  grep -qF "$$edit" $(ANTENNA_DIR)/antenna_strict.drc \
 	    || { echo "FAIL: the kit's antenna deck no longer takes the edit: $$edit"; exit 1; }; \
 	done
-	@klayout -b -r $(ANTENNA_DIR)/antenna_strict.drc -rd input=$(ANTENNA_GDS) -rd topcell=gridley_fdc \
-	    -rd report=$(ANTENNA_DIR)/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) \
+	@klayout -b -r $(ANTENNA_DIR)/antenna_strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=gridley_fdc \
+	    -rd report=$(abspath $(ANTENNA_DIR)/antenna.lyrdb) -rd threads=$(ANTENNA_THREADS) \
 	    > $(ANTENNA_DIR)/antenna.log 2>&1 \
 	  || { tail -n 20 $(ANTENNA_DIR)/antenna.log; echo "FAIL: the antenna deck stopped"; exit 1; }
 	@python3 scripts/antenna_ratio.py --limit $(ANTENNA_LIMIT) $(ANTENNA_DIR)/antenna.lyrdb \
