@@ -16,8 +16,10 @@ ports, registers and the outcome of every access are specified in the
 interface specification, and the function and timing in the block plan.
 
 Every figure below names the run that produced it. Routed figures come from
-the partition run r02 and the top run t12 (run list), and bench figures from
-the testbench runs named by their plusargs. Section 11 lists what is
+the release run, partition r05 and top t17 (run list), except the port
+slacks of Section 2.2 and the comparison of the views with flat timing
+(record v01), which come from runs r02 and t12 and were not measured again.
+Bench figures come from the testbench runs named by their plusargs. Section 11 lists what is
 measured and what is estimated.
 
 2 Pins
@@ -26,26 +28,27 @@ measured and what is estimated.
 2.1 Pins by edge
 ----------------
 
-The signal pins lie on the die edges as below (final layout of t12).
+The signal pins lie on the die edges as below (LEF view of the release
+run's top t17).
 Positions are the range of pin centres along the edge, measured from the
 south-west corner.
 
 ======= ========== ================================================== ======================
 Edge    Layer      Pins                                               Position (um)
 ======= ========== ================================================== ======================
-north   Metal2     clk_c0, clk_c1, clk_cfg, scan_clk                  x 272.2 to 279.8
-north   Metal2     rst_c0_n, rst_c1_n, rst_cfg_n                      x 286.6 to 289.4
-north   Metal2     test_mode, scan_en, scan_in[8:0], scan_out[8:0]    x 277.0 to 300.0
-south   Metal2     reg_req, reg_we, reg_addr[11:0], reg_wdata[31:0]   x 226.1 to 300.0
-south   Metal2     reg_ack, reg_rdata[31:0]                           x 225.1 to 288.5
-west    Metal3     tx0_*, rx0_* (branch 0)                            y 3165.5 to 3206.7
-west    Metal3     tx1_*, rx1_* (branch 1)                            y 2117.2 to 2158.4
-west    Metal3     tx2_*, rx2_* (branch 2)                            y 2055.9 to 2097.1
-west    Metal3     tx3_*, rx3_* (branch 3)                            y 1007.6 to 1048.7
-east    Metal3     out0_data, out0_valid                              y 3668.7 to 3688.9
-east    Metal3     out1_data, out1_valid                              y 2620.8 to 2641.0
-east    Metal3     out2_data, out2_valid                              y 1572.5 to 1592.6
-east    Metal3     out3_data, out3_valid                              y 524.6 to 544.7
+north   Metal2     clk_c0, clk_c1, clk_cfg, scan_clk                  x 256.8 to 264.5
+north   Metal2     rst_c0_n, rst_c1_n, rst_cfg_n                      x 271.2 to 274.1
+north   Metal2     test_mode, scan_en, scan_in[8:0], scan_out[8:0]    x 261.6 to 284.6
+south   Metal2     reg_req, reg_we, reg_addr[11:0], reg_wdata[31:0]   x 210.7 to 284.6
+south   Metal2     reg_ack, reg_rdata[31:0]                           x 209.8 to 273.1
+west    Metal3     tx0_*, rx0_* (branch 0)                            y 3029.5 to 3070.6
+west    Metal3     tx1_*, rx1_* (branch 1)                            y 2026.5 to 2067.7
+west    Metal3     tx2_*, rx2_* (branch 2)                            y 1965.2 to 2006.3
+west    Metal3     tx3_*, rx3_* (branch 3)                            y 962.2 to 1003.4
+east    Metal3     out0_data, out0_valid                              y 3506.6 to 3526.7
+east    Metal3     out1_data, out1_valid                              y 2504.0 to 2524.2
+east    Metal3     out2_data, out2_valid                              y 1501.1 to 1521.2
+east    Metal3     out3_data, out3_valid                              y 498.5 to 518.7
 ======= ========== ================================================== ======================
 
 Each east output pin is level with the partition pin that drives its output
@@ -95,21 +98,31 @@ in every figure.
 2.3 Clock insertion delay
 -------------------------
 
-Every clock root is balanced to one insertion target. The table below gives
-the mean clock latency at the slow corner, midway between early and late,
-from the clock pin to the top's registers and to the partitions' registers
-(the partition pin's arrival plus the insertion of its timing view). The
-figures come from the clock tree stage of layout run t14 on placement
-estimates, and are not signed off.
+Every clock root is balanced to one insertion target. The table gives the
+clock latency at the slow corner from the clock pin to the top's registers
+and to each partition's registers and SRAM clock pins, earliest to latest.
+The carrier clocks' figures are flat through both levels on the sign-off
+command's extraction of the release run (``make clock-tree-check`` on r05
+and t17); those of ``clk_cfg`` and ``scan_clk`` come from the top's tree
+stage of t17 on placement estimates and are not signed off.
 
-========== ================= ======================= ===================
-Clock pin  Top registers     Partition registers     Spread, top
-========== ================= ======================= ===================
-clk_c0     4.325 ns          4.262 ns, 4.249 ns      0.215 ns
-clk_c1     4.285 ns          4.246 ns, 4.243 ns      0.115 ns
-clk_cfg    4.290 ns          none                    0.031 ns
-scan_clk   5.145 ns (shift)  not measured            0.304 ns
-========== ================= ======================= ===================
+========== ================= ================================ ===========
+Clock pin  Top registers     Partition registers and SRAMs    Spread, all
+========== ================= ================================ ===========
+clk_c0     3.645 to 4.053 ns 3.225 to 4.312 ns (u_branch0),   1.133 ns
+                             3.179 to 4.266 ns (u_branch1)
+clk_c1     3.314 to 3.950 ns 2.993 to 4.079 ns (u_branch2),   1.106 ns
+                             2.974 to 4.061 ns (u_branch3)
+clk_cfg    3.758 to 3.917 ns none                             0.159 ns
+scan_clk   3.725 to 5.162 ns not measured                     1.437 ns
+           (shift)
+========== ================= ================================ ===========
+
+The earliest partition sinks are the history SRAMs' clock pins, which the
+release run clocked up to 1.06 ns before the latest register of the
+partition. The skew of both carrier domains is therefore over the
+specification's 0.7 ns (Section 11). The latest sink of each domain, 4.312
+and 4.079 ns, is within the 5.1 ns insertion limit.
 
 3 Clocks and resets
 ===================
@@ -162,6 +175,52 @@ faster, so the carrier's own synchronizer is covered as well. The bench
 run ``test=reset_length`` applies all three resets together at exactly these
 minimums, and sweeps each carrier reset across every cycle of a register
 access, and passes.
+
+Reset timing of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-timing`` times every reset flat through both levels on the
+sign-off command's extraction of the release run (r05, t17), per domain,
+from the domain's synchronizer output and from the agent's hold register,
+which resets the rest of a carrier during a stop (plan, Section 6.3). Each
+row gives the reset endpoints (every one has a recovery and a removal
+check), the latest arrival of the reset from its source's clock edge
+against one cycle, and the worst recovery and removal slack. Mode func:
+
+========= ======== ========================= ========= =========== ========= ========== =========
+Reset     Corner   Source                    Endpoints Latest      Cycle     Recovery   Removal
+========= ======== ========================= ========= =========== ========= ========== =========
+rst_c0_n  slow     synchronizer              9,724     3.430 ns    7.518 ns  +3.349 ns  +1.358 ns
+rst_c0_n  typical  synchronizer              9,724     2.161 ns    7.518 ns  +4.810 ns  +0.811 ns
+rst_c0_n  fast     synchronizer              9,724     1.433 ns    7.518 ns  +5.618 ns  +0.500 ns
+rst_c0_n  slow     agent hold (stop)         9,509     3.410 ns    7.518 ns  +3.381 ns  +1.446 ns
+rst_c0_n  typical  agent hold (stop)         9,509     2.150 ns    7.518 ns  +4.830 ns  +0.841 ns
+rst_c0_n  fast     agent hold (stop)         9,509     1.434 ns    7.518 ns  +5.625 ns  +0.519 ns
+rst_c1_n  slow     synchronizer              9,724     3.344 ns    7.518 ns  +3.639 ns  +1.096 ns
+rst_c1_n  typical  synchronizer              9,724     2.127 ns    7.518 ns  +4.982 ns  +0.649 ns
+rst_c1_n  fast     synchronizer              9,724     1.425 ns    7.518 ns  +5.706 ns  +0.397 ns
+rst_c1_n  slow     agent hold (stop)         9,509     3.345 ns    7.518 ns  +3.660 ns  +1.532 ns
+rst_c1_n  typical  agent hold (stop)         9,509     2.130 ns    7.518 ns  +5.006 ns  +0.941 ns
+rst_c1_n  fast     agent hold (stop)         9,509     1.435 ns    7.518 ns  +5.726 ns  +0.613 ns
+rst_cfg_n slow     synchronizer              248       1.182 ns    40 ns     +37.248 ns +1.096 ns
+rst_cfg_n typical  synchronizer              248       0.744 ns    40 ns     +37.823 ns +0.658 ns
+rst_cfg_n fast     synchronizer              248       0.491 ns    40 ns     +38.150 ns +0.413 ns
+========= ======== ========================= ========= =========== ========= ========== =========
+
+The latest arrival counts from the source register's clock edge and the
+cycle is the domain's period. ``rst_cfg_n`` also clears the requesting
+halves of the bridges (88 flops) within 0.173 ns of each other at slow, far
+inside one 7.518 ns carrier cycle. In mode shift every reset is held
+inactive by ``test_mode`` (Section 6), and the check found no reset path
+timed there; the only recovery checks of mode shift are
+those of the ``clk_cfg`` synchronizer itself (+5.805 ns at slow). The
+partition alone, with its own ``rst_n`` port budget of 2.5 ns, meets
+recovery by +2.314 ns and removal by +0.527 ns (record r05).
+
+The minimum lengths in the table above follow from the plan, Section 6.7:
+160 ns for a carrier reset gives the ``clk_cfg`` controller four sampling
+edges; 80 ns for ``rst_cfg_n`` is two ``clk_cfg`` cycles to fill its
+synchronizer. They do not depend on the layout.
 
 3.3 Sequencing
 --------------
@@ -249,10 +308,11 @@ No. Stop req. Last out, br. 2 Last out, br. 3 Stopped Run req. Ack   First valid
 8   19400     435 / 19431     424 / 19389     19493   19541    19605 20620       1015      0 / 0    0 / 0
 === ========= =============== =============== ======= ======== ===== =========== ========= ======== ========
 
-The RTL run and the gate-level run on the final netlists of t12 and r02
-(Section 9) printed the same cycles in every column, and both end with no
-mismatch on either carrier (``make sim-one RUN=test=stop_restart`` and
-``make sim-gate``, record g01), so carrier 1 is bit-exact from its first
+The RTL run and the gate-level runs on the final netlists of t12 and r02
+(record g01) and of the release run t17 and r05 (Section 9, ``make
+sim-gate`` in the release run) printed the same cycles in every column, and
+all end with no mismatch on either carrier (``make sim-one
+RUN=test=stop_restart`` and ``make sim-gate``), so carrier 1 is bit-exact from its first
 valid output after every restart. The first valid output comes 1,014 to 1,018
 cycles after the acknowledge, against the 1,100 allowed. Where a branch
 carried no traffic at the stop (restarts 2, 4, 6 and 8 for one branch), its
@@ -298,10 +358,10 @@ chain needs a lockup latch.
 ====== ========= ========================= ============= ==============================
 Chain  Root      Through                   Flops         Ports
 ====== ========= ========================= ============= ==============================
-0, 1   clk_c0    u_branch0 chains 0 and 1  2,409, 2,411  scan_in[0:1], scan_out[0:1]
-2, 3   clk_c0    u_branch1 chains 0 and 1  2,410, 2,411  scan_in[2:3], scan_out[2:3]
-4, 5   clk_c1    u_branch2 chains 0 and 1  2,409, 2,411  scan_in[4:5], scan_out[4:5]
-6, 7   clk_c1    u_branch3 chains 0 and 1  2,410, 2,411  scan_in[6:7], scan_out[6:7]
+0, 1   clk_c0    u_branch0 chains 0 and 1  2,429, 2,430  scan_in[0:1], scan_out[0:1]
+2, 3   clk_c0    u_branch1 chains 0 and 1  2,429, 2,431  scan_in[2:3], scan_out[2:3]
+4, 5   clk_c1    u_branch2 chains 0 and 1  2,429, 2,430  scan_in[4:5], scan_out[4:5]
+6, 7   clk_c1    u_branch3 chains 0 and 1  2,429, 2,431  scan_in[6:7], scan_out[6:7]
 8      clk_cfg   top register logic only   228           scan_in[8], scan_out[8]
 ====== ========= ========================= ============= ==============================
 
@@ -318,10 +378,15 @@ scan_clk    20 ns       shift clock of all nine chains
 
 In mode func both ``test_mode`` and ``scan_en`` are 0. Capture
 (``test_mode`` 1, ``scan_en`` 0) is not constrained and has not been timed.
-Scan shift passes through every chain on the final netlists of r02 and t12
-(``make scan-shift-LEVEL``). Timing in mode shift is open: hold misses by up
-to 2.055 ns on the crossings, which become single-clock paths under
-``scan_clk``, and output hold on ``reg_rdata`` by 0.972 ns (sign-off on t12).
+The lengths are those of the release run (r05, t17). Scan shift passes
+through every chain on its final netlists (``make scan-shift-LEVEL``).
+Flat timing of mode shift on the release run meets setup, hold and
+recovery at every corner (``make flat-timing``). The sign-off command,
+which times the top on the partitions' Liberty views, found hold in mode
+shift 14 ps short on one input of t17 (``tx1_data[22]``); run t18 repeated
+the top's ECO with a larger hold margin and met it. The partition alone
+misses one shift-mode output setup by 14 ps (``out_data[18]``, sign-off on
+r05).
 
 7 Power
 =======
@@ -347,12 +412,12 @@ the drops of the two levels are added (``make ir-sum``).
 =========== ============ ============ =============================
 Rail        Partition    Top          Sum (limit 3%)
 =========== ============ ============ =============================
-VDD         0.116%       0.243%       0.359%
-VSS         0.130%       0.205%       0.335%
+VDD         0.117%       0.158%       0.275%
+VSS         0.094%       0.186%       0.281%
 =========== ============ ============ =============================
 
-The partition figures are from sign-off on r02 and the top figures from
-sign-off on t12. The drop of the die's grid up to the block's TopMetal2 pins
+The figures are from the sign-off command's ``ir`` check on the release run
+(r05, t17), summed by ``make ir-sum``. The drop of the die's grid up to the block's TopMetal2 pins
 comes on top of these and is the chip team's. The figures rest on typical
 activity and typical SRAM power, so they are estimates of the drop in use.
 
@@ -394,7 +459,8 @@ Liberty file, uses the bench's model. Each run starts from random flop and
 memory contents. The build of the 271,000 cell instances took 12.0 minutes
 with Verilator on 4 threads (2.7 minutes to C++, 9.2 minutes to compile,
 most of it one 24 MB file of the bench), and the 40,000-cycle run 12 to
-20 seconds (record g01).
+20 seconds (record g01). In the release run the build took 13.0 minutes
+and the run 8.8 seconds.
 
 The sign-off command runs every bench run on the synthesized and the final
 netlist of each level, from three random starts and from all ones. At the
@@ -442,6 +508,11 @@ Each LEF abstract obstructs every routing layer over the whole outline
 at the edges. The top was routed on a partition abstract of the same form,
 and OpenROAD's router reached its pins with no violation (t12).
 
+In the release run ``make views`` built both sets from the ECO stage of
+r05 and t17, and ``make check-views`` passed on them: 216 signal pins and
+6 obstruction shapes in the partition's LEF, 406 signal pins and 7
+obstruction shapes in the top's, each matching its netlist's ports.
+
 ``make check-views`` compares each LEF with its GDS and netlist. The LEF
 pins must be the netlist's ports with the same directions. Each pin shape
 must lie on GDS pin shapes of its layer and carry the pin's label there, and
@@ -462,13 +533,13 @@ on a model that is not the final one.
 Figure                                          Kind        Basis
 =============================================== =========== ================================================
 stop and restart cycles, mismatches (4.4)       measured    bench on RTL and on both final netlists, zero delay
-slack of the top at sign-off (t12)              estimate    partition timing models, not flat
+slack of the top at sign-off (t17)              estimate    partition timing models, not flat
 top on partition models against flat (v01)      estimate    typical-rule extraction read at slow and fast
 flat slack across the hierarchy                 measured    both netlists and both levels' parasitics; an
                                                             estimate where the flow's typical extraction is read
 port slack (2.2)                                estimate    flat, typical-rule extraction read at slow and fast
 IR drop (7)                                     estimate    per level, ideal supplies, typical SRAM power
-scan shift (6)                                  measured    final netlists of r02 and t12, zero delay
+scan shift (6)                                  measured    final netlists of r05 and t17, zero delay
 SPEF for slow and fast (10)                     estimate    one extraction with typical rules
 =============================================== =========== ================================================
 

@@ -4,8 +4,8 @@ Run list
 
 Every run below is in mode func at the slow corner (1.08 V, 125 C) with the
 5% derate and 3% setup uncertainty of the SDC. Hold is at the fast corner,
-with ideal clocks before a tree exists. Runs r01, r02, t12 and r04
-are routed, with their slack from the sign-off command on extracted parasitics
+with ideal clocks before a tree exists. Runs r01, r02, t12, r04, r05,
+t17 and t18 are routed, with their slack from the sign-off command on extracted parasitics
 (r02 and t12 at maximum RC), and no router or antenna violation. The DRC
 column gives the violations of the sign-off command's DRC decks on the GDS
 (run r02's second sign-off run for r02 and t12), and n/a where no GDS was
@@ -54,6 +54,9 @@ p17     fdc_branch   detailed placement -0.838     -18.6      -0.328     n/a    
 p18     fdc_branch   detailed placement -0.429     -10.4      -0.319     n/a    n/a       1.18         p18_booth_products.rst
 p20     fdc_branch   detailed placement -1.267     -82.5      -0.334     n/a    n/a       1.16         p20_distinct_registers.rst
 p21     fdc_branch   detailed placement -0.775     -28.4      -0.337     n/a    n/a       1.17         p21_coef_write.rst
+r05     fdc_branch   GDS (routed)       -0.638     -12.8      +0.049     0      none      1.22         r05_release.rst
+t17     gridley_fdc  GDS (routed)       +0.106     0.0        -0.014     0      none      8.03         r05_release.rst
+t18     gridley_fdc  ECO again (routed) +0.106     0.0        +0.058     0      n/a       8.03         t18_top_eco.rst
 ======= ============ ================== ========== ========== ========== ====== ========= ============ ========================
 
 Runs p01 to p04 and t01 to t02 came before the ABC sizing fix of record p03,
@@ -63,11 +66,8 @@ routing. Run s01 is the worst synthesized stage (9.25 ns) against the
 period, with ideal clocks.
 
 The file ``signoff.csv`` is written by ``signoff run --record`` and holds the
-main figures that the command's ``record`` check compares against. Its
-partition rows come from run r02 (the first whole run, and three figures
-that the second run asked for from a run of ``--only
-exceptions,constrained``), its top rows from the second whole run of t12
-(record r02).
+main figures that the command's ``record`` check compares against. It was
+written by the release run (r05, t17, record r05).
 
 Records g01 (the stop-restart run at gate level) and v01 (the hand-off
 views and the top's timing on the partition's views against flat timing)

@@ -14,68 +14,70 @@ clock stop and restart control of both carrier clocks and the register port.
 
 ![routed partition](runs/fdc_branch_routed.png)
 
-The picture shows the routed partition of run r02: history copies A (north-west) and B
-(south-west), the tap bank (north-east), the logic between them and the
-TopMetal1 straps. The routed top is in `runs/gridley_fdc_routed.png`.
+The picture shows the routed partition of the release run r05 (1945.92 x
+982.80 um): history copies A (north-west) and B (south-west), the tap bank
+(north-east), the logic between them and the TopMetal1 straps. The routed
+top of run t17 (2271.36 x 4032.00 um, the four partitions in a column) is
+in `runs/gridley_fdc_routed.png`.
 
 ## Status
 
-The design is **not signed off**. The last whole run (partition r03, top
-t16, record r03) took every closure change through the flow to GDS at both
-levels. Its flow files are those of commit `8524cd4`, and the figures below
-come from it unless a row names another run.
+Release 1.0 is the release run r05 (partition) and t17 (top), built from a
+clean checkout of commit `f5301e3` with `make signoff` (record
+`runs/r05_release.rst`, release note `doc/release.rst`). The design is
+**not signed off**:
 
-- The sign-off command's run on r03 ended SIGNOFF FAIL. The reset tree
-  script had named each tree net after its driving buffer, which a Verilog
-  netlist cannot hold, so every check that reads the netlist written from
-  the layout (equiv, structure, crossings, power, IR, gate-level bench) and
-  the extraction check of the 647 tree nets failed. Commit `ca251a4` fixes
-  the naming. Run r04 from that commit was started and has not reached
-  sign-off.
-- DRC, LVS, placement, routing, antennas, the grid, clocks, constraints,
-  electrical, size (62,665 cells against 132,000), mutants and coverage
-  passed on r03.
-- The partition misses setup by 0.750 ns at the slow corner and maximum RC
-  on the first product stage of the sparse update (97 endpoints, TNS
-  -9.247 ns). The coefficient write that missed by 1.524 ns in r02 now has
-  its register stage (record p14). A split of the products (trial p16) moved
-  the miss into the sum stage and was not taken.
-- On t16 the sign-off command was run for slack, clocks and electrical
-  only. Clocks and electrical pass, setup passes (+0.123 ns), and hold in
-  mode shift misses by 0.013 ns on seven input paths, which the ECO stage
-  (mode func only) left. The other checks, flat timing, the clock-tree
-  check, scan shift and the IR sum were not run on t16.
+- The sign-off command ends **SIGNOFF OPEN** on the partition: 28 checks
+  pass, DRC and LVS included, and slack is open. Setup misses by 0.638 ns
+  at the slow corner on the equalizer's complex product (90 endpoints), and
+  one shift-mode output by 14 ps.
+- It ends **SIGNOFF FAIL** on the top: 28 checks pass, DRC and LVS
+  included; hold in mode shift misses by 14 ps on one input, and levels is
+  open because the partition is. Run t18 repeated only the top's ECO with a
+  hold margin of 0.12 ns on t17's database: the sign-off command then
+  passed slack and every other check it could run (record t18), and the
+  flow now uses that margin.
+- The project's own checks: scan shift, IR sum, views, the gate-level
+  stop-restart run and compare-frozen pass; flat timing fails on the
+  partition's setup only (recovery, removal and hold are met at both
+  levels); the strict antenna deck finds 2 gates over its allowance.
+- The project's clock-tree check fails both levels: the release run's tree
+  stage took every delay buffer ahead of the SRAM clocks out, which put the
+  SRAMs up to 1.06 ns ahead of the latest register against the skew limit
+  of 0.7 ns. The flow now keeps them within 0.5 ns (record p19); no routed
+  run has that change yet. clk_c1 misses 0.7 ns at the top also without
+  the SRAMs (0.765 ns).
 
-Every known miss stands in `signoff/pending`. Work in progress is listed
-there and in the records of `runs/`.
+Every known miss stands in `signoff/pending` with its reason. The commits
+after `f5301e3` are records, documents and the flow changes named above.
 
 ## Targets and results
 
-The table gives each target of the specification, the result measured and
-the run that gave it. Bench runs are named by their plusargs (`make sim`),
-layout runs by their entry in `runs/runs.rst`, sign-off figures by the
-check of `signoff run` on that run.
+Each target of the specification, the result measured and the run that
+gave it. Layout figures are from the release run (r05, t17) unless a row
+names another run; bench runs are named by their plusargs (`make sim`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, carrier domains | 133 MHz (7.518 ns) | partition setup -0.750 ns (slow, max RC), not met; top +0.121 ns in the flow's extraction | sign-off `slack` on r03; flow final and ECO of t16 |
-| Throughput | 1 sample per branch every 4 cycles | 4 cycles, every branch | bench `test=workload` |
+| Clock, carrier domains | 133 MHz (7.518 ns) | partition setup -0.638 ns (slow, max RC), **not met**; top setup +0.106 ns | sign-off `slack` on r05, t17 |
+| Hold, all functional clocks | met at fast | partition +0.049 ns; top func met, shift -0.014 ns on one input (**not met**), met in t18 (+0.058 ns) | sign-off `slack` on r05, t17, t18 |
+| Recovery and removal, every reset pin | met, both modes, all corners | met: flat through both levels, worst recovery +3.349 ns and removal +0.397 ns (rst_c1_n at fast); per-domain report in integration notes 3.2 | `make flat-timing` on r05, t17 |
+| Skew per carrier domain | at most 0.7 ns | clk_c0 1.133 ns, clk_c1 1.106 ns (**not met**; SRAM clocks early, record p19) | `make clock-tree-check` on r05, t17 |
+| Insertion delay | at most 5.1 ns | clk_c0 4.312 ns, clk_c1 4.079 ns | `make clock-tree-check` on r05, t17 |
+| Throughput | 1 sample per branch every 4 cycles | 4 cycles, every branch | bench `test=workload`, sign-off `bench` |
 | Receive-to-output latency | fixed, equal, at most 16 cycles | 15 cycles in every branch and at every polarization phase | bench `test=workload`, `test=phases` |
 | Symbol error to updated taps | at most 12 cycles | 3 to 6 cycles (cycle table, plan 4.2) | bench, every run |
-| Stop-restart run, 40,000 cycles | carrier 0 no mismatch; carrier 1 bit-exact, first output within 1,100 cycles | 0 mismatches on RTL and on the final netlists of r02/t12; first valid output 1,014 to 1,018 cycles after the acknowledge | bench `test=stop_restart`, `make sim-gate` (record g01) |
-| Hold, all functional clocks | met at fast | partition met (sign-off); top +0.003 ns func and +0.030 ns shift at global route | sign-off `slack` on r03; flow of t16 |
-| Recovery and removal, every reset pin | met, both modes, all corners | partition met; flat recovery -0.770 ns into the partitions on r02/t12; reset trees built since (record p15), flat check not run on r03/t16 | sign-off `slack` on r03; `make flat-timing` on r02, t12 |
-| Skew per carrier domain | at most 0.7 ns | top registers clk_c0 0.129 ns, clk_c1 0.229 ns at global route (estimate); 0.690 and 0.764 ns on r02/t12 by the clock-tree check | flow of t16; `make clock-tree-check` on r02, t12 |
-| Insertion delay | at most 5.1 ns | partition registers 3.87 to 4.22 ns at global route (estimate) | flow of t16 |
-| Starting utilization | 54% per partition | 53.7% (2024.64 x 1028.16 um, fixed outline) | run r03 |
-| Top channels | at most 25 um | 20 um channels; the east strip is 40 um (it holds the port registers, not a channel) | run t16 |
-| Static IR drop | at most 3% per rail, both levels | sum 0.359% (VDD), 0.335% (VSS): partition 0.116% and 0.130%, top 0.243% and 0.205% | `make ir-sum` on the sign-off `ir` of r02, t12 |
+| Stop-restart run, 40,000 cycles | carrier 0 no mismatch; carrier 1 bit-exact, first output within 1,100 cycles | 0 mismatches on RTL and on the final netlists of r05/t17; first valid output 1,014 to 1,018 cycles after the acknowledge | bench `test=stop_restart`, `make sim-gate` |
+| Starting utilization | 54% per partition | 54.0% (1945.92 x 982.80 um) | floorplan of r05 |
+| Top channels | at most 25 um | 20 um channels; the east strip is 40 um (port registers, not a channel) | run t17 |
+| Static IR drop | at most 3% per rail, both levels | sum 0.275% (VDD), 0.281% (VSS) | `make ir-sum` on sign-off `ir` of r05, t17 |
 | SRAMs | 12 | 12 (three per partition) | synthesis |
-| Cells | partition at most 132,000 | partition 62,665 logic cells (65,440 with buffers); plan 11.1 gives the corrected planned size | sign-off `size` on r03 |
-| Scan shift through every chain | all chains | 2 partition chains and 9 top chains pass on the final netlists | `make scan-shift-LEVEL` on r02, t12 |
-| Mutants (sign-off) | 85% of 30, 70% of 20 | top 28 of 30 and 18 of 20; partition 28 of 30 and 15 of 20 | `make ci-signoff` |
-| Coverage (sign-off) | 90% lines and branches | partition 99.4% and 98.6%; top 98.5% and 97.6% | `make ci-signoff` |
-| DRC and LVS | clean | partition pass on r03; top pass on t12 (not run on t16) | sign-off `drc`, `lvs` on r03; r02, t12 second runs |
+| Cells | partition at most 132,000 | 57,413 synthesized (with ABC's buffers), 73,020 after the ECO | sign-off `size`, flow of r05 |
+| Scan shift through every chain | all chains | 2 partition and 9 top chains pass on the final netlists | `make scan-shift-LEVEL` on r05, t17 |
+| Mutants (sign-off) | 85% of 30, 70% of 20 | pass at both levels | sign-off `mutants` on r05, t17 |
+| Coverage (sign-off) | 90% lines and branches | pass at both levels | sign-off `coverage` on r05, t17 |
+| DRC and LVS | clean | pass at both levels | sign-off `drc`, `lvs` on r05, t17 |
+| Antennas | kit rules | sign-off `antenna` passes at both levels; the stricter copy of the deck finds 2 gates at 247.2 against an allowance of 220 | sign-off `antenna`; `make antenna-check` on t17 |
 
 ## Repository
 
@@ -117,4 +119,5 @@ bash .ci/run                # the test command: everything CI runs (15 minutes o
 ```
 
 Every build goes to `build/` (`BUILD=` moves it). A stage reruns when the
-content of its inputs changes. `make signoff` takes about two hours.
+content of its inputs changes. `make signoff` took about four hours in the
+release run at 8 threads.
