@@ -57,8 +57,9 @@ Each stands in ``signoff/pending`` with its reason.
 - **Top hold in mode shift.** Met by the ECO margin of run t18, which is
   in the flow from ``c6ebbe0``; the release layout itself misses by 14 ps.
 - **Skew.** The release run clocked the SRAMs up to 1.06 ns early; the
-  flow now limits that to 0.5 ns (record p19) but has not been routed with
-  it. clk_c1 misses 0.7 ns at the top by 0.065 ns without the SRAMs.
+  flow now limits that to 0.5 ns (record p19). Partition run r06 with the
+  limit reads 0.488 ns of skew, and a history SRAM's read path then misses
+  setup by 0.68 ns (record r06). clk_c1 misses 0.7 ns at the top by 0.065 ns without the SRAMs.
 - **Levels.** The top's check of its partitions stays open while the
   partition is open.
 

@@ -57,6 +57,7 @@ p21     fdc_branch   detailed placement -0.775     -28.4      -0.337     n/a    
 r05     fdc_branch   GDS (routed)       -0.638     -12.8      +0.049     0      none      1.22         r05_release.rst
 t17     gridley_fdc  GDS (routed)       +0.106     0.0        -0.014     0      none      8.03         r05_release.rst
 t18     gridley_fdc  ECO again (routed) +0.106     0.0        +0.058     0      n/a       8.03         t18_top_eco.rst
+r06     fdc_branch   GDS (routed)       -0.858     -16.0      +0.039     n/a    none      1.22         r06_sram_skew.rst
 ======= ============ ================== ========== ========== ========== ====== ========= ============ ========================
 
 Runs p01 to p04 and t01 to t02 came before the ABC sizing fix of record p03,

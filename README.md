@@ -44,8 +44,9 @@ clean checkout of commit `f5301e3` with `make signoff` (record
 - The project's clock-tree check fails both levels: the release run's tree
   stage took every delay buffer ahead of the SRAM clocks out, which put the
   SRAMs up to 1.06 ns ahead of the latest register against the skew limit
-  of 0.7 ns. The flow now keeps them within 0.5 ns (record p19); no routed
-  run has that change yet. clk_c1 misses 0.7 ns at the top also without
+  of 0.7 ns. The flow now keeps them within 0.5 ns (record p19): partition
+  run r06 with it reads 0.488 ns of skew, and its history SRAM read path
+  then misses setup by 0.68 ns (record r06; the top was not run on it). clk_c1 misses 0.7 ns at the top also without
   the SRAMs (0.765 ns).
 
 Every known miss stands in `signoff/pending` with its reason. The commits
