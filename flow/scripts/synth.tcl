@@ -79,9 +79,11 @@ opt
 # Logic mapping
 # ----------------------------------------------------------------------------
 
-# The script maps for delay against the period given by -D. The sizing
-# steps run without -c: with it ABC takes the Liberty wire-load model by
-# design area, which at this size puts a buffer after almost every gate and
+# The script maps for delay, with area recovered up to the critical delay
+# of the whole netlist. Yosys puts -D only into its own scripts, and a
+# delay target on map changed nothing here (record p22). The sizing steps
+# run without -c: with it ABC takes the Liberty wire-load model by design
+# area, which at this size puts a buffer after almost every gate and
 # doubles each path.
 set abc_script $out_dir/abc.script
 set handle [open $abc_script w]
@@ -92,7 +94,7 @@ puts $handle "set_driving_cell sg13g2_buf_4\nset_load 6.0"
 close $handle
 
 setundef -zero
-abc -script $abc_script -liberty $cell_lib {*}$dont_use_args -D $abc_delay_ps \
+abc -script $abc_script -liberty $cell_lib {*}$dont_use_args \
     -constr [file join $out_dir abc.constr]
 splitnets
 opt_clean -purge

@@ -17,7 +17,6 @@ set noscan_root_module     fdc_clock_root
 # floorplan can find every cell of a carrier hub by its instance name.
 set synth_hierarchy        1
 set synth_options          {-booth}
-set abc_delay_ps           6500
 set sram_masters           {}
 set rtl_srams              {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 set block_masters          {fdc_branch}
