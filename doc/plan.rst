@@ -952,14 +952,16 @@ gives a partition of 2024.64 x 1028.16 um (the first synthesis gave
 2012.16 x 1020.60 um). The top is then 2350.08 x 4213.44 um: a west column of
 at least 300 um for the top logic, four partitions with 20 um channels, and
 the 25 um east strip (40 um since run t14).
-These outlines were fixed in the flow settings from the freeze on, so that
-a small change in cell area moves the utilization and not the outline. The
-partial products from Booth digits (Section 4.2, record p18) took the
-partition's cell area after synthesis and ABC's buffer removal to 762,451
-um2, and the old outline then started at 49.5%, below the floorplan check's
-band of 54% +/- 1%. The partition is therefore 1945.92 x 982.80 um (254 rows
-and 4,012 sites, 54.0% at the start), and the top 2271.36 x 4032.00 um, with
-the same west column, channels and east strip as before.
+These outlines are fixed in the flow settings from the freeze on, so that a
+change in cell area moves the utilization and not the outline. The partial
+products from Booth digits (Section 4.2, record p18) took the partition's
+cell area after synthesis and ABC's buffer removal to 762,451 um2, which
+starts the freeze outline at 49.5%. The floorplan check reports the
+starting utilization against 54% and fails only above 55%. Commit
+``936986a`` shrank the outlines to 1945.92 x 982.80 um and 2271.36 x 4032.00
+um to start at 54% again. The same netlist then placed at -1.041 ns
+(release run r05) against -0.447 ns on the freeze outline (record p23), so
+the freeze outlines are back in the settings.
 
 12 RTL freeze
 =============

@@ -24,13 +24,10 @@ set dont_use_cells         {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_d
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Freeze outline, sized for the starting utilization of 54% that the
-# floorplan check holds it to: 254 rows and 4,012 sites, 1,848,961 um2 of
-# core for 998,300 um2 of cells (after ABC's buffers are removed) and
-# SRAMs, the netlist of commit fb0b92c (Booth products, record p18). The
-# outline before, 2024.64 x 1028.16 um, started that netlist at 49.5%.
-set die_width              1945.92
-set die_height             982.80
+# Freeze outline. The netlist moves the starting utilization, not the
+# outline: the Booth products (record p18) took it from 54% to 49.5%.
+set die_width              2024.64
+set die_height             1028.16
 set core_utilization       0.54
 set core_aspect            2.0
 set core_margin_x          10.08
