@@ -25,7 +25,8 @@ FLOW_SDC_fdc_branch  ?= constraints/fdc_branch.func.sdc
 FLOW_SDC_gridley_fdc ?= constraints/gridley_fdc.func.sdc
 
 FLOW_BLOCK_VIEWS := $(BUILD)/fdc_branch/fdc_branch.lef \
-                    $(foreach c,$(FLOW_CORNERS),$(BUILD)/fdc_branch/fdc_branch_$(c).lib)
+                    $(foreach c,$(FLOW_CORNERS),$(BUILD)/fdc_branch/fdc_branch_$(c).lib) \
+                    $(foreach c,$(FLOW_CORNERS),$(BUILD)/fdc_branch/fdc_branch_$(c).clock)
 FLOW_BLOCK_fdc_branch  :=
 FLOW_BLOCK_gridley_fdc := $(FLOW_BLOCK_VIEWS)
 
@@ -37,7 +38,8 @@ FLOW_EXTRA_gridley_fdc_global_route := $(FLOW_DIR)/scripts/modes.tcl constraints
 FLOW_EXTRA_fdc_branch_global_route  := $(FLOW_DIR)/scripts/modes.tcl
 FLOW_EXTRA_fdc_branch_detail_place  := $(FLOW_DIR)/scripts/reset_tree.tcl
 FLOW_EXTRA_gridley_fdc_detail_place := $(FLOW_DIR)/scripts/reset_tree.tcl
-FLOW_EXTRA_gridley_fdc_eco := $(FLOW_DIR)/scripts/modes.tcl constraints/gridley_fdc.shift.sdc
+FLOW_EXTRA_gridley_fdc_eco := $(FLOW_DIR)/scripts/modes.tcl $(FLOW_DIR)/scripts/eco_balance.tcl \
+                              constraints/gridley_fdc.shift.sdc
 FLOW_EXTRA_fdc_branch_eco  := $(FLOW_DIR)/scripts/modes.tcl
 
 flow_env = LEVEL_DIR=$(BUILD)/$(1) SETTINGS=$(FLOW_DIR)/settings/$(1).tcl \

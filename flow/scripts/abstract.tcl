@@ -42,6 +42,32 @@ if {$source in {final eco}} {
 
 write_timing_model -scene $corner -library_name ${design}_$corner \
     $level_dir/${design}_$corner.lib
+
+# Mean clock latency of the registers, midway between early and late. The
+# top balances its own trees to it: the model's clock tree paths span the
+# SRAM clocks too, which run up to 0.5 ns ahead of the registers.
+set latency_sum 0.0
+set latency_count 0
+foreach pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set late  [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early]} {
+        error "no clock arrival at [get_full_name $pin]"
+    }
+    set latency_sum [expr {$latency_sum + ($late + $early) / 2.0}]
+    incr latency_count
+}
+if {!$latency_count} {
+    error "no register clock pin timed"
+}
+set handle [open $level_dir/${design}_$corner.clock w]
+puts $handle [format "register_latency_ns %.4f" [expr {$latency_sum / $latency_count}]]
+puts $handle "registers $latency_count"
+close $handle
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $level_dir/$design.lef
 }

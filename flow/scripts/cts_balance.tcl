@@ -12,42 +12,6 @@
 # reaches every root through its scan mux, and the scan inputs of the muxes
 # are delayed until the roots' mean latencies agree there too.
 
-proc tree_sinks {net} {
-    set sinks {}
-    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-        set cell [get_cells -of_objects $pin]
-        if {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
-            set next [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-            if {[llength $next]} {
-                lappend sinks {*}[tree_sinks $next]
-            }
-        } else {
-            lappend sinks $pin
-        }
-    }
-    return $sinks
-}
-
-# Mean clock latency of the pins in one scene, midway between early and late
-# as the port budgets measure it
-proc mean_arrival {pins scene} {
-    sta::worst_slack_cmd max
-    set sum 0.0
-    set count 0
-    foreach pin $pins {
-        dict for {clock scenes} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
-            if {[dict exists $scenes $scene]} {
-                set sum [expr {$sum + [sta::time_sta_ui [dict get $scenes $scene]]}]
-                incr count
-            }
-        }
-    }
-    if {!$count} {
-        error "no clock pin timed in scene $scene among [llength $pins] pins"
-    }
-    return [expr {$sum / $count}]
-}
-
 proc location_of {inst} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     lassign [$inst getLocation] x y
@@ -88,7 +52,7 @@ proc insert_on_net {net location index} {
         -buffer_name ${net}_delay_$index
 }
 
-set insertion [view_insertion $::env(BLOCK_DIR)/[lindex $block_masters 0]_slow.lib]
+set insertion [partition_latency $::env(BLOCK_DIR)/[lindex $block_masters 0]_slow.clock]
 set dbu [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------

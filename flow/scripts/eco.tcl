@@ -104,6 +104,12 @@ foreach inst [$block getInsts] {
 }
 set old_pins [net_pins $block]
 
+# The top's trees are padded again on the extracted parasitics before the
+# repair, so that hold repair sees the final clock arrivals.
+if {[info exists balanced_trees] && [llength $balanced_trees]} {
+    source $::env(FLOW_DIR)/scripts/eco_balance.tcl
+}
+
 repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin \
     -max_utilization $repair_max_util
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_max_util \

@@ -248,6 +248,18 @@ proc clear_sram_hold_margin {pins} {
 # ----------------------------------------------------------------------------
 
 # Mean of the rising minimum and maximum clock tree paths of a view
+# Mean register clock latency of the partition at one corner, written
+# beside its timing view by abstract.tcl
+proc partition_latency {file} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    if {![regexp {register_latency_ns\s+([0-9.]+)} $text -> value]} {
+        error "no register latency in $file"
+    }
+    return $value
+}
+
 proc view_insertion {file} {
     set handle [open $file]
     set text [read $handle]
@@ -321,4 +333,46 @@ proc clock_figures {handle insertion} {
     }
     puts $handle [format "%-36s %12.3f" clock_pin_slew_registers_ns $register_slew]
     puts $handle [format "%-36s %12.3f" clock_pin_slew_partitions_ns $partition_slew]
+}
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# Clock pins below a tree net, through its buffers (cts_balance.tcl and
+# eco_balance.tcl)
+proc tree_sinks {net} {
+    set sinks {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
+            set next [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            if {[llength $next]} {
+                lappend sinks {*}[tree_sinks $next]
+            }
+        } else {
+            lappend sinks $pin
+        }
+    }
+    return $sinks
+}
+
+# Mean clock latency of the pins in one scene, midway between early and late
+# as the port budgets measure it
+proc mean_arrival {pins scene} {
+    sta::worst_slack_cmd max
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+        dict for {clock scenes} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+            if {[dict exists $scenes $scene]} {
+                set sum [expr {$sum + [sta::time_sta_ui [dict get $scenes $scene]]}]
+                incr count
+            }
+        }
+    }
+    if {!$count} {
+        error "no clock pin timed in scene $scene among [llength $pins] pins"
+    }
+    return [expr {$sum / $count}]
 }

@@ -173,6 +173,10 @@ set balance_step_ns        0.06
 # The gate-enable flop beside each root gate runs ahead of the leaves
 set unbalanced_registers   {u_clock_root_c*.gate_enable*}
 set balance_max_buffers    40
+# Delay of one balance buffer in a chain at the slow corner, extracted in
+# run t17 (0.090 to 0.092 ns), by which the ECO counts the buffers that a
+# tree needs (eco_balance.tcl)
+set eco_balance_buffer_ns  0.09
 set hold_margin            0.03
 set hold_buffer_percent    30
 

@@ -1,0 +1,80 @@
+# ----------------------------------------------------------------------------
+# eco_balance.tcl: register trees padded to the target on extracted parasitics
+# ----------------------------------------------------------------------------
+
+# The tree stage balances the top's register trees and partition clock pins
+# on placement estimates (cts_balance.tcl). Those estimates hold for the
+# short nets of the register trees, but not for the east trunks, whose
+# 500 um segments were estimated at 98 fF and extracted at 62 fF: in run
+# t17 the east strip of clk_c1 was balanced to 3.479 ns at the tree stage
+# and reached 2.979 ns once routed, so the clock-tree check found those 50
+# registers 0.5 ns ahead of the rest of the carrier.
+#
+# This step, sourced by eco.tcl before the repair, measures again on the
+# final extraction at the slow corner: the mean latency of each balanced
+# tree and the insertion of each partition clock pin (pin arrival plus the
+# insertion of the partition's slow timing view). The target is the latest
+# of them, as at the tree stage. A tree or partition pin more than one
+# balance step ahead of the target gets delay buffers at its root, as many
+# as its lead over the target divided by one buffer's delay. The new cells
+# are then legalized and their nets routed by the ECO like any other.
+
+set eco_insertion [partition_latency $::env(BLOCK_DIR)/[lindex $block_masters 0]_slow.clock]
+set eco_dbu [$block getDbUnitsPerMicron]
+
+set eco_roots {}
+foreach {clock partitions} $balanced_partitions {
+    foreach partition $partitions {
+        set pin [get_pins $partition/$block_clock_pin]
+        set value [expr {[mean_arrival $pin slow] + $eco_insertion}]
+        lappend eco_roots [list partition $partition $value]
+    }
+}
+# East trunks exist only where the tree stage found east strip registers.
+set eco_trees $balanced_trees
+foreach {trunk name pin upper lower} $east_trunk_roots {
+    if {[llength [get_nets -quiet $trunk]]} {
+        lappend eco_trees $trunk
+    }
+}
+foreach tree $eco_trees {
+    set net [get_nets -quiet $tree]
+    if {![llength $net]} {
+        error "clock tree net $tree is missing"
+    }
+    lappend eco_roots [list tree $tree [mean_arrival [tree_sinks $net] slow]]
+}
+set eco_target 0.0
+foreach root $eco_roots {
+    set eco_target [expr {max($eco_target, [lindex $root 2])}]
+}
+puts [format "eco balance: target %.3f ns at the slow corner" $eco_target]
+
+set eco_balance_added 0
+foreach root $eco_roots {
+    lassign $root kind name value
+    set lead [expr {$eco_target - $value}]
+    set count 0
+    if {$lead > $balance_step_ns} {
+        set count [expr {min($balance_max_buffers, int(round($lead / $eco_balance_buffer_ns)))}]
+    }
+    for {set index 0} {$index < $count} {incr index} {
+        if {$kind eq "partition"} {
+            set iterm [[$block findInst $name] findITerm $block_clock_pin]
+            set box   [$iterm getBBox]
+            set location [list [expr {[$box xMin] / double($eco_dbu) - $partition_buffer_gap}] \
+                [expr {([$box yMin] + [$box yMax]) / 2.0 / $eco_dbu}]]
+            insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins $name/$block_clock_pin] \
+                -location $location -buffer_name ${name}_eco_clock_delay_$index
+        } else {
+            set driver [[[$block findNet $name] getFirstOutput] getInst]
+            lassign [$driver getLocation] x y
+            insert_buffer -buffer_cell $balance_buffer -net $name \
+                -location [list [expr {$x / double($eco_dbu)}] [expr {$y / double($eco_dbu)}]] \
+                -buffer_name ${name}_eco_delay_$index
+        }
+    }
+    incr eco_balance_added $count
+    puts [format "eco balance: %-9s %-22s %.3f ns, %d buffers" $kind $name $value $count]
+}
+puts "eco balance: $eco_balance_added buffers added"
