@@ -54,15 +54,21 @@ $(SIGNOFF_TARGETS): signoff-%:
 # Every step runs, each with -k so that a failing level does not stop the
 # other level's check (release run r05 stopped the top's clock-tree check
 # and flat timing that way), and the target fails if any of them failed.
-SIGNOFF_STEPS := signoff-fdc_branch signoff-gridley_fdc \
-                 scan-shift-fdc_branch scan-shift-gridley_fdc \
-                 clock-tree-check flat-timing ir-sum antenna-check \
-                 views sim-gate compare-frozen
+# Steps on one line run side by side: the partition's sign-off with the
+# top's flow, which reads only the partition's views, and the layout checks
+# (which share build/layout_checks) with the simulations and views. The
+# top's sign-off reads the partition's report, so it waits for both.
+SIGNOFF_STEPS := signoff-fdc_branch+gds-gridley_fdc \
+                 signoff-gridley_fdc \
+                 clock-tree-check+scan-shift-fdc_branch \
+                 flat-timing+scan-shift-gridley_fdc \
+                 ir-sum+views+antenna-check \
+                 sim-gate+compare-frozen
 
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory -k $$step || failed="$$failed $$step"; \
+	  $(MAKE) --no-print-directory -k -j 3 $$(echo $$step | tr '+' ' ') || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed steps:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
