@@ -20,6 +20,8 @@ module fdc_sram_hist (
   logic        read_enable_q;
   logic [7:0]  address_q;
   logic [63:0] data_q;
+  logic [63:0] stored_din;
+  logic [63:0] stored_dout;
   logic [63:0] dout;
   logic [11:0] sample_i;
   logic [11:0] sample_q;
@@ -51,6 +53,39 @@ module fdc_sram_hist (
   end
 
   // ---------------------------------------------------------------------------
+  // Storage order
+  // ---------------------------------------------------------------------------
+
+  // The macro's data pins run in bit order along its 784 um edge. The word is
+  // stored so that the three basis fields that a sample bit chooses from lie
+  // on neighbouring pins: Q bits 2 to 11 in positions 0 to 29, three to a
+  // bit, the two lowest linear Q and I bits in 30 to 33, and I bits 2 to 11
+  // in 34 to 63. The basis select then gathers each bit from three
+  // neighbouring pins, not from points up to 540 um apart.
+  function automatic int unsigned word_bit(int unsigned position);
+    int unsigned k;
+    int unsigned j;
+    if (position < 30) begin
+      k = position / 3 + 2;
+      j = position % 3;
+      word_bit = (j == 0) ? k - 2 : (j == 1) ? k + 18 : k + 40;
+    end else if (position < 32) begin
+      word_bit = position + 10;
+    end else if (position < 34) begin
+      word_bit = position + 20;
+    end else begin
+      k = (position - 34) / 3 + 2;
+      j = (position - 34) % 3;
+      word_bit = (j == 0) ? k + 8 : (j == 1) ? k + 28 : k + 52;
+    end
+  endfunction
+
+  for (genvar position = 0; position < 64; position++) begin : g_order
+    assign stored_din[position]     = data_q[word_bit(position)];
+    assign dout[word_bit(position)] = stored_dout[position];
+  end
+
+  // ---------------------------------------------------------------------------
   // Macro
   // ---------------------------------------------------------------------------
 
@@ -60,9 +95,9 @@ module fdc_sram_hist (
     .A_WEN       (write_enable_q),
     .A_REN       (read_enable_q),
     .A_ADDR      (address_q),
-    .A_DIN       (data_q),
+    .A_DIN       (stored_din),
     .A_DLY       (1'b1),
-    .A_DOUT      (dout),
+    .A_DOUT      (stored_dout),
     .A_BM        ({64{1'b1}}),
     .A_BIST_CLK  (1'b0),
     .A_BIST_EN   (1'b0),
