@@ -6,7 +6,10 @@ Every run below is in mode func at the slow corner (1.08 V, 125 C) with the
 5% derate and 3% setup uncertainty of the SDC. Hold is at the fast corner,
 with ideal clocks before a tree exists. Runs r01, r02, t12, r04, r05,
 t17 and t18 are routed, with their slack from the sign-off command on extracted parasitics
-(r02 and t12 at maximum RC), and no router or antenna violation. The DRC
+(r02 and t12 at maximum RC), and no router or antenna violation. Runs r06
+and e03 are routed too, with the slack of the sign-off command (r06) or of
+the flow's own extraction (e03, whose hold is the worst of modes func and
+shift). The DRC
 column gives the violations of the sign-off command's DRC decks on the GDS
 (run r02's second sign-off run for r02 and t12), and n/a where no GDS was
 written. Area is the placed design area, cells and macros (the partitions
@@ -58,6 +61,11 @@ r05     fdc_branch   GDS (routed)       -0.638     -12.8      +0.049     0      
 t17     gridley_fdc  GDS (routed)       +0.106     0.0        -0.014     0      none      8.03         r05_release.rst
 t18     gridley_fdc  ECO again (routed) +0.106     0.0        +0.058     0      n/a       8.03         t18_top_eco.rst
 r06     fdc_branch   GDS (routed)       -0.858     -16.0      +0.039     n/a    none      1.22         r06_sram_skew.rst
+p22     fdc_branch   detailed placement -1.690     -15.6      -0.605     n/a    n/a       1.24         p22_synthesis.rst
+p25     fdc_branch   detailed placement -1.345     -62.6      -0.297     n/a    n/a       1.18         p24_history_order.rst
+p23     fdc_branch   detailed placement -0.429     -10.4      -0.319     n/a    n/a       1.18         p23_freeze_outline.rst
+p24     fdc_branch   detailed placement -0.663     -6.5       -0.456     n/a    n/a       1.17         p24_history_order.rst
+e03     gridley_fdc  ECO again (routed) +0.055     0.0        +0.034     n/a    n/a       8.03         e03_eco_balance.rst
 ======= ============ ================== ========== ========== ========== ====== ========= ============ ========================
 
 Runs p01 to p04 and t01 to t02 came before the ABC sizing fix of record p03,
