@@ -166,3 +166,38 @@ if a listed case is never hit.
      - open
      - The placed and globally routed figures of run p14 are recorded. Timing stays open until the partition is routed and signed off.
      - run p14 record
+
+4 History storage order
+=======================
+
+A fresh review of the history word's storage order (Section 4.3, with
+Section 2.3 and the history SRAM wrapper) was made against the requirements
+alone. It modelled the order, compared the wrapper with its earlier version
+in simulation over random writes, reads, selects, clears and resets, and
+proved the two equivalent with a stand-in for the macro. It found no
+functional fault. Its findings and their dispositions are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 25
+     - The wrapper's comment put the three fields of a bit up to 540 um apart, while the kit's LEF puts ``A_DOUT[19]`` and ``A_DOUT[63]`` 549 um apart.
+     - low (text)
+     - The comment and record p24 give 550 um.
+     - the macro's LEF
+   * - 26
+     - "Positions 30 to 33 hold lin_q[1:0] and lin_i[1:0]" could be read with position 30 holding bit 1.
+     - low (text)
+     - Section 4.3 names the bit at each of the four positions.
+     - ``make sim`` (bit-exact history reads)
+   * - 27
+     - A change to the order that stays one-to-one acts on write and read alike, so no bench can catch it as a mutant.
+     - none
+     - Such a change keeps the function. The sign-off command's mutant bar is a share of the mutants caught, and the order's timing effect is the reason for it (record p24).
+     - ``make compare-frozen``, sign-off ``mutants``

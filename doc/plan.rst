@@ -437,9 +437,9 @@ The macro stores the basis word in its own bit order, so that the three
 fields that one bit of u is selected from (linear, cubic and quintic) sit on
 neighbouring data pins. For b from 0 to 9, positions 3b, 3b + 1 and 3b + 2
 hold qui_q[b], cub_q[b] and lin_q[b + 2], and positions 34 + 3b to 36 + 3b
-hold qui_i[b], cub_i[b] and lin_i[b + 2]. Positions 30 to 33 hold
-lin_q[1:0] and lin_i[1:0]. The order is wiring at the macro's data pins and
-changes no value that leaves the copy.
+hold qui_i[b], cub_i[b] and lin_i[b + 2]. Positions 30, 31, 32 and 33 hold
+lin_q[0], lin_q[1], lin_i[0] and lin_i[1]. The order is wiring at the
+macro's data pins and changes no value that leaves the copy.
 
 The basis word of x[n] is ready in the partition's write-data registers from
 cycle 7 or 8 of symbol n, depending on the basis generator's slot parity

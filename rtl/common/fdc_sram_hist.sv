@@ -61,7 +61,7 @@ module fdc_sram_hist (
   // on neighbouring pins: Q bits 2 to 11 in positions 0 to 29, three to a
   // bit, the two lowest linear Q and I bits in 30 to 33, and I bits 2 to 11
   // in 34 to 63. The basis select then gathers each bit from three
-  // neighbouring pins, not from points up to 540 um apart.
+  // neighbouring pins, not from points up to 550 um apart.
   function automatic int unsigned word_bit(int unsigned position);
     int unsigned k;
     int unsigned j;
