@@ -15,6 +15,7 @@ set loaded_corners {slow fast}
 
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 set report $level_dir/eco
 
 # ----------------------------------------------------------------------------
@@ -112,6 +113,42 @@ if {[info exists balanced_trees] && [llength $balanced_trees]} {
 
 repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin \
     -max_utilization $repair_max_util
+# Weak gates that drive a long net on a failing path. Sizing has no larger
+# cell for most of them (a22oi, o21ai and nand3 stop at drive 1, nor2 at 2),
+# and their slews of 0.5 to 1.0 ns cost up to 0.8 ns in the gate and the
+# next cell. Each such net gets a strong buffer beside its driver, which
+# then drives only the buffer. Buffers that the setup repair places itself
+# land away from their drivers, and the rerouted nets lost 1.8 to 2.6 ns
+# (record e04).
+if {[info exists eco_drive_slew]} {
+    set driven [dict create]
+    foreach scene [stage_scenes] {
+        if {[string match shift_* $scene]} {
+            continue
+        }
+        foreach path_end [find_timing_paths -scenes $scene -path_delay max \
+                -group_path_count $eco_drive_paths -endpoint_path_count 1 -slack_max 0] {
+            foreach point [get_property $path_end points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] eq "output"
+                    && [get_property $pin slew_max] > $eco_drive_slew} {
+                    dict set driven [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+                }
+            }
+        }
+    }
+    set index 0
+    dict for {net pin} $driven {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell $eco_drive_buffer -net $net \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name eco_drive_$index
+        incr index
+    }
+    puts "eco: $index weak drivers buffered"
+}
+
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_max_util \
     -max_buffer_percent $hold_buffer_percent
 
