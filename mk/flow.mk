@@ -40,7 +40,7 @@ FLOW_EXTRA_fdc_branch_detail_place  := $(FLOW_DIR)/scripts/reset_tree.tcl
 FLOW_EXTRA_gridley_fdc_detail_place := $(FLOW_DIR)/scripts/reset_tree.tcl
 FLOW_EXTRA_gridley_fdc_eco := $(FLOW_DIR)/scripts/modes.tcl $(FLOW_DIR)/scripts/eco_balance.tcl \
                               constraints/gridley_fdc.shift.sdc
-FLOW_EXTRA_fdc_branch_eco  := $(FLOW_DIR)/scripts/modes.tcl
+FLOW_EXTRA_fdc_branch_eco  := $(FLOW_DIR)/scripts/modes.tcl $(FLOW_DIR)/settings/fdc_branch_eco.tcl
 
 flow_env = LEVEL_DIR=$(BUILD)/$(1) SETTINGS=$(FLOW_DIR)/settings/$(1).tcl \
            SDC=$(FLOW_SDC_$(1)) BLOCK_DIR=$(BUILD)/fdc_branch FLOW_DIR=$(FLOW_DIR) \

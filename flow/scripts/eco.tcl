@@ -4,6 +4,9 @@
 
 source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/modes.tcl
+if {[file exists $::env(FLOW_DIR)/settings/${design}_eco.tcl]} {
+    source $::env(FLOW_DIR)/settings/${design}_eco.tcl
+}
 
 # A level with a shift SDC is repaired in modes func and shift together, so
 # that hold repair sees the shift paths too. Such a level estimates the new

@@ -212,8 +212,3 @@ set eco_cap_margin         20
 set eco_hold_margin        0.03
 set eco_setup_margin       0.0
 set eco_setup_passes       10
-# Drivers on failing paths whose output slew at the slow corner is above
-# this get a buffer beside them (eco.tcl)
-set eco_drive_slew         0.5
-set eco_drive_paths        1000
-set eco_drive_buffer       sg13g2_buf_8
