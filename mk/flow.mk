@@ -119,9 +119,10 @@ $(BUILD)/$(1)/$(2).digest: FORCE \
 	    $(FLOW_EXTRA_$(1)_$(2)) $(FLOW_DIR)/settings/$(1).tcl $(FLOW_SDC_$(1)) $(FLOW_BLOCK_$(1)) \
 	    $(BUILD)/$(1)/$(if $(filter floorplan,$(2)),synth.v,$(FLOW_PREVIOUS_$(2)).odb))
 
-$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).digest \
-        $(BUILD)/$(1)/$(if $(filter floorplan,$(2)),synth.v,$(FLOW_PREVIOUS_$(2)).odb) \
-        $(FLOW_BLOCK_$(1))
+# A stage depends on its digest alone, which holds the content of the
+# previous stage's output, so an input rewritten with equal content (a
+# synthesis after a comment change) reruns nothing after it.
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).digest
 	rm -f $(BUILD)/$(1)/$(2).congestion.rpt
 	env $$(call flow_env,$(1)) $(OPENROAD_RUN) $(FLOW_DIR)/scripts/$(2).tcl \
 	    > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/$(2).log; exit 1; }
