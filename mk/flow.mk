@@ -39,6 +39,7 @@ FLOW_EXTRA_fdc_branch_global_route  := $(FLOW_DIR)/scripts/modes.tcl
 FLOW_EXTRA_fdc_branch_detail_place  := $(FLOW_DIR)/scripts/reset_tree.tcl
 FLOW_EXTRA_gridley_fdc_detail_place := $(FLOW_DIR)/scripts/reset_tree.tcl
 FLOW_EXTRA_gridley_fdc_eco := $(FLOW_DIR)/scripts/modes.tcl $(FLOW_DIR)/scripts/eco_balance.tcl \
+                              $(FLOW_DIR)/settings/gridley_fdc_eco.tcl \
                               constraints/gridley_fdc.shift.sdc
 FLOW_EXTRA_fdc_branch_eco  := $(FLOW_DIR)/scripts/modes.tcl $(FLOW_DIR)/settings/fdc_branch_eco.tcl
 

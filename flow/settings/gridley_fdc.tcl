@@ -243,8 +243,9 @@ set wire_rc {
 # ----------------------------------------------------------------------------
 
 # Repair on the extracted parasitics of the routed layout. Every changed
-# net is routed again, so the margins are kept small.
-set eco_slew_margin        20
+# net is routed again, so the margins are kept small. At 20% one pin of
+# run t19 came out of the reroute at 2.508 ns of slew against 2.507 ns.
+set eco_slew_margin        30
 set eco_cap_margin         20
 # The flow times the port budgets of mode shift from the reference
 # registers' arrivals as numbers (modes.tcl), which differed from the

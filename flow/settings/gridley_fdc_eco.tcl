@@ -1,0 +1,9 @@
+# ----------------------------------------------------------------------------
+# gridley_fdc_eco.tcl: top ECO settings read by the ECO stage alone
+# ----------------------------------------------------------------------------
+
+# Drivers on failing paths whose output slew at the slow corner is above
+# this get a buffer beside them
+set eco_drive_slew         0.5
+set eco_drive_paths        1000
+set eco_drive_buffer       sg13g2_buf_8
