@@ -5,8 +5,8 @@ gridley-fdc integration notes
 1 Block
 =======
 
-``gridley_fdc`` is one hard block for the modem's baseband die, 2271.36 by
-4032.00 um. It takes the transmit observations and receive samples of four
+``gridley_fdc`` is one hard block for the modem's baseband die, 2350.08 by
+4213.44 um. It takes the transmit observations and receive samples of four
 branches on its west edge, gives the cancelled samples on its east edge, and
 is controlled through a 32-bit request/acknowledge register port on its
 south edge. Clocks, resets and scan enter on the north edge. Inside, four
@@ -15,10 +15,13 @@ copies of the hardened partition ``fdc_branch`` are stacked north to south
 ports, registers and the outcome of every access are specified in the
 interface specification, and the function and timing in the block plan.
 
-Every figure below names the run that produced it. Routed figures come from
-the release run, partition r05 and top t17 (run list), except the port
-slacks of Section 2.2 and the comparison of the views with flat timing
-(record v01), which come from runs r02 and t12 and were not measured again.
+Every figure below names the run that produced it. The clock figures of
+Section 2.3 come from release 1.1 (partition r08, top t20). The other
+routed figures come from release 1.0 (partition r05, top t17), whose die
+was 2271.36 by 4032.00 um, and were not measured again on release 1.1:
+pin positions along an edge scale with the die. The port slacks of
+Section 2.2 and the comparison of the views with flat timing (record v01)
+come from runs r02 and t12.
 Bench figures come from the testbench runs named by their plusargs. Section 11 lists what is
 measured and what is estimated.
 
@@ -102,27 +105,27 @@ Every clock root is balanced to one insertion target. The table gives the
 clock latency at the slow corner from the clock pin to the top's registers
 and to each partition's registers and SRAM clock pins, earliest to latest.
 The carrier clocks' figures are flat through both levels on the sign-off
-command's extraction of the release run (``make clock-tree-check`` on r05
-and t17); those of ``clk_cfg`` and ``scan_clk`` come from the top's tree
-stage of t17 on placement estimates and are not signed off.
+command's extraction of release 1.1 (``make clock-tree-check`` on r08 and
+t20); those of ``clk_cfg`` and ``scan_clk`` come from the top's tree stage
+of t17 on placement estimates and were not measured again.
 
 ========== ================= ================================ ===========
 Clock pin  Top registers     Partition registers and SRAMs    Spread, all
 ========== ================= ================================ ===========
-clk_c0     3.645 to 4.053 ns 3.225 to 4.312 ns (u_branch0),   1.133 ns
-                             3.179 to 4.266 ns (u_branch1)
-clk_c1     3.314 to 3.950 ns 2.993 to 4.079 ns (u_branch2),   1.106 ns
-                             2.974 to 4.061 ns (u_branch3)
+clk_c0     4.759 to 4.930 ns 4.295 to 4.720 ns (u_branch0),   0.644 ns
+                             4.287 to 4.712 ns (u_branch1)
+clk_c1     4.801 to 4.903 ns 4.300 to 4.726 ns (u_branch2),   0.603 ns
+                             4.329 to 4.755 ns (u_branch3)
 clk_cfg    3.758 to 3.917 ns none                             0.159 ns
 scan_clk   3.725 to 5.162 ns not measured                     1.437 ns
            (shift)
 ========== ================= ================================ ===========
 
 The earliest partition sinks are the history SRAMs' clock pins, which the
-release run clocked up to 1.06 ns before the latest register of the
-partition. The skew of both carrier domains is therefore over the
-specification's 0.7 ns (Section 11). The latest sink of each domain, 4.312
-and 4.079 ns, is within the 5.1 ns insertion limit.
+tree stage keeps within 0.5 ns of the partition's latest register (record
+p19). Both carrier domains meet the specification's 0.7 ns of skew, with
+the top's registers at the late end. The latest sink of each domain, 4.930
+and 4.903 ns, is within the 5.1 ns insertion limit.
 
 3 Clocks and resets
 ===================

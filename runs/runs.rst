@@ -5,7 +5,7 @@ Run list
 Every run below is in mode func at the slow corner (1.08 V, 125 C) with the
 5% derate and 3% setup uncertainty of the SDC. Hold is at the fast corner,
 with ideal clocks before a tree exists. Runs r01, r02, t12, r04, r05,
-t17 and t18 are routed, with their slack from the sign-off command on extracted parasitics
+t17, t18, r07, t19, r08 and t20 are routed, with their slack from the sign-off command on extracted parasitics
 (r02 and t12 at maximum RC), and no router or antenna violation. Runs r06
 and e03 are routed too, with the slack of the sign-off command (r06) or of
 the flow's own extraction (e03, whose hold is the worst of modes func and
@@ -66,6 +66,11 @@ p25     fdc_branch   detailed placement -1.345     -62.6      -0.297     n/a    
 p23     fdc_branch   detailed placement -0.429     -10.4      -0.319     n/a    n/a       1.18         p23_freeze_outline.rst
 p24     fdc_branch   detailed placement -0.663     -6.5       -0.456     n/a    n/a       1.17         p24_history_order.rst
 e03     gridley_fdc  ECO again (routed) +0.055     0.0        +0.034     n/a    n/a       8.03         e03_eco_balance.rst
+r07     fdc_branch   GDS (routed)       -1.063     -23.7      +0.033     0      none      1.23         r07_release.rst
+t19     gridley_fdc  GDS (routed)       -0.297     -1.3       +0.097     0      none      8.71         r07_release.rst
+e04     fdc_branch   ECO again (routed) -0.457     -5.0       +0.033     n/a    n/a       1.23         e04_weak_drivers.rst
+r08     fdc_branch   GDS (routed)       -0.457     -5.0       +0.033     0      none      1.23         r08_release.rst
+t20     gridley_fdc  GDS (routed)       -0.278     -1.1       +0.100     0      none      8.71         r08_release.rst
 ======= ============ ================== ========== ========== ========== ====== ========= ============ ========================
 
 Runs p01 to p04 and t01 to t02 came before the ABC sizing fix of record p03,
@@ -76,7 +81,7 @@ period, with ideal clocks.
 
 The file ``signoff.csv`` is written by ``signoff run --record`` and holds the
 main figures that the command's ``record`` check compares against. It was
-written by the release run (r05, t17, record r05).
+written by the release run of release 1.1 (r08, t20, record r08).
 
 Records g01 (the stop-restart run at gate level) and v01 (the hand-off
 views and the top's timing on the partition's views against flat timing)
