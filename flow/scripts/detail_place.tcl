@@ -21,6 +21,11 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 # off its net. It is released here so that its tree gets buffered, and the
 # constraints are read again for the reports.
 unset_case_analysis [get_ports $repair_free_ports]
+# Ports held by case analysis in every mode (test_mode) get a port buffer
+# and a buffered net as well, and are held again for the timing repair.
+if {[info exists electrical_free_ports]} {
+    unset_case_analysis [get_ports $electrical_free_ports]
+}
 
 # A kept kit cell on a net (clock gate test enables, reset gates) stops the
 # buffering of that net, so the kept cells are released for this repair.
@@ -32,6 +37,10 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 estimate_parasitics -placement
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin -max_utilization $repair_max_util
 restore_kept_cells $released
+if {[info exists electrical_free_ports]} {
+    read_sdc $::env(SDC)
+    unset_case_analysis [get_ports $repair_free_ports]
+}
 source $::env(FLOW_DIR)/scripts/reset_tree.tcl
 
 # ----------------------------------------------------------------------------

@@ -114,23 +114,35 @@ if {[info exists balanced_trees] && [llength $balanced_trees]} {
     source $::env(FLOW_DIR)/scripts/eco_balance.tcl
 }
 
+# Ports held by case analysis in every mode (test_mode) are released for
+# the electrical repair alone, which otherwise leaves their nets as they
+# are; the timing repairs below see them held again.
+if {[info exists electrical_free_ports]} {
+    free_ports $electrical_free_ports
+}
 repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin \
     -max_utilization $repair_max_util
+if {[info exists electrical_free_ports]} {
+    read_constraints
+    free_ports $repair_free_ports
+}
 # Weak gates that drive a long net on a failing path. Sizing has no larger
 # cell for most of them (a22oi, o21ai and nand3 stop at drive 1, nor2 at 2),
 # and their slews of 0.5 to 1.0 ns cost up to 0.8 ns in the gate and the
 # next cell. Each such net gets a strong buffer beside its driver, which
 # then drives only the buffer. Buffers that the setup repair places itself
 # land away from their drivers, and the rerouted nets lost 1.8 to 2.6 ns
-# (record e04).
-if {[info exists eco_drive_slew]} {
+# (record e04). A path counts as failing below the given slack margin, since
+# the reroute of the ECO's own nets takes some of the slack back.
+proc buffer_weak_drivers {margin prefix} {
+    global eco_drive_slew eco_drive_paths eco_drive_buffer dbu
     set driven [dict create]
     foreach scene [stage_scenes] {
         if {[string match shift_* $scene]} {
             continue
         }
         foreach path_end [find_timing_paths -scenes $scene -path_delay max \
-                -group_path_count $eco_drive_paths -endpoint_path_count 1 -slack_max 0] {
+                -group_path_count $eco_drive_paths -endpoint_path_count 1 -slack_max $margin] {
             foreach point [get_property $path_end points] {
                 set pin [get_property $point pin]
                 if {[get_property $pin direction] eq "output"
@@ -146,14 +158,24 @@ if {[info exists eco_drive_slew]} {
         lassign [$inst getLocation] x y
         insert_buffer -buffer_cell $eco_drive_buffer -net $net \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-            -buffer_name eco_drive_$index
+            -buffer_name ${prefix}_$index
         incr index
     }
-    puts "eco: $index weak drivers buffered"
+    puts "eco: $index weak drivers buffered ($prefix, slack below $margin ns)"
+}
+
+if {[info exists eco_drive_slew]} {
+    buffer_weak_drivers $eco_drive_margin eco_drive
 }
 
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_max_util \
     -max_buffer_percent $hold_buffer_percent
+
+# The hold repair's delay cells can take an input path's slack down to a
+# weak driver's cost, so such levels look for weak drivers once more.
+if {[info exists eco_drive_after_hold]} {
+    buffer_weak_drivers $eco_drive_after_hold eco_drive_hold
+}
 
 # Setup is repaired by sizing and pin swaps only. Buffering strings rebuffer
 # chains on side paths, as after the tree, and a trial that let the repair

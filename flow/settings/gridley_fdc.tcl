@@ -92,6 +92,10 @@ set place_density          0.60
 set place_pad_left         0
 set place_pad_right        0
 set repair_free_ports      {scan_en}
+# test_mode is held by case analysis in both modes, which keeps every
+# repair off its net. The electrical repairs release it (release run t20
+# had five of its pins up to 76 ps over the slew limit).
+set electrical_free_ports  {test_mode}
 set port_buffer            sg13g2_buf_4
 # The routed wires load the SRAM read-data pins about 40% above the placed
 # estimate, so capacitance and slew are repaired with margin.

@@ -7,3 +7,11 @@
 set eco_drive_slew         0.5
 set eco_drive_paths        1000
 set eco_drive_buffer       sg13g2_buf_8
+# Paths count as failing below this slack (ns)
+set eco_drive_margin       0.0
+
+# Weak drivers are looked for again after the hold repair, on paths below
+# this slack (ns). In release run t20 the hold repair's delay cell on the
+# input tx3_valid left +0.249 ns before the reroute and -0.278 ns after it,
+# through a nand2_1 driving 99 fF.
+set eco_drive_after_hold   0.3
