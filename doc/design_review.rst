@@ -201,3 +201,56 @@ functional fault. Its findings and their dispositions are listed below.
      - none
      - Such a change keeps the function. The sign-off command's mutant bar is a share of the mutants caught, and the order's timing effect is the reason for it (record p24).
      - ``make compare-frozen``, sign-off ``mutants``
+
+5 Product stage without negation
+================================
+
+The change of Section 3.2, which registers -u.im in the last stage of the
+sample delay, was reviewed afresh against the requirements alone. The old
+and new sparse update were run side by side on random inputs with forced
+extreme values and random resets, for 4,000,000 cycles over NTAPS 4, 6 and
+8, with no mismatch at any output. A copy with a 12-bit -u.im failed at
+cycle 74. Two formal proofs of the pair ended undecided (time limit), so
+the equivalence rests on the simulation and on ``make compare-frozen``.
+The review's own bench is not kept in the repository. Its findings are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 28
+     - -(-2048) wraps if -u.im is held in 12 bits or is not sign-extended.
+     - none
+     - The register holds 13 bits, sign-extended before the negation.
+     - ``make compare-frozen``, ``make sim``
+   * - 29
+     - R (-u.im) could be sized or signed differently from -(R u.im).
+     - none
+     - Both operands are signed and extended to the 20 bits of the result. The largest product, 255 x 2048 = 522,240, is below 2^19, so neither form wraps.
+     - ``make compare-frozen``
+   * - 30
+     - The shorter delay line could move the product by one cycle.
+     - none
+     - Six delay stages and the register of u.re and -u.im make seven stages, as before.
+     - ``make compare-frozen`` (every cycle)
+   * - 31
+     - The synthesis mark on the two copies' error registers could change the function.
+     - none
+     - Both registers have the same data, enable and reset. The mark only stops their merging and is removed before mapping. Synthesis fails if the pattern finds fewer than two flops.
+     - sign-off ``equiv`` on the partition's netlist
+   * - 32
+     - The equalizer's error register holds the same value and can still be merged with one of the two kept registers.
+     - low
+     - It affects placement and load only, as in record p20, and is left as it is.
+     - not checked
+   * - 33
+     - The RTL comment on the error register broke mid-sentence, and the plan paragraph joined two statements with a semicolon.
+     - none (text)
+     - Both were rewritten.
+     - the text
