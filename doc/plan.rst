@@ -220,10 +220,7 @@ f   0   1   2   3   4   5   6   7   8   9   10  11  12  13  14  15
 RT  248 234 221 210 200 191 182 174 167 161 155 149 144 139 134 130
 === === === === === === === === === === === === === === === === ===
 
-The product R * conj(u_k) is formed per component as (R u.re, R (-u.im)). The
-negated component -u.im (13 bits, since -(-2048) needs them) is registered in
-the last stage of the sample delay, so that the product's stage holds no
-negation after its carry chain. R (-u.im) equals -(R u.im) in 20 bits. With
+The product R * conj(u_k) is formed per component as (R u.re, -(R u.im)). With
 x = e[n] and v = V_k the update's components are rnd(x.re v.re - x.im v.im, 16)
 and rnd(x.re v.im + x.im v.re, 16).
 

@@ -47,17 +47,6 @@ foreach module [concat $noscan_modules $noscan_root_module] {
     setattr -set fdc_noscan 1 a:src=*/$module.sv:* t:\$*dff* %i
 }
 
-# Registers that the RTL writes once per copy are kept apart: synthesis
-# would merge equal registers, and one flop would then drive the logic of
-# both copies across the partition. The mark is taken off again before
-# mapping, so that the cells are not kept later on.
-if {[info exists synth_unmerged_registers]} {
-    foreach pattern $synth_unmerged_registers {
-        select -assert-min 2 w:$pattern %ci1 t:\$*dff* %i
-        setattr -set keep 1 -set fdc_unmerged 1 w:$pattern %ci1 t:\$*dff* %i
-    }
-}
-
 # ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------
@@ -83,7 +72,6 @@ set dont_use_args {}
 foreach cell $dont_use {
     lappend dont_use_args -dont_use $cell
 }
-setattr -unset keep a:fdc_unmerged
 dfflibmap -liberty $cell_lib {*}$dont_use_args
 opt
 

@@ -15,8 +15,6 @@ set noscan_modules         {fdc_sync fdc_reset_sync}
 set noscan_root_module     fdc_clock_root
 set synth_hierarchy        0
 set synth_options          {-booth}
-# Registers written once per copy, which synthesis keeps apart
-set synth_unmerged_registers {u_sparse_update.g_copy*.error}
 set sram_masters           {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 set rtl_srams              $sram_masters
 set block_masters          {}

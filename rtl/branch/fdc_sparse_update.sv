@@ -49,10 +49,10 @@ module fdc_sparse_update #(
     localparam int TAP1 = TAP0 + 1;
     localparam int TAP2 = (TAP0 + 2 > 7) ? 7 : TAP0 + 2;
 
-    logic [5:0][23:0]   sample_delay;
+    logic [6:0][23:0]   sample_delay;
     logic [5:0][4:0]    exponent_delay;
     logic signed [11:0] u_re;
-    logic signed [12:0] u_im_neg;
+    logic signed [11:0] u_im;
     logic signed [8:0]  scale;
     logic signed [7:0]  shift_raw;
     logic        [4:0]  shift_q;
@@ -89,23 +89,18 @@ module fdc_sparse_update #(
     // Sample and exponent delay to cycle 10 + slot
     // -------------------------------------------------------------------------
 
-    // The last stage of the sample delay holds u.re and -u.im (13 bits, since
-    // -(-2048) needs them), so that the product stage below holds no
-    // negation after its carry chain.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         sample_delay   <= '0;
-        u_re           <= '0;
-        u_im_neg       <= '0;
         exponent_delay <= '0;
       end else begin
-        sample_delay   <= {sample_delay[4:0], sample[copy]};
-        u_re           <= sample_delay[5][23:12];
-        u_im_neg       <= -13'($signed(sample_delay[5][11:0]));
+        sample_delay   <= {sample_delay[5:0], sample[copy]};
         exponent_delay <= {exponent_delay[4:0], gain_exponent[copy]};
       end
     end
 
+    assign u_re  = sample_delay[6][23:12];
+    assign u_im  = sample_delay[6][11:0];
     assign scale = {1'b0, reciprocal};
 
     // -------------------------------------------------------------------------
@@ -122,7 +117,7 @@ module fdc_sparse_update #(
       end else begin
         shift_q     <= shift_raw[7] ? 5'd0 : (shift_raw > 8'sd31) ? 5'd31 : shift_raw[4:0];
         scaled_re_q <= scale * u_re;
-        scaled_im_q <= scale * u_im_neg;
+        scaled_im_q <= -(scale * u_im);
       end
     end
 
@@ -144,11 +139,9 @@ module fdc_sparse_update #(
     // Update partial products (cycle 12 + slot)
     // -------------------------------------------------------------------------
 
-    // Each copy keeps its own error register beside its products. Synthesis
-    // would merge the two equal registers into one that drives both copies,
-    // so the flow keeps them apart. The products are split at bit 6 of the
-    // error, into Booth digits of bits 11 to 5 and of bits 5 to 0, so that
-    // high * 64 + low = error * step.
+    // Each copy keeps its own error register to limit the load on e[n]. The
+    // products are split at bit 6 of the error, into Booth digits of bits 11
+    // to 5 and of bits 5 to 0, so that high * 64 + low = error * step.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         error <= '0;
