@@ -205,8 +205,11 @@ functional fault. Its findings and their dispositions are listed below.
 5 Product stage without negation
 ================================
 
-The change of Section 3.2, which registers -u.im in the last stage of the
-sample delay, was reviewed afresh against the requirements alone. The old
+A change to Section 3.2, which registered -u.im in the last stage of the
+sample delay, was reviewed afresh against the requirements alone. The
+change was then taken out again, because its netlist overflowed global
+routing (record p26), so the rows below concern the trial's patch
+(``runs/p26_trial.patch``) and not the current RTL. The old
 and new sparse update were run side by side on random inputs with forced
 extreme values and random resets, for 4,000,000 cycles over NTAPS 4, 6 and
 8, with no mismatch at any output. A copy with a 12-bit -u.im failed at
@@ -228,7 +231,7 @@ listed below.
      - -(-2048) wraps if -u.im is held in 12 bits or is not sign-extended.
      - none
      - The register holds 13 bits, sign-extended before the negation.
-     - ``make compare-frozen``, ``make sim``
+     - ``make compare-frozen``, ``make sim`` (on the patch)
    * - 29
      - R (-u.im) could be sized or signed differently from -(R u.im).
      - none
@@ -243,7 +246,7 @@ listed below.
      - The synthesis mark on the two copies' error registers could change the function.
      - none
      - Both registers have the same data, enable and reset. The mark only stops their merging and is removed before mapping. Synthesis fails if the pattern finds fewer than two flops.
-     - sign-off ``equiv`` on the partition's netlist
+     - not run, since no sign-off run reached the patch's netlist
    * - 32
      - The equalizer's error register holds the same value and can still be merged with one of the two kept registers.
      - low
@@ -252,5 +255,5 @@ listed below.
    * - 33
      - The RTL comment on the error register broke mid-sentence, and the plan paragraph joined two statements with a semicolon.
      - none (text)
-     - Both were rewritten.
+     - Both were rewritten in the patch.
      - the text

@@ -24,18 +24,18 @@ error register of its own, but both load the same value in the same cycle,
 and synthesis merged them, so one register drove the digit selects of both
 copies across the partition.
 
-Fix
-===
+Change
+======
 
-The last stage of the sample delay now holds -u.im in 13 bits (plan,
-Section 3.2), and the product stage computes R (-u.im), which equals
+In the trial, the last stage of the sample delay holds -u.im in 13 bits,
+and the product stage computes R (-u.im), which equals
 -(R u.im) in 20 bits for every R from 0 to 255 and u.im from -2048 to 2047.
 The flow's synthesis marks the flops of ``u_sparse_update.g_copy*.error``
 as kept until technology mapping (setting ``synth_unmerged_registers``),
 which keeps them from being merged, and fails if the pattern finds fewer
 than two flops. The partition gained 26 flops and lost 232 cells.
 ``make sim`` passed its runs and ``make compare-frozen`` matched the frozen
-RTL in every run on the change.
+RTL in every run on the change (design review, Section 5).
 
 Trial
 =====
@@ -62,9 +62,33 @@ estimate ``acc_re`` and ``square_re`` (ns)      met        -0.297
 Both groups that the change aims at meet at placement. The equalizer's
 ``coef_h`` group, a 40-cell path from ``stage[16]`` through the saturated
 add, moved from -0.132 to -1.016 ns with two o21ai_1 cells driving 40 and
-64 fF at 0.63 ns of slew, which is the kind of weak driver that the ECO
-buffers (record e04). Groups move by up to 0.5 ns either way between
+64 fF at 0.63 ns of slew. Groups move by up to 0.5 ns either way between
 placements of this partition (records p18, p20, p21, p24), and this one
-moved further. The design takes the change on the grounds of its logic
-depth and wiring, not of the placed figure. The trial was not routed.
-Release run r09 places the same netlist at the same thread count.
+moved further.
+
+Routing
+=======
+
+Release attempt r09 built the change from a clean checkout with ``make
+signoff THREADS=6``. It placed the netlist exactly as p26 and stopped in
+global routing with 154 overflowing edges (GRT-0116):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal3          347944        224301           64.46%             2 /  0 / 28
+   Metal5          521069        206487           39.63%             3 /  0 / 124
+   Total          1432722        623241           43.50%             6 /  1 / 154
+
+Trial p27 placed the same netlist with a setup margin of 0.3 ns in the
+placement and tree repairs, to leave room for what routing takes. It placed
+at -0.803 ns (TNS -21.3 ns) and -1.050 ns after the tree, and stopped in
+global routing with 159 overflowing edges, again on Metal5 and Metal3. The
+congestion map was not kept by either run, so where the edges lie was not
+read.
+
+Run r07's netlist routed on the same outline and settings. The change is
+therefore taken out again, and kept as ``runs/p26_trial.patch``. The
+release run places r07's netlist, which ends at -0.446 ns after the ECO
+(record e05). The change stays a candidate once the overflow is
+understood.

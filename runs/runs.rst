@@ -73,6 +73,8 @@ r08     fdc_branch   GDS (routed)       -0.457     -5.0       +0.033     0      
 t20     gridley_fdc  GDS (routed)       -0.278     -1.1       +0.100     0      none      8.71         r08_release.rst
 e05     fdc_branch   ECO again (routed) -0.446     -4.3       +0.033     n/a    n/a       1.23         e05_drive_threshold.rst
 p26     fdc_branch   detailed placement -1.016     -28.4      -0.294     n/a    n/a       1.17         p26_sparse_negation.rst
+r09     fdc_branch   global route       n/a        n/a        n/a        n/a    154       1.17         p26_sparse_negation.rst
+p27     fdc_branch   global route       n/a        n/a        n/a        n/a    159       1.18         p26_sparse_negation.rst
 ======= ============ ================== ========== ========== ========== ====== ========= ============ ========================
 
 Runs p01 to p04 and t01 to t02 came before the ABC sizing fix of record p03,
