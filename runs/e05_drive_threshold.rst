@@ -32,3 +32,15 @@ and the path then failed by 0.278 ns through a nand2_1 driving 99 fF once
 it was rerouted. A copy of the partition's ECO with the procedure buffered
 the same 127 nets and added the same 133 cells as e05 and was then
 stopped.
+
+Second round
+============
+
+Trial e06 ran the ECO stage once more on e05's routed result, with a setup
+margin of 0.1 ns and 30 sizing passes in place of 0.0 ns and 10. It
+buffered 3 more weak drivers, resized cells on 510 nets and ended at
+-0.432 ns (TNS -3.8 ns), hold unchanged at +0.033 ns, with no router or
+antenna violation. The 14 ps are not worth a second reroute of the
+partition, so the flow keeps one round. What remains is the depth of the
+logic, for example 30 cells on the worst path from the sample delay to
+``scaled_im_q``.

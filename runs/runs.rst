@@ -7,9 +7,9 @@ Every run below is in mode func at the slow corner (1.08 V, 125 C) with the
 with ideal clocks before a tree exists. Runs r01, r02, t12, r04, r05, t17,
 t18, r07, t19, r08 and t20 are routed, with their slack from the sign-off
 command on extracted parasitics (r02 and t12 at maximum RC), and no router
-or antenna violation. Runs r06, e03, e04 and e05 are routed too, with the
-slack of the sign-off command (r06) or of the flow's own extraction (e03,
-e04 and e05; the hold of e03 is the worst of modes func and shift). The DRC
+or antenna violation. Runs r06 and e03 to e06 are routed too, with the
+slack of the sign-off command (r06) or of the flow's own extraction (e03
+to e06; the hold of e03 is the worst of modes func and shift). The DRC
 column gives the violations of the sign-off command's DRC decks on the GDS
 (run r02's second sign-off run for r02 and t12), and n/a where no GDS was
 written. Area is the placed design area, cells and macros (the partitions
@@ -72,6 +72,7 @@ e04     fdc_branch   ECO again (routed) -0.457     -5.0       +0.033     n/a    
 r08     fdc_branch   GDS (routed)       -0.457     -5.0       +0.033     0      none      1.23         r08_release.rst
 t20     gridley_fdc  GDS (routed)       -0.278     -1.1       +0.100     0      none      8.71         r08_release.rst
 e05     fdc_branch   ECO again (routed) -0.446     -4.3       +0.033     n/a    n/a       1.23         e05_drive_threshold.rst
+e06     fdc_branch   ECO again (routed) -0.432     -3.8       +0.033     n/a    n/a       1.23         e05_drive_threshold.rst
 p26     fdc_branch   detailed placement -1.016     -28.4      -0.294     n/a    n/a       1.17         p26_sparse_negation.rst
 r09     fdc_branch   global route       n/a        n/a        n/a        n/a    154       1.17         p26_sparse_negation.rst
 p27     fdc_branch   global route       n/a        n/a        n/a        n/a    159       1.18         p26_sparse_negation.rst
