@@ -19,6 +19,42 @@
 # as its lead over the target divided by one buffer's delay. The new cells
 # are then legalized and their nets routed by the ECO like any other.
 
+# ----------------------------------------------------------------------------
+# Surplus hold cells
+# ----------------------------------------------------------------------------
+
+# The tree stage repairs hold against estimated arrivals. In a trial of the
+# top (record t21) an input path to the east strip ended with 0.96 ns of
+# hold slack at the fast corner behind four delay cells, and 0.014 ns of
+# setup slack. Before the trees are padded, on the extraction alone, a delay
+# cell on a path whose setup slack is below the trim limit comes out where
+# the path's hold slack exceeds the surplus in every scene, which is above
+# one cell's delay at the slow corner. The hold repair that follows puts
+# back whatever turns out short.
+if {[info exists eco_hold_trim_surplus]} {
+    set eco_hold_cells {}
+    foreach inst [$block getInsts] {
+        if {[string match hold* [$inst getName]]
+            && [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+            lappend eco_hold_cells [$inst getName]
+        }
+    }
+    set eco_trimmed 0
+    foreach name $eco_hold_cells {
+        set pin [get_pins $name/X]
+        set setup [get_property $pin slack_max]
+        set hold  [get_property $pin slack_min]
+        if {![string is double -strict $setup] || ![string is double -strict $hold]} {
+            continue
+        }
+        if {$setup < $eco_hold_trim_setup && $hold > $eco_hold_trim_surplus} {
+            remove_buffers $name
+            incr eco_trimmed
+        }
+    }
+    puts "eco balance: $eco_trimmed of [llength $eco_hold_cells] hold cells taken out"
+}
+
 set eco_insertion [partition_latency $::env(BLOCK_DIR)/[lindex $block_masters 0]_slow.clock]
 set eco_dbu [$block getDbUnitsPerMicron]
 

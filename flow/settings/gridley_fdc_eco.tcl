@@ -15,3 +15,9 @@ set eco_drive_margin       0.0
 # input tx3_valid left +0.249 ns before the reroute and -0.278 ns after it,
 # through a nand2_1 driving 99 fF.
 set eco_drive_after_hold   0.3
+
+# Hold cells of the tree stage on paths with less setup slack than this
+# (ns) come out where every scene leaves more hold slack than the surplus
+# (ns), one delay cell at the slow corner (0.65 to 0.71 ns) and margin
+set eco_hold_trim_setup    0.3
+set eco_hold_trim_surplus  0.9
