@@ -83,12 +83,29 @@ global routing with 154 overflowing edges (GRT-0116):
 Trial p27 placed the same netlist with a setup margin of 0.3 ns in the
 placement and tree repairs, to leave room for what routing takes. It placed
 at -0.803 ns (TNS -21.3 ns) and -1.050 ns after the tree, and stopped in
-global routing with 159 overflowing edges, again on Metal5 and Metal3. The
-congestion map was not kept by either run, so where the edges lie was not
-read.
+global routing with 159 overflowing edges, again on Metal5 and Metal3.
+Attempt r09 kept no congestion report.
 
-Run r07's netlist routed on the same outline and settings. The change is
-therefore taken out again, and kept as ``runs/p26_trial.patch``. The
-release run places r07's netlist, which ends at -0.446 ns after the ECO
-(record e05). The change stays a candidate once the overflow is
-understood.
+The overflow lay in one column, x = 734 to 821 um and y = 122 to 900 um
+in trial p27's congestion report, all but one edge of it horizontal. The two
+history SRAMs end at x = 795 um, north and south of that column, so the
+column is the way east for the wires between them. Trial p28 routed p26's
+placement again with the global router's adjustments on Metal3 and Metal5
+lowered from 0.4 and 0.1 to 0.3 and 0.05, at 3 threads. Global routing passed with
+no overflow, and the layout routed without violation, but it was slower
+everywhere:
+
+======================================= ========== ==========
+Figure                                  r07        p28
+======================================= ========== ==========
+setup WNS after the tree (ns)           -0.987     -1.331
+setup WNS at global route (ns)          -1.648     -2.178
+setup WNS, final extraction (ns)        -1.059     -2.027
+setup WNS after the ECO (ns)            -0.446     -1.004
+setup TNS after the ECO (ns)            -4.3       -37.9
+======================================= ========== ==========
+
+The r07 column after the ECO is trial e05's, which the release run r10
+repeated. The worst path of p28 is the equalizer's ``coef_h`` write from
+``stage[16]``. The change is therefore taken out again, and kept as
+``runs/p26_trial.patch``. The release run places r07's netlist.

@@ -7,9 +7,9 @@ Every run below is in mode func at the slow corner (1.08 V, 125 C) with the
 with ideal clocks before a tree exists. Runs r01, r02, t12, r04, r05, t17,
 t18, r07, t19, r08 and t20 are routed, with their slack from the sign-off
 command on extracted parasitics (r02 and t12 at maximum RC), and no router
-or antenna violation. Runs r06, e03 to e06 and t21 are routed too, with the
+or antenna violation. Runs r06, e03 to e06, p28 and t21 are routed too, with the
 slack of the sign-off command (r06 and t21) or of the flow's own extraction (e03
-to e06; the hold of e03 is the worst of modes func and shift). The DRC
+to e06 and p28; the hold of e03 is the worst of modes func and shift). The DRC
 column gives the violations of the sign-off command's DRC decks on the GDS
 (run r02's second sign-off run for r02 and t12), and n/a where no GDS was
 written. Area is the placed design area, cells and macros (the partitions
@@ -76,6 +76,7 @@ e06     fdc_branch   ECO again (routed) -0.432     -3.8       +0.033     n/a    
 p26     fdc_branch   detailed placement -1.016     -28.4      -0.294     n/a    n/a       1.17         p26_sparse_negation.rst
 r09     fdc_branch   global route       n/a        n/a        n/a        n/a    154       1.17         p26_sparse_negation.rst
 p27     fdc_branch   global route       n/a        n/a        n/a        n/a    159       1.18         p26_sparse_negation.rst
+p28     fdc_branch   ECO (routed)       -1.004     -37.9      +0.036     n/a    none      1.22         p26_sparse_negation.rst
 t21     gridley_fdc  ECO again (routed) +0.332     0.0        +0.107     n/a    none      8.66         t21_top_trial.rst
 ======= ============ ================== ========== ========== ========== ====== ========= ============ ========================
 
