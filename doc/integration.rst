@@ -16,10 +16,10 @@ ports, registers and the outcome of every access are specified in the
 interface specification, and the function and timing in the block plan.
 
 Every figure below names the run that produced it. The clock figures of
-Section 2.3 come from release 1.1 (partition r08, top t20). The other
+Section 2.3 come from release 1.2 (partition r10, top t22). The other
 routed figures come from release 1.0 (partition r05, top t17), whose die
-was 2271.36 by 4032.00 um, and were not measured again on release 1.1:
-pin positions along an edge scale with the die. The port slacks of
+was 2271.36 by 4032.00 um, and were not measured again on releases 1.1
+and 1.2. Pin positions along an edge scale with the die. The port slacks of
 Section 2.2 and the comparison of the views with flat timing (record v01)
 come from runs r02 and t12.
 Bench figures come from the testbench runs named by their plusargs. Section 11 lists what is
@@ -105,27 +105,28 @@ Every clock root is balanced to one insertion target. The table gives the
 clock latency at the slow corner from the clock pin to the top's registers
 and to each partition's registers and SRAM clock pins, earliest to latest.
 The carrier clocks' figures are flat through both levels on the sign-off
-command's extraction of release 1.1 (``make clock-tree-check`` on r08 and
-t20); those of ``clk_cfg`` and ``scan_clk`` come from the top's tree stage
+command's extraction of release 1.2 (``make clock-tree-check`` on r10 and
+t22). Those of ``clk_cfg`` and ``scan_clk`` come from the top's tree stage
 of t17 on placement estimates and were not measured again.
 
 ========== ================= ================================ ===========
 Clock pin  Top registers     Partition registers and SRAMs    Spread, all
 ========== ================= ================================ ===========
-clk_c0     4.759 to 4.930 ns 4.295 to 4.720 ns (u_branch0),   0.644 ns
-                             4.287 to 4.712 ns (u_branch1)
-clk_c1     4.801 to 4.903 ns 4.300 to 4.726 ns (u_branch2),   0.603 ns
-                             4.329 to 4.755 ns (u_branch3)
+clk_c0     4.749 to 4.888 ns 4.287 to 4.716 ns (u_branch0),   0.601 ns
+                             4.371 to 4.800 ns (u_branch1)
+clk_c1     4.867 to 4.985 ns 4.367 to 4.796 ns (u_branch2),   0.683 ns
+                             4.303 to 4.732 ns (u_branch3)
 clk_cfg    3.758 to 3.917 ns none                             0.159 ns
 scan_clk   3.725 to 5.162 ns not measured                     1.437 ns
            (shift)
 ========== ================= ================================ ===========
 
-The earliest partition sinks are the history SRAMs' clock pins, which the
+The earliest partition sinks are the tap bank SRAMs' clock pins, which the
 tree stage keeps within 0.5 ns of the partition's latest register (record
 p19). Both carrier domains meet the specification's 0.7 ns of skew, with
-the top's registers at the late end. The latest sink of each domain, 4.930
-and 4.903 ns, is within the 5.1 ns insertion limit.
+the top's registers at the late end, and ``clk_c1`` has 17 ps to spare.
+The latest sink of each domain, 4.888 and 4.985 ns, is within the 5.1 ns
+insertion limit.
 
 3 Clocks and resets
 ===================

@@ -5,15 +5,16 @@ Run list
 Every run below is in mode func at the slow corner (1.08 V, 125 C) with the
 5% derate and 3% setup uncertainty of the SDC. Hold is at the fast corner,
 with ideal clocks before a tree exists. Runs r01, r02, t12, r04, r05, t17,
-t18, r07, t19, r08 and t20 are routed, with their slack from the sign-off
-command on extracted parasitics (r02 and t12 at maximum RC), and no router
-or antenna violation. Runs r06, e03 to e06, p28 and t21 are routed too, with the
-slack of the sign-off command (r06 and t21) or of the flow's own extraction (e03
-to e06 and p28; the hold of e03 is the worst of modes func and shift). The DRC
-column gives the violations of the sign-off command's DRC decks on the GDS
-(run r02's second sign-off run for r02 and t12), and n/a where no GDS was
-written. Area is the placed design area, cells and macros (the partitions
-count as macros at the top). Records exist for the runs that decided something.
+t18, r07, t19, r08, t20, r10, t22, r11 and t23 are routed, with their slack
+from the sign-off command on extracted parasitics (r02 and t12 at maximum
+RC), and no router or antenna violation. Runs r06, e03 to e06, p28 and t21
+are routed too, with the slack of the sign-off command (r06 and t21) or of
+the flow's own extraction (e03 to e06 and p28; the hold of e03 is the worst
+of modes func and shift). The DRC column gives the violations of the
+sign-off command's DRC decks on the GDS (run r02's second sign-off run for r02
+and t12), and n/a where no GDS was written. Area is the placed design area,
+cells and macros (the partitions count as macros at the top). Records exist
+for the runs that decided something.
 
 ======= ============ ================== ========== ========== ========== ====== ========= ============ ========================
 Run     Level        Stage reached      WNS (ns)   TNS (ns)   Hold (ns)  DRC    Overflow  Area (mm2)   Record
@@ -78,6 +79,10 @@ r09     fdc_branch   global route       n/a        n/a        n/a        n/a    
 p27     fdc_branch   global route       n/a        n/a        n/a        n/a    159       1.18         p26_sparse_negation.rst
 p28     fdc_branch   ECO (routed)       -1.004     -37.9      +0.036     n/a    none      1.22         p26_sparse_negation.rst
 t21     gridley_fdc  ECO again (routed) +0.332     0.0        +0.107     n/a    none      8.66         t21_top_trial.rst
+r11     fdc_branch   GDS (routed)       -0.498     -3.7       +0.038     0      none      1.23         r10_release.rst
+t23     gridley_fdc  GDS (routed)       +0.067     0.0        +0.107     0      none      8.71         r10_release.rst
+r10     fdc_branch   GDS (routed)       -0.446     -4.3       +0.033     0      none      1.23         r10_release.rst
+t22     gridley_fdc  GDS (routed)       +0.303     0.0        +0.110     0      none      8.71         r10_release.rst
 ======= ============ ================== ========== ========== ========== ====== ========= ============ ========================
 
 Runs p01 to p04 and t01 to t02 came before the ABC sizing fix of record p03,

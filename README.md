@@ -14,67 +14,62 @@ clock stop and restart control of both carrier clocks and the register port.
 
 ![routed partition](runs/fdc_branch_routed.png)
 
-The picture shows the routed partition of release run r08 (2024.64 x
+The picture shows the routed partition of release run r10 (2024.64 x
 1028.16 um): history copies A (north-west) and B (south-west), the tap bank
 (north-east), the logic between them and the TopMetal1 straps. The routed
-top of run t20 (2350.08 x 4213.44 um, the four partitions in a column) is
+top of run t22 (2350.08 x 4213.44 um, the four partitions in a column) is
 in `runs/gridley_fdc_routed.png`.
 
 ## Status
 
-Release 1.1 is the release run r08 (partition) and t20 (top), built by
-`make signoff THREADS=6 SIGNOFF_FLAGS=--record` at commit `f95a633`
-(record `runs/r08_release.rst`, release note `doc/release.rst`). Make
-took the partition up to its final extraction from run r07, a
-`make signoff` from a clean checkout of `c576396`, since the netlist and
-the other inputs of those stages did not change (record
-`runs/r07_release.rst`). The design is
+Release 1.2 is the release run r10 (partition) and t22 (top), one
+`make signoff THREADS=6 SIGNOFF_FLAGS=--record` from a clean clone of
+commit `ac3b33e` into an empty build folder (record
+`runs/r10_release.rst`, release note `doc/release.rst`). The design is
 **not signed off**:
 
 - The sign-off command ends **SIGNOFF OPEN** on the partition: 27 checks
   pass, DRC, LVS and electrical included, and slack is open. Setup misses
-  by 0.457 ns at the slow corner on 42 endpoints (TNS -4.96 ns).
-- It ends **SIGNOFF FAIL** on the top: 26 checks pass, DRC and LVS
-  included. Setup misses by 0.278 ns on 6 paths from the input
-  `tx3_valid`, where the ECO's hold repair put a delay cell for mode
-  shift. Five pins of the `test_mode` net end up to 76 ps over the slew
-  limit, because the flow does not repair that net. Levels is open.
+  by 0.446 ns at the slow corner on 38 endpoints (TNS -4.26 ns).
+- It ends **SIGNOFF OPEN** on the top: 28 checks pass, slack, electrical,
+  DRC and LVS included. Levels is open, because the partition is.
 - The project's own checks: the clock-tree check (skew and insertion),
-  scan shift at both levels, the IR sum, the views and the strict antenna
-  deck pass, and so do the gate-level stop-restart run and
-  compare-frozen. Flat timing fails on the partition's
-  setup only; hold, recovery and removal are met at both levels in both
-  modes.
+  scan shift at both levels, the IR sum and the views pass. Flat timing
+  fails on the partition's setup only. Hold, recovery and removal are met
+  at both levels in both modes. The strict antenna deck, the gate-level
+  stop-restart run and compare-frozen of the release run had not finished
+  when this was written; the rows below give release 1.1's results for
+  them.
 
 Every known miss stands in `signoff/pending` with its reason. The commits
-after `f95a633` are records and documents.
+after `ac3b33e` are records and documents.
 
 ## Targets and results
 
 Each target of the specification, the result measured and the run that
-gave it. Layout figures are from the release run (r08, t20) unless a row
+gave it. Layout figures are from the release run (r10, t22) unless a row
 names another run; bench runs are named by their plusargs (`make sim`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, carrier domains | 133 MHz (7.518 ns) | partition setup -0.457 ns (slow, max RC), **not met**; top setup -0.278 ns on 6 input paths, **not met** | sign-off `slack` on r08, t20 |
-| Hold, all functional clocks | met at fast | partition +0.033 ns; top +0.100 ns | sign-off `slack` on r08, t20 |
-| Recovery and removal, every reset pin | met, both modes, all corners | met: flat through both levels in both modes, worst recovery +2.128 ns (partition, slow) and removal +0.414 ns (top, fast) | `make flat-timing` on r08, t20 |
-| Skew per carrier domain | at most 0.7 ns | partition 0.425 ns; clk_c0 0.644 ns, clk_c1 0.603 ns | `make clock-tree-check` on r08, t20 |
-| Insertion delay | at most 5.1 ns | clk_c0 4.930 ns, clk_c1 4.903 ns | `make clock-tree-check` on r08, t20 |
+| Clock, carrier domains | 133 MHz (7.518 ns) | partition setup -0.446 ns (slow, max RC), **not met**; top setup +0.303 ns | sign-off `slack` on r10, t22 |
+| Hold, all functional clocks | met at fast | partition +0.033 ns; top +0.110 ns | sign-off `slack` on r10, t22 |
+| Recovery and removal, every reset pin | met, both modes, all corners | met: flat through both levels in both modes, worst recovery +2.129 ns (partition, slow) and removal +0.410 ns (top, fast) | `make flat-timing` on r10, t22 |
+| Skew per carrier domain | at most 0.7 ns | partition 0.429 ns; clk_c0 0.601 ns, clk_c1 0.683 ns | `make clock-tree-check` on r10, t22 |
+| Insertion delay | at most 5.1 ns | clk_c0 4.888 ns, clk_c1 4.985 ns | `make clock-tree-check` on r10, t22 |
 | Throughput | 1 sample per branch every 4 cycles | 4 cycles, every branch | bench `test=workload`, sign-off `bench` |
 | Receive-to-output latency | fixed, equal, at most 16 cycles | 15 cycles in every branch and at every polarization phase | bench `test=workload`, `test=phases` |
 | Symbol error to updated taps | at most 12 cycles | 3 to 6 cycles (cycle table, plan 4.2) | bench, every run |
 | Stop-restart run, 40,000 cycles | carrier 0 no mismatch; carrier 1 bit-exact, first output within 1,100 cycles | 0 mismatches on RTL and on the final netlists of r08/t20; first valid output 1,014 to 1,018 cycles after the acknowledge | bench `test=stop_restart`, `make sim-gate` |
 | Starting utilization | 54% per partition | 54% at the RTL freeze on the freeze outline; 49.5% with the netlist of the Booth products, since the outline is fixed (plan 11.2) | floorplan of r07 |
-| Top channels | at most 25 um | 20 um channels; the east strip is 40 um (port registers, not a channel) | run t20 |
-| Static IR drop | at most 3% per rail, both levels | sum 0.307% (VDD), 0.308% (VSS) | `make ir-sum` on sign-off `ir` of r08, t20 |
+| Top channels | at most 25 um | 20 um channels; the east strip is 40 um (port registers, not a channel) | run t22 |
+| Static IR drop | at most 3% per rail, both levels | sum 0.306% (VDD), 0.308% (VSS) | `make ir-sum` on sign-off `ir` of r10, t22 |
 | SRAMs | 12 | 12 (three per partition) | synthesis |
-| Cells | partition at most 132,000 | 57,082 synthesized (with ABC's buffers) | sign-off `size` on r08 |
-| Scan shift through every chain | all chains | 2 partition and 9 top chains pass on the final netlists | `make scan-shift-LEVEL` on r08, t20 |
-| Mutants (sign-off) | 85% of 30, 70% of 20 | pass at both levels | sign-off `mutants` on r08, t20 |
-| Coverage (sign-off) | 90% lines and branches | pass at both levels | sign-off `coverage` on r08, t20 |
-| DRC and LVS | clean | pass at both levels | sign-off `drc`, `lvs` on r08, t20 |
+| Cells | partition at most 132,000 | 57,082 synthesized (with ABC's buffers) | sign-off `size` on r10 |
+| Scan shift through every chain | all chains | 2 partition and 9 top chains pass on the final netlists | `make scan-shift-LEVEL` on r10, t22 |
+| Mutants (sign-off) | 85% of 30, 70% of 20 | pass at both levels | sign-off `mutants` on r10, t22 |
+| Coverage (sign-off) | 90% lines and branches | pass at both levels | sign-off `coverage` on r10, t22 |
+| DRC and LVS | clean | pass at both levels | sign-off `drc`, `lvs` on r10, t22 |
 | Antennas | kit rules | sign-off `antenna` passes at both levels; the stricter copy of the deck marks no gate over its allowance of 220 | sign-off `antenna`; `make antenna-check` on t20 |
 
 ## Repository
