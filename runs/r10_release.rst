@@ -4,7 +4,8 @@ r10, t22: release run with the top's ECO trims
 
 Runs r10 (partition) and t22 (top) are one ``make signoff THREADS=6
 SIGNOFF_FLAGS=--record`` from a clean clone of commit ``ac3b33e`` into an
-empty build folder.
+empty build folder. It took 208 minutes. Make reported the flat timing
+step as failed, on the partition's setup, and every other step as passed.
 
 The partition's stages repeated run r07's up to the final extraction:
 their databases after the tree and global routing are equal byte for byte
@@ -64,10 +65,8 @@ reset report               pass       worst recovery +2.129 ns (partition,
 scan shift, both levels    pass       2 partition and 9 top chains
 IR sum                     pass       0.306% (VDD), 0.308% (VSS)
 views and check-views      pass
-strict antenna deck        running
-gate-level stop-restart    running
-compare-frozen             running
+strict antenna deck        pass       6 gates marked, every ratio within 220
+gate-level stop-restart    pass       no mismatch, first output 1,014 to 1,018
+                                      cycles after the acknowledge
+compare-frozen             pass       every run equal to ``c1972b2``
 ========================== ========== ==========================================
-
-The three checks marked running had not finished when this record was
-written.

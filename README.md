@@ -37,9 +37,7 @@ commit `ac3b33e` into an empty build folder (record
   scan shift at both levels, the IR sum and the views pass. Flat timing
   fails on the partition's setup only. Hold, recovery and removal are met
   at both levels in both modes. The strict antenna deck, the gate-level
-  stop-restart run and compare-frozen of the release run had not finished
-  when this was written; the rows below give release 1.1's results for
-  them.
+  stop-restart run and compare-frozen pass.
 
 Every known miss stands in `signoff/pending` with its reason. The commits
 after `ac3b33e` are records and documents.
@@ -60,7 +58,7 @@ names another run; bench runs are named by their plusargs (`make sim`).
 | Throughput | 1 sample per branch every 4 cycles | 4 cycles, every branch | bench `test=workload`, sign-off `bench` |
 | Receive-to-output latency | fixed, equal, at most 16 cycles | 15 cycles in every branch and at every polarization phase | bench `test=workload`, `test=phases` |
 | Symbol error to updated taps | at most 12 cycles | 3 to 6 cycles (cycle table, plan 4.2) | bench, every run |
-| Stop-restart run, 40,000 cycles | carrier 0 no mismatch; carrier 1 bit-exact, first output within 1,100 cycles | 0 mismatches on RTL and on the final netlists of r08/t20; first valid output 1,014 to 1,018 cycles after the acknowledge | bench `test=stop_restart`, `make sim-gate` |
+| Stop-restart run, 40,000 cycles | carrier 0 no mismatch; carrier 1 bit-exact, first output within 1,100 cycles | 0 mismatches on RTL and on the final netlists of r10/t22; first valid output 1,014 to 1,018 cycles after the acknowledge | bench `test=stop_restart`, `make sim-gate` |
 | Starting utilization | 54% per partition | 54% at the RTL freeze on the freeze outline; 49.5% with the netlist of the Booth products, since the outline is fixed (plan 11.2) | floorplan of r07 |
 | Top channels | at most 25 um | 20 um channels; the east strip is 40 um (port registers, not a channel) | run t22 |
 | Static IR drop | at most 3% per rail, both levels | sum 0.306% (VDD), 0.308% (VSS) | `make ir-sum` on sign-off `ir` of r10, t22 |
@@ -70,7 +68,7 @@ names another run; bench runs are named by their plusargs (`make sim`).
 | Mutants (sign-off) | 85% of 30, 70% of 20 | pass at both levels | sign-off `mutants` on r10, t22 |
 | Coverage (sign-off) | 90% lines and branches | pass at both levels | sign-off `coverage` on r10, t22 |
 | DRC and LVS | clean | pass at both levels | sign-off `drc`, `lvs` on r10, t22 |
-| Antennas | kit rules | sign-off `antenna` passes at both levels; the stricter copy of the deck marks no gate over its allowance of 220 | sign-off `antenna`; `make antenna-check` on t20 |
+| Antennas | kit rules | sign-off `antenna` passes at both levels; the stricter copy of the deck marks 6 gates, every ratio within its allowance of 220 | sign-off `antenna`; `make antenna-check` on t22 |
 
 ## Repository
 
@@ -112,5 +110,5 @@ bash .ci/run                # the test command: everything CI runs (15 minutes o
 ```
 
 Every build goes to `build/` (`BUILD=` moves it). A stage reruns when the
-content of its inputs changes. `make signoff` took about four hours in the
-release run at 8 threads.
+content of its inputs changes. `make signoff` took 208 minutes in the
+release run r10 at 6 threads.
