@@ -801,9 +801,9 @@ of a carrier over equal distances. Partitions route on Metal1 to Metal5, with
 their power grid on Metal5 and TopMetal1. The SRAM power pins (Metal4) are
 crossed by Metal5 straps.
 
-The outline is set from the first synthesis. The utilization is the cell area
-of the synthesized netlist plus the macro area, over the core area, and starts
-at 54%.
+The outline is set from the cell area after synthesis. The utilization is the
+cell area of the synthesized netlist plus the macro area, over the core area,
+and starts at 54% (Section 11.2).
 
 .. code-block:: text
 
@@ -820,7 +820,8 @@ records.
 The die is a rectangle. The top's own logic lies in a west column. The four
 partitions are stacked north to south to its east, ``u_branch0`` at the north,
 all R0, with channels of 20 um between them and along the north and south
-edges, and a 25 um east strip for the output registers. Each carrier's hub
+edges (20.8 um at the south), and a 40 um east strip for the output
+registers. Each carrier's hub
 (basis generator, agent, bridge, root gate and reset synchronizer) lies in the
 column level with the channel between its two partitions, so both partitions'
 clock and reset pins are at the same distance. The scan mux and the root gate
@@ -845,6 +846,13 @@ insertion delay, carrier pin to any flop or SRAM    top 2.2 ns + partition 2.5 n
 skew per carrier domain, partitions and top logic   0.4 ns raw, 0.68 ns derated (limit 0.7 ns)
 port registers of one carrier                       within 150 ps of their mean
 =================================================== ============================
+
+Each SRAM of a partition is clocked ahead of the partition's registers on
+purpose, by at most 0.4 ns against the latest register. Its read path (5.2 ns
+from the clock to the data at the slow corner) binds, while the paths into
+the SRAM have over 4 ns of setup slack and gain hold from the early clock.
+The SRAM clock pins count in the carrier's skew, so the 0.4 ns leaves the
+top's trees the rest of the 0.7 ns limit.
 
 9.2 Reset
 ---------
@@ -908,6 +916,19 @@ Crossings between clocks and asynchronous inputs are bounded by
 ``set_max_delay -ignore_clock_latency`` of at most 7.5 ns together with
 ``set_false_path -hold``.
 
+9.4 Electrical limits
+---------------------
+
+Every level's constraints limit the transition to 0.75 ns on data nets and
+0.5 ns on clock nets, and the load of a driver to 0.2 pF, below the
+library's 2.5 ns and 0.3 pF. A drive-1 NAND2 at the slow corner with 39 fF
+of load takes 0.29 ns from an input transition of 0.17 ns and 0.50 ns from
+0.64 ns (library tables), so every slow edge costs the next stage about
+0.2 ns. The repair before routing works to these limits with its margins,
+which sizes and buffers weak drivers on long nets there, before the routed
+ECO. The limits are a tenth of the carrier period for data and leave the
+SRAM clock pins (0.6 ns in their Liberty) their margin.
+
 10 Scan
 =======
 
@@ -954,22 +975,26 @@ No function is added or removed for size.
 11.2 Outlines
 -------------
 
-At the RTL freeze the partition's cell area after synthesis is 848,513 um2,
-with 235,853 um2 of SRAM. At 54% starting utilization and two to one this
-gives a partition of 2024.64 x 1028.16 um (the first synthesis gave
-2012.16 x 1020.60 um). The top is then 2350.08 x 4213.44 um: a west column of
-at least 300 um for the top logic, four partitions with 20 um channels, and
-the 25 um east strip (40 um since run t14).
-These outlines are fixed in the flow settings from the freeze on, so that a
-change in cell area moves the utilization and not the outline. The partial
-products from Booth digits (Section 4.2, record p18) took the partition's
-cell area after synthesis and ABC's buffer removal to 762,451 um2, which
-starts the freeze outline at 49.5%. The floorplan check reports the
-starting utilization against 54% and fails only above 55%. Commit
-``936986a`` shrank the outlines to 1945.92 x 982.80 um and 2271.36 x 4032.00
-um to start at 54% again. The same netlist then placed at -1.041 ns
-(release run r05) against -0.447 ns on the freeze outline (record p23), so
-the freeze outlines are back in the settings.
+The partition's outline is sized for the specification's starting
+utilization of 54%, from the cell area after synthesis and the removal of
+ABC's buffers, and the macro area. The netlist with Booth products (record
+p18) has 759,522 um2 of cells and 235,850 um2 of SRAM, which gives the
+following outline.
+
+.. code-block:: text
+
+   core area   = (759,522 + 235,850) / 0.54 = 1,843,281 um2
+   core        = 4,012 sites x 254 rows = 1,925.76 x 960.12 um = 1,848,961 um2
+   die         = 1,945.92 x 982.80 um (core margins 10.08 um and 11.34 um)
+   start       = 53.8%
+
+The floorplan check fails when the start is more than one point from 54%,
+so a change in cell area that moves the start out of 53% to 55% needs a new
+outline. The top follows the partition column: four partitions with 20 um
+channels between them and 20.8 um along the south edge, the 40 um east
+strip and a 285.44 um west column, 2,271.36 x 4,032.00 um. The freeze
+outlines (2,024.64 x 1,028.16 um and 2,350.08 x 4,213.44 um) started the
+Booth netlist at 49.5%.
 
 12 RTL freeze
 =============

@@ -89,13 +89,12 @@ if {$level_kind eq "partition"} {
         }
     }
     close $handle
-    # The outline is fixed since the RTL freeze, where the netlist started at
-    # the target. A later netlist moves the figure, and only one that grew
-    # past the target by more than a point fails.
     set target [expr {100.0 * $core_utilization}]
     result start_utilization \
-        [expr {$start_utilization ne "" && $start_utilization <= $target + 1.0}] \
-        "floorplan started at $start_utilization%, target $target% at the freeze netlist"
+        [expr {$start_utilization ne ""
+               && abs($start_utilization - $target) <= $check_start_tolerance}] \
+        [format "floorplan started at %s%%, target %.1f%% within %.1f points" \
+            $start_utilization $target $check_start_tolerance]
     set aspect [expr {double([$core dx]) / [$core dy]}]
     result aspect [expr {$aspect >= $core_aspect * 0.95}] \
         [format "core width over height %.2f, target at least %.2f" $aspect $core_aspect]

@@ -24,10 +24,10 @@ set dont_use_cells         {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_d
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Freeze outline. The netlist moves the starting utilization, not the
-# outline: the Booth products (record p18) took it from 54% to 49.5%.
-set die_width              2024.64
-set die_height             1028.16
+# Sized for the starting utilization of 54%: 995,372 um2 of cells (after
+# ABC's buffers are removed) and SRAMs on 1,848,961 um2 of core, 53.8%.
+set die_width              1945.92
+set die_height             982.80
 set core_utilization       0.54
 set core_aspect            2.0
 set core_margin_x          10.08
@@ -79,7 +79,7 @@ set place_timing           1
 # The cells fill about 56% of the area free of SRAMs. A target just above
 # that spreads them over the whole partition; at 0.62 they crowded the band
 # between the west SRAMs and global routing overflowed there.
-set place_density          0.58
+set place_density          0.60
 set place_pad_left         0
 set place_pad_right        0
 set repair_free_ports      {scan_en}
@@ -111,6 +111,7 @@ set reset_tree_span        400.0
 # ----------------------------------------------------------------------------
 
 set check_max_utilization  70.0
+set check_start_tolerance  1.0
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -142,7 +143,7 @@ set sram_clock_buffer      sg13g2_buf_8
 # SRAM clocked 0.39 ns after the registers), their inputs had 4.7 ns to
 # spare, and the skew limit of 0.7 ns counts the SRAM clock pins (release
 # run r05, with every such buffer taken out: 1.061 ns).
-set sram_clock_skew_budget 0.5
+set sram_clock_skew_budget 0.4
 
 # ----------------------------------------------------------------------------
 # Global route

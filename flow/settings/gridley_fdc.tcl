@@ -26,10 +26,10 @@ set dont_use_cells         {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_d
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Freeze outline: the partition column (four partitions with 20 um
-# channels), the 40 um east strip and a 285.44 um west column
-set die_width              2350.08
-set die_height             4213.44
+# The partition column (four partitions with 20 um channels and 20.8 um at
+# the south edge), the 40 um east strip and a 285.44 um west column
+set die_width              2271.36
+set die_height             4032.00
 set core_margin_x          0.96
 set core_margin_y          1.26
 set block_channel          20.0
