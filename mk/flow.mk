@@ -143,7 +143,7 @@ $(foreach level,fdc_branch gridley_fdc,$(foreach stage,$(FLOW_STAGES),$(eval $(c
 # timing model is written in a session of its own, because a session with
 # several corners gives every view the slow clock-to-output. The sessions
 # run side by side (only the slow one writes the LEF), which takes the
-# abstract in CI from about 33 to about 14 s.
+# placed partition's abstract from 33 to 13 s (record i02).
 FLOW_ABSTRACT_SOURCE ?= eco
 FLOW_ABSTRACT_INPUTS := $(BUILD)/fdc_branch/$(FLOW_ABSTRACT_SOURCE).odb \
                         $(if $(filter final eco,$(FLOW_ABSTRACT_SOURCE)), \

@@ -99,4 +99,6 @@ Records g01 (the stop-restart run at gate level) and v01 (the hand-off
 views and the top's timing on the partition's views against flat timing)
 check the final layouts of r02 and t12 and are not layout runs.
 Record i01 gives the CI run time before and after the steps were run in
-parallel lanes.
+parallel lanes, and record i02 where the time of the partition's flow lane
+goes and the run time after its readers of the placed database were run
+side by side.
