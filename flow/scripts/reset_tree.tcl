@@ -170,8 +170,11 @@ proc reset_tree_build {root} {
     foreach inst $buffers {
         odb::dbInst_destroy $inst
     }
-    foreach old [lsort -unique $nets] {
-        odb::dbNet_destroy $old
+    # Old nets are destroyed in order of id. A sort of the handles follows
+    # memory addresses, which change from run to run, and the tree's new
+    # nets reuse the freed ids, the last one destroyed first.
+    foreach item [lsort -integer -unique -index 0 [lmap old $nets {list [$old getId] $old}]] {
+        odb::dbNet_destroy [lindex $item 1]
     }
 
     set items  {}

@@ -185,7 +185,9 @@ close $report
 # Unused ties
 # ----------------------------------------------------------------------------
 
-foreach net [lsort -unique $tie_nets] {
+# Nets in order of id, since a sort of the handles follows memory addresses
+foreach item [lsort -integer -unique -index 0 [lmap net $tie_nets {list [$net getId] $net}]] {
+    set net [lindex $item 1]
     if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
         set driver [lindex [$net getITerms] 0]
         set inst [$driver getInst]
