@@ -100,3 +100,5 @@ views and the top's timing on the partition's views against flat timing)
 check the final layouts of r02 and t12 and are not layout runs.
 Record i01 gives the CI run time before and after the steps were run in
 parallel lanes.
+Record r12 finds why runs r10 and r11 parted after placement. It holds
+probes of single stages and is not a layout run.
