@@ -100,7 +100,7 @@ detailed placement stage, fixed             2      equal databases and netlists,
 =========================================== ====== ===================================
 
 The global routing stage at 2 threads wrote the same databases as the
-builds at 6 threads, so its result depends on the database and not on the
+builds at 6 threads, so its result followed the input database at either
 thread count.
 
 The fix changes the following figures.
@@ -113,13 +113,16 @@ reset tree step (randomization on)
 tree nets with a different id, two runs        645         0
 placed databases of two runs of the stage      differ      equal
                                                (r10, r11)
+global routing databases of two runs           differ      equal
+                                               (r10, r11)
 ============================================== =========== ===========
 
 4. Fixed flow to global routing
 ===============================
 
-The fixed placed database was taken through the tree and global routing
-stages at 2 threads. The tree stage gave r10's figures and reports again.
+Both fixed placed databases were taken through the tree and global
+routing stages at 2 threads, and the two runs wrote equal tree and global
+routing databases. The tree stage gave r10's figures and reports again.
 Global routing parted from r10 at the same line 102, where the second
 repair resized 7 cells and inserted 47 buffers on 62 nets. Its figures are
 compared with those of the two builds below.
