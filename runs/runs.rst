@@ -102,3 +102,5 @@ Record i01 gives the CI run time before and after the steps were run in
 parallel lanes, and record i02 where the time of the partition's flow lane
 goes and the run time after its readers of the placed database were run
 side by side.
+Record r12 finds why runs r10 and r11 parted after placement. It holds
+probes of single stages and is not a layout run.
