@@ -220,9 +220,18 @@ f   0   1   2   3   4   5   6   7   8   9   10  11  12  13  14  15
 RT  248 234 221 210 200 191 182 174 167 161 155 149 144 139 134 130
 === === === === === === === === === === === === === === === === ===
 
-The product R * conj(u_k) is formed per component as (R u.re, -(R u.im)). With
-x = e[n] and v = V_k the update's components are rnd(x.re v.re - x.im v.im, 16)
-and rnd(x.re v.im + x.im v.re, 16).
+The product R * conj(u_k) is formed per component as (R u.re, R (-u.im)). The
+last stage of the sample delay holds -u.im instead of u.im, in 13 bits because
+-(-2048) does not fit in 12. The product stage therefore holds no negation
+after its carry chain. With that negation the stage was the partition's worst
+path in release run r10 (-0.446 ns through 30 cells at the slow corner). Both
+operands are signed and extended to the 20 bits of the result, and the largest
+product, 255 x 2048 = 522,240, is below 2^19. R (-u.im) thus equals -(R u.im)
+for every R from 0 to 255 and u.im from -2048 to 2047. The sample delay keeps
+its seven stages, and every value is used in the same cycle as before.
+
+With x = e[n] and v = V_k the update's components are
+rnd(x.re v.re - x.im v.im, 16) and rnd(x.re v.im + x.im v.re, 16).
 
 In real terms dw_k approximates 2^-mu_w 2^lg_k e[n] conj(u_k) / D', where D'
 is the gain-weighted regressor energy. The floor gfloor lets a zero tap start
@@ -1010,5 +1019,6 @@ partition beside its frozen twin at NTAPS 4 to 8 with random stimulus and
 with a directed run. The directed run places register writes, swaps, resets
 and stop requests in every cycle of the update window of every tap, and it
 fails if a listed case is never hit. The top bench carries a frozen twin in
-each partition as well. The register stage of the sparse coefficient write
-(Section 4.2) is such a change.
+each partition as well. Two changes of this kind have been made since the
+freeze: the register stage of the sparse coefficient write (Section 4.2) and
+the negated sample of the sparse update's product stage (Section 3.2).

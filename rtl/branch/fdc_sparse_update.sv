@@ -49,10 +49,10 @@ module fdc_sparse_update #(
     localparam int TAP1 = TAP0 + 1;
     localparam int TAP2 = (TAP0 + 2 > 7) ? 7 : TAP0 + 2;
 
-    logic [6:0][23:0]   sample_delay;
+    logic [5:0][23:0]   sample_delay;
     logic [5:0][4:0]    exponent_delay;
     logic signed [11:0] u_re;
-    logic signed [11:0] u_im;
+    logic signed [12:0] u_im_neg;
     logic signed [8:0]  scale;
     logic signed [7:0]  shift_raw;
     logic        [4:0]  shift_q;
@@ -89,18 +89,23 @@ module fdc_sparse_update #(
     // Sample and exponent delay to cycle 10 + slot
     // -------------------------------------------------------------------------
 
+    // The seventh stage holds -u.im instead of u.im, so that the product
+    // stage needs no negation after its carry chain. It is 13 bits wide
+    // because -(-2048) does not fit in 12.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         sample_delay   <= '0;
+        u_re           <= '0;
+        u_im_neg       <= '0;
         exponent_delay <= '0;
       end else begin
-        sample_delay   <= {sample_delay[5:0], sample[copy]};
+        sample_delay   <= {sample_delay[4:0], sample[copy]};
+        u_re           <= sample_delay[5][23:12];
+        u_im_neg       <= -13'($signed(sample_delay[5][11:0]));
         exponent_delay <= {exponent_delay[4:0], gain_exponent[copy]};
       end
     end
 
-    assign u_re  = sample_delay[6][23:12];
-    assign u_im  = sample_delay[6][11:0];
     assign scale = {1'b0, reciprocal};
 
     // -------------------------------------------------------------------------
@@ -117,7 +122,7 @@ module fdc_sparse_update #(
       end else begin
         shift_q     <= shift_raw[7] ? 5'd0 : (shift_raw > 8'sd31) ? 5'd31 : shift_raw[4:0];
         scaled_re_q <= scale * u_re;
-        scaled_im_q <= -(scale * u_im);
+        scaled_im_q <= scale * u_im_neg;
       end
     end
 
