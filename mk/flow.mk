@@ -134,6 +134,33 @@ $(foreach level,fdc_branch gridley_fdc,$(eval $(call flow_level,$(level))))
 $(foreach level,fdc_branch gridley_fdc,$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(level),$(stage)))))
 
 # ----------------------------------------------------------------------------
+# Cells-only timing of the synthesized partition
+# ----------------------------------------------------------------------------
+
+# Slack (ns) that a register path needs at synthesis, without wires, to meet
+# after routing (record p29)
+SYNTH_SLACK_TARGET ?= 2.1
+SYNTH_STA := sta -no_init -no_splash -exit
+
+synth-timing-fdc_branch: $(BUILD)/fdc_branch/synth.v
+	env $(call flow_env,fdc_branch) NETLIST=$< SLACK_TARGET=$(SYNTH_SLACK_TARGET) \
+	    $(SYNTH_STA) scripts/synth_timing.tcl > $(BUILD)/fdc_branch/synth_timing.rpt 2>&1; \
+	  code=$$?; cat $(BUILD)/fdc_branch/synth_timing.rpt; exit $$code
+
+# The report must stop on a netlist it cannot read and on ports without
+# a budget.
+synth-timing-cases: $(BUILD)/fdc_branch/synth.v
+	@for inputs in "NETLIST=$(BUILD)/fdc_branch/missing.v" \
+	    "NETLIST=$< SDC=tests/cases/fdc_branch_no_budgets.sdc"; do \
+	  if env $(call flow_env,fdc_branch) $$inputs SLACK_TARGET=$(SYNTH_SLACK_TARGET) \
+	      $(SYNTH_STA) scripts/synth_timing.tcl > /dev/null 2>&1; then \
+	    echo "FAIL: synth_timing.tcl passed with $$inputs"; exit 1; fi; \
+	done
+	@echo "synth-timing-cases: every bad input failed"
+
+.PHONY: synth-timing-fdc_branch synth-timing-cases
+
+# ----------------------------------------------------------------------------
 # Partition views for the top
 # ----------------------------------------------------------------------------
 

@@ -83,13 +83,16 @@ r11     fdc_branch   GDS (routed)       -0.498     -3.7       +0.038     0      
 t23     gridley_fdc  GDS (routed)       +0.067     0.0        +0.107     0      none      8.71         r10_release.rst
 r10     fdc_branch   GDS (routed)       -0.446     -4.3       +0.033     0      none      1.23         r10_release.rst
 t22     gridley_fdc  GDS (routed)       +0.303     0.0        +0.110     0      none      8.71         r10_release.rst
+p29     fdc_branch   synthesis          +1.338     0.0        n/a        n/a    n/a       n/a          p29_synthesis_delay.rst
 ======= ============ ================== ========== ========== ========== ====== ========= ============ ========================
 
 Runs p01 to p04 and t01 to t02 came before the ABC sizing fix of record p03,
 so their cell counts include ABC's buffers. The row of run p14 gives its
 placed figures, and its record gives those after the tree and global
 routing. Run s01 is the worst synthesized stage (9.25 ns) against the
-period, with ideal clocks.
+period, with ideal clocks. Run p29 gives the slack of the synthesized
+netlist with ideal clocks and no wires, which its record relates to the
+routed slack.
 
 The file ``signoff.csv`` is written by ``signoff run --record`` and holds the
 main figures that the command's ``record`` check compares against. It was

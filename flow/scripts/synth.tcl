@@ -80,22 +80,37 @@ opt
 # ----------------------------------------------------------------------------
 
 # The script maps for delay, with area recovered up to the critical delay
-# of the whole netlist. Yosys puts -D only into its own scripts, and a
+# of the netlist it is given. Yosys puts -D only into its own scripts, and a
 # delay target on map changed nothing here (record p22). The sizing steps
 # run without -c: with it ABC takes the Liberty wire-load model by design
 # area, which at this size puts a buffer after almost every gate and
 # doubles each path.
 set abc_script $out_dir/abc.script
 set handle [open $abc_script w]
-puts $handle "strash\ndch\nmap -B 0.9\ntopo\nstime\nbuffer\nupsize\ndnsize"
+puts $handle [join $synth_abc_script \n]
 close $handle
 set handle [open $out_dir/abc.constr w]
 puts $handle "set_driving_cell sg13g2_buf_4\nset_load 6.0"
 close $handle
+set abc_args [list -liberty $cell_lib {*}$dont_use_args -constr $out_dir/abc.constr]
 
 setundef -zero
-abc -script $abc_script -liberty $cell_lib {*}$dont_use_args \
-    -constr [file join $out_dir abc.constr]
+if {[llength $synth_port_abc_script]} {
+    # ABC starts every input at time zero, while the ports arrive 2.5 ns
+    # into the cycle. Their fan-out cones are mapped in a run of their own,
+    # so that area is recovered there against the cones' own delay.
+    set port_script $out_dir/abc_port.script
+    set handle [open $port_script w]
+    puts $handle [join $synth_port_abc_script \n]
+    close $handle
+
+    select -set port_cone i:* w:$clock_pin w:$reset_pin %u %d {%co*:+[A,B,C,S,Y]} {t:$_*} %i
+    tee -q -o $out_dir/port_cone.txt stat @port_cone
+    abc -script $abc_script {*}$abc_args {t:$_*} @port_cone %d
+    abc -script $port_script {*}$abc_args @port_cone
+} else {
+    abc -script $abc_script {*}$abc_args
+}
 splitnets
 opt_clean -purge
 

@@ -19,6 +19,11 @@ set sram_masters           {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32
 set rtl_srams              $sram_masters
 set block_masters          {}
 set dont_use_cells         {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllrq_1 sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8 sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8}
+# Logic mapping (record p29). Two rounds of SOP balancing ahead of the
+# choice network keep the products' final adders parallel, and the data
+# inputs' fan-out cones are mapped apart with the plain script.
+set synth_abc_script       {strash {if -g} strash {if -g} strash dch {map -B 0.9 -F 1} topo stime {buffer -p} upsize dnsize}
+set synth_port_abc_script  {strash dch {map -B 0.9} topo stime {buffer -p} upsize dnsize}
 
 # ----------------------------------------------------------------------------
 # Floorplan

@@ -17,6 +17,8 @@ set noscan_root_module     fdc_clock_root
 # floorplan can find every cell of a carrier hub by its instance name.
 set synth_hierarchy        1
 set synth_options          {-booth}
+set synth_abc_script       {strash dch {map -B 0.9} topo stime buffer upsize dnsize}
+set synth_port_abc_script  {}
 set sram_masters           {}
 set rtl_srams              {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 set block_masters          {fdc_branch}
