@@ -779,6 +779,7 @@ module fdc_tb;
       #(1000.0 * period_ns);
       expect_rd(A_STATUS, ST_STARTING << (4 * c), 32'h7 << (4 * c), $sformatf("STATUS while clk_c%0d is absent", c));
       expect_refused(bwin(2 * c, 5), c, $sformatf("window access while carrier %0d is starting", c));
+      restart_window(c);
       clk_on[c] = 1;
     end
     start_carrier(c);
@@ -790,12 +791,76 @@ module fdc_tb;
     report_restart(c);
   endtask
 
+  // The run command waits in the agent's synchronizer while clk_cN is
+  // absent. From the clock's return the agent clears the hold after the
+  // request has passed its synchronizer and its four-cycle check (edge 7),
+  // and opens the root gate two cycles later (plan 6.4), so that the first
+  // gated edge is edge 11. A symbol driven in cycles 7 to 9 finds the
+  // partitions out of reset but unclocked and is lost; refill starts with
+  // the first symbol driven in cycle 10 or later. Each branch gets a symbol
+  // inside that window (cycles 8 and 9), and the checker takes the first
+  // symbol from cycle 10 on as symbol 0.
+  task automatic restart_window(input int c);
+    longint base;
+    base = cyc[c];
+    set_traffic(2 * c, 1, int'((4 - (base + 8) % 4) % 4));
+    set_traffic(2 * c + 1, 1, int'((4 - (base + 9) % 4) % 4));
+    for (int b = 2 * c; b < 2 * c + 2; b++)
+      sb[b].start_at(base + 10);
+  endtask
+
   task automatic clear_carrier(input int c);
     set_traffic(2 * c, 0, 0);
     set_traffic(2 * c + 1, 0, 0);
     wait_carrier(c, 24);
     carrier_reset(c, 200.0);
     wait_state(c, ST_RUNNING, "carrier reset");
+  endtask
+
+  // A stop must wait until both branches are drained, 20 cycles without an
+  // accepted symbol, before it closes the gate (plan 6.3, step 3). With both
+  // live sets cleared no SAVE waits for the drain as well, so the time from
+  // the request to STATUS showing stopped is the drain's own. Both branches
+  // carry traffic into the freeze, so the last symbol is accepted at most
+  // four cycles before it, and the freeze follows the request's
+  // synchronizer and four-cycle check: the stop takes at least 24 carrier
+  // cycles (31 in the RTL). The carrier is slowed so that STATUS reads are
+  // about one carrier cycle apart.
+  task automatic stop_drain_time(input int c);
+    int     state;
+    bit     in_reset;
+    int     n;
+    longint t0;
+    longint cycles;
+    set_traffic(2 * c, 1, 0);
+    set_traffic(2 * c + 1, 1, 2);
+    wait_valid(2 * c, 4);
+    wait_valid(2 * c + 1, 4);
+    slow[c] = 40.0;
+    wait_carrier(c, 2);
+    for (int b = 2 * c; b < 2 * c + 2; b++)
+      sb[b].stop_allowed = 1;
+    t0 = cyc[c];
+    wr(A_CTRL_C0 + 12'(c), 32'd1);
+    n = 0;
+    do begin
+      carrier_state(c, state, in_reset);
+      if (++n > 2000) begin
+        fail($sformatf("drain: carrier %0d does not stop", c));
+        break;
+      end
+    end while (state != ST_STOPPED);
+    cycles = cyc[c] - t0;
+    for (int b = 2 * c; b < 2 * c + 2; b++)
+      sb[b].stopped();
+    slow[c] = 1.0;
+    $display("INFO carrier %0d: stop with cleared live sets shown %0d carrier cycles after the request", c, cycles);
+    if (cycles < 24)
+      fail($sformatf("carrier %0d: stop with traffic shown %0d cycles after the request, before the branches can have drained",
+                     c, cycles));
+    set_traffic(2 * c, 0, 0);
+    set_traffic(2 * c + 1, 0, 0);
+    start_carrier(c);
   endtask
 
   // With both live sets cleared a stop saves nothing and a restart reloads
@@ -826,10 +891,14 @@ module fdc_tb;
       check_bank(b, 3, "set saved with the other live set cleared");
       expect_rd(breg(4 * c + 1 - b, O_PROFILE), 0, 32'h3ff, "PROFILE of the branch without a live set");
     end
+    clear_carrier(c);
+    stop_drain_time(c);
     for (int b = 2 * c; b < 2 * c + 2; b++) begin
       set_profile(b, 3);
       set_adapt(b, 2'b11);
     end
+    set_traffic(2 * c, 1, 1);
+    set_traffic(2 * c + 1, 1, 3);
   endtask
 
   task automatic run_stop_restart();
@@ -857,7 +926,7 @@ module fdc_tb;
 
     note("carrier 0 stopped and restarted with carrier 1 in traffic");
     for (int i = 0; i < 4; i++)
-      stop_restart_once(0, (i == 1) ? 0 : (i == 3) ? 1 : -1, i + 1, 0);
+      stop_restart_once(0, (i == 1) ? 0 : (i == 3) ? 1 : -1, i + 1, i == 2);
 
     check_bank(2, 3, "saved set after the restarts");
     check_bank(3, 3, "saved set after the restarts");
@@ -1911,6 +1980,36 @@ module fdc_tb;
 
     // Tap 0 at full scale makes D about 2^27, while the zero taps keep
     // exponent 0, so with mu_w 15 their shift of 32 is clamped to 31.
+    // A register write reaches the sparse update's sum only for the tap it
+    // writes, in that tap's sum cycle. Rewriting h_0 (a word that no sparse
+    // update touches) with its own value must leave every output as the
+    // model gives it while the sparse taps adapt, in whichever cycle of a
+    // symbol the write lands.
+    note("h_0 rewritten with its own value during traffic, sparse taps adapting");
+    for (int b = 2; b < 4; b++)
+      set_traffic(b, 0, 0);
+    wait_carrier(1, 24);
+    carrier_reset(1, 200.0);
+    wait_state(1, ST_RUNNING, "carrier reset");
+    for (int b = 2; b < 4; b++) begin
+      set_profile(b, 1);
+      set_adapt(b, 2'b01);
+    end
+    set_traffic(2, 1, 1);
+    set_traffic(3, 1, 2);
+    wait_valid(2, 20);
+    wait_valid(3, 20);
+    for (int i = 0; i < 12; i++) begin
+      for (int b = 2; b < 4; b++) begin
+        set_t live;
+        live = sb[b].mdl.get_words();
+        wr(breg(b, O_LIVE + 8), live[8]);
+      end
+      wait_cfg(1 + i % 4);
+    end
+    for (int b = 2; b < 4; b++)
+      wait_valid(b, sb[b].last_n - N_VALID + 20);
+
     note("full-scale tap beside zero taps, step shift above 31");
     words    = corner_set(32'h0000_000f);
     words[0] = 32'h8000_8000;
@@ -1954,7 +2053,72 @@ module fdc_tb;
       if (adapt !== 32'd3)
         fail($sformatf("ADAPT read %h after the register reset, expected 3", adapt));
     end
+    test_mode_freeze();
     finish_run();
+  endtask
+
+  // ==========================================================================
+  // Test mode: functional operation on scan_clk
+  // ==========================================================================
+
+  // With test_mode 1 every clock root takes scan_clk, the clock gates are
+  // open and the resets, the agents' hold included, are forced inactive, so
+  // a stopped carrier keeps its branches clocked and frozen instead of
+  // holding them in reset. Only branch 0 carries symbols here, driven every
+  // fourth scan_clk cycle at the falling edge.
+  bit tm_traffic = 1'b0;
+  int tm_cycle   = 0;
+
+  always @(negedge scan_clk)
+    if (test_mode) begin
+      logic [63:0] noise;
+      tm_cycle++;
+      noise        = 64'(tm_cycle) * 64'h9e37_79b9_7f4a_7c15;
+      rx_valid[0]  = tm_traffic && (tm_cycle % 4 == 0);
+      tx_valid[0]  = rx_valid[0];
+      rx_data[0]   = noise[63:40];
+      tx_data[0]   = noise[39:16];
+    end
+
+  // A frozen branch drops every symbol (plan 6.3, step 3), and a dropped
+  // symbol is neither early nor late: the cadence flag (STATUS[1]) is set
+  // only by symbols that the branch would accept. Symbols every fourth
+  // cycle keep branch 0 on its cadence, so its flag must still read 0 when
+  // the carrier runs again, although symbols arrived all through the stop.
+  task automatic test_mode_freeze();
+    note("test mode: symbols that arrive while branch 0 is frozen leave the cadence flag clear");
+    for (int b = 0; b < 4; b++) begin
+      set_traffic(b, 0, 0);
+      gaps[b].delete();
+      gap_left[b] = 0;
+    end
+    wait_carrier(0, 24);
+    wait_carrier(1, 24);
+    clk_on[0] = 0;
+    clk_on[1] = 0;
+    #(4.0 * period_ns);
+    @(negedge clk_cfg);
+    #5.0;
+    test_mode = 1'b1;
+    fork
+      forever begin
+        #10.0;
+        scan_clk = ~scan_clk;
+      end
+    join_none
+    #100.0;
+    tm_traffic = 1;
+    #(40 * 20.0);
+    wr(breg(0, O_STATUS), 32'h2);
+    expect_rd(breg(0, O_STATUS), 0, 32'h2, "test mode: cadence flag of branch 0 with symbols every fourth cycle");
+    wr(A_CTRL_C0, 32'd1);
+    wait_state(0, ST_STOPPED, "test mode: stop");
+    #(40 * 20.0);
+    tm_traffic = 0;
+    #(40 * 20.0);
+    wr(A_CTRL_C0, 32'd0);
+    wait_state(0, ST_RUNNING, "test mode: run");
+    expect_rd(breg(0, O_STATUS), 0, 32'h2, "test mode: cadence flag of branch 0 after symbols dropped under freeze");
   endtask
 
   // ==========================================================================

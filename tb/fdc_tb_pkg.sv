@@ -80,6 +80,10 @@ package fdc_tb_pkg;
 
     // the first symbol driven after the epoch began is the first accepted
     bit               exact_start;
+    // with start_cyc set, the first symbol driven in cycle start_cyc or later
+    // is the first accepted, and earlier ones must be dropped; a new epoch
+    // keeps it, so that it may be given before the run command's epoch
+    longint           start_cyc;
 
     // figures
     int               max_spacing;
@@ -118,6 +122,7 @@ package fdc_tb_pkg;
       change_s         = -1;
       write_open       = 0;
       exact_start      = 0;
+      start_cyc        = -1;
       clear_power();
       hold();
       state = ST_OFF;
@@ -172,6 +177,7 @@ package fdc_tb_pkg;
 
     // carrier reset: agent state cleared as well
     function void carrier_reset();
+      start_cyc    = -1;
       live_valid   = 0;
       live_profile = 0;
       mdl.adapt_w  = 0;
@@ -180,7 +186,18 @@ package fdc_tb_pkg;
       hold();
     endfunction
 
+    // The bench knows the cycle from which the branch takes symbols: those
+    // driven before it must leave no trace in the outputs.
+    function void start_at(longint cyc);
+      start_cyc = cyc;
+    endfunction
+
     function void log_input(longint cyc, logic [23:0] tx, logic [23:0] rx);
+      if (start_cyc >= 0 && cyc >= start_cyc) begin
+        epoch_first = in_count;
+        exact_start = 1;
+        start_cyc   = -1;
+      end
       in_cyc.push_back(cyc);
       in_tx.push_back(tx);
       in_rx.push_back(rx);
