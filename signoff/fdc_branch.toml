@@ -82,3 +82,16 @@ reason = "scan chains are stitched through the existing scan ports after placeme
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "the partition keeps test_mode in its scan interface, but its clock gates open through scan_en in shift, so it reads no test_mode"
+
+# ----------------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------------
+
+# The partition at its own ports: a SAVE keeps the slot given with its strobe
+# when ctl_profile moves after it, and a live set write during a SAVE is
+# performed. The agent and bridge of the top bench never make either case
+# (record runs/m01_mutant_survivors.rst).
+[[extra_bench]]
+top      = "fdc_branch_tb"
+files    = ["tb/fdc_branch_tb.sv"]
+plusargs = ["+test=sequences"]
