@@ -22,7 +22,14 @@ SIM_RUNS    := test=workload test=stop_restart test=resets test=reset_length,see
                test=low_level test=corners test=cfg_reset_access test=cfg_reset_stopped
 SIM_BIN     := $(SIM_DIR)/obj/Vfdc_tb
 
-.PHONY: sim sim-one sim-build xcheck
+# The partition's own bench, at its ports (the partition's files as
+# designs/fdc_branch.json lists them); also the extra bench of its sign-off.
+BRANCH_RTL  = rtl/common/fdc_clock_gate.sv rtl/common/fdc_sram_hist.sv rtl/common/fdc_sram_bank.sv \
+              rtl/common/fdc_booth_product.sv $(sort $(wildcard rtl/branch/*.sv))
+BRANCH_RUNS := test=sequences
+BRANCH_BIN  := $(SIM_DIR)/obj_branch/Vfdc_branch_tb
+
+.PHONY: sim sim-one sim-build sim-branch xcheck
 
 # ============================================================================
 # Verilator bench
@@ -37,6 +44,14 @@ $(SIM_BIN): $(SIM_RTL) $(SIM_CELLS) $(SIM_BENCH)
 	  || { tail -40 $(SIM_DIR)/build.log; exit 1; }
 
 sim-build: $(SIM_BIN)
+
+$(BRANCH_BIN): $(BRANCH_RTL) $(SIM_CELLS) tb/fdc_branch_tb.sv
+	@mkdir -p $(SIM_DIR)
+	verilator --binary --timing -j $(SIM_JOBS) -O2 --top-module fdc_branch_tb \
+	  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+	  -DFUNCTIONAL --Mdir $(SIM_DIR)/obj_branch -o Vfdc_branch_tb \
+	  $(SIM_CELLS) $(SIM_SRAM) $(BRANCH_RTL) tb/fdc_branch_tb.sv > $(SIM_DIR)/build_branch.log 2>&1 \
+	  || { tail -40 $(SIM_DIR)/build_branch.log; exit 1; }
 
 # A run passes when its last line is BENCH PASS and no line reports a failure.
 # Lines starting with "- " are the statistics trailer that Verilator prints
@@ -61,12 +76,18 @@ define sim_run
 	fi
 endef
 
-sim: $(SIM_BIN) $(SIM_DATA)
+sim: $(SIM_BIN) $(BRANCH_BIN) $(SIM_DATA)
 	@rm -f $(SIM_DIR)/failed
 	@$(foreach r,$(SIM_RUNS),$(call sim_run,$(r));)
+	@$(foreach r,$(BRANCH_RUNS),$(call sim_run,$(r),$(BRANCH_BIN));)
 	@grep -h "^FIGURE" $(SIM_DIR)/*.log || true
 	@if [ -f $(SIM_DIR)/failed ]; then echo "sim: $$(wc -l < $(SIM_DIR)/failed) run(s) failed"; exit 1; fi
 	@echo "sim: all runs passed"
+
+sim-branch: $(BRANCH_BIN)
+	@rm -f $(SIM_DIR)/failed
+	@$(foreach r,$(BRANCH_RUNS),$(call sim_run,$(r),$(BRANCH_BIN));)
+	@if [ -f $(SIM_DIR)/failed ]; then exit 1; fi
 
 sim-one: $(SIM_BIN) $(SIM_DATA)
 	@rm -f $(SIM_DIR)/failed

@@ -99,4 +99,5 @@ Records g01 (the stop-restart run at gate level) and v01 (the hand-off
 views and the top's timing on the partition's views against flat timing)
 check the final layouts of r02 and t12 and are not layout runs.
 Record i01 gives the CI run time before and after the steps were run in
-parallel lanes.
+parallel lanes. Record m01 answers the mutant survivors of the release runs
+r10 and t22 with bench tests, or shows them equivalent.

@@ -65,7 +65,7 @@ names another run; bench runs are named by their plusargs (`make sim`).
 | SRAMs | 12 | 12 (three per partition) | synthesis |
 | Cells | partition at most 132,000 | 57,082 synthesized (with ABC's buffers) | sign-off `size` on r10 |
 | Scan shift through every chain | all chains | 2 partition and 9 top chains pass on the final netlists | `make scan-shift-LEVEL` on r10, t22 |
-| Mutants (sign-off) | 85% of 30, 70% of 20 | pass at both levels | sign-off `mutants` on r10, t22 |
+| Mutants (sign-off) | 85% of 30, 70% of 20 | pass at both levels; of their 11 survivors, 6 are killed by new tests (2 only by the partition bench) and 5 are shown equivalent | sign-off `mutants` on r10, t22; record m01 |
 | Coverage (sign-off) | 90% lines and branches | pass at both levels | sign-off `coverage` on r10, t22 |
 | DRC and LVS | clean | pass at both levels | sign-off `drc`, `lvs` on r10, t22 |
 | Antennas | kit rules | sign-off `antenna` passes at both levels; the stricter copy of the deck marks 6 gates, every ratio within its allowance of 220 | sign-off `antenna`; `make antenna-check` on t22 |
@@ -77,7 +77,7 @@ names another run; bench runs are named by their plusargs (`make sim`).
 | doc/ | block plan (specification), interface specification, design review, integration notes |
 | rtl/ | SystemVerilog: `common/` wrappers, `branch/` the partition, `top/` the top level |
 | model/ | bit-exact reference model (SystemVerilog package) |
-| tb/ | self-checking top-level testbench |
+| tb/ | self-checking top-level testbench, partition bench at its ports |
 | tests/ | generated stimulus with its generator (`cases/`), four-state check (`xcheck/`) |
 | constraints/ | SDC by level and mode (`func`, `shift`) |
 | flow/ | Yosys and OpenROAD scripts, one per stage, and settings per level |
@@ -97,7 +97,8 @@ project's sign-off. Only a `SIGNOFF PASS` from it counts as signed off.
 ## Use
 
 ```
-make sim                    # testbench, every run, on the RTL
+make sim                    # testbench, every run, on the RTL, and the partition bench
+make sim-branch             # partition bench at its own ports (fdc_branch_tb)
 make xcheck                 # four-state check of control outputs after reset
 make gds-fdc_branch         # partition: synthesis to GDS
 make views                  # hand-off views of both levels, checked against GDS and netlist
