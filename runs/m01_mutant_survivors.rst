@@ -194,8 +194,34 @@ writes while the sparse taps adapt, but only to h_0 with its own value,
 which no update touches (plan 3.5 still holds for writes to an adapting
 coefficient).
 
+Sign-off runs
+=============
+
+``signoff run signoff/LEVEL.toml --only lock,design,bench,mutants`` on the
+branch's commits (``--out /var/cache/gridley-fdc/s8/so-mutants-branch`` and
+``so-mutants-top``, -j 1 and -j 2 beside other jobs):
+
+============= ======== ====================== ========================= =================================
+Level         Bench    Mutants, all           Mutants, control          Survivors
+============= ======== ====================== ========================= =================================
+fdc_branch    pass     29 of 30 (96.7%)       18 of 20 (90%); 16 of 20  2, 95, 110 (equivalent above)
+                       (was 29 of 30)         (80%) by the top bench
+                                              alone (was 15 of 20)
+gridley_fdc   pass     30 of 30 (100%)        18 of 20 (90%)            91, 102 (equivalent above)
+                       (was 27 of 30)         (was 18 of 20)
+============= ======== ====================== ========================= =================================
+
+The draws are those of r10 and t22 (same numbers and places). 105 is caught
+by ``test=stop_restart``, 107 and 109 by ``fdc_branch_tb.test=sequences``,
+top 1 by ``test=cfg_reset_access``, top 2 by ``test=corners`` and top 21 by
+``test=stop_restart``. The bench checks passed with every run, and the
+top's ``clock/scan_clk`` item reads the 20 ns that the test-mode run
+applies. The bench took 188 s (partition) and 144 s (top) of the checks'
+time, against 790 s and 316 s in r10 and t22 on a busier machine. ``lock``
+was not applicable: there is no ``../shared/lock``.
+
 Not run: ``make sim-gate`` (the stop-restart run on the final netlists),
 whose run now includes the slowed stops and the clock-less restart of
-carrier 0; ``make compare-frozen``; the full ``make sim`` at its own
-optimization and the CI command. The sign-off runs of the new bench are
-given below.
+carrier 0; the sign-off ``gatesim`` and ``coverage`` checks, which run
+every bench run, the test-mode part included, on the netlists; ``make
+compare-frozen``; and the CI command.
