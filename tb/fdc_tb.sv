@@ -824,8 +824,9 @@ module fdc_tb;
   // carry traffic into the freeze, so the last symbol is accepted at most
   // four cycles before it, and the freeze follows the request's
   // synchronizer and four-cycle check: the stop takes at least 24 carrier
-  // cycles (31 in the RTL). The carrier is slowed so that STATUS reads are
-  // about one carrier cycle apart.
+  // cycles (35 or 36 in the RTL, 15 if the gate closes without the
+  // drain). The carrier is slowed so that STATUS reads are about one
+  // carrier cycle apart.
   task automatic stop_drain_time(input int c);
     int     state;
     bit     in_reset;
@@ -1978,8 +1979,6 @@ module fdc_tb;
       wait_cfg(1 + i % 4);
     end
 
-    // Tap 0 at full scale makes D about 2^27, while the zero taps keep
-    // exponent 0, so with mu_w 15 their shift of 32 is clamped to 31.
     // A register write reaches the sparse update's sum only for the tap it
     // writes, in that tap's sum cycle. Rewriting h_0 (a word that no sparse
     // update touches) with its own value must leave every output as the
@@ -2010,6 +2009,8 @@ module fdc_tb;
     for (int b = 2; b < 4; b++)
       wait_valid(b, sb[b].last_n - N_VALID + 20);
 
+    // Tap 0 at full scale makes D about 2^27, while the zero taps keep
+    // exponent 0, so with mu_w 15 their shift of 32 is clamped to 31.
     note("full-scale tap beside zero taps, step shift above 31");
     words    = corner_set(32'h0000_000f);
     words[0] = 32'h8000_8000;
