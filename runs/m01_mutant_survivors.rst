@@ -220,8 +220,15 @@ applies. The bench took 188 s (partition) and 144 s (top) of the checks'
 time, against 790 s and 316 s in r10 and t22 on a busier machine. ``lock``
 was not applicable: there is no ``../shared/lock``.
 
-Not run: ``make sim-gate`` (the stop-restart run on the final netlists),
-whose run now includes the slowed stops and the clock-less restart of
-carrier 0; the sign-off ``gatesim`` and ``coverage`` checks, which run
-every bench run, the test-mode part included, on the netlists; ``make
-compare-frozen``; and the CI command.
+``make sim THREADS=1`` on the branch passes all thirteen runs and the
+partition bench (build 10.7 minutes). ``make sim-gate THREADS=1``, with
+``GATE_NETLISTS`` pointed at the final netlists of the release build
+(``/var/cache/gridley-fdc/rel6/build``, commit ``ac3b33e``, whose RTL is
+unchanged), passes ``test=stop_restart`` with its slowed stops (36 and 35
+cycles) and the clock-less restart of carrier 0, with no mismatch on either
+carrier (build 13.5 minutes, run 7.6 s).
+
+Not run: the sign-off ``gatesim`` and ``coverage`` checks (gatesim runs
+every bench run on the netlists, the test-mode part of
+``test=cfg_reset_access`` included); ``make compare-frozen``; and the CI
+command.
