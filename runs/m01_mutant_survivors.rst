@@ -226,9 +226,10 @@ partition bench (build 10.7 minutes). ``make sim-gate THREADS=1``, with
 (``/var/cache/gridley-fdc/rel6/build``, commit ``ac3b33e``, whose RTL is
 unchanged), passes ``test=stop_restart`` with its slowed stops (36 and 35
 cycles) and the clock-less restart of carrier 0, with no mismatch on either
-carrier (build 13.5 minutes, run 7.6 s).
+carrier (build 13.5 minutes, run 7.6 s); the same build passes
+``test=cfg_reset_access`` (with its test-mode part) and ``test=corners``.
 
-Not run: the sign-off ``gatesim`` and ``coverage`` checks (gatesim runs
-every bench run on the netlists, the test-mode part of
-``test=cfg_reset_access`` included); ``make compare-frozen``; and the CI
-command.
+Not run: the sign-off ``gatesim`` check (every bench run on each level's
+synthesized and final netlist, from random starts and all ones) and
+``coverage``; the other gate-level runs; ``make compare-frozen``; and the
+CI command.
