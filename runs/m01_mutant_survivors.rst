@@ -161,7 +161,7 @@ How the kills were shown
 The mutations were written by hand, each switched by a plusarg
 ``+hand_mutant=N`` and limited to the instance of the draw, into a copy of
 ``rtl/`` outside the repository (``/var/cache/gridley-fdc/s8/handmut``),
-and the bench of the branch was built on that copy with Verilator at
+and the bench of this work was built on that copy with Verilator at
 ``-O0`` (about one minute). With no mutant on, every changed run passes on
 the copy and on a build of the repository's RTL; with each mutant on, its
 run fails:
@@ -181,8 +181,10 @@ top 21           ``test=stop_restart``          branch 0 and 1: first valid outp
 All thirteen runs of ``make sim`` and the partition bench pass on the
 repository's RTL (built at ``-O0``: stop_restart 6.3 s, corners 1.8 s,
 cfg_reset_access 0.3 s, the partition bench 0.01 s; the longest runs are
-still reset_length at 19 s). The added simulated time is about 30 us in
-stop_restart, 25 us in corners and 6 us in cfg_reset_access.
+still reset_length at 19 s). In the sign-off bench check the simulated
+time grew from 393 to 453 us in stop_restart, from 91 to 114 us in corners
+and from 17 to 22 us in cfg_reset_access (wall time 0.50 to 0.67 s, 0.17 to
+0.20 s and 0.06 to 0.04 s).
 
 Side effects on the bench: ``test=stop_restart`` ends ``stop_cleared_sets``
 with a carrier reset and the slowed stop, and then sets the profile and
@@ -217,7 +219,7 @@ top 1 by ``test=cfg_reset_access``, top 2 by ``test=corners`` and top 21 by
 ``test=stop_restart``. The bench checks passed with every run, and the
 top's ``clock/scan_clk`` item reads the 20 ns that the test-mode run
 applies. The bench took 188 s (partition) and 144 s (top) of the checks'
-time, against 790 s and 316 s in r10 and t22 on a busier machine. ``lock``
+time, against 790 s and 316 s in the release runs (other cores and load). ``lock``
 was not applicable: there is no ``../shared/lock``.
 
 ``make sim THREADS=1`` on the branch passes all thirteen runs and the
