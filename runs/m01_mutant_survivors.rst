@@ -231,7 +231,10 @@ cycles) and the clock-less restart of carrier 0, with no mismatch on either
 carrier (build 13.5 minutes, run 7.6 s); the same build passes
 ``test=cfg_reset_access`` (with its test-mode part) and ``test=corners``.
 
+The sign-off ``coverage`` check (``--only coverage``) passes at both levels
+with the figures of the release runs: partition 99.0% of lines and 98.3% of
+branches, top 98.3% and 97.5%.
+
 Not run: the sign-off ``gatesim`` check (every bench run on each level's
-synthesized and final netlist, from random starts and all ones) and
-``coverage``; the other gate-level runs; ``make compare-frozen``; and the
-CI command.
+synthesized and final netlist, from random starts and all ones); the other
+gate-level runs; ``make compare-frozen``; and the CI command.
