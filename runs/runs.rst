@@ -107,3 +107,5 @@ goes and the run time after its readers of the placed database were run
 side by side.
 Record r12 finds why runs r10 and r11 parted after placement. It holds
 probes of single stages and is not a layout run.
+Record m01 answers the mutant survivors of the release runs r10 and t22
+with bench tests, or shows them equivalent.
