@@ -986,24 +986,24 @@ No function is added or removed for size.
 
 The partition's outline is sized for the specification's starting
 utilization of 54%, from the cell area after synthesis and the removal of
-ABC's buffers, and the macro area. The netlist with Booth products (record
-p18) has 759,522 um2 of cells and 235,850 um2 of SRAM, which gives the
-following outline.
+ABC's buffers, and the macro area. The netlist mapped for depth (record p29)
+has 801,526 um2 of cells and 235,850 um2 of SRAM, which gives the following
+outline.
 
 .. code-block:: text
 
-   core area   = (759,522 + 235,850) / 0.54 = 1,843,281 um2
-   core        = 4,012 sites x 254 rows = 1,925.76 x 960.12 um = 1,848,961 um2
-   die         = 1,945.92 x 982.80 um (core margins 10.08 um and 11.34 um)
-   start       = 53.8%
+   core area   = (801,526 + 235,850) / 0.54 = 1,921,065 um2
+   core        = 4,078 sites x 259 rows = 1,957.44 x 979.02 um = 1,916,373 um2
+   die         = 1,977.60 x 1,001.70 um (core margins 10.08 um and 11.34 um)
+   start       = 54.1%
 
 The floorplan check fails when the start is more than one point from 54%,
 so a change in cell area that moves the start out of 53% to 55% needs a new
 outline. The top follows the partition column: four partitions with 20 um
-channels between them and 20.8 um along the south edge, the 40 um east
-strip and a 285.44 um west column, 2,271.36 x 4,032.00 um. The freeze
-outlines (2,024.64 x 1,028.16 um and 2,350.08 x 4,213.44 um) started the
-Booth netlist at 49.5%.
+channels between them and along the north edge and 20.8 um along the south
+edge, the 40 um east strip and a 285.44 um west column, 2,303.04 x 4,107.60
+um. The freeze outlines (2,024.64 x 1,028.16 um and 2,350.08 x 4,213.44 um)
+started the Booth netlist of record p18 at 49.5%.
 
 12 RTL freeze
 =============

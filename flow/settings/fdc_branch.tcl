@@ -29,10 +29,10 @@ set synth_port_abc_script  {strash dch {map -B 0.9} topo stime {buffer -p} upsiz
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Sized for the starting utilization of 54%: 995,372 um2 of cells (after
-# ABC's buffers are removed) and SRAMs on 1,848,961 um2 of core, 53.8%.
-set die_width              1945.92
-set die_height             982.80
+# Sized for the starting utilization of 54%: 1,037,375 um2 of cells (after
+# ABC's buffers are removed) and SRAMs on 1,916,373 um2 of core, 54.1%.
+set die_width              1977.60
+set die_height             1001.70
 set core_utilization       0.54
 set core_aspect            2.0
 set core_margin_x          10.08

@@ -30,8 +30,8 @@ set dont_use_cells         {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_d
 
 # The partition column (four partitions with 20 um channels and 20.8 um at
 # the south edge), the 40 um east strip and a 285.44 um west column
-set die_width              2271.36
-set die_height             4032.00
+set die_width              2303.04
+set die_height             4107.60
 set core_margin_x          0.96
 set core_margin_y          1.26
 set block_channel          20.0
