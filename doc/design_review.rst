@@ -209,7 +209,8 @@ A change to Section 3.2, which registered -u.im in the last stage of the
 sample delay, was reviewed afresh against the requirements alone. The
 change was then taken out again, because its netlist overflowed global
 routing (record p26), so the rows below concern the trial's patch
-(``runs/p26_trial.patch``) and not the current RTL. The old
+(``runs/p26_trial.patch``). Its RTL part is back in the design without the
+synthesis mark (Section 6). The old
 and new sparse update were run side by side on random inputs with forced
 extreme values and random resets, for 4,000,000 cycles over NTAPS 4, 6 and
 8, with no mismatch at any output. A copy with a 12-bit -u.im failed at
@@ -256,4 +257,57 @@ listed below.
      - The RTL comment on the error register broke mid-sentence, and the plan paragraph joined two statements with a semicolon.
      - none (text)
      - Both were rewritten in the patch.
+     - the text
+
+6 Negated sample in the sparse update
+=====================================
+
+The RTL part of the trial in Section 5, the last stage of the sample delay
+holding -u.im in 13 bits so that the product stage forms R (-u.im), is in
+the design since commit ``19c96fc``, without the synthesis mark of row 31.
+It was reviewed afresh against the requirements, the changed plan sections
+and the change alone. An exhaustive check of R from 0 to 255 against u.im
+from -2048 to 2047 gave no difference at four shifts. The old and new
+module ran side by side for 4,048,576 cycles, with every (R, u.im) pair
+reaching the product stage, u.im = -2048 forced 188,780 times and 597
+resets in traffic, with no mismatch. A four-state run of 1,348,576 cycles
+carried the same unknowns in both. Broken copies (a 12-bit -u.im, u.re taken
+one stage early) failed. The review's formal equivalence proof did not end
+within 20 minutes and is counted as undecided. The review used a behavioral
+stand-in for the Booth product, and its bench is not kept in the
+repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 34
+     - The product could differ for some R and u.im, after the shift that follows.
+     - none
+     - Exhaustive check of every pair at shifts 0, 7, 19 and 31, and the side-by-side run.
+     - ``make compare-frozen``, ``make sim``
+   * - 35
+     - A register could load one cycle early or late, or leave a different value after reset.
+     - none
+     - ``u_re`` and ``u_im_neg`` load from the sixth delay stage in the cycle in which the seventh stage loaded, and reset to 0, whose negation is 0.
+     - ``make compare-frozen`` (every cycle)
+   * - 36
+     - The timing gain is not shown by the change itself.
+     - risk
+     - Placement trial c1 of record p30 and the release run measure it.
+     - record p30, release run
+   * - 37
+     - Constraints, scan targets or benches could name ``sample_delay[6]``, which no longer exists.
+     - low
+     - No constraint, setting or bench names it. CI fails on a constraint that matches nothing.
+     - CI constraint check, ``make sim``
+   * - 38
+     - The plan's Section 3.2 names a release run, which belongs in the run record.
+     - none (text)
+     - Left, since it gives the reason of a change after the freeze as Section 12 asks.
      - the text
