@@ -158,7 +158,11 @@ set sram_clock_skew_budget 0.4
 # from Metal2, while the detailed router may still reach down to Metal1.
 set route_min_layer        Metal2
 set route_max_layer        Metal5
-set route_adjustments      {Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.1}
+# On the 54% outline every horizontal route between the band of the history
+# SRAMs and the east half crosses one column at their east ends. With 0.4 on
+# Metal3 and 0.1 on Metal5, trial c2 overflowed 30 edges there (Metal3 7,
+# Metal5 22), and with 0.3 and 0.05 none (record p30).
+set route_adjustments      {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.05}
 set route_congestion_iterations 50
 # Setup repair on global-route parasitics made the worst slack worse here
 # (-1.44 ns became -1.63 ns), so only hold is repaired at this stage.
