@@ -54,6 +54,16 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
 set_load 0.020 [all_outputs]
 
 # ----------------------------------------------------------------------------
+# Electrical limits
+# ----------------------------------------------------------------------------
+
+# Tighter than the library's 2.5 ns and 0.3 pF, so that repair before
+# routing sizes and buffers weak drivers on long nets.
+set_max_transition 0.75 [current_design]
+set_max_transition -clock_path 0.5 [all_clocks]
+set_max_capacitance 0.2 [current_design]
+
+# ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
 
