@@ -84,6 +84,12 @@ t23     gridley_fdc  GDS (routed)       +0.067     0.0        +0.107     0      
 r10     fdc_branch   GDS (routed)       -0.446     -4.3       +0.033     0      none      1.23         r10_release.rst
 t22     gridley_fdc  GDS (routed)       +0.303     0.0        +0.110     0      none      8.71         r10_release.rst
 p29     fdc_branch   synthesis          +1.338     0.0        n/a        n/a    n/a       n/a          p29_synthesis_delay.rst
+a7      fdc_branch   detailed placement -1.544     -30.0      -0.337     n/a    n/a       1.17         p30_outline_54.rst
+c1      fdc_branch   global route       -2.073     -309.2     +0.053     n/a    none      1.21         p30_outline_54.rst
+c2      fdc_branch   global route       +0.027     0.0        -0.447     n/a    30        1.18         p30_outline_54.rst
+c2b     fdc_branch   global route       -0.729     -112.8     +0.045     n/a    none      n/a          p30_outline_54.rst
+c4      fdc_branch   tree               -0.055     n/a        +0.024     n/a    n/a       1.23         p30_outline_54.rst
+t24     gridley_fdc  tree               +0.334     n/a        +0.025     n/a    n/a       8.68         p30_outline_54.rst
 ======= ============ ================== ========== ========== ========== ====== ========= ============ ========================
 
 Runs p01 to p04 and t01 to t02 came before the ABC sizing fix of record p03,
@@ -93,6 +99,10 @@ routing. Run s01 is the worst synthesized stage (9.25 ns) against the
 period, with ideal clocks. Run p29 gives the slack of the synthesized
 netlist with ideal clocks and no wires, which its record relates to the
 routed slack.
+Run c2 gives its placed slack, since its global routing overflowed, and
+run c2b the global routing of c2's tree-stage database with lower
+adjustments. Runs c4 and t24 give the slack after the tree stage, and t24
+is the top on r10's partition views with the electrical limits.
 
 The file ``signoff.csv`` is written by ``signoff run --record`` and holds the
 main figures that the command's ``record`` check compares against. It was
