@@ -153,8 +153,14 @@ The flow lane is now the partition's synthesis and placement with less
 than a minute after it, and 95% of the detailed placement is setup repair
 on about one core: about 15 minutes of the run with the release settings.
 CI stays near 20 minutes only where the placement gets its core to itself;
-on this machine, with other sessions' placement runs beside it, it takes
-21 to 28 minutes. A shorter CI would need a placement for CI with less
+on this machine, with other placement runs beside it, it took 21 to 28
+minutes. A shorter CI would need a placement for CI with less
 setup repair, on a separate path: its layout would then no longer be the
 release flow's, and CI would no longer run the release's setup repair.
 That is not done here.
+
+A later dry run from a clean clone of commit ``1cbe72c``, with the netlist
+mapped for depth, the 54% outline and the electrical limits (record p30),
+passed 12 of 12 steps in 14 minutes 35 seconds, beside two partition runs
+at 6 threads (load 10 to 18). The partition's placement took 834 s there,
+because setup repair now starts close to closure.

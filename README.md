@@ -107,7 +107,7 @@ make sim-gate               # stop-restart bench run on both final netlists
 make compare-frozen         # partition against the frozen RTL, cycle by cycle
 make signoff                # both levels to GDS, the sign-off command and the own checks
 make ci-signoff             # sign-off subset run in CI, and --early on each level
-bash .ci/run                # the test command: everything CI runs (21 to 28 minutes, most of it the partition's placement, record i02)
+bash .ci/run                # the test command: everything CI runs (15 minutes in the last dry run, most of it the partition's placement, record i02)
 ```
 
 Every build goes to `build/` (`BUILD=` moves it). A stage reruns when the
