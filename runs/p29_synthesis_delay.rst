@@ -8,8 +8,9 @@ after routing, on 38 endpoints. The worst path runs from
 ends in a carry chain, although Yosys builds the final adders as
 Kogge-Stone trees. The partition's logic is now balanced for depth before
 mapping, and the data inputs' fan-out cones are mapped apart. Against the
-losses of r10 this projects to -0.035 ns after routing, but no variant was
-placed.
+losses of r10 this projects to -0.035 ns after routing. No variant was
+placed here. Trial c2 of record p30 placed the committed variant with the
+negated sample on the 54% outline, at +0.027 ns after placement.
 
 1. Measurement
 ==============
