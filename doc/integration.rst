@@ -562,14 +562,15 @@ Target                      What it checks
                             ``scan_out`` must return it delayed by the chain length of the list
 ``clock-tree-check``        insertion delay (at most 5.1 ns) and skew (at most 0.7 ns) per
                             carrier, over both partitions and the top registers, flat, at the
-                            slow corner with the 5% late derate
+                            slow corner with the 5% late derate, and the insertion delay of
+                            ``clk_cfg`` (mode func) and ``scan_clk`` (mode shift) without a limit
 ``flat-timing``             setup, hold, recovery and removal across the hierarchy, both modes,
                             slow and fast, on both levels' netlists and parasitics
 ``ir-sum``                  the static IR drops of the two levels add to at most 3% per rail
 ``sim-gate``                the bench on both final netlists together (Section 9)
 ``check-views``             each LEF against its GDS and netlist (Section 10)
-``view-timing``             the top's slack per path group on the partition's timing models
-                            against flat timing
+``view-timing``             the top's slack per path group and per port group, modes func and
+                            shift, on the partition's timing models against flat timing
 =========================== ==================================================================
 
 Each script was seen to fail on a bad input: a chain with one scan input

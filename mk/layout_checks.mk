@@ -16,6 +16,13 @@ IR_SUM_PCT         := 3.0
 LAYOUT_CLOCKS_fdc_branch  := clk
 LAYOUT_CLOCKS_gridley_fdc := clk_c0 clk_c1
 
+# Clocks whose insertion delay is reported without a limit, per mode. The
+# shift clock runs in a session of its own on the shift SDC.
+LAYOUT_REPORTED_fdc_branch       :=
+LAYOUT_REPORTED_gridley_fdc      := clk_cfg
+LAYOUT_SHIFT_CLOCKS_gridley_fdc  := scan_clk
+LAYOUT_SHIFT_LEVELS              := gridley_fdc
+
 # The gate-enable flop beside each root gate runs ahead of the leaves by
 # design, so it counts for the insertion delay and not for the skew.
 LAYOUT_UNBALANCED_fdc_branch  :=
@@ -61,8 +68,10 @@ endef
 
 .PHONY: clock-tree-check flat-timing ir-sum antenna-check antenna-check-cases
 .PHONY: $(addprefix clock-tree-check-,$(LAYOUT_LEVELS)) $(addprefix flat-timing-,$(LAYOUT_LEVELS))
+.PHONY: clock-tree-shift $(addprefix clock-tree-shift-,$(LAYOUT_SHIFT_LEVELS))
 
-clock-tree-check: $(addprefix clock-tree-check-,$(LAYOUT_LEVELS))
+clock-tree-check: $(addprefix clock-tree-check-,$(LAYOUT_LEVELS)) clock-tree-shift
+clock-tree-shift: $(addprefix clock-tree-shift-,$(LAYOUT_SHIFT_LEVELS))
 flat-timing: $(addprefix flat-timing-,$(LAYOUT_LEVELS))
 
 # ----------------------------------------------------------------------------
@@ -72,10 +81,22 @@ flat-timing: $(addprefix flat-timing-,$(LAYOUT_LEVELS))
 $(addprefix clock-tree-check-,$(LAYOUT_LEVELS)): clock-tree-check-%:
 	@mkdir -p $(LAYOUT_DIR)/$*
 	@env $(call layout_env,$*) CORNERS=slow SDC=constraints/$*.func.sdc \
-	    CLOCKS="$(LAYOUT_CLOCKS_$*)" SKEW_EXCLUDE="$(LAYOUT_UNBALANCED_$*)" \
+	    CLOCKS="$(LAYOUT_CLOCKS_$*)" REPORTED_CLOCKS="$(LAYOUT_REPORTED_$*)" \
+	    SKEW_EXCLUDE="$(LAYOUT_UNBALANCED_$*)" \
 	    INSERTION_LIMIT=$(CLOCK_INSERTION_NS) SKEW_LIMIT=$(CLOCK_SKEW_NS) \
 	    $(LAYOUT_STA) scripts/clock_tree.tcl > $(LAYOUT_DIR)/$*/clock_tree.log 2>&1; \
 	  $(call layout_result,$(LAYOUT_DIR)/$*/clock_tree.log,clock_tree: all passed)
+
+# CLOCK_TREE_SHIFT_SDC can name a damaged copy, on which the report must fail.
+CLOCK_TREE_SHIFT_SDC ?=
+
+$(addprefix clock-tree-shift-,$(LAYOUT_SHIFT_LEVELS)): clock-tree-shift-%:
+	@mkdir -p $(LAYOUT_DIR)/$*
+	@env $(call layout_env,$*) CORNERS=slow SDC=$(or $(CLOCK_TREE_SHIFT_SDC),constraints/$*.shift.sdc) \
+	    CLOCKS= REPORTED_CLOCKS="$(LAYOUT_SHIFT_CLOCKS_$*)" SKEW_EXCLUDE="$(LAYOUT_UNBALANCED_$*)" \
+	    INSERTION_LIMIT=$(CLOCK_INSERTION_NS) SKEW_LIMIT=$(CLOCK_SKEW_NS) \
+	    $(LAYOUT_STA) scripts/clock_tree.tcl > $(LAYOUT_DIR)/$*/clock_tree_shift.log 2>&1; \
+	  $(call layout_result,$(LAYOUT_DIR)/$*/clock_tree_shift.log,clock_tree: all passed)
 
 # ----------------------------------------------------------------------------
 # Flat timing

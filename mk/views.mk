@@ -84,21 +84,42 @@ $(addprefix check-views-,$(VIEWS_LEVELS)): check-views-%:
 check-views: $(addprefix check-views-,$(VIEWS_LEVELS))
 
 # ============================================================================
+# Outline and pins of the top's hand-off LEF
+# ============================================================================
+
+.PHONY: pin-table
+
+pin-table:
+	@mkdir -p $(BUILD)/layout_checks
+	@$(PYTHON_EXE) scripts/pin_table.py --macro gridley_fdc $(VIEWS_DIR)/gridley_fdc/gridley_fdc.lef \
+	    > $(BUILD)/layout_checks/pin_table.log 2>&1; \
+	  code=$$?; cat $(BUILD)/layout_checks/pin_table.log; exit $$code
+
+# ============================================================================
 # Top timing on the partition views against flat timing
 # ============================================================================
 
-VIEW_TIMING_DIR := $(BUILD)/layout_checks/view_timing
+VIEW_TIMING_DIR   := $(BUILD)/layout_checks/view_timing
+VIEW_TIMING_RUNS  := abstract-func abstract-shift flat-func flat-shift
 
-view-timing:
+# VIEW_TIMING_SDC_DIR can name a folder without the SDC of a mode, on which
+# the run must fail.
+VIEW_TIMING_SDC_DIR ?= constraints
+
+.PHONY: $(addprefix view-timing-,$(VIEW_TIMING_RUNS))
+
+# One session per view and mode, so that each reads its own SDC
+$(addprefix view-timing-,$(VIEW_TIMING_RUNS)): view-timing-%:
 	@mkdir -p $(VIEW_TIMING_DIR)
-	@status=0; \
-	for view in abstract flat; do \
-	  log=$(VIEW_TIMING_DIR)/$$view.log; \
-	  env $(call layout_env,gridley_fdc) \
-	      VIEW=$$view MODE=func CORNERS="slow fast" SDC=constraints/gridley_fdc.func.sdc \
-	      $(LAYOUT_STA) scripts/view_timing.tcl > $$log 2>&1; \
-	  if [ $$? -ne 0 ] || [ "$$(tail -n 1 $$log)" != "view_timing: $$view done" ]; then \
-	    tail -n 20 $$log; status=1; \
-	  fi; \
-	done; \
-	[ $$status -eq 0 ] && grep -h "^GROUP\|^PORT" $(VIEW_TIMING_DIR)/abstract.log $(VIEW_TIMING_DIR)/flat.log
+	@view=$(word 1,$(subst -, ,$*)); mode=$(word 2,$(subst -, ,$*)); log=$(VIEW_TIMING_DIR)/$*.log; \
+	env $(call layout_env,gridley_fdc) \
+	    VIEW=$$view MODE=$$mode CORNERS="slow fast" SDC=$(VIEW_TIMING_SDC_DIR)/gridley_fdc.$$mode.sdc \
+	    $(LAYOUT_STA) scripts/view_timing.tcl > $$log 2>&1; \
+	if [ $$? -ne 0 ] || [ "$$(tail -n 1 $$log)" != "view_timing: $$view done" ]; then \
+	  tail -n 20 $$log; echo "failed, log in $$log"; exit 1; \
+	fi
+
+view-timing: $(addprefix view-timing-,$(VIEW_TIMING_RUNS))
+	@cd $(VIEW_TIMING_DIR) && grep -h "^GROUP" $(addsuffix .log,$(VIEW_TIMING_RUNS)) \
+	  && grep -h "^PORT" $(addsuffix .log,$(VIEW_TIMING_RUNS)) \
+	  && grep -h "^RESET" $(addsuffix .log,$(VIEW_TIMING_RUNS))

@@ -6,7 +6,11 @@ if {[catch {
 
 source [file dirname [info script]]/flat_load.tcl
 
-set checked_clocks $::env(CLOCKS)
+set checked_clocks  $::env(CLOCKS)
+set reported_clocks {}
+if {[info exists ::env(REPORTED_CLOCKS)]} {
+    set reported_clocks $::env(REPORTED_CLOCKS)
+}
 set insertion_limit $::env(INSERTION_LIMIT)
 set skew_limit      $::env(SKEW_LIMIT)
 set skew_exclude    {}
@@ -25,7 +29,10 @@ set_timing_derate -late 1.05 -net_delay
 
 # Every register and SRAM clock pin is a sink. Clock gates are part of the
 # tree. All sinks take the clock on its rising edge.
-foreach clock $checked_clocks {
+foreach clock [concat $checked_clocks $reported_clocks] {
+    if {![llength [get_clocks -quiet $clock]]} {
+        fail "$clock is not defined by $::env(SDC)"
+    }
     set sinks($clock) {}
     set excluded($clock) {}
 }
@@ -72,7 +79,7 @@ proc group_of {pin} {
 set failures 0
 puts ""
 puts [format "%-8s %-14s %7s %9s %9s %9s  %s" clock group sinks "min (ns)" "max (ns)" "skew (ns)" "latest sink"]
-foreach clock $checked_clocks {
+foreach clock [concat $checked_clocks $reported_clocks] {
     set entries [lsort -real -index 0 $sinks($clock)]
     if {![llength $entries]} {
         puts "FAIL  $clock reaches no register or SRAM clock pin"
@@ -84,7 +91,8 @@ foreach clock $checked_clocks {
     foreach entry $entries {
         dict lappend groups [group_of [lindex $entry 1]] $entry
     }
-    foreach group [expr {[dict size $groups] > 1 ? [lsort [dict keys $groups]] : {}}] {
+    set split [expr {[dict size $groups] > 1 || [llength $partition_instances]}]
+    foreach group [expr {$split ? [lsort [dict keys $groups]] : {}}] {
         set members [dict get $groups $group]
         set low  [lindex $members 0 0]
         set high [lindex $members end 0]
@@ -104,6 +112,20 @@ foreach clock $checked_clocks {
         lassign $entry arrival name
         puts [format "%-8s %-14s %7s %9.3f %9s %9s  %s" $clock "not balanced" 1 $arrival "" "" $name]
         set insertion [expr {max($insertion, $arrival)}]
+    }
+
+    # A clock that is reported only has no limit, but an ideal or
+    # unpropagated clock shows zero latency and must not pass as a figure.
+    if {$clock in $reported_clocks} {
+        if {$low <= 0.0} {
+            puts [format "FAIL  %s latency %.3f ns at %s, clock not propagated" $clock $low \
+                [lindex $entries 0 1]]
+            incr failures
+        } else {
+            puts [format "REPORT  %s insertion delay %.3f ns, skew %.3f ns, no limit" $clock $insertion $skew]
+        }
+        puts ""
+        continue
     }
 
     if {$insertion > $insertion_limit} {

@@ -118,6 +118,14 @@ proc group_of {end} {
     return [get_name $clock]
 }
 
+proc clock_of {end} {
+    set clock [$end target_clk]
+    if {$clock eq "NULL"} {
+        return -
+    }
+    return [get_name $clock]
+}
+
 proc tally {ends corner check} {
     global results seen
     foreach end $ends {
@@ -209,15 +217,48 @@ array set interfaces {
     east      {-to {out*}}
     reg_in    {-from {reg_req reg_we reg_addr* reg_wdata*}}
     reg_out   {-to {reg_ack reg_rdata*}}
+    scan_in   {-from {scan_in*}}
+    scan_out  {-to {scan_out*}}
+    scan_en   {-from {scan_en}}
+    resets    {-from {rst_c0_n rst_c1_n rst_cfg_n} max}
 }
+
+# An interface without a timed path passes only when the SDC holds every
+# one of its ports constant (scan_en in both modes). It is printed as such
+# and never as a slack.
+proc constant_ports {ports} {
+    set values {}
+    foreach port [get_ports $ports] {
+        set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+        if {$value ni {0 1}} {
+            return ""
+        }
+        lappend values $value
+    }
+    return [lsort -unique $values]
+}
+
 foreach name [lsort [array names interfaces]] {
-    lassign $interfaces($name) side ports
+    lassign $interfaces($name) side ports delays
+    if {![llength [get_ports -quiet $ports]]} {
+        fail "$name: no port matches $ports"
+    }
+    # The reset pins are bounded by a maximum delay and have no hold check.
+    if {$delays eq ""} {
+        set delays {max min}
+    }
     foreach corner $corners {
-        foreach delay {max min} {
+        foreach delay $delays {
             set ends [find_timing_paths $side [get_ports $ports] -path_delay $delay -corner $corner \
                 -group_path_count 1 -endpoint_path_count 1]
             if {![llength $ends]} {
-                fail "$name $corner $delay: no timed path"
+                set value [constant_ports $ports]
+                if {$value eq ""} {
+                    fail "$name $corner $delay: no timed path"
+                }
+                puts [format "PORT  %-8s %-5s %-8s %-8s %-5s %-4s %8s  held at %s by case analysis" \
+                    $view $mode $name - $corner $delay constant $value]
+                continue
             }
             set end [lindex $ends 0]
             foreach other $ends {
@@ -225,9 +266,43 @@ foreach name [lsort [array names interfaces]] {
                     set end $other
                 }
             }
-            puts [format "PORT  %-8s %-5s %-8s %-5s %-4s %8.3f  %s -> %s" $view $mode $name $corner $delay \
-                [expr {[$end slack] * 1e9}] [get_full_name [get_property $end startpoint]] \
-                [get_full_name [$end pin]]]
+            set slack [$end slack]
+            if {![string is double -strict $slack]} {
+                fail "$name $corner $delay: no slack ($slack)"
+            }
+            puts [format "PORT  %-8s %-5s %-8s %-8s %-5s %-4s %8.3f  %s -> %s" $view $mode $name \
+                [clock_of $end] $corner $delay [expr {$slack * 1e9}] \
+                [get_full_name [get_property $end startpoint]] [get_full_name [$end pin]]]
+        }
+    }
+}
+
+# Carrier resets into the partitions. The timing model checks each rst_n
+# pin as setup and hold against clk, and the flat netlist checks recovery
+# and removal at the flops behind it. In mode shift test_mode holds every
+# reset inactive, so only mode func is searched.
+if {$mode eq "func"} {
+    set reset_pins [get_pins -quiet u_branch*/rst_n]
+    if {![llength $reset_pins]} {
+        fail "no partition reset pin u_branch*/rst_n"
+    }
+    set through [expr {$view eq "flat" ? "-through" : "-to"}]
+    foreach corner $corners {
+        foreach delay {max min} {
+            set ends [find_timing_paths $through $reset_pins -path_delay $delay -corner $corner \
+                -group_path_count 1 -endpoint_path_count 1]
+            if {![llength $ends]} {
+                fail "partition resets $corner $delay: no timed path"
+            }
+            set end [lindex $ends 0]
+            foreach other $ends {
+                if {[$other slack] < [$end slack]} {
+                    set end $other
+                }
+            }
+            puts [format "RESET %-8s %-5s %-8s %-5s %-4s %8.3f  %s: %s -> %s" $view $mode \
+                [clock_of $end] $corner $delay [expr {[$end slack] * 1e9}] [$end check_role] \
+                [get_full_name [get_property $end startpoint]] [get_full_name [$end pin]]]
         }
     }
 }
