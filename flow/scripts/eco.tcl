@@ -180,9 +180,11 @@ if {[info exists eco_drive_after_hold]} {
 # Setup is repaired by sizing and pin swaps only. Buffering strings rebuffer
 # chains on side paths, as after the tree, and a trial that let the repair
 # remove buffers lost 0.67 ns once the merged nets were routed again.
-repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_max_util \
-    -max_passes $eco_setup_passes -skip_last_gasp -skip_buffering \
-    -skip_buffer_removal -skip_gate_cloning
+if {$eco_setup_passes > 0} {
+    repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_max_util \
+        -max_passes $eco_setup_passes -skip_last_gasp -skip_buffering \
+        -skip_buffer_removal -skip_gate_cloning
+}
 
 # Only new and resized cells are legalized. The others are locked around
 # detailed placement, so that their wires stay valid.

@@ -221,4 +221,7 @@ set eco_slew_margin        20
 set eco_cap_margin         20
 set eco_hold_margin        0.03
 set eco_setup_margin       0.0
-set eco_setup_passes       10
+# No setup sizing in the ECO. On the 54% outline a larger cell seldom fits
+# where it stands, and release run r13 moved 291 resized cells up to 147 um
+# and ended at -2.782 ns; without sizing, trial e07 ended at -0.665 ns.
+set eco_setup_passes       0
