@@ -5,7 +5,7 @@ Run list
 Every run below is in mode func at the slow corner (1.08 V, 125 C) with the
 5% derate and 3% setup uncertainty of the SDC. Hold is at the fast corner,
 with ideal clocks before a tree exists. Runs r01, r02, t12, r04, r05, t17,
-t18, r07, t19, r08, t20, r10, t22, r11 and t23 are routed, with their slack
+t18, r07, t19, r08, t20, r10, t22, r11, t23, r13 and t25 are routed, with their slack
 from the sign-off command on extracted parasitics (r02 and t12 at maximum
 RC), and no router or antenna violation. Runs r06, e03 to e06, p28 and t21
 are routed too, with the slack of the sign-off command (r06 and t21) or of
@@ -90,6 +90,11 @@ c2      fdc_branch   global route       +0.027     0.0        -0.447     n/a    
 c2b     fdc_branch   global route       -0.729     -112.8     +0.045     n/a    none      n/a          p30_outline_54.rst
 c4      fdc_branch   tree               -0.055     n/a        +0.024     n/a    n/a       1.23         p30_outline_54.rst
 t24     gridley_fdc  tree               +0.334     n/a        +0.025     n/a    n/a       8.68         p30_outline_54.rst
+r13     fdc_branch   GDS (routed)       -2.782     -268.4     +0.030     0      none      1.23         r13_release.rst
+t25     gridley_fdc  GDS (routed)       -0.546     -2.0       +0.084     0      none      8.27         r13_release.rst
+r14     fdc_branch   GDS (routed)       -2.782     -268.4     +0.030     n/a    none      1.23         r13_release.rst
+e07     fdc_branch   ECO (routed)       -0.665     -41.9      +0.030     n/a    none      1.23         r13_release.rst
+e08     fdc_branch   ECO (routed)       -1.117     -108.7     +0.029     n/a    none      1.23         r13_release.rst
 ======= ============ ================== ========== ========== ========== ====== ========= ============ ========================
 
 Runs p01 to p04 and t01 to t02 came before the ABC sizing fix of record p03,
@@ -103,10 +108,14 @@ Run c2 gives its placed slack, since its global routing overflowed, and
 run c2b the global routing of c2's tree-stage database with lower
 adjustments. Runs c4 and t24 give the slack after the tree stage, and t24
 is the top on r10's partition views with the electrical limits.
+Run r14 is the second clean build of the release commit, equal to r13 byte
+for byte through the ECO and stopped after the top's tree stage. Runs e07
+and e08 are ECO trials on r13's final database, e07 with the sign-off
+command's slack and e08 with the ECO's own extraction.
 
 The file ``signoff.csv`` is written by ``signoff run --record`` and holds the
 main figures that the command's ``record`` check compares against. It was
-written by the release run of release 1.1 (r08, t20, record r08).
+written by the release run of release 1.3 (r13, t25, record r13).
 
 Records g01 (the stop-restart run at gate level) and v01 (the hand-off
 views and the top's timing on the partition's views against flat timing)
