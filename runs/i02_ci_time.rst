@@ -164,3 +164,6 @@ mapped for depth, the 54% outline and the electrical limits (record p30),
 passed 12 of 12 steps in 14 minutes 35 seconds, beside two partition runs
 at 6 threads (load 10 to 18). The partition's placement took 834 s there,
 because setup repair now starts close to closure.
+A dry run from a clean clone of commit ``6814cf2`` (the release 1.3
+records) passed 12 of 12 steps in 13 minutes 44 seconds, beside the
+release run's last checks.

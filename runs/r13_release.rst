@@ -102,12 +102,41 @@ e07   no setup repair                    -0.665     -41.9      407 nets
 e08   far-moved resized cells restored   -1.117     -108.7     1,404 nets
 ===== ================================== ========== ========== ===========
 
+Project checks
+==============
+
+The project's checks ran on the release layout in the same ``make
+signoff``.
+
+========================== ========== ==========================================
+Check                      Result     Figures
+========================== ========== ==========================================
+clock-tree check           pass       partition skew 0.325 ns; clk_c0 0.526 ns,
+                                      clk_c1 0.554 ns; insertion 4.822 and
+                                      4.868 ns (limits 0.7 and 5.1 ns)
+flat timing, func          fail       setup -2.782 ns in the partition alone,
+                                      -2.615 ns flat at the top (1,752 paths)
+flat timing, shift         fail       partition output ``cfg_rdata[26]``
+                                      -0.094 ns; flat at the top met (+5.977 ns)
+reset report               pass       worst recovery +2.154 ns (partition,
+                                      slow), removal +0.423 ns (top, fast)
+scan shift, both levels    pass       2 partition and 9 top chains
+IR sum                     pass       0.280% (VDD), 0.323% (VSS)
+views and check-views      pass
+strict antenna deck        pass       16 gates marked, worst ratio 208.0, every
+                                      ratio within 220
+gate-level stop-restart    PENDING_SIMGATE
+compare-frozen             PENDING_FROZEN
+========================== ========== ==========================================
+
+The carrier skew now has 146 ps of margin on ``clk_c1`` (17 ps in r10),
+more than the 0.11 ns that the clock skew moved between two builds of
+release 1.2. The partition's SRAMs are the earliest sinks, as before, now
+within 0.4 ns of the latest register.
+
 Not run or not finished
 =======================
 
-The project checks after sign-off (clock-tree check, flat timing, scan
-shift, IR sum, views, strict antenna deck, gate-level stop-restart and
-compare-frozen) ran in the same ``make signoff``, and their results are in
-Section "Project checks". The hand-off figures of the integration notes
+The hand-off figures of the integration notes
 were not measured on this layout. No fix of the ECO's legalization or of
 the capacitance limit has been through a whole run.

@@ -82,7 +82,7 @@ names another run; bench runs are named by their plusargs (`make sim`).
 | Coverage (sign-off) | 90% lines and branches | pass at both levels | sign-off `coverage` on r13, t25 |
 | Slew, capacitance, fanout | 0.75 ns and 0.2 pF (constraints), library fanout | **fail** at both levels: partition 60 pins over the transition limit and 50 over 0.2 pF after its ECO; top 19 clock delay buffers over 0.2 pF | sign-off `electrical` on r13, t25 |
 | DRC and LVS | clean | pass at both levels | sign-off `drc`, `lvs` on r13, t25 |
-| Antennas | kit rules | sign-off `antenna` passes at both levels; the stricter copy of the deck marks 6 gates, every ratio within its allowance of 220 | sign-off `antenna`; `make antenna-check` on t22 |
+| Antennas | kit rules | sign-off `antenna` passes at both levels; the stricter copy of the deck marks 16 gates, worst ratio 208.0, every ratio within its allowance of 220 | sign-off `antenna`; `make antenna-check` on t25 |
 
 ## Repository
 
