@@ -5,25 +5,30 @@ gridley-fdc integration notes
 1 Block
 =======
 
-``gridley_fdc`` is one hard block for the modem's baseband die, 2350.08 by
-4213.44 um. It takes the transmit observations and receive samples of four
+``gridley_fdc`` is one hard block for the modem's baseband die, 2303.04 by
+4107.60 um. It takes the transmit observations and receive samples of four
 branches on its west edge, gives the cancelled samples on its east edge, and
 is controlled through a 32-bit request/acknowledge register port on its
 south edge. Clocks, resets and scan enter on the north edge. Inside, four
-copies of the hardened partition ``fdc_branch`` are stacked north to south
-(``u_branch0`` at the north) east of a column that holds the top logic. The
-ports, registers and the outcome of every access are specified in the
-interface specification, and the function and timing in the block plan.
+copies of the hardened partition ``fdc_branch`` (1977.60 by 1001.70 um) are
+stacked north to south (``u_branch0`` at the north) east of a column that
+holds the top logic. The ports, registers and the outcome of every access
+are specified in the interface specification, and the function and timing
+in the block plan.
 
-Every figure below names the run that produced it. The clock figures of
-Section 2.3 come from release 1.2 (partition r10, top t22). The other
-routed figures come from release 1.0 (partition r05, top t17), whose die
-was 2271.36 by 4032.00 um, and were not measured again on releases 1.1
-and 1.2. Pin positions along an edge scale with the die. The port slacks of
-Section 2.2 and the comparison of the views with flat timing (record v01)
-come from runs r02 and t12.
-Bench figures come from the testbench runs named by their plusargs. Section 11 lists what is
+Every figure below names the run that produced it. The layout figures come
+from release 1.3, partition run r13 and top run t25, which one ``make
+signoff`` built from a clean clone of commit 7e9f74c (record
+``runs/r13_release.rst``). A figure that was not measured again on this
+release is marked as such, with the run it comes from. Bench figures come
+from the testbench runs named by their plusargs. Section 11 lists what is
 measured and what is estimated.
+
+Neither level of release 1.3 is signed off. The partition fails the
+electrical check (slew and capacitance at every corner) and misses setup by
+2.782 ns at the slow corner (r13). The top misses setup by 0.546 ns at the
+slow corner, into ``u_branch1/rx_valid``, and fails the electrical check on
+capacitance (t25).
 
 2 Pins
 ======
@@ -31,8 +36,8 @@ measured and what is estimated.
 2.1 Pins by edge
 ----------------
 
-The signal pins lie on the die edges as below (LEF view of the release
-run's top t17).
+The signal pins lie on the die edges as below (LEF view of t25, read by
+``make pin-table``).
 Positions are the range of pin centres along the edge, measured from the
 south-west corner.
 
@@ -44,18 +49,18 @@ north   Metal2     rst_c0_n, rst_c1_n, rst_cfg_n                      x 271.2 to
 north   Metal2     test_mode, scan_en, scan_in[8:0], scan_out[8:0]    x 261.6 to 284.6
 south   Metal2     reg_req, reg_we, reg_addr[11:0], reg_wdata[31:0]   x 210.7 to 284.6
 south   Metal2     reg_ack, reg_rdata[31:0]                           x 209.8 to 273.1
-west    Metal3     tx0_*, rx0_* (branch 0)                            y 3029.5 to 3070.6
-west    Metal3     tx1_*, rx1_* (branch 1)                            y 2026.5 to 2067.7
-west    Metal3     tx2_*, rx2_* (branch 2)                            y 1965.2 to 2006.3
-west    Metal3     tx3_*, rx3_* (branch 3)                            y 962.2 to 1003.4
-east    Metal3     out0_data, out0_valid                              y 3506.6 to 3526.7
-east    Metal3     out1_data, out1_valid                              y 2504.0 to 2524.2
-east    Metal3     out2_data, out2_valid                              y 1501.1 to 1521.2
-east    Metal3     out3_data, out3_valid                              y 498.5 to 518.7
+west    Metal3     tx0_*, rx0_* (branch 0)                            y 3086.6 to 3127.7
+west    Metal3     tx1_*, rx1_* (branch 1)                            y 2064.3 to 2105.5
+west    Metal3     tx2_*, rx2_* (branch 2)                            y 2003.0 to 2044.1
+west    Metal3     tx3_*, rx3_* (branch 3)                            y 980.7 to 1021.9
+east    Metal3     out0_data, out0_valid                              y 3584.3 to 3604.4
+east    Metal3     out1_data, out1_valid                              y 2562.8 to 2583.0
+east    Metal3     out2_data, out2_valid                              y 1541.0 to 1561.1
+east    Metal3     out3_data, out3_valid                              y 519.5 to 539.7
 ======= ========== ================================================== ======================
 
 Each east output pin is level with the partition pin that drives its output
-register, so the pins of one branch are spread over about 20 um. The exact
+register, so the pins of one branch are spread over 20.1 to 20.2 um (t25). The exact
 positions are in the LEF view (Section 10). The supply pins are described in
 Section 7.
 
@@ -72,31 +77,44 @@ budgets.
 ============ ======== ============================================= ================= =================
 Ports        Clock    Needs (inputs) or gives (outputs)             Worst slack, slow Worst slack, fast
 ============ ======== ============================================= ================= =================
-txB_*, rxB_* clk_cN   data valid at most 3.4 ns after the mean      setup 0.553 ns    setup 2.496 ns
-                      arrival at the west registers, held until     hold 0.199 ns     hold 0.079 ns
+txB_*, rxB_* clk_cN   data valid at most 3.4 ns after the mean      setup 0.733 ns    setup 2.586 ns
+                      arrival at the west registers, held until     hold 0.239 ns     hold 0.081 ns
                       0 ns after it
-outB_*       clk_cN   data valid 4.518 ns after the mean arrival at setup 3.236 ns    setup 3.909 ns
-                      the east registers (3.0 ns left outside),     hold 0.271 ns     hold 0.054 ns
+outB_*       clk_cN   data valid 4.518 ns after the mean arrival at setup 2.672 ns    setup 3.663 ns
+                      the east registers (3.0 ns left outside),     hold 1.098 ns     hold 0.400 ns
                       held until 0 ns after it
-reg_* in     clk_cfg  valid at most 20 ns after the mean arrival,   setup 13.993 ns   setup 16.791 ns
-                      held until 0 ns after it                      hold 0.399 ns     hold 0.115 ns
-reg_* out    clk_cfg  valid 20 ns after the mean arrival (20 ns     setup 18.079 ns   setup 18.497 ns
-                      left outside), held until 0 ns after it       hold 0.484 ns     hold 0.173 ns
-scan_*       scan_clk 40% of the scan period (8 ns) in and out,     not measured      not measured
-                      mode shift only
-rst_*_n      none     asynchronous; at most 7.5 ns from the pin to  met at sign-off   met at sign-off
+reg_* in     clk_cfg  valid at most 20 ns after the mean arrival,   setup 13.062 ns   setup 16.529 ns
+                      held until 0 ns after it                      hold 0.678 ns     hold 0.219 ns
+reg_* out    clk_cfg  valid 20 ns after the mean arrival (20 ns     setup 17.399 ns   setup 18.229 ns
+                      left outside), held until 0 ns after it       hold 1.047 ns     hold 0.410 ns
+scan_in      scan_clk 40% of the scan period (8 ns) in and out,     setup 7.894 ns    setup 9.926 ns
+                      mode shift only                               hold 0.701 ns     hold 0.209 ns
+scan_out     scan_clk                                               setup 7.975 ns    setup 10.025 ns
+                                                                    hold 1.206 ns     hold 0.419 ns
+rst_*_n      none     asynchronous; at most 7.5 ns from the pin to  recovery 4.751 ns recovery 6.372 ns
                       the synchronizer, minimum lengths in 3.2
 ============ ======== ============================================= ================= =================
 
-The slacks are flat figures from ``make view-timing`` on t12 and r02 in
-mode func (record v01), with both netlists and the flow's own extraction of
-each level, whose typical rules are read at both corners, so they are
-estimates. On the partition's timing models instead, the carrier port slacks
-differ by up to 0.18 ns and the register port slacks not at all. The sign-off command
-reads the output hold slack on t12 as 0.389 ns at slow and 0.136 ns at fast
-on ``out2_data[0]``, and the worst input setup as 1.905 ns at typical on
-``tx2_valid``. Inputs are driven by ``sg13g2_buf_4`` and outputs load 20 fF
-in every figure.
+The slacks are flat figures from ``make view-timing`` on t25 and r13, with
+both netlists and the sign-off command's extraction of each level. That is
+one extraction with typical rules, whose capacitance is scaled by 1.12 at
+the slow corner and by 0.88 at the fast corner, so the figures are
+estimates. The data, register and reset figures are from mode func and the
+scan figures from mode shift. ``scan_en`` is held constant in each mode and
+has no slack. The reset figure is the worst of the three reset pins, found
+on ``rst_cfg_n`` at its synchronizer.
+
+On the partition's timing models instead, the carrier port slacks differ
+from the flat ones by up to 0.19 ns and the register port slacks not at
+all. The sign-off command, which times the top on those models, reads the
+output hold slack as 0.923 ns at slow and 0.356 ns at fast on
+``out1_data[10]``, and the worst input setup slack as 1.830 ns at typical
+on ``tx0_valid`` (t25). Its worst setup slack, -0.546 ns at slow, lies
+inside the block on the path from ``u_io_c0.rx_reg_valid[1]`` into
+``u_branch1/rx_valid``. In the flat timing of t25 the paths that cross the
+partition boundary (group ``boundary``) meet setup at slow by 0.758 ns at
+least. Inputs are driven by ``sg13g2_buf_4`` and outputs load 20 fF in
+every figure.
 
 2.3 Clock insertion delay
 -------------------------
@@ -104,29 +122,35 @@ in every figure.
 Every clock root is balanced to one insertion target. The table gives the
 clock latency at the slow corner from the clock pin to the top's registers
 and to each partition's registers and SRAM clock pins, earliest to latest.
-The carrier clocks' figures are flat through both levels on the sign-off
-command's extraction of release 1.2 (``make clock-tree-check`` on r10 and
-t22). Those of ``clk_cfg`` and ``scan_clk`` come from the top's tree stage
-of t17 on placement estimates and were not measured again.
+Every figure is flat through both levels on the sign-off command's
+extraction of t25 and r13 (``make clock-tree-check``), with ``clk_cfg``
+timed in mode func and ``scan_clk`` in mode shift.
 
 ========== ================= ================================ ===========
 Clock pin  Top registers     Partition registers and SRAMs    Spread, all
 ========== ================= ================================ ===========
-clk_c0     4.749 to 4.888 ns 4.287 to 4.716 ns (u_branch0),   0.601 ns
-                             4.371 to 4.800 ns (u_branch1)
-clk_c1     4.867 to 4.985 ns 4.367 to 4.796 ns (u_branch2),   0.683 ns
-                             4.303 to 4.732 ns (u_branch3)
-clk_cfg    3.758 to 3.917 ns none                             0.159 ns
-scan_clk   3.725 to 5.162 ns not measured                     1.437 ns
-           (shift)
+clk_c0     4.696 to 4.822 ns 4.301 to 4.629 ns (u_branch0),   0.526 ns
+                             4.296 to 4.624 ns (u_branch1)
+clk_c1     4.639 to 4.868 ns 4.314 to 4.643 ns (u_branch2),   0.554 ns
+                             4.332 to 4.661 ns (u_branch3)
+clk_cfg    4.736 to 4.769 ns none                             0.033 ns
+scan_clk   5.425 to 5.870 ns 5.029 to 5.358 ns (u_branch0),   0.846 ns
+(shift)                      5.024 to 5.353 ns (u_branch1),
+                             5.268 to 5.596 ns (u_branch2),
+                             5.285 to 5.614 ns (u_branch3)
 ========== ================= ================================ ===========
 
 The earliest partition sinks are the tap bank SRAMs' clock pins, which the
-tree stage keeps within 0.5 ns of the partition's latest register (record
-p19). Both carrier domains meet the specification's 0.7 ns of skew, with
-the top's registers at the late end, and ``clk_c1`` has 17 ps to spare.
-The latest sink of each domain, 4.888 and 4.985 ns, is within the 5.1 ns
-insertion limit.
+tree stage keeps within 0.4 ns of the partition's latest register (the rule
+comes from record p19, where it was 0.5 ns). The partition alone has a skew
+of 0.325 ns (r13). Both carrier domains meet the specification's 0.7 ns of
+skew, with the top's registers at the late end, and leave 0.174 ns
+(``clk_c0``) and 0.146 ns (``clk_c1``) to spare. The latest sink of each
+domain, 4.822 and 4.868 ns, is within the 5.1 ns insertion limit. The
+figures of ``clk_cfg`` and ``scan_clk`` are reported without a limit.
+In mode shift every carrier root is switched to ``scan_clk`` (Section 6),
+so ``scan_clk`` reaches all four partitions, and the partitions of
+``clk_c1`` see it 0.24 to 0.26 ns later than those of ``clk_c0``.
 
 3 Clocks and resets
 ===================
@@ -184,7 +208,7 @@ Reset timing of the release run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make flat-timing`` times every reset flat through both levels on the
-sign-off command's extraction of the release run (r05, t17), per domain,
+sign-off command's extraction of the release run (r13, t25), per domain,
 from the domain's synchronizer output and from the agent's hold register,
 which resets the rest of a carrier during a stop (plan, Section 6.3). Each
 row gives the reset endpoints (every one has a recovery and a removal
@@ -194,32 +218,32 @@ against one cycle, and the worst recovery and removal slack. Mode func:
 ========= ======== ========================= ========= =========== ========= ========== =========
 Reset     Corner   Source                    Endpoints Latest      Cycle     Recovery   Removal
 ========= ======== ========================= ========= =========== ========= ========== =========
-rst_c0_n  slow     synchronizer              9,724     3.430 ns    7.518 ns  +3.349 ns  +1.358 ns
-rst_c0_n  typical  synchronizer              9,724     2.161 ns    7.518 ns  +4.810 ns  +0.811 ns
-rst_c0_n  fast     synchronizer              9,724     1.433 ns    7.518 ns  +5.618 ns  +0.500 ns
-rst_c0_n  slow     agent hold (stop)         9,509     3.410 ns    7.518 ns  +3.381 ns  +1.446 ns
-rst_c0_n  typical  agent hold (stop)         9,509     2.150 ns    7.518 ns  +4.830 ns  +0.841 ns
-rst_c0_n  fast     agent hold (stop)         9,509     1.434 ns    7.518 ns  +5.625 ns  +0.519 ns
-rst_c1_n  slow     synchronizer              9,724     3.344 ns    7.518 ns  +3.639 ns  +1.096 ns
-rst_c1_n  typical  synchronizer              9,724     2.127 ns    7.518 ns  +4.982 ns  +0.649 ns
-rst_c1_n  fast     synchronizer              9,724     1.425 ns    7.518 ns  +5.706 ns  +0.397 ns
-rst_c1_n  slow     agent hold (stop)         9,509     3.345 ns    7.518 ns  +3.660 ns  +1.532 ns
-rst_c1_n  typical  agent hold (stop)         9,509     2.130 ns    7.518 ns  +5.006 ns  +0.941 ns
-rst_c1_n  fast     agent hold (stop)         9,509     1.435 ns    7.518 ns  +5.726 ns  +0.613 ns
-rst_cfg_n slow     synchronizer              248       1.182 ns    40 ns     +37.248 ns +1.096 ns
-rst_cfg_n typical  synchronizer              248       0.744 ns    40 ns     +37.823 ns +0.658 ns
-rst_cfg_n fast     synchronizer              248       0.491 ns    40 ns     +38.150 ns +0.413 ns
+rst_c0_n  slow     synchronizer              9,728     3.623 ns    7.518 ns  +2.811 ns  +1.343 ns
+rst_c0_n  typical  synchronizer              9,728     2.287 ns    7.518 ns  +4.488 ns  +0.793 ns
+rst_c0_n  fast     synchronizer              9,728     1.535 ns    7.518 ns  +5.385 ns  +0.485 ns
+rst_c0_n  slow     agent hold (stop)         9,513     3.597 ns    7.518 ns  +2.858 ns  +1.345 ns
+rst_c0_n  typical  agent hold (stop)         9,513     2.277 ns    7.518 ns  +4.517 ns  +0.800 ns
+rst_c0_n  fast     agent hold (stop)         9,513     1.538 ns    7.518 ns  +5.400 ns  +0.502 ns
+rst_c1_n  slow     synchronizer              9,728     3.609 ns    7.518 ns  +2.820 ns  +1.419 ns
+rst_c1_n  typical  synchronizer              9,728     2.290 ns    7.518 ns  +4.482 ns  +0.834 ns
+rst_c1_n  fast     synchronizer              9,728     1.539 ns    7.518 ns  +5.387 ns  +0.505 ns
+rst_c1_n  slow     agent hold (stop)         9,513     3.446 ns    7.518 ns  +3.034 ns  +1.460 ns
+rst_c1_n  typical  agent hold (stop)         9,513     2.201 ns    7.518 ns  +4.602 ns  +0.893 ns
+rst_c1_n  fast     agent hold (stop)         9,513     1.496 ns    7.518 ns  +5.449 ns  +0.570 ns
+rst_cfg_n slow     synchronizer              248       1.168 ns    40 ns     +37.374 ns +1.097 ns
+rst_cfg_n typical  synchronizer              248       0.744 ns    40 ns     +37.894 ns +0.664 ns
+rst_cfg_n fast     synchronizer              248       0.497 ns    40 ns     +38.192 ns +0.423 ns
 ========= ======== ========================= ========= =========== ========= ========== =========
 
 The latest arrival counts from the source register's clock edge and the
 cycle is the domain's period. ``rst_cfg_n`` also clears the requesting
-halves of the bridges (88 flops) within 0.173 ns of each other at slow, far
+halves of the bridges (88 flops) within 0.139 ns of each other at slow, far
 inside one 7.518 ns carrier cycle. In mode shift every reset is held
-inactive by ``test_mode`` (Section 6), and the check found no reset path
-timed there; the only recovery checks of mode shift are
-those of the ``clk_cfg`` synchronizer itself (+5.805 ns at slow). The
-partition alone, with its own ``rst_n`` port budget of 2.5 ns, meets
-recovery by +2.314 ns and removal by +0.527 ns (record r05).
+inactive by ``test_mode`` (Section 6), and the check holds 19,704 reset pins
+inactive there. The only recovery checks of mode shift are the six of the
+``clk_cfg`` synchronizer itself, met by +4.751 ns at slow. The partition
+alone, with its own ``rst_n`` port budget of 2.5 ns, meets recovery by
++2.154 ns and removal by +1.441 ns at slow (r13).
 
 The minimum lengths in the table above follow from the plan, Section 6.7:
 160 ns for a carrier reset gives the ``clk_cfg`` controller four sampling
@@ -362,14 +386,15 @@ chain needs a lockup latch.
 ====== ========= ========================= ============= ==============================
 Chain  Root      Through                   Flops         Ports
 ====== ========= ========================= ============= ==============================
-0, 1   clk_c0    u_branch0 chains 0 and 1  2,429, 2,430  scan_in[0:1], scan_out[0:1]
-2, 3   clk_c0    u_branch1 chains 0 and 1  2,429, 2,431  scan_in[2:3], scan_out[2:3]
-4, 5   clk_c1    u_branch2 chains 0 and 1  2,429, 2,430  scan_in[4:5], scan_out[4:5]
-6, 7   clk_c1    u_branch3 chains 0 and 1  2,429, 2,431  scan_in[6:7], scan_out[6:7]
+0, 1   clk_c0    u_branch0 chains 0 and 1  2,430, 2,431  scan_in[0:1], scan_out[0:1]
+2, 3   clk_c0    u_branch1 chains 0 and 1  2,430, 2,432  scan_in[2:3], scan_out[2:3]
+4, 5   clk_c1    u_branch2 chains 0 and 1  2,430, 2,431  scan_in[4:5], scan_out[4:5]
+6, 7   clk_c1    u_branch3 chains 0 and 1  2,430, 2,432  scan_in[6:7], scan_out[6:7]
 8      clk_cfg   top register logic only   228           scan_in[8], scan_out[8]
 ====== ========= ========================= ============= ==============================
 
-Each partition chain holds 2,192 or 2,193 flops and the rest are top flops.
+Each partition chain holds 2,193 or 2,194 flops and the rest (237 or 238)
+are top flops.
 The settings of the test pins are listed below.
 
 =========== =========== ===========================================================
@@ -382,21 +407,23 @@ scan_clk    20 ns       shift clock of all nine chains
 
 In mode func both ``test_mode`` and ``scan_en`` are 0. Capture
 (``test_mode`` 1, ``scan_en`` 0) is not constrained and has not been timed.
-The lengths are those of the release run (r05, t17). Scan shift passes
-through every chain on its final netlists (``make scan-shift-LEVEL``).
-Flat timing of mode shift on the release run meets setup, hold and
-recovery at every corner (``make flat-timing``). The sign-off command,
-which times the top on the partitions' Liberty views, found hold in mode
-shift 14 ps short on one input of t17 (``tx1_data[22]``); run t18 repeated
-the top's ECO with a larger hold margin and met it. The partition alone
-misses one shift-mode output setup by 14 ps (``out_data[18]``, sign-off on
-r05).
+The lengths are those of the release run (r13, t25). Scan shift passes
+through every chain of both levels on their final netlists (``make
+scan-shift-LEVEL``). Flat timing of mode shift through both levels of the
+release run meets setup, hold and recovery at every corner (``make
+flat-timing``). The sign-off command, which times the top on the
+partitions' Liberty views, meets hold in mode shift with +0.259 ns at slow,
++0.140 ns at typical and +0.084 ns at fast (t25). The partition alone
+misses output setup in mode shift at slow on two ports, by 0.094 ns on
+``cfg_rdata[26]`` and 0.050 ns on ``cfg_rdata[0]`` (sign-off on r13), while
+the same paths meet setup when timed flat through both levels.
 
 7 Power
 =======
 
 The block has one supply, VDD and VSS. The top's supply pins are its
-TopMetal2 straps (2.2 um wide, 75.6 um pitch, 58 VDD and 59 VSS shapes). The
+TopMetal2 straps (2.2 um wide, 75.6 um pitch, 57 VDD and 57 VSS shapes in
+t25). The
 grid of each level is listed below.
 
 =========== =================================== ===================================
@@ -416,12 +443,13 @@ the drops of the two levels are added (``make ir-sum``).
 =========== ============ ============ =============================
 Rail        Partition    Top          Sum (limit 3%)
 =========== ============ ============ =============================
-VDD         0.117%       0.158%       0.275%
-VSS         0.094%       0.186%       0.281%
+VDD         0.099%       0.181%       0.280%
+VSS         0.116%       0.207%       0.323%
 =========== ============ ============ =============================
 
 The figures are from the sign-off command's ``ir`` check on the release run
-(r05, t17), summed by ``make ir-sum``. The drop of the die's grid up to the block's TopMetal2 pins
+(r13, t25), summed by ``make ir-sum``. The drop of the die's grid up to the
+block's TopMetal2 pins
 comes on top of these and is the chip team's. The figures rest on typical
 activity and typical SRAM power, so they are estimates of the drop in use.
 
@@ -504,16 +532,16 @@ value against its clock (``rst_c0_n`` of the top, for example, against
 ``clk_c0``), not as recovery and removal. The reset pins are asynchronous
 and are used as Section 3.2 states. Inside the block this form hides the
 carrier reset into the partitions from the top's timing on the partition's
-model: flat, that reset misses recovery by 0.425 ns at slow, where the
-model shows 0.022 ns of setup slack (record v01, flow extraction).
+model. In t25 the model shows 3.209 ns of setup slack at slow on that
+reset, and flat timing, which checks recovery, finds 2.811 ns.
 
 Each LEF abstract obstructs every routing layer over the whole outline
 (TopMetal2 included at the top), and the pins lie inside that obstruction
 at the edges. The top was routed on a partition abstract of the same form,
-and OpenROAD's router reached its pins with no violation (t12).
+and OpenROAD's router reached its pins with no violation (t25).
 
 In the release run ``make views`` built both sets from the ECO stage of
-r05 and t17, and ``make check-views`` passed on them: 216 signal pins and
+r13 and t25, and ``make check-views`` passed on them: 216 signal pins and
 6 obstruction shapes in the partition's LEF, 406 signal pins and 7
 obstruction shapes in the top's, each matching its netlist's ports.
 
@@ -537,15 +565,48 @@ on a model that is not the final one.
 Figure                                          Kind        Basis
 =============================================== =========== ================================================
 stop and restart cycles, mismatches (4.4)       measured    bench on RTL and on both final netlists, zero delay
-slack of the top at sign-off (t17)              estimate    partition timing models, not flat
-top on partition models against flat (v01)      estimate    typical-rule extraction read at slow and fast
+slack of the top at sign-off (t25)              estimate    partition timing models, not flat
+top on partition models against flat (2.2)      estimate    typical extraction scaled at slow and fast
 flat slack across the hierarchy                 measured    both netlists and both levels' parasitics; an
                                                             estimate where the flow's typical extraction is read
-port slack (2.2)                                estimate    flat, typical-rule extraction read at slow and fast
+port slack (2.2)                                estimate    flat, typical extraction scaled at slow and fast
 IR drop (7)                                     estimate    per level, ideal supplies, typical SRAM power
-scan shift (6)                                  measured    final netlists of r05 and t17, zero delay
+scan shift (6)                                  measured    final netlists of r13 and t25, zero delay
 SPEF for slow and fast (10)                     estimate    one extraction with typical rules
 =============================================== =========== ================================================
+
+At sign-off the top's worst setup slack is -0.546 ns, at slow in mode func
+into ``u_branch1/rx_valid``, and its worst hold slack +0.084 ns, at fast in
+mode shift (t25). Flat through both levels, ``make flat-timing`` misses
+setup at slow in mode func by 2.615 ns on 1,752 endpoints (t25), and the
+partition alone misses it by 2.782 ns on 536 endpoints (r13). The worst
+endpoint at both levels is ``coef_h[66]`` of a partition.
+
+The sign-off command passes its equivalence checks at both levels, but it
+does not prove everything. The final netlist of each level is proved equal
+to the synthesized one. The synthesized netlist is compared with the RTL,
+and there some compare points are covered only by 64 random runs of 20,000
+cycles each, in which no difference was found. The table lists these and
+the other parts that the command reports as unchecked.
+
+=========== ========== ================================================================
+Check       Level      Not proven or not checked
+=========== ========== ================================================================
+rtl         partition  1,294 of 14,632 compare points rest on random cycles (r13),
+                       ``u_equalizer.lms_ii_high[10]`` and 1,293 more
+rtl         top        1 of 7,149 compare points rests on random cycles (t25),
+                       ``u_basis_c0.p_square_cross[7]``
+rtl, equiv  both       compared with ``scan_en`` and ``test_mode`` at 0 only, and the
+                       ``scan_out`` ports are not compared (Section 6 covers shift)
+drc         both       density, and the SRAMs' interior at the partition and the
+                       partition's at the top
+lvs         both       the SRAMs' interior at the partition, the partition at the top
+                       (checked at its own level)
+antenna     top        the inputs of ``fdc_branch``, whose LEF has no ANTENNAGATEAREA
+crossings   both       mode shift is not searched
+crossings   top        ``rst_c0_n`` is listed with a reason, and Gray coding, pulse
+                       widths and data stability are left to the bench
+=========== ========== ================================================================
 
 12 Checks of the project
 ========================
