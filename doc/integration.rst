@@ -482,7 +482,7 @@ their address and data registers only.
 =======================
 
 ``make sim-gate`` runs the testbench on both final netlists together: the
-top's ``final.v`` with the partition's ``final.v`` for all four instances,
+top's ``eco.v`` with the partition's ``eco.v`` for all four instances,
 the kit's SRAM models, and cell models written from the kit's typical
 Liberty file, with zero delay. The kit's Verilog cells take their inputs
 from the delayed nets of their timing checks, which Verilator drops, so
@@ -497,9 +497,9 @@ and the run 8.8 seconds.
 The sign-off command runs every bench run on the synthesized and the final
 netlist of each level, from three random starts and from all ones. At the
 partition it puts the partition's netlist under the top's RTL, and at the
-top it puts the partitions' RTL under the top's netlist. Neither of its
-runs joins the two final netlists. That run is the project's own
-``make sim-gate``.
+top it puts the partitions' RTL under the top's netlist. These runs pass
+at both levels of release 1.3 (r13, t25). Neither of them joins the two
+final netlists. That run is the project's own ``make sim-gate``.
 
 10 Hand-off views
 =================
