@@ -329,24 +329,23 @@ No. Stop req. Last out, br. 2 Last out, br. 3 Stopped Run req. Ack   First valid
 1   6761      309 / 6794      309 / 6794      6856    6904     6968  7982        1014      0 / 0    0 / 0
 2   8555      401 / 8546      411 / 8586      8649    8697     8761  9778        1017      0 / 0    0 / 0
 3   10325     406 / 10359     405 / 10358     10421   10469    10532 11549       1017      0 / 0    0 / 0
-4   12120     411 / 12151     400 / 12109     12214   12262    12310 13328       1018      0 / 0    0 / 0
-5   13874     406 / 13911     405 / 13908     13970   14018    14082 15099       1017      0 / 0    0 / 0
-6   15686     404 / 15675     415 / 15719     15779   15827    15891 16907       1016      0 / 0    0 / 0
-7   17511     419 / 17543     419 / 17542     17604   17652    17716 18733       1017      0 / 0    0 / 0
-8   19400     435 / 19431     424 / 19389     19493   19541    19605 20620       1015      0 / 0    0 / 0
+4   12120     411 / 12151     400 / 12109     12214   12262    12310 13330       1020      0 / 0    0 / 0
+5   13874     405 / 13909     405 / 13910     13970   14018    14082 15097       1015      0 / 0    0 / 0
+6   15682     403 / 15669     414 / 15713     15774   15822    15886 16903       1017      0 / 0    0 / 0
+7   17505     419 / 17539     419 / 17538     17599   17647    17711 18727       1016      0 / 0    0 / 0
+8   19394     435 / 19427     424 / 19381     19488   19536    19599 20616       1017      0 / 0    0 / 0
 === ========= =============== =============== ======= ======== ===== =========== ========= ======== ========
 
-The RTL run and the gate-level runs on the final netlists of t12 and r02
-(record g01) and of the release run t17 and r05 (Section 9, ``make
-sim-gate`` in the release run) printed the same cycles in every column, and
-all end with no mismatch on either carrier (``make sim-one
-RUN=test=stop_restart`` and ``make sim-gate``), so carrier 1 is bit-exact from its first
-valid output after every restart. The first valid output comes 1,014 to 1,018
-cycles after the acknowledge, against the 1,100 allowed. Where a branch
+The table comes from the gate-level run on the final netlists of t25 and
+r13 (``make sim-gate``, Section 9). The RTL run of the same bench in the
+sign-off of t25 printed the same cycles in every column, and both end
+with no mismatch on either carrier, so carrier 1 is bit-exact from its
+first valid output after every restart. The first valid output comes 1,014
+to 1,020 cycles after the acknowledge, against the 1,100 allowed. Where a branch
 carried no traffic at the stop (restarts 2, 4, 6 and 8 for one branch), its
 last output precedes the request.
 
-A stop takes 93 to 96 cycles from the request to the read that shows the
+A stop takes 92 to 96 cycles from the request to the read that shows the
 carrier stopped, and a restart 63 to 96 cycles from the run request to the
 acknowledge. In the fourth restart the run request was written while
 ``clk_c1`` was absent, and the table gives the cycle of a repeated request
@@ -488,11 +487,12 @@ Liberty file, with zero delay. The kit's Verilog cells take their inputs
 from the delayed nets of their timing checks, which Verilator drops, so
 they cannot be used there, and the clock gate, which has no function in the
 Liberty file, uses the bench's model. Each run starts from random flop and
-memory contents. The build of the 271,000 cell instances took 12.0 minutes
-with Verilator on 4 threads (2.7 minutes to C++, 9.2 minutes to compile,
-most of it one 24 MB file of the bench), and the 40,000-cycle run 12 to
-20 seconds (record g01). In the release run the build took 13.0 minutes
-and the run 8.8 seconds.
+memory contents. On release 1.3 (t25, r13) the build took 12.6 minutes
+with Verilator on 4 threads (2.3 minutes to C++, 10.1 minutes to compile)
+and the 40,000-cycle run 8.9 seconds. The size of the build, 271,000 cell
+instances with most of the compile in one 24 MB file of the bench, was
+measured on the netlists of t12 and r02 of an earlier release (record g01)
+and not measured again.
 
 The sign-off command runs every bench run on the synthesized and the final
 netlist of each level, from three random starts and from all ones. At the
