@@ -84,6 +84,5 @@ Each stands in ``signoff/pending`` with its reason.
 
 The top's sign-off times the partitions on their Liberty views, not flat.
 IR drop rests on typical activity and the SRAMs' typical power. The
-integration notes give the pins, port slacks and views of earlier
-releases, and were not measured again on this layout, except where a
-section names r13 or t25.
+integration notes give the pins, port slacks, clock insertion and views of
+this layout (r13, t25), except the bench's size in their Section 9.

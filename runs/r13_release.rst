@@ -4,7 +4,9 @@ r13, t25: release run on the 54% outline
 
 Runs r13 (partition) and t25 (top) are one ``make signoff THREADS=6
 SIGNOFF_FLAGS=--record`` from a clean clone of commit ``7e9f74c`` into an
-empty build folder, started at 23:26. The commit holds the outline for the
+empty build folder, started at 23:26. It took 211 minutes, and make
+reported the sign-off of both levels and the flat timing as failed. The
+commit holds the outline for the
 specification's 54% start, the netlist mapped for depth (record p29), the
 negated sample of the sparse update, the electrical limits in every SDC and
 the lower global-route adjustments of record p30. A second clean clone of
@@ -125,8 +127,9 @@ IR sum                     pass       0.280% (VDD), 0.323% (VSS)
 views and check-views      pass
 strict antenna deck        pass       16 gates marked, worst ratio 208.0, every
                                       ratio within 220
-gate-level stop-restart    PENDING_SIMGATE
-compare-frozen             PENDING_FROZEN
+gate-level stop-restart    pass       no mismatch, first output 1,014 to 1,020
+                                      cycles after the acknowledge
+compare-frozen             pass       every run equal to ``c1972b2``
 ========================== ========== ==========================================
 
 The carrier skew now has 146 ps of margin on ``clk_c1`` (17 ps in r10),
@@ -137,6 +140,7 @@ within 0.4 ns of the latest register.
 Not run or not finished
 =======================
 
-The hand-off figures of the integration notes
-were not measured on this layout. No fix of the ECO's legalization or of
+The integration notes were measured on this layout with the hand-off
+targets of commit ``dd9c97f`` on a copy of its build folder, except the
+bench's size in their Section 9. No fix of the ECO's legalization or of
 the capacitance limit has been through a whole run.

@@ -45,8 +45,10 @@ outline against the specification's 54%:
   too and must be narrowed to weak drivers.
 - The project's own checks: the clock-tree check (carrier skew 0.526 and
   0.554 ns, insertion 4.822 and 4.868 ns), scan shift at both levels, the
-  IR sum and the views pass. Flat timing fails on the partition's setup in
-  mode func and on its scan output in mode shift.
+  IR sum, the views, the strict antenna deck (16 gates, every ratio within
+  220), the gate-level stop-restart run and compare-frozen pass. Flat
+  timing fails on the partition's setup in mode func and on its scan
+  output in mode shift.
 - Two clean builds of the release commit wrote equal databases at every
   stage up to the top's tree stage (record r12 gives the cause that was
   removed).
@@ -71,7 +73,7 @@ names another run; bench runs are named by their plusargs (`make sim`).
 | Throughput | 1 sample per branch every 4 cycles | 4 cycles, every branch | bench `test=workload`, sign-off `bench` |
 | Receive-to-output latency | fixed, equal, at most 16 cycles | 15 cycles in every branch and at every polarization phase | bench `test=workload`, `test=phases` |
 | Symbol error to updated taps | at most 12 cycles | 3 to 6 cycles (cycle table, plan 4.2) | bench, every run |
-| Stop-restart run, 40,000 cycles | carrier 0 no mismatch; carrier 1 bit-exact, first output within 1,100 cycles | 0 mismatches on RTL and on the final netlists of r10/t22; first valid output 1,014 to 1,018 cycles after the acknowledge | bench `test=stop_restart`, `make sim-gate` |
+| Stop-restart run, 40,000 cycles | carrier 0 no mismatch; carrier 1 bit-exact, first output within 1,100 cycles | 0 mismatches on RTL and on the final netlists of r13/t25; first valid output 1,014 to 1,020 cycles after the acknowledge | bench `test=stop_restart`, `make sim-gate` |
 | Starting utilization | 54% per partition | 54.1% on the outline of plan 11.2; the floorplan check fails outside 53% to 55% | floorplan of r13 |
 | Top channels | at most 25 um | 20 um channels, 20.8 um at the south edge; the east strip is 40 um (port registers, not a channel) | run t25 |
 | Static IR drop | at most 3% per rail, both levels | sum 0.280% (VDD), 0.323% (VSS) | `make ir-sum` on sign-off `ir` of r13, t25 |
@@ -125,5 +127,5 @@ bash .ci/run                # the test command: everything CI runs (15 minutes i
 ```
 
 Every build goes to `build/` (`BUILD=` moves it). A stage reruns when the
-content of its inputs changes. `make signoff` took 208 minutes in the
-release run r10 at 6 threads.
+content of its inputs changes. `make signoff` took 211 minutes in the
+release run r13 at 6 threads.
