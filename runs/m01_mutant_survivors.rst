@@ -219,8 +219,9 @@ top 1 by ``test=cfg_reset_access``, top 2 by ``test=corners`` and top 21 by
 ``test=stop_restart``. The bench checks passed with every run, and the
 top's ``clock/scan_clk`` item reads the 20 ns that the test-mode run
 applies. The bench took 188 s (partition) and 144 s (top) of the checks'
-time, against 790 s and 316 s in the release runs (other cores and load). ``lock``
-was not applicable: there is no ``../shared/lock``.
+time, against 790 s and 316 s in the release runs (other cores and load). The
+``lock`` check was not applicable in that run, since no locked limits lay
+beside its checkout.
 
 ``make sim THREADS=1`` on the branch passes all thirteen runs and the
 partition bench (build 10.7 minutes). ``make sim-gate THREADS=1``, with
