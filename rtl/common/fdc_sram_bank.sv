@@ -5,6 +5,7 @@
 module fdc_sram_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -18,33 +19,58 @@ module fdc_sram_bank (
   logic [7:0]  address_q;
   logic [31:0] data_q;
   logic [31:0] dout;
+  logic        clock_enable;
+  logic        sram_clk;
 
   // ---------------------------------------------------------------------------
   // Port registers
   // ---------------------------------------------------------------------------
 
+  // The bank keeps the prepared sets through a reset of the domain, so no
+  // macro input may change between clock edges while its clock runs. The
+  // port registers have no reset and change only on clk: during a reset
+  // they take the cleared request (no enable) on the next edge.
+  always_ff @(posedge clk) begin
+    mem_enable_q   <= enable;
+    write_enable_q <= enable & write;
+    read_enable_q  <= enable & ~write;
+    address_q      <= address;
+    data_q         <= data;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Macro clock gate
+  // ---------------------------------------------------------------------------
+
+  // The reset reaches the domain's registers at different times (the reset
+  // tree spreads it over about 2 ns, block plan 9.2). A request that the
+  // port registers take after the first register has been cleared can be
+  // partly cleared. The gate's enable is cleared by the same reset, within
+  // that spread and so before the next edge, and the macro's clock stops
+  // until the reset has ended: a partly cleared request never reaches the
+  // macro. The enable rises on the first edge after the reset. In test
+  // mode the gate is open.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mem_enable_q   <= 1'b0;
-      write_enable_q <= 1'b0;
-      read_enable_q  <= 1'b0;
-      address_q      <= '0;
-      data_q         <= '0;
+      clock_enable <= 1'b0;
     end else begin
-      mem_enable_q   <= enable;
-      write_enable_q <= enable & write;
-      read_enable_q  <= enable & ~write;
-      address_q      <= address;
-      data_q         <= data;
+      clock_enable <= 1'b1;
     end
   end
+
+  fdc_clock_gate u_sram_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (test_mode),
+    .clk_gated   (sram_clk)
+  );
 
   // ---------------------------------------------------------------------------
   // Macro
   // ---------------------------------------------------------------------------
 
   RM_IHPSG13_1P_256x32_c2_bm_bist u_sram (
-    .A_CLK       (clk),
+    .A_CLK       (sram_clk),
     .A_MEN       (mem_enable_q),
     .A_WEN       (write_enable_q),
     .A_REN       (read_enable_q),
