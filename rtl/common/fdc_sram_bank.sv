@@ -42,14 +42,13 @@ module fdc_sram_bank (
   // Macro clock gate
   // ---------------------------------------------------------------------------
 
-  // The reset reaches the domain's registers at different times (the reset
-  // tree spreads it over about 2 ns, block plan 9.2). A request that the
-  // port registers take after the first register has been cleared can be
-  // partly cleared. The gate's enable is cleared by the same reset, within
-  // that spread and so before the next edge, and the macro's clock stops
-  // until the reset has ended: a partly cleared request never reaches the
-  // macro. The enable rises on the first edge after the reset. In test
-  // mode the gate is open.
+  // The reset reaches the registers of the carrier at different times, all
+  // within one cycle (block plan 9.2). A request that the port registers
+  // take after the first of them has been cleared can be partly cleared.
+  // The gate's enable is cleared by the same reset, within that cycle, and
+  // the macro's clock stops before the edge that would take such a request,
+  // until the reset has ended. The enable rises on the first edge after the
+  // reset. In test mode the gate is open.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clock_enable <= 1'b0;
