@@ -346,7 +346,7 @@ module fdc_branch #(
   fdc_sram_bank u_bank (
     .clk       (clk),
     .rst_n     (rst_n),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .enable    (bank_enable),
     .write     (bank_write),
     .address   (bank_address),

@@ -5,7 +5,7 @@
 module fdc_sram_bank (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -48,7 +48,7 @@ module fdc_sram_bank (
   // The gate's enable is cleared by the same reset, within that cycle, and
   // the macro's clock stops before the edge that would take such a request,
   // until the reset has ended. The enable rises on the first edge after the
-  // reset. In test mode the gate is open.
+  // reset. In scan shift the gate is open.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clock_enable <= 1'b0;
@@ -60,7 +60,7 @@ module fdc_sram_bank (
   fdc_clock_gate u_sram_gate (
     .clk         (clk),
     .enable      (clock_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .clk_gated   (sram_clk)
   );
 
