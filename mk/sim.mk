@@ -19,8 +19,18 @@ SIM_DATA    = tests/cases/traffic.hex tests/cases/stress.hex tests/cases/bank_se
 # one entry per run; commas separate the plusargs of a run
 SIM_RUNS    := test=workload test=stop_restart test=resets test=reset_length,seed=1 \
                test=reset_length,seed=2 test=phases test=profile test=regs test=saturation \
-               test=low_level test=corners test=cfg_reset_access test=cfg_reset_stopped
+               test=low_level test=corners test=cfg_reset_access test=cfg_reset_stopped \
+               test=cfg_reset_command test=carrier_reset_read
 SIM_BIN     := $(SIM_DIR)/obj/Vfdc_tb
+
+# The tap bank alone under a reset that reaches its registers at staggered
+# times (tb/fdc_sram_bank_tb.sv). It forces internal registers, so it runs
+# on Icarus Verilog, which evaluates a forced expression when the force is
+# executed and says so at compile time ("sorry" lines); the bench executes
+# the force again whenever its operands change.
+BANK_RTL    = rtl/common/fdc_clock_gate.sv rtl/common/fdc_sram_bank.sv
+BANK_RUNS  := test=bank_reset,seed=1 test=bank_reset,seed=2 test=bank_reset,seed=3
+BANK_BIN   := $(SIM_DIR)/bank/fdc_sram_bank_tb.vvp
 
 # The partition's own bench, at its ports (the partition's files as
 # designs/fdc_branch.json lists them); also the extra bench of its sign-off.
@@ -29,7 +39,7 @@ BRANCH_RTL  = rtl/common/fdc_clock_gate.sv rtl/common/fdc_sram_hist.sv rtl/commo
 BRANCH_RUNS := test=sequences
 BRANCH_BIN  := $(SIM_DIR)/obj_branch/Vfdc_branch_tb
 
-.PHONY: sim sim-one sim-build sim-branch xcheck
+.PHONY: sim sim-one sim-build sim-branch sim-bank xcheck
 
 # ============================================================================
 # Verilator bench
@@ -44,6 +54,14 @@ $(SIM_BIN): $(SIM_RTL) $(SIM_CELLS) $(SIM_BENCH)
 	  || { tail -40 $(SIM_DIR)/build.log; exit 1; }
 
 sim-build: $(SIM_BIN)
+
+$(BANK_BIN): $(BANK_RTL) tb/cells/sg13g2_slgcp_1.sv tb/fdc_sram_bank_tb.sv
+	@mkdir -p $(SIM_DIR)/bank
+	iverilog -g2012 -s fdc_sram_bank_tb -o $@ tb/cells/sg13g2_slgcp_1.sv \
+	  $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	  $(BANK_RTL) tb/fdc_sram_bank_tb.sv > $(SIM_DIR)/bank/build.log 2>&1 \
+	  || { cat $(SIM_DIR)/bank/build.log; exit 1; }
 
 $(BRANCH_BIN): $(BRANCH_RTL) $(SIM_CELLS) tb/fdc_branch_tb.sv
 	@mkdir -p $(SIM_DIR)
@@ -76,10 +94,11 @@ define sim_run
 	fi
 endef
 
-sim: $(SIM_BIN) $(BRANCH_BIN) $(SIM_DATA)
+sim: $(SIM_BIN) $(BRANCH_BIN) $(BANK_BIN) $(SIM_DATA)
 	@rm -f $(SIM_DIR)/failed
 	@$(foreach r,$(SIM_RUNS),$(call sim_run,$(r));)
 	@$(foreach r,$(BRANCH_RUNS),$(call sim_run,$(r),$(BRANCH_BIN));)
+	@$(foreach r,$(BANK_RUNS),$(call sim_run,$(r),vvp -n $(BANK_BIN));)
 	@grep -h "^FIGURE" $(SIM_DIR)/*.log || true
 	@if [ -f $(SIM_DIR)/failed ]; then echo "sim: $$(wc -l < $(SIM_DIR)/failed) run(s) failed"; exit 1; fi
 	@echo "sim: all runs passed"
@@ -87,6 +106,11 @@ sim: $(SIM_BIN) $(BRANCH_BIN) $(SIM_DATA)
 sim-branch: $(BRANCH_BIN)
 	@rm -f $(SIM_DIR)/failed
 	@$(foreach r,$(BRANCH_RUNS),$(call sim_run,$(r),$(BRANCH_BIN));)
+	@if [ -f $(SIM_DIR)/failed ]; then exit 1; fi
+
+sim-bank: $(BANK_BIN)
+	@rm -f $(SIM_DIR)/failed
+	@$(foreach r,$(BANK_RUNS),$(call sim_run,$(r),vvp -n $(BANK_BIN));)
 	@if [ -f $(SIM_DIR)/failed ]; then exit 1; fi
 
 sim-one: $(SIM_BIN) $(SIM_DATA)

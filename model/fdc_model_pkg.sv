@@ -498,13 +498,20 @@ package fdc_model_pkg;
     endfunction
 
     // rst_cfg_n leaves no request to read back, so CTRL_CN shows the
-    // carrier's own condition: 1 for a stopped carrier, 0 for a running one.
-    // Carrier resets are not modelled.
-    function void cfg_reset();
+    // carrier's own condition: 1 for a stopping or stopped carrier, 0 for a
+    // starting or running one. A stop or restart in flight goes on to its
+    // end if the carrier had taken it before the reset (taken[c] = 1), and
+    // is dropped otherwise. Carrier resets are not modelled.
+    function void cfg_reset(bit taken0 = 0, bit taken1 = 0);
+      bit taken [2];
+      taken[0] = taken0;
+      taken[1] = taken1;
       for (int c = 0; c < 2; c++) begin
-        if (state[c] == CARRIER_STOPPING || state[c] == CARRIER_STARTING)
-          $fatal(1, "control model: rst_cfg_n during a stop or restart of carrier %0d is not modelled", c);
-        ctrl[c] = (state[c] == CARRIER_STOPPED);
+        if (state[c] == CARRIER_STOPPING && !taken[c])
+          state[c] = CARRIER_RUNNING;
+        else if (state[c] == CARRIER_STARTING && !taken[c])
+          state[c] = CARRIER_STOPPED;
+        ctrl[c] = (state[c] == CARRIER_STOPPING || state[c] == CARRIER_STOPPED);
       end
     endfunction
 

@@ -1183,6 +1183,8 @@ module fdc_tb;
         check_state_access(c, state, "register reset in a run command");
         if (state == ST_STOPPED)
           start_carrier(c);
+        else if (state == ST_STARTING)
+          wait_state(c, ST_RUNNING, "run command taken before a register reset");
         else if (state != ST_RUNNING)
           fail($sformatf("carrier %0d in state %0d after a register reset during a run command", c, state));
       end
@@ -1717,7 +1719,8 @@ module fdc_tb;
 
     // Each register reset comes after the agent has taken the command, so
     // the controller must take the carrier's state from the agent's flags
-    // and follow the sequence to its end.
+    // and follow the sequence to its end: stopping with CTRL_C0 1, starting
+    // with CTRL_C0 0 (interface specification 3.2).
     note("register reset during a stop and during a run, carrier 0 slowed");
     slow[0] = 16.0;
     wait_carrier(0, 2);
@@ -1727,6 +1730,7 @@ module fdc_tb;
     wait_cfg(40);
     cfg_reset(80.0);
     expect_rd(A_STATUS, ST_STOPPING, '1, "STATUS after a register reset during a stop");
+    expect_rd(A_CTRL_C0, 1, '1, "CTRL_C0 after a register reset during a stop");
     wr(A_CTRL_C0, 0);
     check_error(e_busy(0), "run request while a stop continues after a register reset");
     wait_state(0, ST_STOPPED, "stop continued after a register reset");
@@ -1738,7 +1742,8 @@ module fdc_tb;
     wr(A_CTRL_C0, 0);
     wait_cfg(40);
     cfg_reset(80.0);
-    expect_rd(A_STATUS, ST_STOPPED, '1, "STATUS after a register reset during a run");
+    expect_rd(A_STATUS, ST_STARTING, '1, "STATUS after a register reset during a run");
+    expect_rd(A_CTRL_C0, 0, '1, "CTRL_C0 after a register reset during a run");
     wait_state(0, ST_RUNNING, "run continued after a register reset");
     slow[0] = 1.0;
     check_error(0, "register resets during a stop and a run");
@@ -2184,6 +2189,187 @@ module fdc_tb;
   endtask
 
   // ==========================================================================
+  // Run: cfg_reset_command
+  // ==========================================================================
+
+  // rst_cfg_n from 0 to 2 clk_cfg cycles after the acknowledge of a CTRL_C1
+  // write that starts a restart or a stop of carrier 1 (interface
+  // specification 3.2). A command that the carrier took before the reset
+  // goes on to its end and one it had not taken is dropped, so STATUS and
+  // CTRL_C1 must read as the control model gives them at every read after
+  // the reset: a carrier shown stopped stays stopped, one shown starting
+  // reads CTRL_C1 0 and then runs, one shown stopping reads 1 and then
+  // stops. The sweep must meet both outcomes in each direction, so that it
+  // is seen to straddle the carrier's decision.
+  task automatic cfg_reset_poll(fdc_control_model control, input string what);
+    logic [31:0] status;
+    logic [31:0] ctrl;
+    for (int i = 0; i < 40; i++) begin
+      rd(A_STATUS, status);
+      if (status !== control.status_word())
+        control.acknowledge(1);
+      if (status !== control.status_word()) begin
+        fail($sformatf("%s: STATUS reads %h at read %0d after rst_cfg_n, expected %h", what, status, i,
+                       control.status_word()));
+        return;
+      end
+      rd(A_CTRL_C0 + 12'd1, ctrl);
+      if (ctrl !== control.ctrl_word(1)) begin
+        fail($sformatf("%s: CTRL_C1 reads %h with STATUS %h at read %0d after rst_cfg_n, expected %h", what,
+                       ctrl, status, i, control.ctrl_word(1)));
+        return;
+      end
+    end
+  endtask
+
+  task automatic run_cfg_reset_command();
+    fdc_control_model control;
+    logic [31:0]      status;
+    int               restart_outcomes [2];
+    int               stop_outcomes [2];
+    string            what;
+    control = new();
+    for (int t = 0; t < 2; t++) begin
+      restart_outcomes[t] = 0;
+      stop_outcomes[t]    = 0;
+    end
+    power_up(200.0, 100.0);
+    for (int b = 0; b < 4; b++)
+      write_set(b, 1, 1);
+    resume_carrier(0, 1, 1);
+    resume_carrier(1, 1, 2);
+    for (int b = 0; b < 4; b++)
+      wait_valid(b, 20);
+
+    for (int k = 0; k < 12; k++) begin
+      int      cycles;
+      realtime delay;
+      bit      taken;
+      cycles = k / 4;
+      delay  = 10.0 * (k % 4);
+
+      // restart cut by the reset
+      what = $sformatf("restart of carrier 1, rst_cfg_n %0d cycles and %.0f ns after the write", cycles, delay);
+      note(what);
+      if (control.write_ctrl(1, 1'b1))
+        fail("control model refuses the stop of carrier 1");
+      stop_carrier(1);
+      control.acknowledge(1);
+      if (control.write_ctrl(1, 1'b0))
+        fail("control model refuses the restart of carrier 1");
+      for (int b = 2; b < 4; b++)
+        sb[b].restarted();
+      wr(A_CTRL_C0 + 12'd1, 32'd0);
+      wait_cfg(cycles);
+      #(delay);
+      cfg_reset(80.0);
+      rd(A_STATUS, status);
+      taken = (status[5:4] != 2'(ST_STOPPED));
+      restart_outcomes[taken]++;
+      control.cfg_reset(1'b0, taken);
+      cfg_reset_poll(control, what);
+      if (!taken) begin
+        if (control.write_ctrl(1, 1'b0))
+          fail("control model refuses the restart of carrier 1 after a dropped restart");
+        start_carrier(1);
+        control.acknowledge(1);
+      end
+      for (int b = 2; b < 4; b++)
+        wait_valid(b, sb[b].last_n - N_VALID + 4);
+
+      // stop cut by the reset
+      what = $sformatf("stop of carrier 1, rst_cfg_n %0d cycles and %.0f ns after the write", cycles, delay);
+      note(what);
+      for (int b = 2; b < 4; b++)
+        sb[b].stop_allowed = 1;
+      if (control.write_ctrl(1, 1'b1))
+        fail("control model refuses the stop of carrier 1");
+      wr(A_CTRL_C0 + 12'd1, 32'd1);
+      wait_cfg(cycles);
+      #(delay);
+      cfg_reset(80.0);
+      rd(A_STATUS, status);
+      taken = (status[5:4] != 2'(ST_RUNNING));
+      stop_outcomes[taken]++;
+      control.cfg_reset(1'b0, taken);
+      cfg_reset_poll(control, what);
+      if (taken) begin
+        wait_state(1, ST_STOPPED, what);
+        for (int b = 2; b < 4; b++)
+          sb[b].stopped();
+        if (control.write_ctrl(1, 1'b0))
+          fail("control model refuses the restart of carrier 1 after a stop");
+        start_carrier(1);
+        control.acknowledge(1);
+        for (int b = 2; b < 4; b++)
+          wait_valid(b, sb[b].last_n - N_VALID + 4);
+      end
+    end
+    $display("INFO restarts taken %0d, dropped %0d; stops taken %0d, dropped %0d",
+             restart_outcomes[1], restart_outcomes[0], stop_outcomes[1], stop_outcomes[0]);
+    for (int t = 0; t < 2; t++) begin
+      if (restart_outcomes[t] == 0)
+        fail($sformatf("the sweep met no %s restart", t ? "taken" : "dropped"));
+      if (stop_outcomes[t] == 0)
+        fail($sformatf("the sweep met no %s stop", t ? "taken" : "dropped"));
+    end
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: carrier_reset_read
+  // ==========================================================================
+
+  // A read of a tap bank word cut by a carrier reset at each point of its
+  // crossing, in 2 ns steps from before the carrier half answers to after
+  // the answer has crossed back (interface specification 4). The read must
+  // be performed (the word, no flag) or refused (0, ERROR.access_c0), and
+  // the word must outlive the reset (block plan 5.4). The sweep must meet
+  // both outcomes.
+  task automatic run_carrier_reset_read();
+    localparam logic [31:0] WORD = 32'hA5A5_1234;
+    logic [31:0] data;
+    logic [31:0] flags;
+    int          performed;
+    int          refused;
+    performed = 0;
+    refused   = 0;
+    power_up(200.0, 100.0);
+    wr(bwin(0, 8'h25), WORD);
+    sb[0].bank_write(8'h25, WORD);
+    expect_rd(bwin(0, 8'h25), WORD, '1, "tap bank word 0x25 of branch 0");
+    for (int k = 0; k < 100; k++) begin
+      realtime offset;
+      offset = 40.0 + 2.0 * k;
+      fork
+        rd(bwin(0, 8'h25), data);
+        begin
+          @(posedge reg_req);
+          #(offset);
+          carrier_reset(0, 160.0);
+        end
+      join
+      rd(A_ERROR, flags);
+      if (data === WORD && flags === 32'd0)
+        performed++;
+      else if (data === 32'd0 && flags === e_access(0))
+        refused++;
+      else
+        fail($sformatf("read of word 0x25 with rst_c0_n %.0f ns after reg_req: data %h, ERROR %h", offset,
+                       data, flags));
+      if (flags !== 32'd0)
+        wr(A_ERROR, 32'h7f);
+      wait_state(0, ST_RUNNING, "carrier 0 after its reset");
+      expect_rd(bwin(0, 8'h25), WORD, '1,
+                $sformatf("tap bank word 0x25 after rst_c0_n %.0f ns after reg_req", offset));
+    end
+    $display("INFO reads performed %0d, refused %0d", performed, refused);
+    if (performed == 0 || refused == 0)
+      fail("the sweep did not meet both a performed and a refused read");
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // Run selection and watchdog
   // ==========================================================================
 
@@ -2215,6 +2401,8 @@ module fdc_tb;
       "corners":      run_corners();
       "cfg_reset_access": run_cfg_reset_access();
       "cfg_reset_stopped": run_cfg_reset_stopped();
+      "cfg_reset_command": run_cfg_reset_command();
+      "carrier_reset_read": run_carrier_reset_read();
       default: begin
         fail($sformatf("unknown run %s", test));
         finish_run();

@@ -84,6 +84,13 @@ module fdc_agent (
   // Stop and restart sequences
   // ==========================================================================
 
+  // The flags stopping and stopped give the carrier's condition to the
+  // controller, one flag changing at each step, so that their two
+  // synchronizers never show a condition the carrier did not have: running
+  // 0 0, stopping 1 0, stopped 1 1, starting 0 1. A stop sets stopping and
+  // then stopped, a restart clears stopping when it is taken and stopped
+  // when it ends.
+
   // A command is performed only after req has stayed high for four cycles
   // past its capture, so a request cut short by a clk_cfg reset is dropped.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -122,6 +129,7 @@ module fdc_agent (
             stopping <= 1'b1;
             state    <= STOP_ACCESS;
           end else if (!stop_held && stopped) begin
+            stopping   <= 1'b0;
             hold_n     <= 1'b1;
             ctl_freeze <= 1'b0;
             count      <= '0;
@@ -194,9 +202,8 @@ module fdc_agent (
 
         RUN_LOAD: begin
           if (pending == 2'b00) begin
-            stopping <= 1'b0;
-            stopped  <= 1'b0;
-            state    <= ACK_RAISE;
+            stopped <= 1'b0;
+            state   <= ACK_RAISE;
           end
         end
 

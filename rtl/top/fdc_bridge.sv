@@ -16,7 +16,7 @@ module fdc_bridge (
   output logic [31:0]      rdata,
 
   // Agent
-  input  logic             stopping,
+  input  logic             halted,
   output logic             busy,
   output logic             agent_write,
   output logic             agent_branch,
@@ -124,7 +124,7 @@ module fdc_bridge (
   // ==========================================================================
 
   assign commit       = (state == CHECK) && req_sync && (count == 2'd3);
-  assign agent_write  = commit && !stopping && agent_register && cfg_we;
+  assign agent_write  = commit && !halted && agent_register && cfg_we;
   assign agent_branch = branch;
   assign agent_adapt  = cfg_addr[0];
   assign agent_wdata  = cfg_wdata[3:0];
@@ -155,15 +155,14 @@ module fdc_bridge (
   // past the capture, so a payload cut short by a clk_cfg reset is dropped.
   // A request that falls while its partition access is in flight was cut by
   // a clk_cfg reset. Its response is discarded, so that it cannot answer the
-  // next request.
+  // next request. The carrier is halted (stopping, stopped or starting)
+  // while the agent's stopping or stopped flag is set.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state     <= WAIT_LOW;
       count     <= '0;
       cfg_req   <= '0;
       ack       <= 1'b0;
-      err       <= 1'b0;
-      rdata     <= '0;
       abandoned <= 1'b0;
     end else begin
       cfg_req <= '0;
@@ -187,13 +186,10 @@ module fdc_bridge (
             state <= IDLE;
           end else if (!commit) begin
             count <= count + 2'd1;
-          end else if (stopping) begin
-            err   <= 1'b1;
+          end else if (halted) begin
             ack   <= 1'b1;
             state <= ACK;
           end else if (agent_register) begin
-            err   <= cfg_we && agent_refused;
-            rdata <= cfg_we ? 32'd0 : agent_rdata;
             ack   <= 1'b1;
             state <= ACK;
           end else begin
@@ -211,8 +207,6 @@ module fdc_bridge (
             if (abandoned || !req_sync) begin
               state <= IDLE;
             end else begin
-              err   <= response_err[branch];
-              rdata <= response_rdata[branch];
               ack   <= 1'b1;
               state <= ACK;
             end
@@ -222,8 +216,6 @@ module fdc_bridge (
         ACK: begin
           if (!req_sync) begin
             ack   <= 1'b0;
-            err   <= 1'b0;
-            rdata <= '0;
             state <= IDLE;
           end
         end
@@ -233,6 +225,41 @@ module fdc_bridge (
         end
       endcase
     end
+  end
+
+  // The answer that crosses to clk_cfg is set with ack and cleared as ack
+  // falls. It has no reset: the requesting half takes it while its
+  // synchronized ack is 1, which can be after a carrier reset has cleared
+  // ack, and a cleared or partly cleared answer would then be read as good.
+  always_ff @(posedge clk) begin
+    case (state)
+      CHECK: begin
+        if (commit && halted) begin
+          err   <= 1'b1;
+          rdata <= '0;
+        end else if (commit && agent_register) begin
+          err   <= cfg_we && agent_refused;
+          rdata <= cfg_we ? 32'd0 : agent_rdata;
+        end
+      end
+
+      BRANCH: begin
+        if (response_ack[branch] && !abandoned && req_sync) begin
+          err   <= response_err[branch];
+          rdata <= response_rdata[branch];
+        end
+      end
+
+      ACK: begin
+        if (!req_sync) begin
+          err   <= 1'b0;
+          rdata <= '0;
+        end
+      end
+
+      default: begin
+      end
+    endcase
   end
 
 endmodule

@@ -34,6 +34,7 @@ module fdc_bridge_request (
 
   state_t state;
   logic   ack_sync;
+  logic   ack_held;
 
   // ==========================================================================
   // Acknowledge from the carrier
@@ -45,6 +46,20 @@ module fdc_bridge_request (
     .d     (ack),
     .q     (ack_sync)
   );
+
+  // The answer is taken only once the acknowledge has been seen in two
+  // cycles. A carrier reset that clears the acknowledge just after it rose
+  // leaves a pulse that the synchronizer can take at one edge at most, and
+  // the access is then refused when the reset is seen. The carrier half
+  // holds err and rdata stable through its reset, so an answer that has
+  // been seen in two cycles is read whole.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_held <= 1'b0;
+    end else begin
+      ack_held <= ack_sync;
+    end
+  end
 
   // ==========================================================================
   // Payload
@@ -106,7 +121,7 @@ module fdc_bridge_request (
             done_err   <= 1'b1;
             done_rdata <= '0;
             state      <= IDLE;
-          end else if (ack_sync) begin
+          end else if (ack_sync && ack_held) begin
             req        <= 1'b0;
             done       <= 1'b1;
             done_err   <= err;

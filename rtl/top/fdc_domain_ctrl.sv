@@ -43,6 +43,7 @@ module fdc_domain_ctrl (
   phase_t     phase;
   logic [1:0] init_count;
   logic       ack_sync;
+  logic       ack_held;
   logic       stopping_sync;
   logic       stopped_sync;
   logic       rst_sync_n;
@@ -96,8 +97,23 @@ module fdc_domain_ctrl (
   // ==========================================================================
 
   // After a clk_cfg reset the state is taken from the agent's flags once the
-  // synchronizers have filled. A sequence that the agent accepted before the
-  // reset is then followed through its flags to the end.
+  // synchronizers have filled, and CTRL_CN from the state: 1 for stopping
+  // and stopped, 0 for starting and running. A sequence that the agent
+  // accepted before the reset is then followed through its flags to the
+  // end.
+  //
+  // An acknowledge counts only once it has been seen in two cycles. A
+  // carrier reset that clears it just after it rose leaves a pulse that the
+  // synchronizer can take at one edge at most, and the command is then
+  // withdrawn when the reset is seen, not taken as done.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_held <= 1'b0;
+    end else begin
+      ack_held <= ack_sync;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       init_count    <= '0;
@@ -115,13 +131,15 @@ module fdc_domain_ctrl (
         init_count <= init_count + 2'd1;
         if (init_count == 2'd3) begin
           ready      <= 1'b1;
-          ctrl_value <= stopped_sync && !in_reset;
+          ctrl_value <= stopping_sync && !in_reset;
           if (in_reset) begin
             carrier_state <= RUNNING;
-          end else if (stopped_sync) begin
+          end else if (stopping_sync && stopped_sync) begin
             carrier_state <= STOPPED;
           end else if (stopping_sync) begin
             carrier_state <= STOPPING;
+          end else if (stopped_sync) begin
+            carrier_state <= STARTING;
           end else begin
             carrier_state <= RUNNING;
           end
@@ -150,7 +168,7 @@ module fdc_domain_ctrl (
           end
 
           WAIT_ACK: begin
-            if (ack_sync) begin
+            if (ack_sync && ack_held) begin
               cmd_req       <= 1'b0;
               carrier_state <= cmd_stop ? STOPPED : RUNNING;
               phase         <= IDLE;
