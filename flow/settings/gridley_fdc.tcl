@@ -103,8 +103,10 @@ set port_buffer            sg13g2_buf_4
 # estimate, so capacitance and slew are repaired with margin.
 set cap_margin             40
 set slew_margin            20
-# Rebuffer chains are kept, because removing them and repairing again
-# without buffering cost more than it saved (-1.33 ns became -4.65 ns).
+# Rebuffer chains are removed after setup repair and the repair is rerun
+# without buffering, because legalization stretched the chains that the
+# repair had strung on side paths (placed WNS -8.081 ns with the chains,
+# -4.492 ns without them, runs t03 and t04).
 set remove_rebuffer_chains 1
 set setup_margin           0.0
 # The partitions count as used area, so the bound sits above their share.
