@@ -311,3 +311,47 @@ repository.
      - none (text)
      - Left, since it gives the reason of a change after the freeze as Section 12 asks.
      - the text
+
+7 Resets that meet work in progress
+===================================
+
+The cases below were worked through the RTL of release 1.3 at the ports: a
+``rst_cfg_n`` just after a ``CTRL_CN`` write, a carrier reset while a read's
+answer crosses into ``clk_cfg``, and a carrier reset during a tap bank write.
+Each fix was checked by a test that fails on the release 1.3 RTL and passes
+on the fixed one (record r15 gives the runs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 39
+     - ``rst_cfg_n`` 0 to 2 ``clk_cfg`` cycles after a ``CTRL_CN`` write that the agent has taken: a restart shows stopped with ``CTRL_CN`` 1 and then runs, so software may stop the clock of a running carrier; a stop shows stopping with ``CTRL_CN`` 0. The agent's two flags read the same for stopped and starting.
+     - high
+     - The agent clears ``stopping`` when it takes a restart and ``stopped`` when the restart ends, so the flags give all four conditions with one flag changing at each step. After ``rst_cfg_n`` the controller takes the condition and sets ``CTRL_CN`` from it (plan 6.2, 6.6; interface specification 3.2).
+     - bench ``test=cfg_reset_command`` (both outcomes met in each direction), ``test=regs`` (register reset during a stop and a run)
+   * - 40
+     - A carrier reset while a read's acknowledge crosses into ``clk_cfg``: the carrier half clears ``err`` and ``rdata`` with ``ack``, and the requesting half, which still sees ``ack``, takes 0 as a good read (no ``ERROR.access_cN``).
+     - high
+     - The carrier half's ``err`` and ``rdata`` have no reset and hold through a carrier reset (plan 7.2).
+     - bench ``test=carrier_reset_read`` (100 reset starts in 2 ns steps)
+   * - 41
+     - A carrier reset that reaches the bridge's state flops after an edge and some of the registers its answer comes from before it: ``ack`` rises with a partly cleared answer and falls within the reset's spread, and the requesting half's synchronizer can take the short pulse. The command acknowledge to the controller is cut the same way, and the controller would take a withdrawn command as done.
+     - medium
+     - The requesting half and the controller take an acknowledge only once they have seen it in two ``clk_cfg`` cycles. A pulse shorter than the reset's spread (under one carrier cycle) is taken at one edge at most, and the carrier's reset is then seen and the access refused or the command withdrawn.
+     - the argument; no bench gives the top's reset trees their spread, and bench ``test=carrier_reset_read`` only shows that no answer is lost
+   * - 42
+     - A carrier reset during a tap bank write (a SAVE, a CHANGE's writes or a window write): the port registers that drive the macro clear at times spread by the reset tree while ``A_CLK`` runs, and an edge inside the spread writes a partly cleared word to another address, possibly another profile's slot, which the bank keeps through the reset.
+     - high
+     - The port registers have no reset and change only on the clock. A clock gate at the macro, whose enable the reset clears, stops the macro's clock from the first edge after the reset reaches it, so a request that the port registers took after the first clear anywhere in the carrier (at most one cycle before the gate's) never reaches the macro (plan 5.1).
+     - ``make sim-bank`` (the bank alone, reset spread 6.0 ns over the port registers and the request inputs, 84 reset starts in each of 3 seeds); it also fails a bank with the port registers off the reset but no gate
+   * - 43
+     - The gate's latch can be caught by the falling enable at a rising edge and pass a short pulse to the macro.
+     - low
+     - The request at that edge was taken before the first clear, since the spread is shorter than a cycle, so only the word being written can be affected. The plan's rule that each word of the slot holds its old or its new value (Section 5.4) rests on the latch settling, as a synchronizer's output does.
+     - the argument; simulation has no metastability

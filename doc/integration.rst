@@ -373,7 +373,9 @@ The rules below keep a stop and a restart within the behaviour of Section 4.
    live sets must be loaded again. A command in progress is withdrawn and
    sets ``ERROR.abort_cN``.
 7. A ``rst_cfg_n`` pulse keeps each carrier's state. A stopped carrier
-   reads stopped after it.
+   reads stopped after it. A stop or restart in flight goes on to its end
+   if the carrier had taken it (``STATUS`` stopping or starting) and is
+   dropped otherwise (interface specification 3.2).
 
 6 Scan
 ======

@@ -82,8 +82,16 @@ ctl_drained    out   1     ctl_freeze is 1 and no symbol has been accepted for 2
 
 The bridge raises ``cfg_req`` for one cycle and holds the other ``cfg_*``
 inputs until ``cfg_ack``. The branch answers each request with exactly one
-``cfg_ack``. The agent raises ``ctl_cmd_valid`` for one cycle with the other
-``ctl_*`` inputs stable, and waits for ``ctl_done``.
+``cfg_ack``. The branch performs a cfg access in the cycle after
+``cfg_req``. Offsets without a register, 0x00 and 0x01 among them, read 0
+and drop writes, and a write to SYMCOUNT is dropped, all without
+``cfg_err``. The agent raises ``ctl_cmd_valid`` for one cycle and waits for
+``ctl_done``. ``ctl_cmd``, ``ctl_profile`` and ``ctl_target`` are taken in
+the cycle of ``ctl_cmd_valid``. The ``ctl_*`` inputs are registered at the
+boundary. A command, ``ctl_adapt`` and ``ctl_freeze`` act on each symbol
+whose ``rx_valid`` comes at least one cycle after them. ``rst_n`` drops a
+request or command in flight, and no ``cfg_ack`` or ``ctl_done`` follows
+it.
 
 3 Register map
 ==============
@@ -124,7 +132,9 @@ Address Name     Access Fields
 The carrier state field reads 0 running, 1 stopping, 2 stopped, 3 starting. A
 write to ``CTRL_CN`` that asks for the state the carrier already has or is
 moving to has no effect. A write that asks for the other state while the state
-is stopping or starting is refused and sets ``ERROR.busy_cN``. The stop and
+is stopping or starting is refused and sets ``ERROR.busy_cN``. A refused
+write leaves ``CTRL_CN`` unchanged. ``STATUS`` shows stopping or starting from
+the acknowledge of the ``CTRL_CN`` write that starts the command. The stop and
 restart complete when ``STATUS`` shows stopped or running, which is the
 acknowledge. ``CTRL_CN`` reads back the state last requested.
 
@@ -132,8 +142,11 @@ A ``rst_cfg_n`` clears the last request. Before the register port accepts
 its first access after the reset, each controller takes its carrier's
 condition from the carrier. If carrier N is stopped, it stays stopped with
 its saved sets, ``STATUS`` shows it stopped and ``CTRL_CN`` reads 1. A
-running carrier reads 0. Software restarts a carrier found stopped by
-writing 0 to ``CTRL_CN``. A write of 1 has no effect and sets no error.
+running carrier reads 0. A stop or restart in flight at the reset goes on to
+its end if the carrier had taken it, shown as stopping with ``CTRL_CN`` 1 or
+as starting with ``CTRL_CN`` 0, and is dropped otherwise. Software restarts a
+carrier found stopped by writing 0 to ``CTRL_CN``. A write of 1 has no effect
+and sets no error.
 
 The error flags are listed below.
 
@@ -161,7 +174,7 @@ Offset Name       Access Fields
 ====== ========== ====== =================================================================
 0x00   PROFILE    R/W    [3:0] live profile (write: profile to change to), [8] busy (R), [9] live set valid (R)
 0x01   ADAPT      R/W    [0] sparse adaptation enable, [1] equalizer adaptation enable
-0x02   STATUS     R/W1C  [0] refill done (R), [1] cadence (sticky, W1C), [31:16] SWAP_SYM (R)
+0x02   STATUS     R/W1C  [0] refill done (R): N_VALID symbols accepted since reset, [1] cadence (sticky, W1C), [31:16] SWAP_SYM (R)
 0x03   SYMCOUNT   R      [15:0] symbols accepted since reset, modulo 2^16
 0x10   LIVE0      R/W    live set word 0; offsets 0x10 to 0x1F hold words 0 to 15
 ====== ========== ====== =================================================================
@@ -214,8 +227,9 @@ window access and sequence start together       the window access goes first; th
 stop request during a profile change            the stop waits for the swap, then saves the new profile's set
 profile change and stop meet in the agent       the change, if accepted first, completes; PROFILE writes after stopping begins are refused
 stop or run while the other is in progress      refused: ERROR.busy_cN
-carrier reset during a stop or run command      command withdrawn: ERROR.abort_cN, state running
+carrier reset during a stop or run command      command withdrawn: ERROR.abort_cN, state running. After a reset during the 16 writes of a SAVE or CHANGE, each word of slot P holds its old or its new value
 rst_cfg_n while a carrier is stopped            the carrier stays stopped; STATUS shows stopped and CTRL_CN reads 1 after the reset
+rst_cfg_n during a stop or run command          as Section 3.2: a command the carrier had taken goes on to its end, one it had not taken is dropped
 both polarizations at the basis generator       each observation is taken in its own slot parity; any relative phase gives the same words and the same D_MIN
 =============================================== ==================================================================
 

@@ -535,6 +535,11 @@ A branch's live set is everything that a reset clears and that the branch needs
 to resume. The tap bank (``RM_IHPSG13_1P_256x32_c2_bm_bist``) holds 16 sets of
 16 words, one set per transmit profile, set s at addresses 16s to 16s + 15.
 The live set registers are read and written through the same 16-word layout.
+The bank keeps its sets through a reset, so no input of the macro changes
+between clock edges while its clock runs: its port registers have no reset,
+and a clock gate at the macro, whose enable the reset clears, stops the
+macro's clock from the first edge after the reset reaches it until the
+reset ends.
 
 ===== ================================================================
 Word  Contents
@@ -571,13 +576,14 @@ branch (Section 6), so its snapshot is the set after every update of every
 output symbol.
 
 CHANGE takes its snapshot of the values held in cycle 6 of the first symbol
-m that starts after the command. The snapshot holds every update from e[n],
+m whose ``rx_valid`` comes at least one cycle after ``ctl_cmd_valid``. The snapshot holds every update from e[n],
 n <= m - 3, and none later. The 16 writes follow in cycles 7 to 22 (or up to
 two cycles later after a window access) and the 16 reads after them, so the
 shadow set is full by cycle 42. The swap happens at symbol S = m + 11.
 
 LOAD reads from the cycle after the command. The swap happens at the first
-symbol that starts after the shadow set is full.
+symbol whose ``rx_valid`` comes 20 or more cycles after ``ctl_cmd_valid`` (21
+when a window access's ``cfg_req`` comes with the command).
 
 If the branch is idle when a snapshot or swap is due, it happens at once, and
 the next symbol to start counts as m or S.
@@ -611,18 +617,22 @@ In model terms, symbols before S follow Section 3.5 with the old set, and
 symbols from S on use the new set with the updates from e[n], n >= S, only.
 The branch's ``SWAP_SYM`` register holds S after the swap.
 
-A live set register write made between the snapshot of a CHANGE (or the
-command of a LOAD) and the end of the swap is refused with the error response,
-because it would reach neither the saved slot nor the new set.
+A live set register write is refused with the error response when its
+``cfg_req`` comes at or after the cycle of a LOAD's ``ctl_cmd_valid``, or
+cycle 5 of a CHANGE's symbol m (the cycle of ``ctl_cmd_valid`` on an idle
+branch), and up to two cycles before ``ctl_done``, because it would reach
+neither the saved slot nor the new set.
 
 5.4 Live set valid
 ------------------
 
 The agent keeps a live-set-valid flag per branch, cleared by ``rst_cN_n``
-alone. It is set when a LOAD or CHANGE completes and when a live set register
-write is accepted. While it is clear, a profile change gives LOAD (no save), a
-stop saves nothing and a restart reloads nothing. A carrier reset therefore
-never overwrites a prepared bank set with a cleared live set.
+alone. It is set when a LOAD or CHANGE completes and by any accepted write to
+offsets 0x10 to 0x1F, fields without a register included. While it is clear, a
+profile change gives LOAD (no save), a stop saves nothing and a restart
+reloads nothing. A carrier reset therefore never overwrites a prepared bank
+set with a cleared live set. After a reset during the 16 writes of a SAVE or
+CHANGE, each word of slot P holds its old or its new value.
 
 5.5 Profile change
 ------------------
@@ -663,11 +673,15 @@ synchronizer on ``clk_cfg``.
 The controller (``clk_cfg``) and the agent (carrier, ungated) exchange one
 command at a time over a four-phase handshake. The controller raises ``req``
 with the command bit (stop or run) stable, the agent answers with ``ack`` when
-the command is complete, ``req`` falls, then ``ack`` falls. The agent accepts a
-command only after it has seen ``req`` low since its own reset ended, so a
-request left over from before a carrier reset is never performed. The agent's
-``stopping`` and ``stopped`` flags and the synchronizer output are synchronized
-into ``clk_cfg``.
+the command is complete, ``req`` falls, then ``ack`` falls. The controller
+takes ``ack`` once it has seen it in two cycles, so an acknowledge cut short
+by a carrier reset is not taken. The agent accepts a command only after it has
+seen ``req`` low since its own reset ended, so a request left over from before
+a carrier reset is never performed. The agent's ``stopping`` and ``stopped``
+flags and the synchronizer output are synchronized into ``clk_cfg``. The two
+flags give the carrier's condition with one flag changing at each step:
+neither for running, ``stopping`` for stopping, both for stopped and
+``stopped`` alone for starting.
 
 6.3 Stop sequence
 -----------------
@@ -675,8 +689,9 @@ into ``clk_cfg``.
 Software writes ``CTRL_CN`` with bit 0 set. The controller sends a stop
 command and the agent performs these steps:
 
-1. Set ``stopping``. The bridge's carrier half refuses every new access to the
-   carrier with the error response. The agent waits until an access already
+1. Set ``stopping``. While ``stopping`` or ``stopped`` is set, the bridge's
+   carrier half refuses every new access to the carrier with the error
+   response. The agent waits until an access already
    accepted has completed.
 2. Wait until no profile change of either branch is busy.
 3. Raise ``freeze``. From its next symbol on, each branch drops every symbol
@@ -701,12 +716,12 @@ Software writes ``CTRL_CN`` with bit 0 clear. The controller sends a run
 command, which waits in the agent's request synchronizer until ``clk_cN``
 returns. The agent then:
 
-1. Clears the hold and ``freeze``, and waits two cycles.
+1. Clears ``stopping``, the hold and ``freeze``, and waits two cycles.
 2. Opens the root gate and waits two cycles.
 3. Gives LOAD of its live profile to each branch whose live set is valid, and
    waits for both.
-4. Clears ``stopping`` and ``stopped`` and raises ``ack``. The controller shows
-   the carrier as running.
+4. Clears ``stopped`` and raises ``ack``. The controller shows the carrier as
+   running.
 
 History refill starts with the first symbol after the gate opens. The first
 valid output comes 260 symbols later (Section 4.4), about 1,060 cycles after
@@ -731,17 +746,20 @@ carrier and the ``clk_cfg`` domain unchanged.
 A ``rst_cfg_n`` pulse resets the register port, the controllers and the
 requesting halves of the bridges. An access in progress is not acknowledged.
 In the carrier it is either performed completely or not at all (Section 7.3).
-After the reset the controller reads each agent's ``stopped`` flag and takes
-that as the carrier's state before the port accepts a request, so a stopped
-carrier stays stopped and a running one keeps running. Both carriers carry on
-undisturbed.
+After the reset the controller reads each agent's ``stopping`` and
+``stopped`` flags, takes the condition they give as the carrier's state and
+sets ``CTRL_CN`` from it (1 for stopping and stopped) before the port accepts
+a request. A stopped carrier stays stopped, a running one keeps running, and a
+stop or restart that the agent had taken goes on to its end. Both carriers
+carry on undisturbed.
 
 6.7 Minimum reset lengths
 -------------------------
 
 Each reset pin must be held low for at least the time below. Assertion is
-asynchronous, so every flop of the domain is cleared at once. The length
-ensures that the other domains see the reset where they must.
+asynchronous and reaches every reset flop of the domain within one cycle
+(Section 9.2). The length ensures that the other domains see the reset where
+they must.
 
 =========== ========== ==================================================================
 Reset       Minimum    Reason
@@ -773,7 +791,10 @@ the interface specification.
 
 Each carrier has one bridge from ``clk_cfg``. Its requesting half sends
 ``req`` with the payload held stable, and its carrier half, on the ungated
-carrier root, answers with ``ack`` and the read data. An access to a carrier
+carrier root, answers with ``ack`` and the read data. The answer's error flag
+and read data have no reset and hold through a carrier reset, and the
+requesting half takes them once it has seen ``ack`` in two cycles, so an
+acknowledge cut short by a carrier reset is never read as an answer. An access to a carrier
 that is stopping, stopped or in reset (as synchronized into ``clk_cfg``)
 completes at once with the error response, and one in flight when the carrier
 enters reset or shows stopped ends with the same response. The port never
