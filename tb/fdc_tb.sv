@@ -2059,6 +2059,25 @@ module fdc_tb;
       if (adapt !== 32'd3)
         fail($sformatf("ADAPT read %h after the register reset, expected 3", adapt));
     end
+
+    // rst_cfg_n while the carrier half has yet to answer, so that no
+    // acknowledge follows: the requesting half must be back in its idle
+    // state after the reset and pass the next access (plan 6.6).
+    note("register reset while an access to carrier 1 crosses, then the next access");
+    for (int k = 0; k < 6; k++) begin
+      fork
+        rd(breg(3, O_ADAPT), data);
+        begin
+          @(posedge reg_req);
+          #(20.0 + 20.0 * k);
+          cfg_reset(80.0);
+        end
+      join
+      rd(breg(3, O_ADAPT), adapt);
+      if (adapt !== 32'd3)
+        fail($sformatf("ADAPT read %h after a register reset %0.0f ns into an access, expected 3", adapt,
+                       20.0 + 20.0 * k));
+    end
     test_mode_freeze();
     finish_run();
   endtask
