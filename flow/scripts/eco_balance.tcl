@@ -114,3 +114,24 @@ foreach root $eco_roots {
     puts [format "eco balance: %-9s %-22s %.3f ns, %d buffers" $kind $name $value $count]
 }
 puts "eco balance: $eco_balance_added buffers added"
+
+# ----------------------------------------------------------------------------
+# Cells whose size the repair keeps
+# ----------------------------------------------------------------------------
+
+# The root gates' enable flops are clocked from the ungated roots, whose
+# nets the tree stage built and balanced for the flops as placed. In run t27
+# the electrical repair that follows sized one of them up (sg13g2_dfrbpq_1
+# to sg13g2_dfrbpq_2), and its clock pin then saw 158.98 ps of slew at the
+# typical corner, against the sign-off limit of 150 ps. The repair keeps the
+# size of the cells that eco_keep_size names; each name must match one cell.
+if {[info exists eco_keep_size]} {
+    foreach pattern $eco_keep_size {
+        set cells [get_cells -quiet $pattern]
+        if {[llength $cells] != 1} {
+            error "eco_keep_size: $pattern matches [llength $cells] cells, not one"
+        }
+        set_dont_touch $cells
+    }
+    puts "eco: [llength $eco_keep_size] cells keep their size"
+}

@@ -21,3 +21,7 @@ set eco_drive_after_hold   0.3
 # (ns), one delay cell at the slow corner (0.65 to 0.71 ns) and margin
 set eco_hold_trim_setup    0.3
 set eco_hold_trim_surplus  0.9
+
+# Cells whose size the ECO's repairs keep (eco_balance.tcl): the root gates'
+# enable flops, on the ungated root nets
+set eco_keep_size          {u_clock_root_c0.gate_enable* u_clock_root_c1.gate_enable*}
