@@ -120,11 +120,14 @@ puts "eco balance: $eco_balance_added buffers added"
 # ----------------------------------------------------------------------------
 
 # The root gates' enable flops are clocked from the ungated roots, whose
-# nets the tree stage built and balanced for the flops as placed. In run t27
-# the electrical repair that follows sized one of them up (sg13g2_dfrbpq_1
-# to sg13g2_dfrbpq_2), and its clock pin then saw 158.98 ps of slew at the
-# typical corner, against the sign-off limit of 150 ps. The repair keeps the
-# size of the cells that eco_keep_size names; each name must match one cell.
+# nets the tree stage built for the flops as placed. In run t27 the
+# electrical repair that follows sized one of them up (sg13g2_dfrbpq_1 to
+# sg13g2_dfrbpq_2), and its clock pin saw 158.98 ps of slew at the typical
+# corner against the sign-off limit of 150 ps. Held at its size (run t28)
+# the pin still saw 158.52 ps: the slew comes from the root net's wire and
+# is not mended here. The size is kept so that the ECO adds no load to
+# those nets. The repair keeps the size of the cells that eco_keep_size
+# names; each name must match one cell.
 if {[info exists eco_keep_size]} {
     foreach pattern $eco_keep_size {
         set cells [get_cells -quiet $pattern]
