@@ -5,7 +5,7 @@ Run list
 Every run below is in mode func at the slow corner (1.08 V, 125 C) with the
 5% derate and 3% setup uncertainty of the SDC. Hold is at the fast corner,
 with ideal clocks before a tree exists. Runs r01, r02, t12, r04, r05, t17,
-t18, r07, t19, r08, t20, r10, t22, r11, t23, r13 and t25 are routed, with their slack
+t18, r07, t19, r08, t20, r10, t22, r11, t23, r13, t25, r15, t27 and t28 are routed, with their slack
 from the sign-off command on extracted parasitics (r02 and t12 at maximum
 RC), and no router or antenna violation. Runs r06, e03 to e06, p28 and t21
 are routed too, with the slack of the sign-off command (r06 and t21) or of
@@ -95,6 +95,9 @@ t25     gridley_fdc  GDS (routed)       -0.546     -2.0       +0.084     0      
 r14     fdc_branch   GDS (routed)       -2.782     -268.4     +0.030     n/a    none      1.23         r13_release.rst
 e07     fdc_branch   ECO (routed)       -0.665     -41.9      +0.030     n/a    none      1.23         r13_release.rst
 e08     fdc_branch   ECO (routed)       -1.117     -108.7     +0.029     n/a    none      1.23         r13_release.rst
+r15     fdc_branch   GDS (routed)       -0.610     -37.2      +0.035     0      none      1.30         r15_release.rst
+t27     gridley_fdc  GDS (routed)       +0.014     0.0        +0.097     0      none      8.34         r15_release.rst
+t28     gridley_fdc  GDS (routed)       +0.028     0.0        +0.100     0      none      8.34         r15_release.rst
 ======= ============ ================== ========== ========== ========== ====== ========= ============ ========================
 
 Runs p01 to p04 and t01 to t02 came before the ABC sizing fix of record p03,
@@ -127,4 +130,5 @@ side by side.
 Record r12 finds why runs r10 and r11 parted after placement. It holds
 probes of single stages and is not a layout run.
 Record m01 answers the mutant survivors of the release runs r10 and t22
-with bench tests, or shows them equivalent.
+with bench tests, or shows them equivalent, and record m02 the new
+survivors of release 1.4 (r15, t28).
