@@ -348,7 +348,7 @@ on the fixed one (record r15 gives the runs).
    * - 42
      - A carrier reset during a tap bank write (a SAVE, a CHANGE's writes or a window write): the port registers that drive the macro clear at times spread by the reset tree while ``A_CLK`` runs, and an edge inside the spread writes a partly cleared word to another address, possibly another profile's slot, which the bank keeps through the reset.
      - high
-     - The port registers have no reset and change only on the clock. A clock gate at the macro, whose enable the reset clears, stops the macro's clock from the first edge after the reset reaches it, so a request that the port registers took after the first clear anywhere in the carrier (at most one cycle before the gate's) never reaches the macro (plan 5.1).
+     - The port registers have no reset and change only on the clock. A clock gate at the macro, whose enable the reset clears, stops the macro's clock from the first edge after the reset reaches it, so a request that the port registers took after the first clear anywhere in the carrier (at most one cycle before the gate's) never reaches the macro (plan 5.1). In the layout of release 1.4 a carrier's reset reaches its reset pins within 2.40 ns at slow (integration notes, Section 3.2).
      - ``make sim-bank`` (the bank alone, reset spread 6.0 ns over the port registers and the request inputs, 84 reset starts in each of 3 seeds); it also fails a bank with the port registers off the reset but no gate
    * - 43
      - The gate's latch can be caught by the falling enable at a rising edge and pass a short pulse to the macro.

@@ -16,19 +16,21 @@ holds the top logic. The ports, registers and the outcome of every access
 are specified in the interface specification, and the function and timing
 in the block plan.
 
-Every figure below names the run that produced it. The layout figures come
-from release 1.3, partition run r13 and top run t25, which one ``make
-signoff`` built from a clean clone of commit 7e9f74c (record
-``runs/r13_release.rst``). A figure that was not measured again on this
-release is marked as such, with the run it comes from. Bench figures come
-from the testbench runs named by their plusargs. Section 11 lists what is
-measured and what is estimated.
+Every figure below names the run that produced it. The layout figures of
+Sections 1, 2.3, 3.2, 6 and 7 come from release 1.4, partition run r15 and
+top run t28 (record ``runs/r15_release.rst``). The pin positions and port
+slacks of Sections 2.1 and 2.2, the stop and restart table of Section 4.4
+and the figures of Sections 9 to 11 were measured on release 1.3 (partition
+run r13, top run t25, record ``runs/r13_release.rst``) and not again on
+release 1.4; each names its run. The outline, the pin placement settings
+and the partitions' positions are the same in both releases. Bench figures
+come from the testbench runs named by their plusargs.
 
-Neither level of release 1.3 is signed off. The partition fails the
-electrical check (slew and capacitance at every corner) and misses setup by
-2.782 ns at the slow corner (r13). The top misses setup by 0.546 ns at the
-slow corner, into ``u_branch1/rx_valid``, and fails the electrical check on
-capacitance (t25).
+Neither level of release 1.4 is signed off. The partition misses setup by
+0.610 ns at the slow corner and fails the electrical check (slew and
+capacitance) (r15). The top meets setup and hold, fails the electrical
+check on capacitance and the clock-pin slew limit on one pin (t28), and the
+skew of ``clk_c1`` is 0.870 ns against 0.7 ns (Section 2.3).
 
 2 Pins
 ======
@@ -123,30 +125,33 @@ Every clock root is balanced to one insertion target. The table gives the
 clock latency at the slow corner from the clock pin to the top's registers
 and to each partition's registers and SRAM clock pins, earliest to latest.
 Every figure is flat through both levels on the sign-off command's
-extraction of t25 and r13 (``make clock-tree-check``), with ``clk_cfg``
+extraction of t28 and r15 (``make clock-tree-check``), with ``clk_cfg``
 timed in mode func and ``scan_clk`` in mode shift.
 
 ========== ================= ================================ ===========
 Clock pin  Top registers     Partition registers and SRAMs    Spread, all
 ========== ================= ================================ ===========
-clk_c0     4.696 to 4.822 ns 4.301 to 4.629 ns (u_branch0),   0.526 ns
-                             4.296 to 4.624 ns (u_branch1)
-clk_c1     4.639 to 4.868 ns 4.314 to 4.643 ns (u_branch2),   0.554 ns
-                             4.332 to 4.661 ns (u_branch3)
-clk_cfg    4.736 to 4.769 ns none                             0.033 ns
-scan_clk   5.425 to 5.870 ns 5.029 to 5.358 ns (u_branch0),   0.846 ns
-(shift)                      5.024 to 5.353 ns (u_branch1),
-                             5.268 to 5.596 ns (u_branch2),
-                             5.285 to 5.614 ns (u_branch3)
+clk_c0     4.619 to 4.788 ns 4.184 to 4.612 ns (u_branch0),   0.623 ns
+                             4.165 to 4.593 ns (u_branch1)
+clk_c1     4.697 to 5.021 ns 4.151 to 4.579 ns (u_branch2),   0.870 ns
+                             4.213 to 4.641 ns (u_branch3)
+clk_cfg    4.750 to 4.765 ns none                             0.016 ns
+scan_clk   5.348 to 6.216 ns 4.913 to 5.341 ns (u_branch0),   1.322 ns
+(shift)                      4.894 to 5.322 ns (u_branch1),
+                             5.086 to 5.514 ns (u_branch2),
+                             5.148 to 5.576 ns (u_branch3)
 ========== ================= ================================ ===========
 
-The earliest partition sinks are the tap bank SRAMs' clock pins, which the
+The earliest partition sinks are the history SRAMs' clock pins, which the
 tree stage keeps within 0.4 ns of the partition's latest register (the rule
-comes from record p19, where it was 0.5 ns). The partition alone has a skew
-of 0.325 ns (r13). Both carrier domains meet the specification's 0.7 ns of
-skew, with the top's registers at the late end, and leave 0.174 ns
-(``clk_c0``) and 0.146 ns (``clk_c1``) to spare. The latest sink of each
-domain, 4.822 and 4.868 ns, is within the 5.1 ns insertion limit. The
+comes from record p19, where it was 0.5 ns). The tap bank's SRAM is clocked
+through its own clock gate (plan, Section 5.1). The partition alone has a
+skew of 0.427 ns (r15). ``clk_c0`` meets the specification's 0.7 ns of
+skew with 0.077 ns to spare; **``clk_c1`` misses it**, at 0.870 ns, since
+its top registers end 0.233 ns later than those of ``clk_c0`` (latest
+``u_bridge_c1.response_rdata[10]``). The latest sink of each domain, 4.788
+and 5.021 ns, is within the 5.1 ns insertion limit. The root gates' enable
+flops are not balanced (4.541 and 4.698 ns). The
 figures of ``clk_cfg`` and ``scan_clk`` are reported without a limit.
 In mode shift every carrier root is switched to ``scan_clk`` (Section 6),
 so ``scan_clk`` reaches all four partitions, and the partitions of
@@ -208,7 +213,7 @@ Reset timing of the release run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make flat-timing`` times every reset flat through both levels on the
-sign-off command's extraction of the release run (r13, t25), per domain,
+sign-off command's extraction of the release run (r15, t28), per domain,
 from the domain's synchronizer output and from the agent's hold register,
 which resets the rest of a carrier during a stop (plan, Section 6.3). Each
 row gives the reset endpoints (every one has a recovery and a removal
@@ -216,34 +221,54 @@ check), the latest arrival of the reset from its source's clock edge
 against one cycle, and the worst recovery and removal slack. Mode func:
 
 ========= ======== ========================= ========= =========== ========= ========== =========
-Reset     Corner   Source                    Endpoints Latest      Cycle     Recovery   Removal
+Reset     Corner   Source                    Endpoints Earliest to Cycle     Recovery   Removal
+                                                       latest
 ========= ======== ========================= ========= =========== ========= ========== =========
-rst_c0_n  slow     synchronizer              9,728     3.623 ns    7.518 ns  +2.811 ns  +1.343 ns
-rst_c0_n  typical  synchronizer              9,728     2.287 ns    7.518 ns  +4.488 ns  +0.793 ns
-rst_c0_n  fast     synchronizer              9,728     1.535 ns    7.518 ns  +5.385 ns  +0.485 ns
-rst_c0_n  slow     agent hold (stop)         9,513     3.597 ns    7.518 ns  +2.858 ns  +1.345 ns
-rst_c0_n  typical  agent hold (stop)         9,513     2.277 ns    7.518 ns  +4.517 ns  +0.800 ns
-rst_c0_n  fast     agent hold (stop)         9,513     1.538 ns    7.518 ns  +5.400 ns  +0.502 ns
-rst_c1_n  slow     synchronizer              9,728     3.609 ns    7.518 ns  +2.820 ns  +1.419 ns
-rst_c1_n  typical  synchronizer              9,728     2.290 ns    7.518 ns  +4.482 ns  +0.834 ns
-rst_c1_n  fast     synchronizer              9,728     1.539 ns    7.518 ns  +5.387 ns  +0.505 ns
-rst_c1_n  slow     agent hold (stop)         9,513     3.446 ns    7.518 ns  +3.034 ns  +1.460 ns
-rst_c1_n  typical  agent hold (stop)         9,513     2.201 ns    7.518 ns  +4.602 ns  +0.893 ns
-rst_c1_n  fast     agent hold (stop)         9,513     1.496 ns    7.518 ns  +5.449 ns  +0.570 ns
-rst_cfg_n slow     synchronizer              248       1.168 ns    40 ns     +37.374 ns +1.097 ns
-rst_cfg_n typical  synchronizer              248       0.744 ns    40 ns     +37.894 ns +0.664 ns
-rst_cfg_n fast     synchronizer              248       0.497 ns    40 ns     +38.192 ns +0.423 ns
+rst_c0_n  slow     synchronizer              9,611     1.831 to    7.518 ns  +2.233 ns  +1.873 ns
+                                                       4.231 ns
+rst_c0_n  typical  synchronizer              9,611     1.151 to    7.518 ns  +4.108 ns  +1.145 ns
+                                                       2.682 ns
+rst_c0_n  fast     synchronizer              9,611     0.766 to    7.518 ns  +5.130 ns  +0.742 ns
+                                                       1.809 ns
+rst_c0_n  slow     agent hold (stop)         9,429     1.781 to    7.518 ns  +2.819 ns  +1.411 ns
+                                                       3.650 ns
+rst_c0_n  typical  agent hold (stop)         9,429     1.111 to    7.518 ns  +4.486 ns  +0.843 ns
+                                                       2.307 ns
+rst_c0_n  fast     agent hold (stop)         9,429     0.720 to    7.518 ns  +5.393 ns  +0.532 ns
+                                                       1.548 ns
+rst_c1_n  slow     synchronizer              9,611     1.236 to    7.518 ns  +2.871 ns  +1.165 ns
+                                                       3.449 ns
+rst_c1_n  typical  synchronizer              9,611     0.763 to    7.518 ns  +4.538 ns  +0.655 ns
+                                                       2.183 ns
+rst_c1_n  fast     synchronizer              9,611     0.488 to    7.518 ns  +5.448 ns  +0.375 ns
+                                                       1.459 ns
+rst_c1_n  slow     agent hold (stop)         9,429     1.859 to    7.518 ns  +2.817 ns  +1.696 ns
+                                                       3.442 ns
+rst_c1_n  typical  agent hold (stop)         9,429     1.167 to    7.518 ns  +4.486 ns  +0.988 ns
+                                                       2.181 ns
+rst_c1_n  fast     agent hold (stop)         9,429     0.765 to    7.518 ns  +5.397 ns  +0.611 ns
+                                                       1.465 ns
+rst_cfg_n slow     synchronizer              252       1.067 to    40 ns     +37.324 ns +1.160 ns
+                                                       1.231 ns
+rst_cfg_n typical  synchronizer              252       0.667 to    40 ns     +37.883 ns +0.696 ns
+                                                       0.772 ns
+rst_cfg_n fast     synchronizer              252       0.435 to    40 ns     +38.199 ns +0.434 ns
+                                                       0.506 ns
 ========= ======== ========================= ========= =========== ========= ========== =========
 
-The latest arrival counts from the source register's clock edge and the
-cycle is the domain's period. ``rst_cfg_n`` also clears the requesting
-halves of the bridges (88 flops) within 0.139 ns of each other at slow, far
-inside one 7.518 ns carrier cycle. In mode shift every reset is held
+The arrivals count from the source register's clock edge and the cycle is
+the domain's period. A carrier reset reaches its 9,611 reset pins within
+2.40 ns of each other at slow, well inside one cycle, which the tap bank's
+clock gate relies on (plan, Section 5.1). The tap bank's port registers and
+the bridges' answer registers have no reset and are not counted.
+``rst_cfg_n`` also clears the requesting halves of the bridges (88 flops)
+within 0.155 ns of each other at slow, far inside one 7.518 ns carrier
+cycle. In mode shift every reset is held
 inactive by ``test_mode`` (Section 6), and the check holds 19,704 reset pins
 inactive there. The only recovery checks of mode shift are the six of the
 ``clk_cfg`` synchronizer itself, met by +4.751 ns at slow. The partition
 alone, with its own ``rst_n`` port budget of 2.5 ns, meets recovery by
-+2.154 ns and removal by +1.441 ns at slow (r13).
++2.173 ns and removal by +1.412 ns at slow (r15).
 
 The minimum lengths in the table above follow from the plan, Section 6.7:
 160 ns for a carrier reset gives the ``clk_cfg`` controller four sampling
@@ -380,22 +405,22 @@ The rules below keep a stop and a restart within the behaviour of Section 4.
 6 Scan
 ======
 
-Every flop except the synchronizer stages and the gate-enable flops is a
-scan flop, in nine chains at the top. No chain crosses a clock root, so no
+Every flop except the synchronizer stages and the root gates' enable flops
+is a scan flop, in nine chains at the top. No chain crosses a clock root, so no
 chain needs a lockup latch.
 
 ====== ========= ========================= ============= ==============================
 Chain  Root      Through                   Flops         Ports
 ====== ========= ========================= ============= ==============================
-0, 1   clk_c0    u_branch0 chains 0 and 1  2,430, 2,431  scan_in[0:1], scan_out[0:1]
-2, 3   clk_c0    u_branch1 chains 0 and 1  2,430, 2,432  scan_in[2:3], scan_out[2:3]
-4, 5   clk_c1    u_branch2 chains 0 and 1  2,430, 2,431  scan_in[4:5], scan_out[4:5]
-6, 7   clk_c1    u_branch3 chains 0 and 1  2,430, 2,432  scan_in[6:7], scan_out[6:7]
-8      clk_cfg   top register logic only   228           scan_in[8], scan_out[8]
+0, 1   clk_c0    u_branch0 chains 0 and 1  2,431, 2,431  scan_in[0:1], scan_out[0:1]
+2, 3   clk_c0    u_branch1 chains 0 and 1  2,431, 2,432  scan_in[2:3], scan_out[2:3]
+4, 5   clk_c1    u_branch2 chains 0 and 1  2,431, 2,431  scan_in[4:5], scan_out[4:5]
+6, 7   clk_c1    u_branch3 chains 0 and 1  2,431, 2,432  scan_in[6:7], scan_out[6:7]
+8      clk_cfg   top register logic only   232           scan_in[8], scan_out[8]
 ====== ========= ========================= ============= ==============================
 
-Each partition chain holds 2,193 or 2,194 flops and the rest (237 or 238)
-are top flops.
+Each partition chain holds 2,194 flops and the rest (237 or 238) are top
+flops.
 The settings of the test pins are listed below.
 
 =========== =========== ===========================================================
@@ -408,16 +433,15 @@ scan_clk    20 ns       shift clock of all nine chains
 
 In mode func both ``test_mode`` and ``scan_en`` are 0. Capture
 (``test_mode`` 1, ``scan_en`` 0) is not constrained and has not been timed.
-The lengths are those of the release run (r13, t25). Scan shift passes
+The lengths are those of the release run (r15, t28). Scan shift passes
 through every chain of both levels on their final netlists (``make
 scan-shift-LEVEL``). Flat timing of mode shift through both levels of the
 release run meets setup, hold and recovery at every corner (``make
 flat-timing``). The sign-off command, which times the top on the
-partitions' Liberty views, meets hold in mode shift with +0.259 ns at slow,
-+0.140 ns at typical and +0.084 ns at fast (t25). The partition alone
-misses output setup in mode shift at slow on two ports, by 0.094 ns on
-``cfg_rdata[26]`` and 0.050 ns on ``cfg_rdata[0]`` (sign-off on r13), while
-the same paths meet setup when timed flat through both levels.
+partitions' Liberty views, meets hold in mode shift with +0.336 ns at slow,
++0.188 ns at typical and +0.097 ns at fast (t28). The partition alone meets
+setup in mode shift at slow by 0.000 ns, on ``cfg_rdata[21]`` (sign-off on
+r15).
 
 7 Power
 =======
@@ -444,12 +468,12 @@ the drops of the two levels are added (``make ir-sum``).
 =========== ============ ============ =============================
 Rail        Partition    Top          Sum (limit 3%)
 =========== ============ ============ =============================
-VDD         0.099%       0.181%       0.280%
-VSS         0.116%       0.207%       0.323%
+VDD         0.128%       0.161%       0.288%
+VSS         0.133%       0.221%       0.354%
 =========== ============ ============ =============================
 
 The figures are from the sign-off command's ``ir`` check on the release run
-(r13, t25), summed by ``make ir-sum``. The drop of the die's grid up to the
+(r15, t28), summed by ``make ir-sum``. The drop of the die's grid up to the
 block's TopMetal2 pins
 comes on top of these and is the chip team's. The figures rest on typical
 activity and typical SRAM power, so they are estimates of the drop in use.

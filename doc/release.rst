@@ -1,88 +1,96 @@
 =======================
-gridley-fdc release 1.3
+gridley-fdc release 1.4
 =======================
 
-Release 1.3 is the layout of partition run r13 and top run t25, built by
-one ``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` from a clean clone of
-commit ``7e9f74c`` into an empty build folder (``runs/r13_release.rst``).
-``runs/signoff.csv`` holds r13's and t25's figures.
+Release 1.4 is the layout of partition run r15 and top run t28
+(``runs/r15_release.rst``). The partition was built by ``make
+gds-fdc_branch`` and its timing views from a clean clone of commit
+``8d10036`` into an empty build folder; ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` in the same clone at commit ``f68556b`` signed the
+partition off and built and signed off the top (run t27); the top's ECO ran
+again at commit ``d15c323`` (run t28), and the remaining steps of ``make
+signoff`` followed on the same build folder. ``runs/signoff.csv`` holds
+r15's and t28's figures.
 
-**The design is not signed off, and release 1.3 misses setup by more than
-release 1.2.** The sign-off command ended SIGNOFF FAIL on the partition, on
-electrical, with setup open, and SIGNOFF FAIL on the top, on setup and
-electrical. Release 1.2 (runs r10 and t22) remains the layout with the
-better slack, but it starts the partition at 49.4% on the freeze outline,
-against the specification's 54%.
+**The design is not signed off.** The sign-off command ends SIGNOFF OPEN
+on both levels: every failure is on the pending list. The partition misses
+setup by 0.610 ns and both levels miss the electrical limits; the top meets
+setup and hold, and misses the clock-pin slew limit on one pin. The
+project's clock-tree check fails on ``clk_c1``'s skew (0.870 ns against
+0.7 ns).
 
-1 Changes since release 1.2
+1 Changes since release 1.3
 ===========================
 
-- The partition's outline starts its netlist at 54.1% (plan, Section
-  11.2), and the floorplan check fails a start more than one point from
-  54%. The top's outline follows the partition column.
-- Logic mapping balanced for depth, with the data inputs' cones mapped
-  apart (record p29).
-- The sparse update's last sample delay stage holds -u.im, so the product
-  stage has no negation after its carry chain (design review, Section 6).
-- Transition and capacitance limits in every level's constraints (plan,
-  Section 9.4), and lower global-route adjustments on Metal3 and Metal5 in
-  the partition (record p30).
-- SRAMs clocked at most 0.4 ns ahead of the partition's latest register.
-- The reset tree tears down its old nets in id order, so a clean build
-  repeats at a fixed thread count (record r12).
-- Bench tests for the mutant survivors of release 1.2 (record m01) and a
-  bench of the partition at its own ports.
+- The tap bank's port registers have no reset, and a clock gate at the
+  macro, whose enable the reset clears, stops its clock during a reset, so
+  no bank word but the one being written changes when a reset meets a
+  write (plan 5.1; design review rows 42 and 43).
+- The agent's stopping and stopped flags give running, stopping, stopped
+  and starting with one flag changing at each step, and after
+  ``rst_cfg_n`` the controller shows a command in flight as it is, with
+  ``CTRL_CN`` set from the condition (interface specification 3.2; row
+  39).
+- The bridge's answer has no reset, and the requesting half and the
+  controller take an acknowledge only once they have seen it in two
+  ``clk_cfg`` cycles (plan 7.2; rows 40 and 41).
+- The top's ECO keeps the size of the root gates' enable flops.
+- The documents state the outcomes that they left open before (interface
+  specification 2, 3.2, 3.3 and 5; plan 5.2 to 5.4).
+- New tests: ``test=cfg_reset_command``, ``test=carrier_reset_read`` and
+  ``make sim-bank``, each failing on the release 1.3 RTL; ``test=regs``
+  now expects a restart in flight at ``rst_cfg_n`` to show starting.
 
 2 Figures
 =========
 
-The release run's main figures are listed below.
+The release runs' main figures are listed below.
 
 ================================ ================================== =========================
 Figure                           Result                             Source
 ================================ ================================== =========================
-partition setup, slow, max RC    -2.782 ns, 536 endpoints (fail)    sign-off ``slack``, r13
-partition setup before the ECO   -1.104 ns                          flow's extraction, r13
-partition hold                   +0.030 ns                          sign-off ``slack``, r13
-top setup                        -0.546 ns, 4 endpoints (fail)      sign-off ``slack``, t25
-top hold                         +0.084 ns                          sign-off ``slack``, t25
-slew, capacitance                fail at both levels                sign-off ``electrical``
-DRC, LVS, antennas               pass at both levels                sign-off, r13 and t25
-skew, clk_c0 / clk_c1            0.526 / 0.554 ns (limit 0.7)       ``make clock-tree-check``
-insertion, clk_c0 / clk_c1       4.822 / 4.868 ns (limit 5.1)       ``make clock-tree-check``
-partition skew                   0.325 ns                           ``make clock-tree-check``
-partition cells                  62,712 synthesized                 sign-off ``size``, r13
-partition outline                1977.60 x 1001.70 um, start 54.1%  floorplan of r13
-die outline                      2303.04 x 4107.60 um               floorplan of t25
-power, typical activity          84.1 mW a partition, 371.7 mW top  sign-off ``power``
+partition setup, slow, max RC    -0.610 ns, 252 endpoints (open)    sign-off ``slack``, r15
+partition setup before the ECO   -0.882 ns                          flow's extraction, r15
+partition hold                   +0.035 ns                          sign-off ``slack``, r15
+top setup                        +0.028 ns (met)                    sign-off ``slack``, t28
+top hold                         +0.100 ns                          sign-off ``slack``, t28
+slew, capacitance                fail at both levels (open)         sign-off ``electrical``
+clock-pin slew at typical        158.52 ps on one pin (open)        sign-off ``clocks``, t28
+DRC, LVS, antennas               pass at both levels                sign-off, r15 and t28
+skew, clk_c0 / clk_c1            0.623 / 0.870 ns (limit 0.7)       ``make clock-tree-check``
+insertion, clk_c0 / clk_c1       4.788 / 5.021 ns (limit 5.1)       ``make clock-tree-check``
+partition skew                   0.427 ns                           ``make clock-tree-check``
+partition cells                  62,394 synthesized                 sign-off ``size``, r15
+partition outline                1977.60 x 1001.70 um, start 54.0%  floorplan of r15
+die outline                      2303.04 x 4107.60 um               floorplan of t28
+power, typical activity          82.8 mW a partition, 368.4 mW top  sign-off ``power``
 ================================ ================================== =========================
 
 3 Open items
 ============
 
-Each stands in ``signoff/pending`` with its reason.
+Each sign-off item stands in ``signoff/pending`` with its reason.
 
-- **Partition setup and electrical.** The partition met setup after
-  placement (+0.007 ns) and nearly after the tree (-0.055 ns). Routing
-  took 1.1 ns, on control paths from the sequencer that span the
-  partition. The ECO's sizing then moved 291 cells up to 147 um on the
-  denser outline, and their long nets broke setup and the electrical
-  limits. An ECO without sizing reached -0.665 ns on the same database
-  (trial e07), and is the flow's setting since commit ``2f4e27c``, but has
-  not been through a whole run.
+- **Partition setup.** -0.610 ns on 252 endpoints, from the estimate's
+  ``coef_q`` registers to ``gain_exponent`` and from the input
+  ``rx_valid`` through the sequencer to the tap bank's address register.
+  The ECO repairs no setup; with its electrical repair and 71 buffered
+  weak drivers it took the partition from -0.882 to -0.610 ns.
 - **Capacitance limit.** The 0.2 pF limit binds every pin, so the reset
   trees' root buffers, the ``clk`` port and the top's clock delay buffers
-  (``sg13g2_buf_16``, up to 0.47 pF by design) fail it. The limit must
-  apply to weak drivers only.
-- **Top setup and electrical.** The top misses on the input ``rx_valid`` of
-  ``u_branch1``, whose partition paths fail inside, and on its clock delay
-  buffers under the capacitance limit.
+  fail it. The limit must apply to weak drivers only.
+- **Clock-pin slew at the top.** The clock pin of carrier 1's root-gate
+  enable flop sees 158.52 ps at typical on its ungated root net; keeping
+  the flop's size did not mend it.
+- **Skew of clk_c1.** 0.870 ns, from the partitions' earliest sinks (the
+  history SRAMs, 4.151 ns) to the top's latest register (5.021 ns); release
+  1.3 had 0.554 ns.
+- **Strict antenna deck.** 2 gates at the top's south edge reach a ratio
+  of 222.7 against the allowance of 220; the sign-off command's antenna
+  check passes.
 - **Levels and flat timing.** They follow from the partition.
 
-4 Estimates
+Release 1.3
 ===========
 
-The top's sign-off times the partitions on their Liberty views, not flat.
-IR drop rests on typical activity and the SRAMs' typical power. The
-integration notes give the pins, port slacks, clock insertion and views of
-this layout (r13, t25), except the bench's size in their Section 9.
+Release 1.3 (runs r13 and t25) is described in ``runs/r13_release.rst``.
