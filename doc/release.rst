@@ -13,7 +13,10 @@ signoff`` followed on the same build folder. ``runs/signoff.csv`` holds
 r15's and t28's figures.
 
 **The design is not signed off.** The sign-off command ends SIGNOFF OPEN
-on both levels: every failure is on the pending list. The partition misses
+on the partition: every failure is on the pending list. On the top every
+failure it reported is on the pending list of commit ``974dda5``; the run
+with that list had not ended its DRC and LVS when this note was written
+(record r15). The partition misses
 setup by 0.610 ns and both levels miss the electrical limits; the top meets
 setup and hold, and misses the clock-pin slew limit on one pin. The
 project's clock-tree check fails on ``clk_c1``'s skew (0.870 ns against
