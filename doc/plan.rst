@@ -962,8 +962,8 @@ SRAM clock pins (0.6 ns in their Liberty) their margin.
 10 Scan
 =======
 
-Every flop except the synchronizer stages and the gate-enable flops is a scan
-flop. Each partition has two chains. The top has nine: chains 0 to 3 pass
+Every flop except the synchronizer stages and the root gates' enable flops is
+a scan flop. Each partition has two chains. The top has nine: chains 0 to 3 pass
 through partitions 0 and 1 and the ``clk_c0`` top logic, chains 4 to 7 through
 partitions 2 and 3 and the ``clk_c1`` top logic, and chain 8 holds the
 ``clk_cfg`` logic. No chain crosses a clock root, so no lockup latch is
