@@ -66,7 +66,7 @@ define layout_result
 	fi
 endef
 
-.PHONY: clock-tree-check flat-timing ir-sum antenna-check antenna-check-cases
+.PHONY: clock-tree-check flat-timing ir-sum antenna-check antenna-check-cases flat-spef-cases
 .PHONY: $(addprefix clock-tree-check-,$(LAYOUT_LEVELS)) $(addprefix flat-timing-,$(LAYOUT_LEVELS))
 .PHONY: clock-tree-shift $(addprefix clock-tree-shift-,$(LAYOUT_SHIFT_LEVELS))
 
@@ -190,3 +190,28 @@ antenna-check-cases:
 	    echo "FAIL: $$report passed"; exit 1; fi; \
 	done
 	@echo "antenna-check-cases: all passed"
+
+# ----------------------------------------------------------------------------
+# Joined parasitics
+# ----------------------------------------------------------------------------
+
+# A net that crosses a partition pin is written as one net of the top, its
+# partition part numbered on among the top net's own nodes, since the timer
+# grounds a coupling capacitance only on a node of the net that it reads.
+# The joining passes on the hand-written case, whose joined net must keep
+# the partition's coupling capacitance on a node of its own, and fails on a
+# partition net with a resistance to another net's node.
+FLAT_SPEF_CASES := tests/cases/flat_spef
+
+flat-spef-cases:
+	@mkdir -p $(LAYOUT_DIR)
+	@python3 scripts/flat_spef.py --top $(FLAT_SPEF_CASES)/top.spef \
+	    --partition u_part=$(FLAT_SPEF_CASES)/part.spef --out $(LAYOUT_DIR)/flat_spef_case.spef
+	@sed -n '/^\*D_NET \*1 /,/^\*END/p' $(LAYOUT_DIR)/flat_spef_case.spef \
+	    | grep -q -E '^[0-9]+ \*1:[0-9]+ \*6:1 0\.03$$' \
+	  || { echo "FAIL: the joined net lost the partition's coupling capacitance"; exit 1; }
+	@if python3 scripts/flat_spef.py --top $(FLAT_SPEF_CASES)/top.spef \
+	    --partition u_part=$(FLAT_SPEF_CASES)/part_foreign.spef \
+	    --out $(LAYOUT_DIR)/flat_spef_foreign.spef > /dev/null 2>&1; then \
+	  echo "FAIL: a resistance to another net's node was joined"; exit 1; fi
+	@echo "flat-spef-cases: all passed"

@@ -132,10 +132,12 @@ if {$partition ne ""} {
 
 # The timer keeps one set of parasitics per corner, and every read_spef
 # replaces it, so a level with a partition is read from one joined file.
-# The file is made again only when one of its sources is newer.
+# The file is made again only when one of its sources or the joining
+# script is newer.
 proc flat_spef {corner} {
     global level_spefs partition_spefs partition_instances work_dir script_dir
-    set sources [list [dict get $level_spefs $corner] [dict get $partition_spefs $corner]]
+    set sources [list [dict get $level_spefs $corner] [dict get $partition_spefs $corner] \
+        $script_dir/flat_spef.py]
     set joined $work_dir/flat_$corner.spef
     if {[file exists $joined]} {
         set fresh 1

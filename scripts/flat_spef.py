@@ -160,6 +160,7 @@ class Partition:
 
 
 def write_net(out, name, total, conn, caps, resistors):
+    check_nodes(name, caps, resistors)
     out.write(f"*D_NET {name} {total:.6g}\n*CONN\n")
     for row in conn:
         out.write(" ".join(row) + "\n")
@@ -175,6 +176,54 @@ def write_net(out, name, total, conn, caps, resistors):
 # ----------------------------------------------------------------------------
 # Joining
 # ----------------------------------------------------------------------------
+
+def node_number(token, net):
+    """Number of an internal node NET:NUMBER of the net, or None."""
+    head, separator, number = token.rpartition(":")
+    if separator and head == net and number.isdigit():
+        return int(number)
+    return None
+
+
+def own_nodes(net, extra, caps, resistors):
+    """Renaming of the partition net's internal nodes into the top net.
+
+    The timer grounds a coupling capacitance only on a node that it finds on
+    the net being read, so the partition's internal nodes of a joined net are
+    numbered on as nodes of the top net, after the top's own nodes. Under the
+    partition's name the coupling capacitance of the partition's part (0.216
+    of 0.355 pF on a partition's clock pin) was left out."""
+    last = 0
+    for row in caps:
+        for token in row[:-1]:
+            last = max(last, node_number(token, net) or 0)
+    for row in resistors:
+        for token in row[:2]:
+            last = max(last, node_number(token, net) or 0)
+
+    def rename(token):
+        number = node_number(token, extra)
+        return token if number is None else f"{net}:{last + number}"
+    return rename
+
+
+def foreign(token, net):
+    """True for an internal node NET:NUMBER of another net than the given one."""
+    head, separator, number = token.rpartition(":")
+    return bool(separator) and number.isdigit() and head != net
+
+
+def check_nodes(net, caps, resistors):
+    """The timer reads a capacitance only at a node of the net being read,
+    and a resistance only between such nodes and the net's pins. Every
+    resistance must stay within the net and every capacitance touch it."""
+    for row in caps:
+        if all(foreign(token, net) for token in row[:-1]):
+            raise SpefError(f"net {net}: capacitance {' '.join(row)} touches no node of the net")
+    for row in resistors:
+        if foreign(row[0], net) or foreign(row[1], net):
+            raise SpefError(f"net {net}: resistance {' '.join(row)} leaves the net")
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -247,11 +296,13 @@ def main():
                         instance = top_names.get(int(match.group(1)), instance)
                     if (instance, pin) not in waiting:
                         continue
-                    _, extra_total, extra_conn, extra_caps, extra_resistors = waiting.pop((instance, pin))
+                    extra_name, extra_total, extra_conn, extra_caps, extra_resistors = \
+                        waiting.pop((instance, pin))
                     conn.remove(row)
                     conn.extend(row for row in extra_conn if row[1] != f"{instance}:{pin}")
-                    caps.extend(extra_caps)
-                    resistors.extend(extra_resistors)
+                    rename = own_nodes(words[1], extra_name, caps, resistors)
+                    caps.extend([rename(token) for token in row[:-1]] + row[-1:] for row in extra_caps)
+                    resistors.extend([rename(row[0]), rename(row[1]), row[2]] for row in extra_resistors)
                     total += extra_total
                     joined += 1
                 write_net(out, words[1], total, conn, caps, resistors)
