@@ -52,6 +52,48 @@ proc insert_on_net {net location index} {
         -buffer_name ${net}_delay_$index
 }
 
+# ----------------------------------------------------------------------------
+# Root gates' enable flops
+# ----------------------------------------------------------------------------
+
+# The tree builder takes each root gate's enable flop for one more sink of
+# the ungated register tree, wherever the placer put it. Each flop named in
+# gate_enable_flops is moved beside its root gate and clocked from the gate's
+# own clock net, so that it runs ahead of the leaves on a short wire.
+if {[info exists gate_enable_flops]} {
+    foreach {pattern gate_name} $gate_enable_flops {
+        set cells [get_cells -quiet $pattern]
+        if {[llength $cells] != 1} {
+            error "gate_enable_flops: $pattern matches [llength $cells] cells, not one"
+        }
+        set flop [sta::sta_to_db_inst $cells]
+        set gate [$block findInst $gate_name]
+        if {$gate eq "NULL"} {
+            error "gate_enable_flops: no root gate $gate_name"
+        }
+        set clock_net [[$gate findITerm CLK] getNet]
+        set flop_clock [$flop findITerm CLK]
+        set old_net [$flop_clock getNet]
+        $flop_clock disconnect
+        $flop_clock connect $clock_net
+        lassign [$gate getLocation] x y
+        $flop setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
+        $flop setPlacementStatus PLACED
+        set loads 0
+        foreach iterm [$old_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {!$loads} {
+            error "gate_enable_flops: [$flop getName] was the only load of [$old_net getName]"
+        }
+        puts "gate enable flop [$flop getName]: clocked from [$clock_net getName] beside $gate_name"
+    }
+    detailed_placement -max_displacement $legalize_displacement
+    estimate_parasitics -placement
+}
+
 set insertion [partition_latency $::env(BLOCK_DIR)/[lindex $block_masters 0]_slow.clock]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -114,6 +114,91 @@ if {[info exists balanced_trees] && [llength $balanced_trees]} {
     source $::env(FLOW_DIR)/scripts/eco_balance.tcl
 }
 
+# ----------------------------------------------------------------------------
+# Port buffers and SRAM input diodes
+# ----------------------------------------------------------------------------
+
+# A port that eco_port_buffers names gets the buffer given there, beside the
+# port and inside the edge that the port is on, which then drives the
+# port's loads. The repair estimates the changed nets itself. The port
+# budgets follow the clock arrivals, so the constraints are read again.
+if {[info exists eco_port_buffers]} {
+    set die [$block getDieArea]
+    foreach {port master} $eco_port_buffers {
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            error "eco_port_buffers: no net on port $port"
+        }
+        set box [$bterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        if {[$box xMin] <= [$die xMin]} {
+            set x [expr {$x + $eco_port_buffer_gap}]
+        } elseif {[$box xMax] >= [$die xMax]} {
+            set x [expr {$x - $eco_port_buffer_gap}]
+        } elseif {[$box yMin] <= [$die yMin]} {
+            set y [expr {$y + $eco_port_buffer_gap}]
+        } else {
+            set y [expr {$y - $eco_port_buffer_gap}]
+        }
+        insert_buffer -buffer_cell $master -net [[$bterm getNet] getName] \
+            -location [list $x $y] -buffer_name ${port}_port_drive
+        puts [format "eco: port %s driven by %s at (%.1f, %.1f) um" $port $master $x $y]
+    }
+    read_constraints
+    free_ports $repair_free_ports
+}
+
+# The flow's antenna check counts a driver's diffusion as protection however
+# high the metal that joins it, and the strict antenna deck does not, so a
+# long net into an SRAM input can pass the one and fail the other. An SRAM
+# input whose driver stands farther than eco_sram_diode_reach gets a diode
+# outside the SRAM's halo, straight out from the pin.
+if {[info exists eco_sram_diode]} {
+    set diode_master [[ord::get_db] findMaster $eco_sram_diode]
+    if {$diode_master eq "NULL"} {
+        error "eco_sram_diode: no cell $eco_sram_diode"
+    }
+    set diode_height [$diode_master getHeight]
+    set clearance [expr {round(($macro_halo + $eco_sram_diode_gap) * $dbu)}]
+    set sram_diodes 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $sram_masters} {
+            continue
+        }
+        set sram_box [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set net [$iterm getNet]
+            set driver [$net getFirstOutput]
+            if {[$net getSigType] ne "SIGNAL" || $driver eq "NULL"} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found px py
+            if {!$found} {
+                error "no shape for SRAM pin [$inst getName]/[[$iterm getMTerm] getName]"
+            }
+            lassign [[$driver getInst] getLocation] dx dy
+            if {(abs($px - $dx) + abs($py - $dy)) / double($dbu) < $eco_sram_diode_reach} {
+                continue
+            }
+            if {abs($py - [$sram_box yMax]) < abs($py - [$sram_box yMin])} {
+                set y [expr {[$sram_box yMax] + $clearance}]
+            } else {
+                set y [expr {[$sram_box yMin] - $clearance - $diode_height}]
+            }
+            set diode [odb::dbInst_create $block $diode_master sram_diode_$sram_diodes]
+            $diode setLocation [expr {round($px)}] $y
+            $diode setPlacementStatus PLACED
+            [$diode findITerm A] connect $net
+            incr sram_diodes
+        }
+    }
+    puts "eco: $sram_diodes SRAM inputs get a diode"
+}
+
 # Ports held by case analysis in every mode (test_mode) are released for
 # the electrical repair alone, which otherwise leaves their nets as they
 # are; the timing repairs below see them held again.

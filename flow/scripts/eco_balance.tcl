@@ -119,15 +119,9 @@ puts "eco balance: $eco_balance_added buffers added"
 # Cells whose size the repair keeps
 # ----------------------------------------------------------------------------
 
-# The root gates' enable flops are clocked from the ungated roots, whose
-# nets the tree stage built for the flops as placed. In run t27 the
-# electrical repair that follows sized one of them up (sg13g2_dfrbpq_1 to
-# sg13g2_dfrbpq_2), and its clock pin saw 158.98 ps of slew at the typical
-# corner against the sign-off limit of 150 ps. Held at its size (run t28)
-# the pin still saw 158.52 ps: the slew comes from the root net's wire and
-# is not mended here. The size is kept so that the ECO adds no load to
-# those nets. The repair keeps the size of the cells that eco_keep_size
-# names; each name must match one cell.
+# The repair keeps the size of each cell that eco_keep_size names (the root
+# gates' enable flops), so that it adds no load to the short clock nets that
+# the tree stage built for them. Each name must match one cell.
 if {[info exists eco_keep_size]} {
     foreach pattern $eco_keep_size {
         set cells [get_cells -quiet $pattern]

@@ -9,3 +9,18 @@ set eco_drive_paths        1000
 set eco_drive_buffer       sg13g2_buf_8
 # Paths count as failing below this slack (ns)
 set eco_drive_margin       0.0
+
+# The clock port gets a buffer of its own beside it. The tree builder puts
+# the root of the partition's tree at the centre of its sinks, about 1 mm
+# from the port, and that wire alone would load the top's driver with some
+# 0.39 pF, against the limit of 0.2 pF.
+set eco_port_buffers       {clk sg13g2_buf_16}
+set eco_port_buffer_gap    4.0
+
+# SRAM inputs whose driver stands farther than the reach (um) get a diode,
+# the gap (um) outside the SRAM's halo. The strict antenna deck allows a
+# ratio of 220, some 44 um2 of metal on an input gate of 0.2 um2, which
+# takes about 200 um of wire, so a nearer driver cannot bring an input there.
+set eco_sram_diode         sg13g2_antennanp
+set eco_sram_diode_reach   80.0
+set eco_sram_diode_gap     1.0

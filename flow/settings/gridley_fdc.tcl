@@ -178,7 +178,11 @@ set scan_roots             {u_clock_root_c0.u_scan_mux.u_mux {clk_c0_gated_regs 
                             u_cfg_mux.u_mux                  {clk_cfg_root}}
 set balance_buffer         sg13g2_buf_16
 set balance_step_ns        0.06
-# The gate-enable flop beside each root gate runs ahead of the leaves
+# Each root gate's enable flop is clocked from the gate's own clock net and
+# placed beside it (cts_balance.tcl), so that it runs ahead of the leaves
+# on a short wire.
+set gate_enable_flops      {u_clock_root_c0.gate_enable* u_clock_root_c0.u_root_gate.u_gate
+                            u_clock_root_c1.gate_enable* u_clock_root_c1.u_root_gate.u_gate}
 set unbalanced_registers   {u_clock_root_c*.gate_enable*}
 set balance_max_buffers    40
 # Delay of one balance buffer in a chain at the slow corner, extracted in

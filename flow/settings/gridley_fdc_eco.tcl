@@ -23,5 +23,5 @@ set eco_hold_trim_setup    0.3
 set eco_hold_trim_surplus  0.9
 
 # Cells whose size the ECO's repairs keep (eco_balance.tcl): the root gates'
-# enable flops, on the ungated root nets
+# enable flops, on their gates' clock nets
 set eco_keep_size          {u_clock_root_c0.gate_enable* u_clock_root_c1.gate_enable*}
