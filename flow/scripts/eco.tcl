@@ -149,10 +149,11 @@ if {[info exists eco_port_buffers]} {
     free_ports $repair_free_ports
 }
 
-# The flow's antenna check counts a driver's diffusion as protection however
-# high the metal that joins it, and the strict antenna deck does not, so a
-# long net into an SRAM input can pass the one and fail the other. An SRAM
-# input whose driver stands farther than eco_sram_diode_reach gets a diode
+# The strict antenna deck counts a driver's diffusion only from the metal
+# layer on which the route reaches it, and the flow's antenna check counts
+# it whatever the layer. A route that runs on Metal3 from an SRAM input and
+# reaches its driver only on Metal4 can therefore pass the one and fail the
+# other. Each SRAM input pin named in eco_sram_diode_pins gets a diode
 # outside the SRAM's halo, straight out from the pin.
 if {[info exists eco_sram_diode]} {
     set diode_master [[ord::get_db] findMaster $eco_sram_diode]
@@ -162,39 +163,32 @@ if {[info exists eco_sram_diode]} {
     set diode_height [$diode_master getHeight]
     set clearance [expr {round(($macro_halo + $eco_sram_diode_gap) * $dbu)}]
     set sram_diodes 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ni $sram_masters} {
-            continue
+    foreach name $eco_sram_diode_pins {
+        set pins [get_pins -quiet $name]
+        if {[llength $pins] != 1} {
+            error "eco_sram_diode_pins: $name matches [llength $pins] pins, not one"
+        }
+        set iterm [sta::sta_to_db_pin $pins]
+        set inst [$iterm getInst]
+        set net [$iterm getNet]
+        if {[[$inst getMaster] getName] ni $sram_masters || ![$iterm isInputSignal] || $net eq "NULL"} {
+            error "eco_sram_diode_pins: $name is not a connected SRAM input"
+        }
+        lassign [$iterm getAvgXY] found px py
+        if {!$found} {
+            error "eco_sram_diode_pins: no shape for $name"
         }
         set sram_box [$inst getBBox]
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-                continue
-            }
-            set net [$iterm getNet]
-            set driver [$net getFirstOutput]
-            if {[$net getSigType] ne "SIGNAL" || $driver eq "NULL"} {
-                continue
-            }
-            lassign [$iterm getAvgXY] found px py
-            if {!$found} {
-                error "no shape for SRAM pin [$inst getName]/[[$iterm getMTerm] getName]"
-            }
-            lassign [[$driver getInst] getLocation] dx dy
-            if {(abs($px - $dx) + abs($py - $dy)) / double($dbu) < $eco_sram_diode_reach} {
-                continue
-            }
-            if {abs($py - [$sram_box yMax]) < abs($py - [$sram_box yMin])} {
-                set y [expr {[$sram_box yMax] + $clearance}]
-            } else {
-                set y [expr {[$sram_box yMin] - $clearance - $diode_height}]
-            }
-            set diode [odb::dbInst_create $block $diode_master sram_diode_$sram_diodes]
-            $diode setLocation [expr {round($px)}] $y
-            $diode setPlacementStatus PLACED
-            [$diode findITerm A] connect $net
-            incr sram_diodes
+        if {abs($py - [$sram_box yMax]) < abs($py - [$sram_box yMin])} {
+            set y [expr {[$sram_box yMax] + $clearance}]
+        } else {
+            set y [expr {[$sram_box yMin] - $clearance - $diode_height}]
         }
+        set diode [odb::dbInst_create $block $diode_master sram_diode_$sram_diodes]
+        $diode setLocation [expr {round($px)}] $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        incr sram_diodes
     }
     puts "eco: $sram_diodes SRAM inputs get a diode"
 }

@@ -17,10 +17,11 @@ set eco_drive_margin       0.0
 set eco_port_buffers       {clk sg13g2_buf_16}
 set eco_port_buffer_gap    4.0
 
-# SRAM inputs whose driver stands farther than the reach (um) get a diode,
-# the gap (um) outside the SRAM's halo. The strict antenna deck allows a
-# ratio of 220, some 44 um2 of metal on an input gate of 0.2 um2, which
-# takes about 200 um of wire, so a nearer driver cannot bring an input there.
+# SRAM input pins that get a diode, the gap (um) outside the SRAM's halo.
+# On the routing that the ECO keeps, the strict antenna deck finds the
+# gates of history copy B's A_ADDR[0] at a ratio of 222.7 (Metal1 to
+# Metal3, the driver reached on Metal4), against the allowance of 220, and
+# no other SRAM input above 200.
 set eco_sram_diode         sg13g2_antennanp
-set eco_sram_diode_reach   80.0
+set eco_sram_diode_pins    {{u_history.g_copy[1].u_sram.u_sram/A_ADDR[0]}}
 set eco_sram_diode_gap     1.0
