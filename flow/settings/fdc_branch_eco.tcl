@@ -10,13 +10,6 @@ set eco_drive_buffer       sg13g2_buf_8
 # Paths count as failing below this slack (ns)
 set eco_drive_margin       0.0
 
-# The clock port gets a buffer of its own beside it. The tree builder puts
-# the root of the partition's tree at the centre of its sinks, about 1 mm
-# from the port, and that wire alone would load the top's driver with some
-# 0.39 pF, against the limit of 0.2 pF.
-set eco_port_buffers       {clk sg13g2_buf_16}
-set eco_port_buffer_gap    4.0
-
 # SRAM input pins that get a diode, the gap (um) outside the SRAM's halo.
 # On the routing that the ECO keeps, the strict antenna deck finds the
 # gates of history copy B's A_ADDR[0] at a ratio of 222.7 (Metal1 to
