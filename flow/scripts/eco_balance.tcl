@@ -116,6 +116,59 @@ foreach root $eco_roots {
 puts "eco balance: $eco_balance_added buffers added"
 
 # ----------------------------------------------------------------------------
+# Scan clock at the scan muxes
+# ----------------------------------------------------------------------------
+
+# The delay buffers above sit behind the scan muxes, so they delay each
+# root in mode shift as well. The roots' mean latencies in mode shift are
+# therefore measured again at the slow corner, and the scan input of each
+# mux more than one balance step ahead of the latest gets delay buffers, as
+# many as its lead divided by one buffer's delay. Mode func does not see
+# them.
+if {[info exists scan_roots]} {
+    set eco_shift_means {}
+    foreach {mux roots} $scan_roots {
+        set pins {}
+        foreach tree $roots {
+            set net [get_nets -quiet $tree]
+            if {[llength $net]} {
+                lappend pins {*}[tree_sinks $net]
+            }
+        }
+        dict set eco_shift_means $mux [mean_arrival $pins shift_slow]
+    }
+    set eco_shift_target [tcl::mathfunc::max {*}[dict values $eco_shift_means]]
+    set eco_scan_added 0
+    dict for {mux mean} $eco_shift_means {
+        set inst [$block findInst $mux]
+        set scan_pin ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+                && $scan_clock in [clock_roots [$iterm getNet] 0]} {
+                set scan_pin "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        if {$scan_pin eq ""} {
+            error "no scan_clk input on $mux"
+        }
+        set lead [expr {$eco_shift_target - $mean}]
+        set count 0
+        if {$lead > $balance_step_ns} {
+            set count [expr {min($balance_max_buffers, int(round($lead / $eco_balance_buffer_ns)))}]
+        }
+        lassign [$inst getLocation] x y
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins $scan_pin] \
+                -location [list [expr {$x / double($eco_dbu)}] [expr {$y / double($eco_dbu)}]] \
+                -buffer_name [string map {. _} $mux]_eco_scan_delay_$index
+        }
+        incr eco_scan_added $count
+        puts [format "eco balance: scan mux %-30s %.3f ns in mode shift, %d buffers" $mux $mean $count]
+    }
+    puts [format "eco balance: scan target %.3f ns, %d buffers added" $eco_shift_target $eco_scan_added]
+}
+
+# ----------------------------------------------------------------------------
 # Cells whose size the repair keeps
 # ----------------------------------------------------------------------------
 
