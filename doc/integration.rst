@@ -16,21 +16,15 @@ holds the top logic. The ports, registers and the outcome of every access
 are specified in the interface specification, and the function and timing
 in the block plan.
 
-Every figure below names the run that produced it. The layout figures of
-Sections 1, 2.3, 3.2, 6 and 7 come from release 1.4, partition run r15 and
-top run t28 (record ``runs/r15_release.rst``). The pin positions and port
-slacks of Sections 2.1 and 2.2, the stop and restart table of Section 4.4
-and the figures of Sections 9 to 11 were measured on release 1.3 (partition
-run r13, top run t25, record ``runs/r13_release.rst``) and not again on
-release 1.4; each names its run. The outline, the pin placement settings
-and the partitions' positions are the same in both releases. Bench figures
-come from the testbench runs named by their plusargs.
+Every figure below names the run that produced it. The layout figures come
+from release 1.5, partition run r16 and top run t29 (record
+``runs/r16_release.rst``), except where a figure names another run. Bench
+figures come from the testbench runs named by their plusargs.
 
-Neither level of release 1.4 is signed off. The partition misses setup by
+Neither level of release 1.5 is signed off. The partition misses setup by
 0.610 ns at the slow corner and fails the electrical check (slew and
-capacitance) (r15). The top meets setup and hold, fails the electrical
-check on capacitance and the clock-pin slew limit on one pin (t28), and the
-skew of ``clk_c1`` is 0.870 ns against 0.7 ns (Section 2.3).
+capacitance) (r16). The top meets setup, hold and the clock checks and
+fails the electrical check on capacitance and on one net's slew (t29).
 
 2 Pins
 ======
@@ -38,7 +32,7 @@ skew of ``clk_c1`` is 0.870 ns against 0.7 ns (Section 2.3).
 2.1 Pins by edge
 ----------------
 
-The signal pins lie on the die edges as below (LEF view of t25, read by
+The signal pins lie on the die edges as below (LEF view of t29, read by
 ``make pin-table``).
 Positions are the range of pin centres along the edge, measured from the
 south-west corner.
@@ -62,7 +56,7 @@ east    Metal3     out3_data, out3_valid                              y 519.5 to
 ======= ========== ================================================== ======================
 
 Each east output pin is level with the partition pin that drives its output
-register, so the pins of one branch are spread over 20.1 to 20.2 um (t25). The exact
+register, so the pins of one branch are spread over 20.1 to 20.2 um (t29). The exact
 positions are in the LEF view (Section 10). The supply pins are described in
 Section 7.
 
@@ -79,25 +73,25 @@ budgets.
 ============ ======== ============================================= ================= =================
 Ports        Clock    Needs (inputs) or gives (outputs)             Worst slack, slow Worst slack, fast
 ============ ======== ============================================= ================= =================
-txB_*, rxB_* clk_cN   data valid at most 3.4 ns after the mean      setup 0.733 ns    setup 2.586 ns
-                      arrival at the west registers, held until     hold 0.239 ns     hold 0.081 ns
+txB_*, rxB_* clk_cN   data valid at most 3.4 ns after the mean      setup 0.028 ns    setup 2.318 ns
+                      arrival at the west registers, held until     hold 0.508 ns     hold 0.238 ns
                       0 ns after it
-outB_*       clk_cN   data valid 4.518 ns after the mean arrival at setup 2.672 ns    setup 3.663 ns
-                      the east registers (3.0 ns left outside),     hold 1.098 ns     hold 0.400 ns
+outB_*       clk_cN   data valid 4.518 ns after the mean arrival at setup 2.767 ns    setup 3.769 ns
+                      the east registers (3.0 ns left outside),     hold 0.930 ns     hold 0.289 ns
                       held until 0 ns after it
-reg_* in     clk_cfg  valid at most 20 ns after the mean arrival,   setup 13.062 ns   setup 16.529 ns
-                      held until 0 ns after it                      hold 0.678 ns     hold 0.219 ns
-reg_* out    clk_cfg  valid 20 ns after the mean arrival (20 ns     setup 17.399 ns   setup 18.229 ns
-                      left outside), held until 0 ns after it       hold 1.047 ns     hold 0.410 ns
-scan_in      scan_clk 40% of the scan period (8 ns) in and out,     setup 7.894 ns    setup 9.926 ns
-                      mode shift only                               hold 0.701 ns     hold 0.209 ns
-scan_out     scan_clk                                               setup 7.975 ns    setup 10.025 ns
-                                                                    hold 1.206 ns     hold 0.419 ns
-rst_*_n      none     asynchronous; at most 7.5 ns from the pin to  recovery 4.751 ns recovery 6.372 ns
+reg_* in     clk_cfg  valid at most 20 ns after the mean arrival,   setup 13.887 ns   setup 16.873 ns
+                      held until 0 ns after it                      hold 0.518 ns     hold 0.134 ns
+reg_* out    clk_cfg  valid 20 ns after the mean arrival (20 ns     setup 16.724 ns   setup 17.953 ns
+                      left outside), held until 0 ns after it       hold 1.214 ns     hold 0.459 ns
+scan_in      scan_clk 40% of the scan period (8 ns) in and out,     setup 7.708 ns    setup 9.719 ns
+                      mode shift only                               hold 0.581 ns     hold 0.175 ns
+scan_out     scan_clk                                               setup 7.850 ns    setup 10.021 ns
+                                                                    hold 1.180 ns     hold 0.375 ns
+rst_*_n      none     asynchronous; at most 7.5 ns from the pin to  recovery 5.246 ns recovery 6.574 ns
                       the synchronizer, minimum lengths in 3.2
 ============ ======== ============================================= ================= =================
 
-The slacks are flat figures from ``make view-timing`` on t25 and r13, with
+The slacks are flat figures from ``make view-timing`` on t29 and r16, with
 both netlists and the sign-off command's extraction of each level. That is
 one extraction with typical rules, whose capacitance is scaled by 1.12 at
 the slow corner and by 0.88 at the fast corner, so the figures are
@@ -107,16 +101,15 @@ has no slack. The reset figure is the worst of the three reset pins, found
 on ``rst_cfg_n`` at its synchronizer.
 
 On the partition's timing models instead, the carrier port slacks differ
-from the flat ones by up to 0.19 ns and the register port slacks not at
+from the flat ones by up to 0.09 ns and the register port slacks not at
 all. The sign-off command, which times the top on those models, reads the
-output hold slack as 0.923 ns at slow and 0.356 ns at fast on
-``out1_data[10]``, and the worst input setup slack as 1.830 ns at typical
-on ``tx0_valid`` (t25). Its worst setup slack, -0.546 ns at slow, lies
-inside the block on the path from ``u_io_c0.rx_reg_valid[1]`` into
-``u_branch1/rx_valid``. In the flat timing of t25 the paths that cross the
-partition boundary (group ``boundary``) meet setup at slow by 0.758 ns at
-least. Inputs are driven by ``sg13g2_buf_4`` and outputs load 20 fF in
-every figure.
+output hold slack as 0.958 ns at slow and 0.367 ns at fast on
+``out0_data[22]``, and the worst input setup slack as 1.576 ns at typical
+on ``tx3_valid`` (t29). Its worst setup slack, +0.071 ns at slow, is on the
+input ``tx3_valid`` into ``u_io_c1``. In the flat timing of t29 the paths
+that cross the partition boundary (group ``boundary``) meet setup at slow
+by 1.132 ns at least. Inputs are driven by ``sg13g2_buf_4`` and outputs
+load 20 fF in every figure.
 
 2.3 Clock insertion delay
 -------------------------
@@ -125,37 +118,37 @@ Every clock root is balanced to one insertion target. The table gives the
 clock latency at the slow corner from the clock pin to the top's registers
 and to each partition's registers and SRAM clock pins, earliest to latest.
 Every figure is flat through both levels on the sign-off command's
-extraction of t28 and r15 (``make clock-tree-check``), with ``clk_cfg``
+extraction of t29 and r16 (``make clock-tree-check``), with ``clk_cfg``
 timed in mode func and ``scan_clk`` in mode shift.
 
 ========== ================= ================================ ===========
 Clock pin  Top registers     Partition registers and SRAMs    Spread, all
 ========== ================= ================================ ===========
-clk_c0     4.619 to 4.788 ns 4.184 to 4.612 ns (u_branch0),   0.623 ns
-                             4.165 to 4.593 ns (u_branch1)
-clk_c1     4.697 to 5.021 ns 4.151 to 4.579 ns (u_branch2),   0.870 ns
-                             4.213 to 4.641 ns (u_branch3)
-clk_cfg    4.750 to 4.765 ns none                             0.016 ns
-scan_clk   5.348 to 6.216 ns 4.913 to 5.341 ns (u_branch0),   1.322 ns
-(shift)                      4.894 to 5.322 ns (u_branch1),
-                             5.086 to 5.514 ns (u_branch2),
-                             5.148 to 5.576 ns (u_branch3)
+clk_c0     4.654 to 4.791 ns 4.480 to 4.908 ns (u_branch0),   0.447 ns
+                             4.461 to 4.888 ns (u_branch1)
+clk_c1     4.686 to 4.943 ns 4.509 to 4.937 ns (u_branch2),   0.436 ns
+                             4.507 to 4.935 ns (u_branch3)
+clk_cfg    4.827 to 4.844 ns none                             0.017 ns
+scan_clk   6.326 to 6.623 ns 6.152 to 6.579 ns (u_branch0),   0.491 ns
+(shift)                      6.132 to 6.560 ns (u_branch1),
+                             6.190 to 6.617 ns (u_branch2),
+                             6.188 to 6.615 ns (u_branch3)
 ========== ================= ================================ ===========
 
 The earliest partition sinks are the history SRAMs' clock pins, which the
 tree stage keeps within 0.4 ns of the partition's latest register (the rule
 comes from record p19, where it was 0.5 ns). The tap bank's SRAM is clocked
 through its own clock gate (plan, Section 5.1). The partition alone has a
-skew of 0.427 ns (r15). ``clk_c0`` meets the specification's 0.7 ns of
-skew with 0.077 ns to spare; **``clk_c1`` misses it**, at 0.870 ns, since
-its top registers end 0.233 ns later than those of ``clk_c0`` (latest
-``u_bridge_c1.response_rdata[10]``). The latest sink of each domain, 4.788
-and 5.021 ns, is within the 5.1 ns insertion limit. The root gates' enable
-flops are not balanced (4.541 and 4.698 ns). The
+skew of 0.427 ns (r16). ``clk_c0`` meets the specification's 0.7 ns of
+skew with 0.253 ns to spare and ``clk_c1`` with 0.264 ns. The latest sink
+of each domain, 4.908 and 4.943 ns, is within the 5.1 ns insertion limit.
+Each root gate's enable flop is clocked from its gate's own clock net,
+ahead of the leaves, and is not balanced (0.847 and 1.435 ns). The
 figures of ``clk_cfg`` and ``scan_clk`` are reported without a limit.
 In mode shift every carrier root is switched to ``scan_clk`` (Section 6),
-so ``scan_clk`` reaches all four partitions, and the partitions of
-``clk_c1`` see it 0.24 to 0.26 ns later than those of ``clk_c0``.
+so ``scan_clk`` reaches all four partitions; the top's ECO balances the
+roots' scan inputs there, and the partitions of ``clk_c1`` see it 0.03 to
+0.06 ns later than those of ``clk_c0``.
 
 3 Clocks and resets
 ===================
@@ -213,7 +206,7 @@ Reset timing of the release run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make flat-timing`` times every reset flat through both levels on the
-sign-off command's extraction of the release run (r15, t28), per domain,
+sign-off command's extraction of the release run (r16, t29), per domain,
 from the domain's synchronizer output and from the agent's hold register,
 which resets the rest of a carrier during a stop (plan, Section 6.3). Each
 row gives the reset endpoints (every one has a recovery and a removal
@@ -224,51 +217,53 @@ against one cycle, and the worst recovery and removal slack. Mode func:
 Reset     Corner   Source                    Endpoints Earliest to Cycle     Recovery   Removal
                                                        latest
 ========= ======== ========================= ========= =========== ========= ========== =========
-rst_c0_n  slow     synchronizer              9,611     1.831 to    7.518 ns  +2.233 ns  +1.873 ns
-                                                       4.231 ns
-rst_c0_n  typical  synchronizer              9,611     1.151 to    7.518 ns  +4.108 ns  +1.145 ns
-                                                       2.682 ns
-rst_c0_n  fast     synchronizer              9,611     0.766 to    7.518 ns  +5.130 ns  +0.742 ns
-                                                       1.809 ns
-rst_c0_n  slow     agent hold (stop)         9,429     1.781 to    7.518 ns  +2.819 ns  +1.411 ns
-                                                       3.650 ns
-rst_c0_n  typical  agent hold (stop)         9,429     1.111 to    7.518 ns  +4.486 ns  +0.843 ns
-                                                       2.307 ns
-rst_c0_n  fast     agent hold (stop)         9,429     0.720 to    7.518 ns  +5.393 ns  +0.532 ns
-                                                       1.548 ns
-rst_c1_n  slow     synchronizer              9,611     1.236 to    7.518 ns  +2.871 ns  +1.165 ns
-                                                       3.449 ns
-rst_c1_n  typical  synchronizer              9,611     0.763 to    7.518 ns  +4.538 ns  +0.655 ns
-                                                       2.183 ns
-rst_c1_n  fast     synchronizer              9,611     0.488 to    7.518 ns  +5.448 ns  +0.375 ns
-                                                       1.459 ns
-rst_c1_n  slow     agent hold (stop)         9,429     1.859 to    7.518 ns  +2.817 ns  +1.696 ns
-                                                       3.442 ns
-rst_c1_n  typical  agent hold (stop)         9,429     1.167 to    7.518 ns  +4.486 ns  +0.988 ns
-                                                       2.181 ns
-rst_c1_n  fast     agent hold (stop)         9,429     0.765 to    7.518 ns  +5.397 ns  +0.611 ns
-                                                       1.465 ns
-rst_cfg_n slow     synchronizer              252       1.067 to    40 ns     +37.324 ns +1.160 ns
-                                                       1.231 ns
-rst_cfg_n typical  synchronizer              252       0.667 to    40 ns     +37.883 ns +0.696 ns
-                                                       0.772 ns
-rst_cfg_n fast     synchronizer              252       0.435 to    40 ns     +38.199 ns +0.434 ns
-                                                       0.506 ns
+rst_c0_n  slow     synchronizer              9,611     1.247 to    7.518 ns  +1.425 ns  +1.281 ns
+                                                       3.591 ns
+rst_c0_n  typical  synchronizer              9,611     0.782 to    7.518 ns  +3.564 ns  +0.771 ns
+                                                       2.282 ns
+rst_c0_n  fast     synchronizer              9,611     0.514 to    7.518 ns  +4.713 ns  +0.487 ns
+                                                       1.539 ns
+rst_c0_n  slow     agent hold (stop)         9,429     1.821 to    7.518 ns  +3.018 ns  +1.455 ns
+                                                       3.682 ns
+rst_c0_n  typical  agent hold (stop)         9,429     1.137 to    7.518 ns  +4.643 ns  +0.881 ns
+                                                       2.329 ns
+rst_c0_n  fast     agent hold (stop)         9,429     0.738 to    7.518 ns  +5.514 ns  +0.558 ns
+                                                       1.562 ns
+rst_c1_n  slow     synchronizer              9,611     1.258 to    7.518 ns  +2.049 ns  +1.331 ns
+                                                       3.489 ns
+rst_c1_n  typical  synchronizer              9,611     0.777 to    7.518 ns  +3.984 ns  +0.772 ns
+                                                       2.204 ns
+rst_c1_n  fast     synchronizer              9,611     0.498 to    7.518 ns  +5.029 ns  +0.464 ns
+                                                       1.470 ns
+rst_c1_n  slow     agent hold (stop)         9,429     1.832 to    7.518 ns  +3.243 ns  +1.624 ns
+                                                       3.443 ns
+rst_c1_n  typical  agent hold (stop)         9,429     1.145 to    7.518 ns  +4.795 ns  +0.950 ns
+                                                       2.179 ns
+rst_c1_n  fast     agent hold (stop)         9,429     0.746 to    7.518 ns  +5.628 ns  +0.584 ns
+                                                       1.462 ns
+rst_cfg_n slow     synchronizer              252       1.103 to    40 ns     +37.269 ns +1.200 ns
+                                                       1.286 ns
+rst_cfg_n typical  synchronizer              252       0.688 to    40 ns     +37.848 ns +0.723 ns
+                                                       0.807 ns
+rst_cfg_n fast     synchronizer              252       0.446 to    40 ns     +38.180 ns +0.447 ns
+                                                       0.525 ns
 ========= ======== ========================= ========= =========== ========= ========== =========
 
 The arrivals count from the source register's clock edge and the cycle is
 the domain's period. A carrier reset reaches its 9,611 reset pins within
-2.40 ns of each other at slow, well inside one cycle, which the tap bank's
+2.34 ns of each other at slow, well inside one cycle, which the tap bank's
 clock gate relies on (plan, Section 5.1). The tap bank's port registers and
-the bridges' answer registers have no reset and are not counted.
+the bridges' answer registers have no reset and are not counted. The worst
+recovery slack of ``rst_c0_n``, +1.425 ns at slow, is at the root gate's
+enable flop, which is clocked ahead of the leaves (Section 2.3).
 ``rst_cfg_n`` also clears the requesting halves of the bridges (88 flops)
-within 0.155 ns of each other at slow, far inside one 7.518 ns carrier
+within 0.159 ns of each other at slow, far inside one 7.518 ns carrier
 cycle. In mode shift every reset is held
-inactive by ``test_mode`` (Section 6), and the check holds 19,704 reset pins
+inactive by ``test_mode`` (Section 6), and the check holds 19,712 reset pins
 inactive there. The only recovery checks of mode shift are the six of the
-``clk_cfg`` synchronizer itself, met by +4.751 ns at slow. The partition
+``clk_cfg`` synchronizer itself, met by +5.246 ns at slow. The partition
 alone, with its own ``rst_n`` port budget of 2.5 ns, meets recovery by
-+2.173 ns and removal by +1.412 ns at slow (r15).
++2.172 ns and removal by +1.412 ns at slow (r16).
 
 The minimum lengths in the table above follow from the plan, Section 6.7:
 160 ns for a carrier reset gives the ``clk_cfg`` controller four sampling
@@ -351,30 +346,30 @@ are counted per restart for each carrier and given as RTL / gate level.
 === ========= =============== =============== ======= ======== ===== =========== ========= ======== ========
 No. Stop req. Last out, br. 2 Last out, br. 3 Stopped Run req. Ack   First valid After ack Mism. c0 Mism. c1
 === ========= =============== =============== ======= ======== ===== =========== ========= ======== ========
-1   6761      309 / 6794      309 / 6794      6856    6904     6968  7982        1014      0 / 0    0 / 0
-2   8555      401 / 8546      411 / 8586      8649    8697     8761  9778        1017      0 / 0    0 / 0
-3   10325     406 / 10359     405 / 10358     10421   10469    10532 11549       1017      0 / 0    0 / 0
-4   12120     411 / 12151     400 / 12109     12214   12262    12310 13330       1020      0 / 0    0 / 0
-5   13874     405 / 13909     405 / 13910     13970   14018    14082 15097       1015      0 / 0    0 / 0
-6   15682     403 / 15669     414 / 15713     15774   15822    15886 16903       1017      0 / 0    0 / 0
-7   17505     419 / 17539     419 / 17538     17599   17647    17711 18727       1016      0 / 0    0 / 0
-8   19394     435 / 19427     424 / 19381     19488   19536    19599 20616       1017      0 / 0    0 / 0
+1   7373      309 / 7406      309 / 7406      7468    7516     7579  8594        1015      0 / 0    0 / 0
+2   9337      443 / 9326      454 / 9370      9431    9479     9543  10559       1016      0 / 0    0 / 0
+3   11277     448 / 11311     449 / 11314     11389   11437    11501 12517       1016      0 / 0    0 / 0
+4   13259     454 / 13291     443 / 13249     13352   13400    13448 14468       1020      0 / 0    0 / 0
+5   15182     448 / 15219     447 / 15216     15294   15342    15406 16423       1017      0 / 0    0 / 0
+6   17164     443 / 17155     453 / 17195     17257   17305    17369 18386       1017      0 / 0    0 / 0
+7   19104     449 / 19139     448 / 19138     19199   19247    19311 20329       1018      0 / 0    0 / 0
+8   21069     454 / 21103     442 / 21057     21179   21226    21290 22308       1018      0 / 0    0 / 0
 === ========= =============== =============== ======= ======== ===== =========== ========= ======== ========
 
-The table comes from the gate-level run on the final netlists of t25 and
-r13 (``make sim-gate``, Section 9). The RTL run of the same bench in the
-sign-off of t25 printed the same cycles in every column, and both end
+The table comes from the gate-level run on the final netlists of t29 and
+r16 (``make sim-gate``, Section 9). The RTL run of the same bench in the
+sign-off of t29 printed the same cycles in every column, and both end
 with no mismatch on either carrier, so carrier 1 is bit-exact from its
-first valid output after every restart. The first valid output comes 1,014
+first valid output after every restart. The first valid output comes 1,015
 to 1,020 cycles after the acknowledge, against the 1,100 allowed. Where a branch
 carried no traffic at the stop (restarts 2, 4, 6 and 8 for one branch), its
 last output precedes the request.
 
-A stop takes 92 to 96 cycles from the request to the read that shows the
-carrier stopped, and a restart 63 to 96 cycles from the run request to the
+A stop takes 93 to 112 cycles from the request to the read that shows the
+carrier stopped, and a restart 63 to 64 cycles from the run request to the
 acknowledge. In the fourth restart the run request was written while
 ``clk_c1`` was absent, and the table gives the cycle of a repeated request
-after the clock returned (48 to 80 cycles). All counts include the register
+after the clock returned (48 cycles). All counts include the register
 port, both crossings and the ``STATUS`` reads.
 
 5 Software rules
@@ -433,23 +428,24 @@ scan_clk    20 ns       shift clock of all nine chains
 
 In mode func both ``test_mode`` and ``scan_en`` are 0. Capture
 (``test_mode`` 1, ``scan_en`` 0) is not constrained and has not been timed.
-The lengths are those of the release run (r15, t28). Scan shift passes
+The lengths are those of the release run (r16, t29). Scan shift passes
 through every chain of both levels on their final netlists (``make
 scan-shift-LEVEL``). Flat timing of mode shift through both levels of the
 release run meets setup, hold and recovery at every corner (``make
 flat-timing``). The sign-off command, which times the top on the
-partitions' Liberty views, meets hold in mode shift with +0.336 ns at slow,
-+0.188 ns at typical and +0.097 ns at fast (t28). The partition alone meets
+partitions' Liberty views, meets hold in mode shift with +0.316 ns at slow,
++0.171 ns at typical and +0.093 ns at fast (t29), and its port skew of
+``scan_clk`` is 0.080 ns at slow against 0.6 ns. The partition alone meets
 setup in mode shift at slow by 0.000 ns, on ``cfg_rdata[21]`` (sign-off on
-r15).
+r16).
 
 7 Power
 =======
 
 The block has one supply, VDD and VSS. The top's supply pins are its
 TopMetal2 straps (2.2 um wide, 75.6 um pitch, 57 VDD and 57 VSS shapes in
-t25). The
-grid of each level is listed below.
+t29, as the sign-off command's ``ir`` check reads them). The grid of each
+level is listed below.
 
 =========== =================================== ===================================
 Level       Layers                              Pins
@@ -468,12 +464,12 @@ the drops of the two levels are added (``make ir-sum``).
 =========== ============ ============ =============================
 Rail        Partition    Top          Sum (limit 3%)
 =========== ============ ============ =============================
-VDD         0.128%       0.161%       0.288%
+VDD         0.128%       0.156%       0.284%
 VSS         0.133%       0.221%       0.354%
 =========== ============ ============ =============================
 
 The figures are from the sign-off command's ``ir`` check on the release run
-(r15, t28), summed by ``make ir-sum``. The drop of the die's grid up to the
+(r16, t29), summed by ``make ir-sum``. The drop of the die's grid up to the
 block's TopMetal2 pins
 comes on top of these and is the chip team's. The figures rest on typical
 activity and typical SRAM power, so they are estimates of the drop in use.
@@ -513,9 +509,9 @@ Liberty file, with zero delay. The kit's Verilog cells take their inputs
 from the delayed nets of their timing checks, which Verilator drops, so
 they cannot be used there, and the clock gate, which has no function in the
 Liberty file, uses the bench's model. Each run starts from random flop and
-memory contents. On release 1.3 (t25, r13) the build took 12.6 minutes
-with Verilator on 4 threads (2.3 minutes to C++, 10.1 minutes to compile)
-and the 40,000-cycle run 8.9 seconds. The size of the build, 271,000 cell
+memory contents. On release 1.5 (t29, r16) the build took about 20 minutes
+with Verilator on 4 threads, beside the other checks of the release run,
+and the 40,000-cycle run 16.1 seconds. The size of the build, 271,000 cell
 instances with most of the compile in one 24 MB file of the bench, was
 measured on the netlists of t12 and r02 of an earlier release (record g01)
 and not measured again.
@@ -524,7 +520,7 @@ The sign-off command runs every bench run on the synthesized and the final
 netlist of each level, from three random starts and from all ones. At the
 partition it puts the partition's netlist under the top's RTL, and at the
 top it puts the partitions' RTL under the top's netlist. These runs pass
-at both levels of release 1.3 (r13, t25). Neither of them joins the two
+at both levels of release 1.5 (r16, t29). Neither of them joins the two
 final netlists. That run is the project's own ``make sim-gate``.
 
 10 Hand-off views
@@ -558,16 +554,16 @@ value against its clock (``rst_c0_n`` of the top, for example, against
 ``clk_c0``), not as recovery and removal. The reset pins are asynchronous
 and are used as Section 3.2 states. Inside the block this form hides the
 carrier reset into the partitions from the top's timing on the partition's
-model. In t25 the model shows 3.209 ns of setup slack at slow on that
-reset, and flat timing, which checks recovery, finds 2.811 ns.
+model. In t29 the model shows 3.234 ns of setup slack at slow on that
+reset, and flat timing, which checks recovery, finds 3.018 ns.
 
 Each LEF abstract obstructs every routing layer over the whole outline
 (TopMetal2 included at the top), and the pins lie inside that obstruction
 at the edges. The top was routed on a partition abstract of the same form,
-and OpenROAD's router reached its pins with no violation (t25).
+and OpenROAD's router reached its pins with no violation (t29).
 
 In the release run ``make views`` built both sets from the ECO stage of
-r13 and t25, and ``make check-views`` passed on them: 216 signal pins and
+r16 and t29, and ``make check-views`` passed on them: 216 signal pins and
 6 obstruction shapes in the partition's LEF, 406 signal pins and 7
 obstruction shapes in the top's, each matching its netlist's ports.
 
@@ -591,22 +587,22 @@ on a model that is not the final one.
 Figure                                          Kind        Basis
 =============================================== =========== ================================================
 stop and restart cycles, mismatches (4.4)       measured    bench on RTL and on both final netlists, zero delay
-slack of the top at sign-off (t25)              estimate    partition timing models, not flat
+slack of the top at sign-off (t29)              estimate    partition timing models, not flat
 top on partition models against flat (2.2)      estimate    typical extraction scaled at slow and fast
 flat slack across the hierarchy                 measured    both netlists and both levels' parasitics; an
                                                             estimate where the flow's typical extraction is read
 port slack (2.2)                                estimate    flat, typical extraction scaled at slow and fast
 IR drop (7)                                     estimate    per level, ideal supplies, typical SRAM power
-scan shift (6)                                  measured    final netlists of r13 and t25, zero delay
+scan shift (6)                                  measured    final netlists of r16 and t29, zero delay
 SPEF for slow and fast (10)                     estimate    one extraction with typical rules
 =============================================== =========== ================================================
 
-At sign-off the top's worst setup slack is -0.546 ns, at slow in mode func
-into ``u_branch1/rx_valid``, and its worst hold slack +0.084 ns, at fast in
-mode shift (t25). Flat through both levels, ``make flat-timing`` misses
-setup at slow in mode func by 2.615 ns on 1,752 endpoints (t25), and the
-partition alone misses it by 2.782 ns on 536 endpoints (r13). The worst
-endpoint at both levels is ``coef_h[66]`` of a partition.
+At sign-off the top's worst setup slack is +0.071 ns, at slow in mode func
+from ``tx3_valid`` into ``u_io_c1``, and its worst hold slack +0.093 ns, at
+fast in mode shift (t29). Flat through both levels, ``make flat-timing``
+misses setup at slow in mode func by 0.610 ns on 648 endpoints (t29), and
+the partition alone misses it by 0.610 ns on 253 endpoints (r16). The
+worst endpoint at both levels is ``gain_exponent[2]`` of a partition.
 
 The sign-off command passes its equivalence checks at both levels, but it
 does not prove everything. The final netlist of each level is proved equal
@@ -618,10 +614,10 @@ the other parts that the command reports as unchecked.
 =========== ========== ================================================================
 Check       Level      Not proven or not checked
 =========== ========== ================================================================
-rtl         partition  1,294 of 14,632 compare points rest on random cycles (r13),
-                       ``u_equalizer.lms_ii_high[10]`` and 1,293 more
-rtl         top        1 of 7,149 compare points rests on random cycles (t25),
-                       ``u_basis_c0.p_square_cross[7]``
+rtl         partition  1,292 of 14,636 compare points rest on random cycles (r16),
+                       ``u_equalizer.lms_ii_high[10]`` and 1,291 more
+rtl         top        1 of 7,161 compare points rests on random cycles (t29),
+                       ``u_basis_c0.quintic_cross_high_i[7]``
 rtl, equiv  both       compared with ``scan_en`` and ``test_mode`` at 0 only, and the
                        ``scan_out`` ports are not compared (Section 6 covers shift)
 drc         both       density, and the SRAMs' interior at the partition and the

@@ -5,11 +5,11 @@ Run list
 Every run below is in mode func at the slow corner (1.08 V, 125 C) with the
 5% derate and 3% setup uncertainty of the SDC. Hold is at the fast corner,
 with ideal clocks before a tree exists. Runs r01, r02, t12, r04, r05, t17,
-t18, r07, t19, r08, t20, r10, t22, r11, t23, r13, t25, r15, t27 and t28 are routed, with their slack
+t18, r07, t19, r08, t20, r10, t22, r11, t23, r13, t25, r15, t27, t28, r16 and t29 are routed, with their slack
 from the sign-off command on extracted parasitics (r02 and t12 at maximum
-RC), and no router or antenna violation. Runs r06, e03 to e06, p28 and t21
+RC), and no router or antenna violation. Runs r06, e03 to e06, e09, e10, p28 and t21
 are routed too, with the slack of the sign-off command (r06 and t21) or of
-the flow's own extraction (e03 to e06 and p28; the hold of e03 is the worst
+the flow's own extraction (e03 to e06, e09, e10 and p28; the hold of e03 is the worst
 of modes func and shift). The DRC column gives the violations of the
 sign-off command's DRC decks on the GDS (run r02's second sign-off run for r02
 and t12), and n/a where no GDS was written. Area is the placed design area,
@@ -98,6 +98,10 @@ e08     fdc_branch   ECO (routed)       -1.117     -108.7     +0.029     n/a    
 r15     fdc_branch   GDS (routed)       -0.610     -37.2      +0.035     0      none      1.30         r15_release.rst
 t27     gridley_fdc  GDS (routed)       +0.014     0.0        +0.097     0      none      8.34         r15_release.rst
 t28     gridley_fdc  GDS (routed)       +0.028     0.0        +0.100     0      none      8.34         r15_release.rst
+e09     fdc_branch   ECO (routed)       -0.602     -37.9      +0.041     n/a    none      1.30         r16_release.rst
+e10     fdc_branch   ECO (routed)       -0.606     -39.8      +0.036     n/a    none      1.30         r16_release.rst
+r16     fdc_branch   GDS (routed)       -0.610     -37.6      +0.035     0      none      1.30         r16_release.rst
+t29     gridley_fdc  GDS (routed)       +0.071     0.0        +0.102     0      none      8.34         r16_release.rst
 ======= ============ ================== ========== ========== ========== ====== ========= ============ ========================
 
 Runs p01 to p04 and t01 to t02 came before the ABC sizing fix of record p03,
@@ -118,7 +122,7 @@ command's slack and e08 with the ECO's own extraction.
 
 The file ``signoff.csv`` is written by ``signoff run --record`` and holds the
 main figures that the command's ``record`` check compares against. It was
-written by the release run of release 1.3 (r13, t25, record r13).
+written by the release run of release 1.5 (r16, t29, record r16).
 
 Records g01 (the stop-restart run at gate level) and v01 (the hand-off
 views and the top's timing on the partition's views against flat timing)
@@ -131,4 +135,5 @@ Record r12 finds why runs r10 and r11 parted after placement. It holds
 probes of single stages and is not a layout run.
 Record m01 answers the mutant survivors of the release runs r10 and t22
 with bench tests, or shows them equivalent, and record m02 the new
-survivors of release 1.4 (r15, t28).
+survivors of release 1.4 (r15, t28); release 1.5 (r16, t29) has the same
+survivors.
