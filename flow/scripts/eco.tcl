@@ -176,39 +176,8 @@ if {[info exists balanced_trees] && [llength $balanced_trees]} {
 }
 
 # ----------------------------------------------------------------------------
-# Port buffers and SRAM input diodes
+# Electrical repair
 # ----------------------------------------------------------------------------
-
-# A port that eco_port_buffers names gets the buffer given there, beside the
-# port and inside the edge that the port is on, which then drives the
-# port's loads. The repair estimates the changed nets itself. The port
-# budgets follow the clock arrivals, so the constraints are read again.
-if {[info exists eco_port_buffers]} {
-    set die [$block getDieArea]
-    foreach {port master} $eco_port_buffers {
-        set bterm [$block findBTerm $port]
-        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-            error "eco_port_buffers: no net on port $port"
-        }
-        set box [$bterm getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        if {[$box xMin] <= [$die xMin]} {
-            set x [expr {$x + $eco_port_buffer_gap}]
-        } elseif {[$box xMax] >= [$die xMax]} {
-            set x [expr {$x - $eco_port_buffer_gap}]
-        } elseif {[$box yMin] <= [$die yMin]} {
-            set y [expr {$y + $eco_port_buffer_gap}]
-        } else {
-            set y [expr {$y - $eco_port_buffer_gap}]
-        }
-        insert_buffer -buffer_cell $master -net [[$bterm getNet] getName] \
-            -location [list $x $y] -buffer_name ${port}_port_drive
-        puts [format "eco: port %s driven by %s at (%.1f, %.1f) um" $port $master $x $y]
-    }
-    read_constraints
-    free_ports $repair_free_ports
-}
 
 # Ports held by case analysis in every mode (test_mode) are released for
 # the electrical repair alone, which otherwise leaves their nets as they
@@ -222,6 +191,112 @@ if {[info exists electrical_free_ports]} {
     read_constraints
     free_ports $repair_free_ports
 }
+
+# The repair places its buffers from each net's placement estimate, while
+# the timer reads the extraction, and a route that detours round a crowded
+# patch can be twice as long as its estimate. Such a net stays over a limit
+# that the repair took as met. Where settings ask for it, each signal net
+# that is still over eco_fix_slew or eco_fix_cap at the slow corner gets a
+# buffer: beside its driver where a transition is over and the driver is no
+# buffer, so that the driver sees only the new buffer, and otherwise halfway
+# to the loads that lie further from the driver than their mean distance,
+# which the new buffer then drives. Clock nets, kept nets, kept drivers and
+# kept loads are left as they are, and so are nets that a partition or a
+# port drives.
+proc fix_electrical_misses {} {
+    global eco_fix_slew eco_fix_cap eco_fix_buffer block dbu
+    set scene [sta::find_scene slow]
+    set misses [dict create]
+    foreach pin [get_pins -of_objects [get_cells *]] {
+        if {[get_property $pin slew_max] > $eco_fix_slew} {
+            set net [get_nets -quiet -of_objects $pin]
+            if {[llength $net] == 1 && $net ne "NULL"} {
+                dict set misses [get_full_name $net] slew
+            }
+        }
+    }
+    foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] == 1 && $net ne "NULL"
+            && [$net capacitance $scene max] > $eco_fix_cap * 1e-12} {
+            dict set misses [get_full_name $net] capacitance
+        }
+    }
+    set beside 0
+    set split 0
+    dict for {name kind} $misses {
+        set net [get_nets $name]
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $drivers] != 1 || [llength [get_property $drivers clocks]]} {
+            continue
+        }
+        set db_net [sta::sta_to_db_net $net]
+        set driver [sta::sta_to_db_inst [get_cells -of_objects $drivers]]
+        if {[$db_net isDoNotTouch] || [$driver isDoNotTouch] || [[$driver getMaster] isBlock]} {
+            continue
+        }
+        lassign [[sta::sta_to_db_pin $drivers] getAvgXY] found dx dy
+        if {!$found} {
+            lassign [$driver getLocation] dx dy
+        }
+        set is_buffer [regexp {^sg13g2_buf_\d+$} [[$driver getMaster] getName]]
+        if {$kind eq "slew" && !$is_buffer} {
+            lassign [$driver getLocation] x y
+            insert_buffer -buffer_cell $eco_fix_buffer -net $name \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name eco_fix_$beside
+            puts "eco: $name ($kind) buffered beside its driver"
+            incr beside
+            continue
+        }
+        set loads {}
+        set total 0.0
+        foreach iterm [$db_net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                lassign [[$iterm getInst] getLocation] x y
+            }
+            set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+            lappend loads [list $iterm $x $y $distance]
+            set total [expr {$total + $distance}]
+        }
+        if {![llength $loads]} {
+            continue
+        }
+        set mean [expr {$total / [llength $loads]}]
+        set far [lmap load $loads {expr {[lindex $load 3] >= $mean
+            && ![[[lindex $load 0] getInst] isDoNotTouch] ? $load : [continue]}}]
+        if {![llength $far]} {
+            puts "eco: $name ($kind) left as it is, its far loads are kept cells"
+            continue
+        }
+        set sx 0.0
+        set sy 0.0
+        set far_pins {}
+        foreach load $far {
+            lassign $load iterm x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+            lappend far_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+        set x [expr {($dx + $sx / [llength $far]) / 2.0 / $dbu}]
+        set y [expr {($dy + $sy / [llength $far]) / 2.0 / $dbu}]
+        insert_buffer -buffer_cell $eco_fix_buffer -load_pins $far_pins \
+            -location [list $x $y] -buffer_name eco_split_$split
+        puts [format "eco: %s (%s) split, %d of %d loads behind a buffer at (%.1f, %.1f) um" \
+            $name $kind [llength $far] [llength $loads] $x $y]
+        incr split
+    }
+    puts "eco: $beside drivers buffered, $split nets split"
+}
+
+if {[info exists eco_fix_buffer]} {
+    fix_electrical_misses
+}
+
 # Weak gates that drive a long net on a failing path. Sizing has no larger
 # cell for most of them (a22oi, o21ai and nand3 stop at drive 1, nor2 at 2),
 # and their slews of 0.5 to 1.0 ns cost up to 0.8 ns in the gate and the

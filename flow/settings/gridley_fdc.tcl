@@ -120,11 +120,15 @@ set repair_max_util        99
 set reset_tree_roots       {u_core_reset_gate_c0.u_gate/X u_core_reset_gate_c1.u_gate/X
                             u_agent_reset_gate_c0.u_gate/X u_agent_reset_gate_c1.u_gate/X
                             u_cfg_reset_gate.u_gate/X}
-set reset_tree_fanout      8
+# The tree's nets are kept, so no repair buffers them, and their fanout and
+# span bound each net's load. With 4 and 250 um every tree net is within
+# 0.16 pF by the placement estimate, which the extraction exceeds by up to
+# a third (record t30).
+set reset_tree_fanout      4
 set reset_tree_buffer      sg13g2_buf_8
 set reset_tree_root_buffer sg13g2_buf_16
 # Longest driver-to-load distance (um) before a repeater is placed
-set reset_tree_span        400.0
+set reset_tree_span        250.0
 
 # ----------------------------------------------------------------------------
 # Floorplan check
@@ -152,6 +156,11 @@ set shift_sdc              constraints/gridley_fdc.shift.sdc
 set tree_roots             {u_clock_root_c0.u_scan_mux.u_mux X u_clock_root_c0.u_root_gate.u_gate GCLK
                             u_clock_root_c1.u_scan_mux.u_mux X u_clock_root_c1.u_root_gate.u_gate GCLK
                             u_cfg_mux.u_mux X}
+# Clock ports whose wires to the trees are buffered at most port_wire_span
+# (um) apart after the tree is built (cts_balance.tcl)
+set port_wire_ports        {clk_c0 clk_c1 clk_cfg}
+set port_wire_span         700.0
+set port_wire_buffer       sg13g2_buf_16
 # East strip registers of each root, with the partitions whose channel
 # carries their trunk
 set east_trunk_roots       {clk_c0_root_east  u_clock_root_c0.u_scan_mux.u_mux X     u_branch0 u_branch1

@@ -25,3 +25,11 @@ set eco_hold_trim_surplus  0.9
 # Cells whose size the ECO's repairs keep (eco_balance.tcl): the root gates'
 # enable flops, on their gates' clock nets
 set eco_keep_size          {u_clock_root_c0.gate_enable* u_clock_root_c1.gate_enable*}
+
+# Signal nets that the electrical repair leaves over these at the slow
+# corner on their extracted wires get a buffer (eco.tcl): transition (ns)
+# and capacitance (pF), a little inside the limits of the constraints, since
+# the new nets are routed afterwards
+set eco_fix_slew           0.70
+set eco_fix_cap            0.19
+set eco_fix_buffer         sg13g2_buf_8
