@@ -108,8 +108,9 @@ view then put the mean register latency at 2.036 ns (r15: 1.713 ns), and
 the top's tree stage set its insertion target at 4.663 ns at slow (t28:
 4.455 ns), from ``clk_c1``'s partitions, 0.21 ns later, which would have
 taken the carriers' flat insertion past the 5.1 ns limit. The run was
-stopped in the top's tree stage and the buffer left out; the code
-(``eco_port_buffers``) stays in ``eco.tcl`` and no level sets it. The four
+stopped in the top's tree stage and the buffer left out. No level sets
+its code (``eco_port_buffers``), which ran in ``eco.tcl`` at commit
+``a1e2795`` and is kept in ``flow/retired/eco_port_buffers.tcl``. The four
 partition clock drivers of the top therefore still load 0.39 pF each.
 
 Partition r16

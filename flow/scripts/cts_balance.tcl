@@ -57,12 +57,12 @@ proc insert_on_net {net location index} {
 # ----------------------------------------------------------------------------
 
 # The tree builder's repair of the clock port nets spaces its repeaters by
-# its own wire estimate, and some of the wires that a repeater drives load
-# it with more than the capacitance limit once routed. From each port that
+# its own wire estimate, and some of the wires that a port or a repeater
+# drives load it with more than the capacitance limit once routed, the
+# more so as the port wires run side by side. From each port that
 # port_wire_ports names, the chain of single-load nets through buffers is
-# followed, and each wire that a cell drives further than port_wire_span
-# gets evenly spaced buffers on the line between its ends. The wire that the
-# port itself drives is the port's load and is left as it is.
+# followed, and each wire longer than port_wire_span gets evenly spaced
+# buffers on the line between its ends.
 if {[info exists port_wire_ports]} {
     set wire_dbu [$block getDbUnitsPerMicron]
     set added 0
@@ -72,7 +72,10 @@ if {[info exists port_wire_ports]} {
             error "port_wire_ports: no net on port $port"
         }
         set net [$bterm getNet]
-        set driven 0
+        set box [$bterm getBBox]
+        set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+        set from $port
         while {1} {
             set loads {}
             foreach iterm [$net getITerms] {
@@ -84,33 +87,31 @@ if {[info exists port_wire_ports]} {
                 break
             }
             set load [lindex $loads 0]
-            if {$driven} {
-                set driver [[$net getFirstOutput] getInst]
-                lassign [$driver getLocation] x0 y0
-                lassign [[$load getInst] getLocation] x1 y1
-                set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($wire_dbu)}]
-                set pieces [expr {int(ceil($length / $port_wire_span))}]
-                set name [$net getName]
-                # Each buffer drives the load, so the next one goes on the
-                # load's new net, nearer the load.
-                for {set piece 1} {$piece < $pieces} {incr piece} {
-                    set share [expr {double($piece) / $pieces}]
-                    insert_buffer -buffer_cell $port_wire_buffer -net [[$load getNet] getName] \
-                        -location [list [expr {($x0 + $share * ($x1 - $x0)) / $wire_dbu}] \
-                                        [expr {($y0 + $share * ($y1 - $y0)) / $wire_dbu}]] \
-                        -buffer_name ${port}_wire_[incr added]
-                }
-                if {$pieces > 1} {
-                    puts [format "port wire %s: %.0f um from %s, %d buffers" $name $length \
-                        [$driver getName] [expr {$pieces - 1}]]
-                }
+            lassign [[$load getInst] getLocation] x1 y1
+            set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($wire_dbu)}]
+            set pieces [expr {int(ceil($length / $port_wire_span))}]
+            set name [$net getName]
+            # Each buffer drives the load, so the next one goes on the
+            # load's new net, nearer the load.
+            for {set piece 1} {$piece < $pieces} {incr piece} {
+                set share [expr {double($piece) / $pieces}]
+                insert_buffer -buffer_cell $port_wire_buffer -net [[$load getNet] getName] \
+                    -location [list [expr {($x0 + $share * ($x1 - $x0)) / $wire_dbu}] \
+                                    [expr {($y0 + $share * ($y1 - $y0)) / $wire_dbu}]] \
+                    -buffer_name ${port}_wire_[incr added]
+            }
+            if {$pieces > 1} {
+                puts [format "port wire %s: %.0f um from %s, %d buffers" $name $length $from \
+                    [expr {$pieces - 1}]]
             }
             set inst [$load getInst]
             if {![regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} {
                 break
             }
             set net [[$inst findITerm X] getNet]
-            set driven 1
+            set x0 $x1
+            set y0 $y1
+            set from [$inst getName]
         }
     }
     puts "port wires: $added buffers added"

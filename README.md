@@ -31,8 +31,7 @@ top run t29 is a whole run of the top's flow on r16's views. Both were
 made by `make signoff THREADS=8 SIGNOFF_FLAGS=--record` at commit
 `3485e69`, the top's ECO again at `c01b4cc` (`make gds-gridley_fdc`), and
 the top's sign-off and the project's checks then on the same build
-folder. The trial patches in `runs/` (p13, p16, p21, p26) apply only to
-the commits that their records name. The design is **not signed off**:
+folder. The design is **not signed off**:
 
 - The sign-off command ends **SIGNOFF OPEN** on the partition: 27 checks
   pass, DRC, LVS, antennas, equivalence and mutants included, and
@@ -115,6 +114,17 @@ names another run; bench runs are named by their plusargs (`make sim`).
 | signoff/ | sign-off configuration, locked limits and open items (`pending`) |
 | runs/ | run table, run records, layout pictures |
 | .ci/ | the CI entry point |
+
+Code that the release layout no longer runs stays in the tree, outside the
+build and CI, each piece with the commit at which it runs:
+
+| File | What it is | Runs at |
+|---|---|---|
+| `flow/retired/eco_port_buffers.tcl` | the ECO's buffer beside a clock port (trial e10, record r16) | `a1e2795`, inside `flow/scripts/eco.tcl`, where a level's ECO settings set `eco_port_buffers` |
+| `runs/p13_trial.patch` | trial p13 (record r02) | applies at `da15041` |
+| `runs/p16_trial.patch` | trial p16 (record p16) | applies at `f9f769e` |
+| `runs/p21_trial.patch` | trial p21 (record p21) | applies at `716c08d` |
+| `runs/p26_trial.patch` | trial p26 (record p26) | applies at `2ce2464` |
 
 ## Tools
 
