@@ -17,14 +17,14 @@ are specified in the interface specification, and the function and timing
 in the block plan.
 
 Every figure below names the run that produced it. The layout figures come
-from release 1.5, partition run r16 and top run t29 (record
-``runs/r16_release.rst``), except where a figure names another run. Bench
+from release 1.6, partition run r16 and top run t31 (record
+``runs/t30_release.rst``), except where a figure names another run. Bench
 figures come from the testbench runs named by their plusargs.
 
-Neither level of release 1.5 is signed off. The partition misses setup by
+Neither level of release 1.6 is signed off. The partition misses setup by
 0.610 ns at the slow corner and fails the electrical check (slew and
-capacitance) (r16). The top meets setup, hold and the clock checks and
-fails the electrical check on capacitance and on one net's slew (t29).
+capacitance) (r16). The top meets setup, hold, the clock checks and the
+transition limit, and fails the electrical check on capacitance (t31).
 
 2 Pins
 ======
@@ -32,7 +32,7 @@ fails the electrical check on capacitance and on one net's slew (t29).
 2.1 Pins by edge
 ----------------
 
-The signal pins lie on the die edges as below (LEF view of t29, read by
+The signal pins lie on the die edges as below (LEF view of t31, read by
 ``make pin-table``).
 Positions are the range of pin centres along the edge, measured from the
 south-west corner.
@@ -56,7 +56,7 @@ east    Metal3     out3_data, out3_valid                              y 519.5 to
 ======= ========== ================================================== ======================
 
 Each east output pin is level with the partition pin that drives its output
-register, so the pins of one branch are spread over 20.1 to 20.2 um (t29). The exact
+register, so the pins of one branch are spread over 20.1 to 20.2 um (t31). The exact
 positions are in the LEF view (Section 10). The supply pins are described in
 Section 7.
 
@@ -118,21 +118,21 @@ Every clock root is balanced to one insertion target. The table gives the
 clock latency at the slow corner from the clock pin to the top's registers
 and to each partition's registers and SRAM clock pins, earliest to latest.
 Every figure is flat through both levels on the sign-off command's
-extraction of t29 and r16 (``make clock-tree-check``), with ``clk_cfg``
+extraction of t31 and r16 (``make clock-tree-check``), with ``clk_cfg``
 timed in mode func and ``scan_clk`` in mode shift.
 
 ========== ================= ================================ ===========
 Clock pin  Top registers     Partition registers and SRAMs    Spread, all
 ========== ================= ================================ ===========
-clk_c0     4.654 to 4.791 ns 4.480 to 4.908 ns (u_branch0),   0.447 ns
-                             4.461 to 4.888 ns (u_branch1)
-clk_c1     4.686 to 4.943 ns 4.509 to 4.937 ns (u_branch2),   0.436 ns
-                             4.507 to 4.935 ns (u_branch3)
-clk_cfg    4.827 to 4.844 ns none                             0.017 ns
-scan_clk   6.326 to 6.623 ns 6.152 to 6.579 ns (u_branch0),   0.491 ns
-(shift)                      6.132 to 6.560 ns (u_branch1),
-                             6.190 to 6.617 ns (u_branch2),
-                             6.188 to 6.615 ns (u_branch3)
+clk_c0     4.797 to 4.928 ns 4.519 to 4.946 ns (u_branch0),   0.434 ns
+                             4.525 to 4.953 ns (u_branch1)
+clk_c1     4.687 to 5.004 ns 4.549 to 4.977 ns (u_branch2),   0.455 ns
+                             4.551 to 4.979 ns (u_branch3)
+clk_cfg    4.806 to 4.825 ns none                             0.019 ns
+scan_clk   5.496 to 5.813 ns 5.329 to 5.757 ns (u_branch0),   0.484 ns
+(shift)                      5.336 to 5.763 ns (u_branch1),
+                             5.358 to 5.785 ns (u_branch2),
+                             5.360 to 5.788 ns (u_branch3)
 ========== ================= ================================ ===========
 
 The earliest partition sinks are the history SRAMs' clock pins, which the
@@ -140,15 +140,15 @@ tree stage keeps within 0.4 ns of the partition's latest register (the rule
 comes from record p19, where it was 0.5 ns). The tap bank's SRAM is clocked
 through its own clock gate (plan, Section 5.1). The partition alone has a
 skew of 0.427 ns (r16). ``clk_c0`` meets the specification's 0.7 ns of
-skew with 0.253 ns to spare and ``clk_c1`` with 0.264 ns. The latest sink
-of each domain, 4.908 and 4.943 ns, is within the 5.1 ns insertion limit.
+skew with 0.266 ns to spare and ``clk_c1`` with 0.245 ns. The latest sink
+of each domain, 4.953 and 5.004 ns, is within the 5.1 ns insertion limit.
 Each root gate's enable flop is clocked from its gate's own clock net,
-ahead of the leaves, and is not balanced (0.847 and 1.435 ns). The
+ahead of the leaves, and is not balanced (0.921 and 1.702 ns). The
 figures of ``clk_cfg`` and ``scan_clk`` are reported without a limit.
 In mode shift every carrier root is switched to ``scan_clk`` (Section 6),
 so ``scan_clk`` reaches all four partitions; the top's ECO balances the
-roots' scan inputs there, and the partitions of ``clk_c1`` see it 0.03 to
-0.06 ns later than those of ``clk_c0``.
+roots' scan inputs there, and the partitions of ``clk_c1`` see it 0.02 to
+0.03 ns later than those of ``clk_c0``.
 
 3 Clocks and resets
 ===================
@@ -206,7 +206,7 @@ Reset timing of the release run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make flat-timing`` times every reset flat through both levels on the
-sign-off command's extraction of the release run (r16, t29), per domain,
+sign-off command's extraction of the release run (r16, t31), per domain,
 from the domain's synchronizer output and from the agent's hold register,
 which resets the rest of a carrier during a stop (plan, Section 6.3). Each
 row gives the reset endpoints (every one has a recovery and a removal
@@ -217,51 +217,51 @@ against one cycle, and the worst recovery and removal slack. Mode func:
 Reset     Corner   Source                    Endpoints Earliest to Cycle     Recovery   Removal
                                                        latest
 ========= ======== ========================= ========= =========== ========= ========== =========
-rst_c0_n  slow     synchronizer              9,611     1.247 to    7.518 ns  +1.425 ns  +1.281 ns
-                                                       3.591 ns
-rst_c0_n  typical  synchronizer              9,611     0.782 to    7.518 ns  +3.564 ns  +0.771 ns
-                                                       2.282 ns
-rst_c0_n  fast     synchronizer              9,611     0.514 to    7.518 ns  +4.713 ns  +0.487 ns
-                                                       1.539 ns
-rst_c0_n  slow     agent hold (stop)         9,429     1.821 to    7.518 ns  +3.018 ns  +1.455 ns
-                                                       3.682 ns
-rst_c0_n  typical  agent hold (stop)         9,429     1.137 to    7.518 ns  +4.643 ns  +0.881 ns
-                                                       2.329 ns
-rst_c0_n  fast     agent hold (stop)         9,429     0.738 to    7.518 ns  +5.514 ns  +0.558 ns
-                                                       1.562 ns
-rst_c1_n  slow     synchronizer              9,611     1.258 to    7.518 ns  +2.049 ns  +1.331 ns
-                                                       3.489 ns
-rst_c1_n  typical  synchronizer              9,611     0.777 to    7.518 ns  +3.984 ns  +0.772 ns
-                                                       2.204 ns
-rst_c1_n  fast     synchronizer              9,611     0.498 to    7.518 ns  +5.029 ns  +0.464 ns
-                                                       1.470 ns
-rst_c1_n  slow     agent hold (stop)         9,429     1.832 to    7.518 ns  +3.243 ns  +1.624 ns
-                                                       3.443 ns
-rst_c1_n  typical  agent hold (stop)         9,429     1.145 to    7.518 ns  +4.795 ns  +0.950 ns
-                                                       2.179 ns
-rst_c1_n  fast     agent hold (stop)         9,429     0.746 to    7.518 ns  +5.628 ns  +0.584 ns
-                                                       1.462 ns
-rst_cfg_n slow     synchronizer              252       1.103 to    40 ns     +37.269 ns +1.200 ns
-                                                       1.286 ns
-rst_cfg_n typical  synchronizer              252       0.688 to    40 ns     +37.848 ns +0.723 ns
-                                                       0.807 ns
-rst_cfg_n fast     synchronizer              252       0.446 to    40 ns     +38.180 ns +0.447 ns
-                                                       0.525 ns
+rst_c0_n  slow     synchronizer              9,611     1.284 to    7.518 ns  +1.067 ns  +1.380 ns
+                                                       3.746 ns
+rst_c0_n  typical  synchronizer              9,611     0.807 to    7.518 ns  +3.339 ns  +0.835 ns
+                                                       2.379 ns
+rst_c0_n  fast     synchronizer              9,611     0.534 to    7.518 ns  +4.556 ns  +0.532 ns
+                                                       1.607 ns
+rst_c0_n  slow     agent hold (stop)         9,429     2.315 to    7.518 ns  +2.731 ns  +2.062 ns
+                                                       3.821 ns
+rst_c0_n  typical  agent hold (stop)         9,429     1.451 to    7.518 ns  +4.454 ns  +1.252 ns
+                                                       2.417 ns
+rst_c0_n  fast     agent hold (stop)         9,429     0.963 to    7.518 ns  +5.378 ns  +0.813 ns
+                                                       1.626 ns
+rst_c1_n  slow     synchronizer              9,611     1.283 to    7.518 ns  +2.048 ns  +1.359 ns
+                                                       3.790 ns
+rst_c1_n  typical  synchronizer              9,611     0.795 to    7.518 ns  +3.985 ns  +0.791 ns
+                                                       2.388 ns
+rst_c1_n  fast     synchronizer              9,611     0.516 to    7.518 ns  +5.030 ns  +0.480 ns
+                                                       1.594 ns
+rst_c1_n  slow     agent hold (stop)         9,429     2.169 to    7.518 ns  +3.098 ns  +1.899 ns
+                                                       3.726 ns
+rst_c1_n  typical  agent hold (stop)         9,429     1.353 to    7.518 ns  +4.641 ns  +1.108 ns
+                                                       2.354 ns
+rst_c1_n  fast     agent hold (stop)         9,429     0.889 to    7.518 ns  +5.494 ns  +0.687 ns
+                                                       1.582 ns
+rst_cfg_n slow     synchronizer              252       1.155 to    40 ns     +37.119 ns +1.253 ns
+                                                       1.437 ns
+rst_cfg_n typical  synchronizer              252       0.722 to    40 ns     +37.752 ns +0.755 ns
+                                                       0.901 ns
+rst_cfg_n fast     synchronizer              252       0.472 to    40 ns     +38.111 ns +0.474 ns
+                                                       0.593 ns
 ========= ======== ========================= ========= =========== ========= ========== =========
 
 The arrivals count from the source register's clock edge and the cycle is
 the domain's period. A carrier reset reaches its 9,611 reset pins within
-2.34 ns of each other at slow, well inside one cycle, which the tap bank's
+2.51 ns of each other at slow, well inside one cycle, which the tap bank's
 clock gate relies on (plan, Section 5.1). The tap bank's port registers and
 the bridges' answer registers have no reset and are not counted. The worst
-recovery slack of ``rst_c0_n``, +1.425 ns at slow, is at the root gate's
+recovery slack of ``rst_c0_n``, +1.067 ns at slow, is at the root gate's
 enable flop, which is clocked ahead of the leaves (Section 2.3).
 ``rst_cfg_n`` also clears the requesting halves of the bridges (88 flops)
-within 0.159 ns of each other at slow, far inside one 7.518 ns carrier
+within 0.263 ns of each other at slow, far inside one 7.518 ns carrier
 cycle. In mode shift every reset is held
 inactive by ``test_mode`` (Section 6), and the check holds 19,712 reset pins
 inactive there. The only recovery checks of mode shift are the six of the
-``clk_cfg`` synchronizer itself, met by +5.246 ns at slow. The partition
+``clk_cfg`` synchronizer itself, met by +4.987 ns at slow. The partition
 alone, with its own ``rst_n`` port budget of 2.5 ns, meets recovery by
 +2.172 ns and removal by +1.412 ns at slow (r16).
 
@@ -356,9 +356,9 @@ No. Stop req. Last out, br. 2 Last out, br. 3 Stopped Run req. Ack   First valid
 8   21069     454 / 21103     442 / 21057     21179   21226    21290 22308       1018      0 / 0    0 / 0
 === ========= =============== =============== ======= ======== ===== =========== ========= ======== ========
 
-The table comes from the gate-level run on the final netlists of t29 and
+The table comes from the gate-level run on the final netlists of t31 and
 r16 (``make sim-gate``, Section 9). The RTL run of the same bench in the
-sign-off of t29 printed the same cycles in every column, and both end
+sign-off of t31 printed the same cycles in every column, and both end
 with no mismatch on either carrier, so carrier 1 is bit-exact from its
 first valid output after every restart. The first valid output comes 1,015
 to 1,020 cycles after the acknowledge, against the 1,100 allowed. Where a branch
@@ -428,14 +428,14 @@ scan_clk    20 ns       shift clock of all nine chains
 
 In mode func both ``test_mode`` and ``scan_en`` are 0. Capture
 (``test_mode`` 1, ``scan_en`` 0) is not constrained and has not been timed.
-The lengths are those of the release run (r16, t29). Scan shift passes
+The lengths are those of the release run (r16, t31). Scan shift passes
 through every chain of both levels on their final netlists (``make
 scan-shift-LEVEL``). Flat timing of mode shift through both levels of the
 release run meets setup, hold and recovery at every corner (``make
 flat-timing``). The sign-off command, which times the top on the
-partitions' Liberty views, meets hold in mode shift with +0.316 ns at slow,
-+0.171 ns at typical and +0.093 ns at fast (t29), and its port skew of
-``scan_clk`` is 0.080 ns at slow against 0.6 ns. The partition alone meets
+partitions' Liberty views, meets hold in mode shift with +0.328 ns at slow,
++0.183 ns at typical and +0.098 ns at fast (t31), and its port skew of
+``scan_clk`` is 0.076 ns at slow against 0.6 ns. The partition alone meets
 setup in mode shift at slow by 0.000 ns, on ``cfg_rdata[21]`` (sign-off on
 r16).
 
@@ -444,7 +444,7 @@ r16).
 
 The block has one supply, VDD and VSS. The top's supply pins are its
 TopMetal2 straps (2.2 um wide, 75.6 um pitch, 57 VDD and 57 VSS shapes in
-t29, as the sign-off command's ``ir`` check reads them). The grid of each
+t31, as the sign-off command's ``ir`` check reads them). The grid of each
 level is listed below.
 
 =========== =================================== ===================================
@@ -464,12 +464,12 @@ the drops of the two levels are added (``make ir-sum``).
 =========== ============ ============ =============================
 Rail        Partition    Top          Sum (limit 3%)
 =========== ============ ============ =============================
-VDD         0.128%       0.156%       0.284%
-VSS         0.133%       0.221%       0.354%
+VDD         0.128%       0.160%       0.288%
+VSS         0.133%       0.228%       0.361%
 =========== ============ ============ =============================
 
 The figures are from the sign-off command's ``ir`` check on the release run
-(r16, t29), summed by ``make ir-sum``. The drop of the die's grid up to the
+(r16, t31), summed by ``make ir-sum``. The drop of the die's grid up to the
 block's TopMetal2 pins
 comes on top of these and is the chip team's. The figures rest on typical
 activity and typical SRAM power, so they are estimates of the drop in use.
@@ -509,9 +509,9 @@ Liberty file, with zero delay. The kit's Verilog cells take their inputs
 from the delayed nets of their timing checks, which Verilator drops, so
 they cannot be used there, and the clock gate, which has no function in the
 Liberty file, uses the bench's model. Each run starts from random flop and
-memory contents. On release 1.5 (t29, r16) the build took about 20 minutes
-with Verilator on 4 threads, beside the other checks of the release run,
-and the 40,000-cycle run 16.1 seconds. The size of the build, 271,000 cell
+memory contents. On release 1.6 (t31, r16) the build and ``make
+compare-frozen`` together took 26 minutes with Verilator on 4 threads,
+beside the top's sign-off, and the 40,000-cycle run 22.9 seconds. The size of the build, 271,000 cell
 instances with most of the compile in one 24 MB file of the bench, was
 measured on the netlists of t12 and r02 of an earlier release (record g01)
 and not measured again.
@@ -520,7 +520,7 @@ The sign-off command runs every bench run on the synthesized and the final
 netlist of each level, from three random starts and from all ones. At the
 partition it puts the partition's netlist under the top's RTL, and at the
 top it puts the partitions' RTL under the top's netlist. These runs pass
-at both levels of release 1.5 (r16, t29). Neither of them joins the two
+at both levels of release 1.6 (r16, t31). Neither of them joins the two
 final netlists. That run is the project's own ``make sim-gate``.
 
 10 Hand-off views
@@ -560,10 +560,10 @@ reset, and flat timing, which checks recovery, finds 3.018 ns.
 Each LEF abstract obstructs every routing layer over the whole outline
 (TopMetal2 included at the top), and the pins lie inside that obstruction
 at the edges. The top was routed on a partition abstract of the same form,
-and OpenROAD's router reached its pins with no violation (t29).
+and OpenROAD's router reached its pins with no violation (t31).
 
 In the release run ``make views`` built both sets from the ECO stage of
-r16 and t29, and ``make check-views`` passed on them: 216 signal pins and
+r16 and t31, and ``make check-views`` passed on them: 216 signal pins and
 6 obstruction shapes in the partition's LEF, 406 signal pins and 7
 obstruction shapes in the top's, each matching its netlist's ports.
 
@@ -587,20 +587,20 @@ on a model that is not the final one.
 Figure                                          Kind        Basis
 =============================================== =========== ================================================
 stop and restart cycles, mismatches (4.4)       measured    bench on RTL and on both final netlists, zero delay
-slack of the top at sign-off (t29)              estimate    partition timing models, not flat
+slack of the top at sign-off (t31)              estimate    partition timing models, not flat
 top on partition models against flat (2.2)      estimate    typical extraction scaled at slow and fast
 flat slack across the hierarchy                 measured    both netlists and both levels' parasitics; an
                                                             estimate where the flow's typical extraction is read
 port slack (2.2)                                estimate    flat, typical extraction scaled at slow and fast
 IR drop (7)                                     estimate    per level, ideal supplies, typical SRAM power
-scan shift (6)                                  measured    final netlists of r16 and t29, zero delay
+scan shift (6)                                  measured    final netlists of r16 and t31, zero delay
 SPEF for slow and fast (10)                     estimate    one extraction with typical rules
 =============================================== =========== ================================================
 
-At sign-off the top's worst setup slack is +0.071 ns, at slow in mode func
-from ``tx3_valid`` into ``u_io_c1``, and its worst hold slack +0.093 ns, at
-fast in mode shift (t29). Flat through both levels, ``make flat-timing``
-misses setup at slow in mode func by 0.610 ns on 648 endpoints (t29), and
+At sign-off the top's worst setup slack is +0.103 ns, at slow in mode func
+from ``tx3_valid`` into ``u_io_c1``, and its worst hold slack +0.098 ns, at
+fast in mode shift (t31). Flat through both levels, ``make flat-timing``
+misses setup at slow in mode func by 0.610 ns on 648 endpoints (t31), and
 the partition alone misses it by 0.610 ns on 253 endpoints (r16). The
 worst endpoint at both levels is ``gain_exponent[2]`` of a partition.
 
@@ -616,8 +616,8 @@ Check       Level      Not proven or not checked
 =========== ========== ================================================================
 rtl         partition  1,292 of 14,636 compare points rest on random cycles (r16),
                        ``u_equalizer.lms_ii_high[10]`` and 1,291 more
-rtl         top        1 of 7,161 compare points rests on random cycles (t29),
-                       ``u_basis_c0.quintic_cross_high_i[7]``
+rtl         top        4 of 7,161 compare points rest on random cycles (t31),
+                       ``u_basis_c0.quintic_outer_q[19]`` and 3 more
 rtl, equiv  both       compared with ``scan_en`` and ``test_mode`` at 0 only, and the
                        ``scan_out`` ports are not compared (Section 6 covers shift)
 drc         both       density, and the SRAMs' interior at the partition and the

@@ -5,7 +5,7 @@ Run list
 Every run below is in mode func at the slow corner (1.08 V, 125 C) with the
 5% derate and 3% setup uncertainty of the SDC. Hold is at the fast corner,
 with ideal clocks before a tree exists. Runs r01, r02, t12, r04, r05, t17,
-t18, r07, t19, r08, t20, r10, t22, r11, t23, r13, t25, r15, t27, t28, r16 and t29 are routed, with their slack
+t18, r07, t19, r08, t20, r10, t22, r11, t23, r13, t25, r15, t27, t28, r16, t29, t30 and t31 are routed, with their slack
 from the sign-off command on extracted parasitics (r02 and t12 at maximum
 RC), and no router or antenna violation. Runs r06, e03 to e06, e09, e10, p28 and t21
 are routed too, with the slack of the sign-off command (r06 and t21) or of
@@ -102,6 +102,8 @@ e09     fdc_branch   ECO (routed)       -0.602     -37.9      +0.041     n/a    
 e10     fdc_branch   ECO (routed)       -0.606     -39.8      +0.036     n/a    none      1.30         r16_release.rst
 r16     fdc_branch   GDS (routed)       -0.610     -37.6      +0.035     0      none      1.30         r16_release.rst
 t29     gridley_fdc  GDS (routed)       +0.071     0.0        +0.102     0      none      8.34         r16_release.rst
+t30     gridley_fdc  GDS (routed)       +0.129     0.0        +0.077     0      none      8.35         t30_release.rst
+t31     gridley_fdc  GDS (routed)       +0.103     0.0        +0.098     0      none      8.35         t30_release.rst
 ======= ============ ================== ========== ========== ========== ====== ========= ============ ========================
 
 Runs p01 to p04 and t01 to t02 came before the ABC sizing fix of record p03,
@@ -122,7 +124,7 @@ command's slack and e08 with the ECO's own extraction.
 
 The file ``signoff.csv`` is written by ``signoff run --record`` and holds the
 main figures that the command's ``record`` check compares against. It was
-written by the release run of release 1.5 (r16, t29, record r16).
+written by the release run of release 1.6 (r16, t31, record t30).
 
 Records g01 (the stop-restart run at gate level) and v01 (the hand-off
 views and the top's timing on the partition's views against flat timing)
@@ -135,5 +137,5 @@ Record r12 finds why runs r10 and r11 parted after placement. It holds
 probes of single stages and is not a layout run.
 Record m01 answers the mutant survivors of the release runs r10 and t22
 with bench tests, or shows them equivalent, and record m02 the new
-survivors of release 1.4 (r15, t28); release 1.5 (r16, t29) has the same
-survivors.
+survivors of release 1.4 (r15, t28); releases 1.5 (r16, t29) and 1.6
+(r16, t31) have the same survivors.

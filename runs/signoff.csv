@@ -17,16 +17,16 @@ fdc_branch,wire_length_um,5.03004e+06
 gridley_fdc,bench_cycles_per_sample,4
 gridley_fdc,bench_latency_cycles,15
 gridley_fdc,bench_restart_cycles,1021
-gridley_fdc,cell_area_um2,416969
+gridley_fdc,cell_area_um2,428661
 gridley_fdc,core_area_um2,9.43758e+06
 gridley_fdc,die_area_um2,9.45997e+06
 gridley_fdc,excepted_endpoints,368
 gridley_fdc,exceptions,24
-gridley_fdc,hold_slack_ns,0.092692
+gridley_fdc,hold_slack_ns,0.098426
 gridley_fdc,max_delays_ns,7.5
 gridley_fdc,period_ns,7.518
-gridley_fdc,power_mw,368.459
-gridley_fdc,setup_slack_ns,0.071151
+gridley_fdc,power_mw,368.335
+gridley_fdc,setup_slack_ns,0.102707
 gridley_fdc,synth_cells,19566
 gridley_fdc,timed_endpoints,12176
-gridley_fdc,wire_length_um,1.95453e+06
+gridley_fdc,wire_length_um,1.97986e+06

@@ -17,21 +17,16 @@ clock stop and restart control of both carrier clocks and the register port.
 The picture shows the routed partition of release run r16 (1977.60 x
 1001.70 um): history copies A (north-west) and B (south-west), the tap bank
 (north-east), the logic between them and the TopMetal1 straps. The routed
-top of run t29 (2303.04 x 4107.60 um, the four partitions in a column) is
+top of run t31 (2303.04 x 4107.60 um, the four partitions in a column) is
 in `runs/gridley_fdc_routed.png`.
 
 ## Status
 
-Release 1.5 mends three misses of release 1.4's layout: the skew of
-`clk_c1`, one clock pin's slew and the strict antenna deck (record
-`runs/r16_release.rst`, release note `doc/release.rst`). The partition run
-r16 is the partition's ECO stage on the final database of release 1.4's
-run r15, whose inputs did not change, with one antenna diode added; the
-top run t29 is a whole run of the top's flow on r16's views. Both were
-made by `make signoff THREADS=8 SIGNOFF_FLAGS=--record` at commit
-`3485e69`, the top's ECO again at `c01b4cc` (`make gds-gridley_fdc`), and
-the top's sign-off and the project's checks then on the same build
-folder. The design is **not signed off**:
+Release 1.6 is partition run r16 and top run t31 (record
+`runs/t30_release.rst`, release note `doc/release.rst`). The partition's
+sign-off ran at commit `cf3544e`, the top's flow from its tree stage at
+`f78fd29`, and the top's sign-off and the project's checks on the same
+build folder. The design is **not signed off**:
 
 - The sign-off command ends **SIGNOFF OPEN** on the partition: 27 checks
   pass, DRC, LVS, antennas, equivalence and mutants included, and
@@ -42,62 +37,60 @@ folder. The design is **not signed off**:
   and the `clk` port among them).
 - The sign-off command ends **SIGNOFF OPEN** on the top: 28 checks pass,
   slack, clocks, DRC, LVS, IR, equivalence and mutants included, and
-  everything that fails is on the pending list. Setup (+0.071 ns) and hold
-  (+0.102 ns) are met in both modes at every corner; the worst clock-pin
-  slew is 49.94 ps at typical against 150 ps, and the port skew of
-  `scan_clk` 0.080 ns against 0.6 ns. Open are electrical (20 pins over
-  0.2 pF, worst the partitions' clock delay buffers, and 2 pins over the
-  transition limit on one net of `u_bridge_c1`) and the levels check,
-  which follows from the partition.
-- The project's own checks: the clock-tree check passes (skew 0.447 ns on `clk_c0`
-  and 0.436 ns on `clk_c1` against 0.7 ns; insertion 4.908 and 4.943 ns
-  against 5.1 ns; the partition 0.427 ns). The stricter antenna deck passes: 4
-  gates marked over 200, the worst at 200.6, every ratio within the
-  allowance of 220. Flat timing fails
-  on the partition's setup in mode func (-0.610 ns on 648 endpoints at the top) and passes in mode shift. Recovery and removal,
-  scan shift, the IR sum and the views pass at both levels, and so do
-  the gate-level stop-restart run on the final netlists and
-  compare-frozen.
+  everything that fails is on the pending list. Setup (+0.103 ns) and hold
+  (+0.098 ns) are met in both modes at every corner; the worst clock-pin
+  slew is 56.49 ps at typical against 150 ps, and the port skew of
+  `scan_clk` 0.076 ns against 0.6 ns. Open are electrical (10 pins over
+  0.2 pF: the partitions' clock delay buffers, which drive the partition's
+  own clock wire, and 6 nets of the tree builder; no pin over the
+  transition limit) and the levels check, which follows from the
+  partition.
+- The project's own checks: the clock-tree check passes (skew 0.434 ns on
+  `clk_c0` and 0.455 ns on `clk_c1` against 0.7 ns; insertion 4.953 and
+  5.004 ns against 5.1 ns; the partition 0.427 ns). The stricter antenna
+  deck **fails**: 2 gates of one input cell inside `u_branch3` at a ratio
+  of 354.6 against the allowance of 220, on the top net into
+  `u_branch3/ctl_cmd[1]`, which runs 164 um on Metal3 from the partition
+  pin and joins its edge diode only through Metal4. Flat timing fails on
+  the partition's setup in mode func (-0.610 ns on 648 endpoints at the
+  top) and passes in mode shift. Recovery and removal, scan shift, the IR
+  sum and the views pass at both levels, and so do the gate-level
+  stop-restart run on the final netlists and compare-frozen.
 
 Every known miss of the sign-off command stands in `signoff/pending` with
-its reason. The flat checks read every partition's clock about 0.26 ns
-early up to release 1.4, since their joined parasitics left out the
-partition side's coupling capacitance on nets that cross a partition pin
-(record r16); release 1.4's `clk_c1` skew of 0.870 ns reads 0.607 ns with
-the mended join. Release 1.3's figures (r13, t25) came from the same join
-and were not measured again.
+its reason.
 
 ## Targets and results
 
 Each target of the specification, the result measured and the run that
-gave it. Layout figures are from the release runs (r16, t29) unless a row
+gave it. Layout figures are from the release runs (r16, t31) unless a row
 names another run; bench runs are named by their plusargs (`make sim`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, carrier domains | 133 MHz (7.518 ns) | partition setup -0.610 ns (slow, max RC), **not met**; top setup +0.071 ns, met | sign-off `slack` on r16, t29 |
-| Hold, all functional clocks | met at fast | partition +0.035 ns; top +0.102 ns | sign-off `slack` on r16, t29 |
-| Recovery and removal, every reset pin | met, both modes, all corners | met: flat through both levels in mode func, worst recovery +1.425 ns (slow, at the root gate's enable flop) and removal +0.447 ns (fast); the partition alone in both modes, worst removal +0.520 ns (fast) | `make flat-timing` on r16, t29 |
-| Skew per carrier domain | at most 0.7 ns | partition 0.427 ns; clk_c0 0.447 ns; clk_c1 0.436 ns | `make clock-tree-check` on r16, t29 |
-| Insertion delay | at most 5.1 ns | clk_c0 4.908 ns, clk_c1 4.943 ns | `make clock-tree-check` on r16, t29 |
+| Clock, carrier domains | 133 MHz (7.518 ns) | partition setup -0.610 ns (slow, max RC), **not met**; top setup +0.103 ns, met | sign-off `slack` on r16, t31 |
+| Hold, all functional clocks | met at fast | partition +0.035 ns; top +0.098 ns | sign-off `slack` on r16, t31 |
+| Recovery and removal, every reset pin | met, both modes, all corners | met: flat through both levels in mode func, worst recovery +1.067 ns (slow, at the root gate's enable flop) and removal +0.474 ns (fast); the partition alone in both modes, worst removal +0.520 ns (fast) | `make flat-timing` on r16, t31 |
+| Skew per carrier domain | at most 0.7 ns | partition 0.427 ns; clk_c0 0.434 ns; clk_c1 0.455 ns | `make clock-tree-check` on r16, t31 |
+| Insertion delay | at most 5.1 ns | clk_c0 4.953 ns, clk_c1 5.004 ns | `make clock-tree-check` on r16, t31 |
 | Throughput | 1 sample per branch every 4 cycles | 4 cycles, every branch | bench `test=workload`, sign-off `bench` |
 | Receive-to-output latency | fixed, equal, at most 16 cycles | 15 cycles in every branch and at every polarization phase | bench `test=workload`, `test=phases` |
 | Symbol error to updated taps | at most 12 cycles | 3 to 6 cycles (cycle table, plan 4.2) | bench, every run |
-| Stop-restart run, 40,000 cycles | carrier 0 no mismatch; carrier 1 bit-exact, first output within 1,100 cycles | RTL: 0 mismatches, first output 1,021 cycles after the acknowledge; final netlists of r16/t29: 0 mismatches, first output 1,015 to 1,020 cycles after the acknowledge | bench `test=stop_restart`, `make sim-gate` |
+| Stop-restart run, 40,000 cycles | carrier 0 no mismatch; carrier 1 bit-exact, first output within 1,100 cycles | RTL: 0 mismatches, first output 1,021 cycles after the acknowledge; final netlists of r16/t31: 0 mismatches, first output 1,015 to 1,020 cycles after the acknowledge | bench `test=stop_restart`, `make sim-gate` |
 | Resets that meet work in progress | interface specification 3.2 and 4, plan 5.4 | a command in flight at `rst_cfg_n` shown as it is; a read cut by a carrier reset performed or refused; no tap bank word but the one being written changes under a reset spread over 6.0 ns | bench `test=cfg_reset_command`, `test=carrier_reset_read`, `make sim-bank` |
 | Starting utilization | 54% per partition | 54.0% on the outline of plan 11.2; the floorplan check fails outside 53% to 55% | floorplan of r15, which r16 keeps |
-| Top channels | at most 25 um | 20 um channels, 20.8 um at the south edge; the east strip is 40 um (port registers, not a channel) | run t29 |
-| Static IR drop | at most 3% per rail, both levels | sum 0.284% (VDD), 0.354% (VSS) | `make ir-sum` on sign-off `ir` of r16, t29 |
+| Top channels | at most 25 um | 20 um channels, 20.8 um at the south edge; the east strip is 40 um (port registers, not a channel) | run t31 |
+| Static IR drop | at most 3% per rail, both levels | sum 0.288% (VDD), 0.361% (VSS) | `make ir-sum` on sign-off `ir` of r16, t31 |
 | SRAMs | 12 | 12 (three per partition) | synthesis |
 | Cells | partition at most 132,000 | 62,394 synthesized (with ABC's buffers) | sign-off `size` on r16 |
-| Scan shift through every chain | all chains | 2 partition and 9 top chains pass on the final netlists | `make scan-shift-LEVEL` on r16, t29 |
-| Mutants (sign-off) | 85% of 30, 70% of 20 | pass at both levels (partition 96.7% and 90%, top 90% and 90%); the survivors are those of release 1.4, answered in records m01 and m02 | sign-off `mutants` on r16, t29 |
-| Coverage (sign-off) | 90% lines and branches | pass at both levels | sign-off `coverage` on r16, t29 |
-| Slew, capacitance, fanout | 0.75 ns and 0.2 pF (constraints), library fanout | **fail** at both levels: partition 9 pins over the transition limit and 22 over 0.2 pF; top 20 pins over 0.2 pF (t28: 27, t25: 19), worst the partitions' clock delay buffers, and 2 over the transition limit on one net | sign-off `electrical` on r16, t29 |
-| Clock-pin slew (sign-off) | 150 ps at typical | pass: worst 49.94 ps | sign-off `clocks` on t29 |
-| Port skew (sign-off) | 0.5 ns carriers, 1.2 ns `clk_cfg`, 0.6 ns `scan_clk` | pass: `clk_c0` 0.039 ns, `clk_c1` 0.067 ns, `scan_clk` 0.080 ns in mode shift (slow) | sign-off `clocks` on t29 |
-| DRC and LVS | clean | pass at both levels | sign-off `drc`, `lvs` on r16, t29 |
-| Antennas | kit rules | sign-off `antenna` passes at both levels; the stricter copy of the deck passes: 4 gates marked, worst ratio 200.6, within the allowance of 220 | sign-off `antenna`; `make antenna-check` on t29 |
+| Scan shift through every chain | all chains | 2 partition and 9 top chains pass on the final netlists | `make scan-shift-LEVEL` on r16, t31 |
+| Mutants (sign-off) | 85% of 30, 70% of 20 | pass at both levels (partition 96.7% and 90%, top 90% and 90%); the survivors are those of release 1.4, answered in records m01 and m02 | sign-off `mutants` on r16, t31 |
+| Coverage (sign-off) | 90% lines and branches | pass at both levels | sign-off `coverage` on r16, t31 |
+| Slew, capacitance, fanout | 0.75 ns and 0.2 pF (constraints), library fanout | **fail** at both levels: partition 9 pins over the transition limit and 22 over 0.2 pF; top 10 pins over 0.2 pF (t29: 20, t25: 19), the partitions' clock delay buffers and 6 nets of the tree builder, and none over the transition limit | sign-off `electrical` on r16, t31 |
+| Clock-pin slew (sign-off) | 150 ps at typical | pass: worst 56.49 ps | sign-off `clocks` on t31 |
+| Port skew (sign-off) | 0.5 ns carriers, 1.2 ns `clk_cfg`, 0.6 ns `scan_clk` | pass: `clk_c0` 0.026 ns, `clk_c1` 0.086 ns, `scan_clk` 0.076 ns in mode shift (slow) | sign-off `clocks` on t31 |
+| DRC and LVS | clean | pass at both levels | sign-off `drc`, `lvs` on r16, t31 |
+| Antennas | kit rules | sign-off `antenna` passes at both levels; the stricter copy of the deck **fails**: 2 gates at 354.6 against the allowance of 220, on one net that crosses into `u_branch3` | sign-off `antenna`; `make antenna-check` on t31 |
 
 ## Repository
 
@@ -152,8 +145,9 @@ bash .ci/run                # the test command: everything CI runs (25 minutes i
 ```
 
 Every build goes to `build/` (`BUILD=` moves it). A stage reruns when the
-content of its inputs changes. In release 1.4 the partition's flow took 90
-minutes at 8 threads (r15); in release 1.5 the partition's ECO stage took
-21 minutes (r16) and the top's flow 45 minutes (t29), and the top's
-sign-off about 30 minutes. `make signoff` took 211 minutes in the release
-run r13 at 6 threads.
+content of its inputs changes. At 8 threads the partition's flow took 90
+minutes (r15) and its ECO stage 21 minutes (r16); the top's whole flow
+took about 65 minutes beside the partition's sign-off (t30), its stages
+from the tree on 53 minutes (t31), and the top's sign-off 27 minutes
+(t31). `make signoff` took 211 minutes in the release run r13 at 6
+threads.
