@@ -73,25 +73,25 @@ budgets.
 ============ ======== ============================================= ================= =================
 Ports        Clock    Needs (inputs) or gives (outputs)             Worst slack, slow Worst slack, fast
 ============ ======== ============================================= ================= =================
-txB_*, rxB_* clk_cN   data valid at most 3.4 ns after the mean      setup 0.028 ns    setup 2.318 ns
-                      arrival at the west registers, held until     hold 0.508 ns     hold 0.238 ns
+txB_*, rxB_* clk_cN   data valid at most 3.4 ns after the mean      setup 0.104 ns    setup 2.362 ns
+                      arrival at the west registers, held until     hold 0.439 ns     hold 0.192 ns
                       0 ns after it
-outB_*       clk_cN   data valid 4.518 ns after the mean arrival at setup 2.767 ns    setup 3.769 ns
-                      the east registers (3.0 ns left outside),     hold 0.930 ns     hold 0.289 ns
+outB_*       clk_cN   data valid 4.518 ns after the mean arrival at setup 2.622 ns    setup 3.702 ns
+                      the east registers (3.0 ns left outside),     hold 0.994 ns     hold 0.320 ns
                       held until 0 ns after it
-reg_* in     clk_cfg  valid at most 20 ns after the mean arrival,   setup 13.887 ns   setup 16.873 ns
-                      held until 0 ns after it                      hold 0.518 ns     hold 0.134 ns
-reg_* out    clk_cfg  valid 20 ns after the mean arrival (20 ns     setup 16.724 ns   setup 17.953 ns
-                      left outside), held until 0 ns after it       hold 1.214 ns     hold 0.459 ns
-scan_in      scan_clk 40% of the scan period (8 ns) in and out,     setup 7.708 ns    setup 9.719 ns
-                      mode shift only                               hold 0.581 ns     hold 0.175 ns
-scan_out     scan_clk                                               setup 7.850 ns    setup 10.021 ns
-                                                                    hold 1.180 ns     hold 0.375 ns
-rst_*_n      none     asynchronous; at most 7.5 ns from the pin to  recovery 5.246 ns recovery 6.574 ns
+reg_* in     clk_cfg  valid at most 20 ns after the mean arrival,   setup 13.892 ns   setup 16.883 ns
+                      held until 0 ns after it                      hold 0.540 ns     hold 0.144 ns
+reg_* out    clk_cfg  valid 20 ns after the mean arrival (20 ns     setup 16.796 ns   setup 17.980 ns
+                      left outside), held until 0 ns after it       hold 1.096 ns     hold 0.421 ns
+scan_in      scan_clk 40% of the scan period (8 ns) in and out,     setup 7.856 ns    setup 9.912 ns
+                      mode shift only                               hold 0.479 ns     hold 0.117 ns
+scan_out     scan_clk                                               setup 7.976 ns    setup 10.082 ns
+                                                                    hold 1.082 ns     hold 0.329 ns
+rst_*_n      none     asynchronous; at most 7.5 ns from the pin to  recovery 4.987 ns recovery 6.461 ns
                       the synchronizer, minimum lengths in 3.2
 ============ ======== ============================================= ================= =================
 
-The slacks are flat figures from ``make view-timing`` on t29 and r16, with
+The slacks are flat figures from ``make view-timing`` on t31 and r16, with
 both netlists and the sign-off command's extraction of each level. That is
 one extraction with typical rules, whose capacitance is scaled by 1.12 at
 the slow corner and by 0.88 at the fast corner, so the figures are
@@ -101,14 +101,14 @@ has no slack. The reset figure is the worst of the three reset pins, found
 on ``rst_cfg_n`` at its synchronizer.
 
 On the partition's timing models instead, the carrier port slacks differ
-from the flat ones by up to 0.09 ns and the register port slacks not at
+from the flat ones by up to 0.07 ns and the register port slacks not at
 all. The sign-off command, which times the top on those models, reads the
-output hold slack as 0.958 ns at slow and 0.367 ns at fast on
-``out0_data[22]``, and the worst input setup slack as 1.576 ns at typical
-on ``tx3_valid`` (t29). Its worst setup slack, +0.071 ns at slow, is on the
-input ``tx3_valid`` into ``u_io_c1``. In the flat timing of t29 the paths
-that cross the partition boundary (group ``boundary``) meet setup at slow
-by 1.132 ns at least. Inputs are driven by ``sg13g2_buf_4`` and outputs
+output hold slack as 0.989 ns at slow on ``out0_data[17]`` and 0.372 ns at
+fast on ``out2_data[14]``, and the worst input setup slack as 1.592 ns at
+typical on ``tx3_valid`` (t31). Its worst setup slack, +0.103 ns at slow,
+is on the input ``tx3_valid`` into ``u_io_c1``. In the flat timing of t31
+the paths that cross the partition boundary (group ``boundary``) meet
+setup at slow by 0.805 ns at least. Inputs are driven by ``sg13g2_buf_4`` and outputs
 load 20 fF in every figure.
 
 2.3 Clock insertion delay
@@ -554,8 +554,8 @@ value against its clock (``rst_c0_n`` of the top, for example, against
 ``clk_c0``), not as recovery and removal. The reset pins are asynchronous
 and are used as Section 3.2 states. Inside the block this form hides the
 carrier reset into the partitions from the top's timing on the partition's
-model. In t29 the model shows 3.234 ns of setup slack at slow on that
-reset, and flat timing, which checks recovery, finds 3.018 ns.
+model. In t31 the model shows 2.938 ns of setup slack at slow on that
+reset, and flat timing, which checks recovery, finds 2.731 ns.
 
 Each LEF abstract obstructs every routing layer over the whole outline
 (TopMetal2 included at the top), and the pins lie inside that obstruction

@@ -14,7 +14,8 @@ sign-off and the project's own checks followed on the same build folder.
 on both levels, and every failure is on the pending list: the partition
 misses setup by 0.610 ns, and both levels miss the capacitance limit. The
 top meets setup, hold, every clock check and the transition limit. The
-project's clock-tree check and the strict antenna deck pass.
+project's clock-tree check passes; its strict antenna deck fails on one
+net at the top.
 
 1 Changes since release 1.5
 ===========================
@@ -49,8 +50,9 @@ DRC, LVS, antennas               pass at both levels                sign-off, r1
 skew, clk_c0 / clk_c1            0.434 / 0.455 ns (limit 0.7)       ``make clock-tree-check``
 insertion, clk_c0 / clk_c1       4.953 / 5.004 ns (limit 5.1)       ``make clock-tree-check``
 partition skew                   0.427 ns                           ``make clock-tree-check``
-strict antenna deck              ANTENNA_FIG                        ``make antenna-check``
-IR sum, VDD / VSS                IR_FIG                             ``make ir-sum``
+strict antenna deck              fail: 2 gates at 354.6 (allowance  ``make antenna-check``, t31
+                                 220) on one net into u_branch3
+IR sum, VDD / VSS                0.288% / 0.361% (limit 3%)         ``make ir-sum``
 partition cells                  62,394 synthesized                 sign-off ``size``, r16
 die outline                      2303.04 x 4107.60 um               floorplan of t31
 power, typical activity          82.84 mW a partition, 368.3 mW top sign-off ``power``
@@ -71,6 +73,11 @@ Each sign-off item stands in ``signoff/pending`` with its reason.
   under the limit, but moved the top's insertion target 0.21 ns later
   (trial e10, record r16), past the room that the 5.1 ns limit leaves.
 - **Partition slew.** 9 pins over the transition limit (worst 1.277 ns).
+- **Strict antenna deck.** Two gates of one input cell of ``u_branch3`` at
+  354.6 against the allowance of 220: the top net into
+  ``u_branch3/ctl_cmd[1]`` runs 164 um on Metal3 from the pin and joins its
+  edge diode only through Metal4, which the deck does not count at the
+  Metal3 step. The flow's antenna check and the sign-off command's pass.
 - **Levels and flat timing.** They follow from the partition.
 
 Release 1.5

@@ -118,7 +118,8 @@ run c2b the global routing of c2's tree-stage database with lower
 adjustments. Runs c4 and t24 give the slack after the tree stage, and t24
 is the top on r10's partition views with the electrical limits.
 Run r14 is the second clean build of the release commit, equal to r13 byte
-for byte through the ECO and stopped after the top's tree stage. Runs e07
+for byte through the ECO and stopped after the top's tree stage. Run t31
+keeps t30's placement and runs the top's stages from the tree on. Runs e07
 and e08 are ECO trials on r13's final database, e07 with the sign-off
 command's slack and e08 with the ECO's own extraction.
 

@@ -4,8 +4,9 @@ t30, t31: release run of the top's electrical mends
 
 Release 1.6 mends the top's electrical misses that release 1.5 (r16, t29)
 had beyond the figures of release 1.3: 20 pins over 0.2 pF (release 1.3,
-t25: 19) and 2 pins over the 0.75 ns transition limit (t25: none). The
-partition is release 1.5's run r16. Every run here was made on one build
+t25: 19) and 2 pins over the 0.75 ns transition limit (t25: none). Run
+t31 has 10 and none. The strict antenna deck, which passed on t29, fails on
+t31 on one net (below). The partition is release 1.5's run r16. Every run here was made on one build
 folder at ``THREADS=8``, except where a run says otherwise.
 
 - **Partition r16**: ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` at
@@ -215,13 +216,17 @@ through a Metal4 stub. The deck counts a diode from the layer that joins
 it, so at the Metal3 step the gate has 164 um of Metal3 and no diode. The
 flow's antenna check counts the diode whatever the layer, and passed, as
 did the sign-off command's ``antenna`` check. In t29 the route into the same pin
-passed the deck. No mend of this net was made in this release.
+passed the deck. t30's GDS fails on the same two gates (360.8). No mend of
+this net was made in this release.
 
 Not run or not finished
 =======================
 
 - t30's project checks after the scan shift (IR sum, views, antenna,
-  gate-level run and view timing) were stopped when t31 was chosen; ANT30
+  gate-level run and view timing) were stopped when t31 was chosen. The
+  strict antenna deck was run on t30's GDS afterwards, at 6 threads: it
+  fails on the same two gates at 354.6 in t31 and 360.8 in t30, so the
+  miss came with t30's layout and not with ``f78fd29``.
 - No stage of the flow repairs the tree builder's nets over 0.2 pF, and no
   change here touches them.
 - The strict antenna miss of t31 is not mended (above).

@@ -57,8 +57,9 @@ build folder. The design is **not signed off**:
   sum and the views pass at both levels, and so do the gate-level
   stop-restart run on the final netlists and compare-frozen.
 
-Every known miss of the sign-off command stands in `signoff/pending` with
-its reason.
+Every known miss of the sign-off command, and of the project's flat
+timing and strict antenna check, stands in `signoff/pending` with its
+reason.
 
 ## Targets and results
 
