@@ -66,13 +66,10 @@ The 20 pins of t29 by cause:
 ============================================ ===== ==================================
 Cause                                        Pins  Worst (slow)
 ============================================ ===== ==================================
-partition clock drivers, the partition's own   4   392.9 fF
-1 mm clock wire
-reset tree nets, fanout 8 over up to 400 um    7   286.6 fF
-clock port wires, repeaters up to 1,254 um     3   239.1 fF
-apart
-a signal net that the repair judged by its     1   212.7 fF
-estimate (above)
+partition clock drivers (the partition wire)   4   392.9 fF
+reset tree nets (fanout 8, span 400 um)        7   286.6 fF
+clock port wires (repeaters 1,254 um apart)    3   239.1 fF
+signal net judged on its estimate (above)      1   212.7 fF
 the tree builder's own nets                    5   271.4 fF
 ============================================ ===== ==================================
 
@@ -218,6 +215,14 @@ flow's antenna check counts the diode whatever the layer, and passed, as
 did the sign-off command's ``antenna`` check. In t29 the route into the same pin
 passed the deck. t30's GDS fails on the same two gates (360.8). No mend of
 this net was made in this release.
+
+CI
+==
+
+A dry run of ``bash .ci/run`` on a clean clone of commit ``733cb31`` with
+an empty HOME passed 13 of 13 steps in 1,442 s, beside t31's project
+checks. Later commits change documents, records, the picture and pending
+rows only.
 
 Not run or not finished
 =======================

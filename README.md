@@ -142,7 +142,7 @@ make sim-gate               # stop-restart bench run on both final netlists
 make compare-frozen         # partition against the frozen RTL, cycle by cycle
 make signoff                # both levels to GDS, the sign-off command and the own checks
 make ci-signoff             # sign-off subset run in CI, and --early on each level
-bash .ci/run                # the test command: everything CI runs (25 minutes in the last dry run, on commit c01b4cc beside the top's sign-off; record i02 gives where the time goes)
+bash .ci/run                # the test command: everything CI runs (24 minutes in the last dry run, on commit 733cb31 beside the top's checks; record i02 gives where the time goes)
 ```
 
 Every build goes to `build/` (`BUILD=` moves it). A stage reruns when the
