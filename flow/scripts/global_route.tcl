@@ -85,6 +85,115 @@ if {[info exists edge_diode] && $edge_diode ne ""} {
 }
 
 # ----------------------------------------------------------------------------
+# Partition input and SRAM input diodes
+# ----------------------------------------------------------------------------
+
+# The top's wires on a partition input, and an SRAM's own wires on its
+# inputs, are not seen by check_antennas here. The strict antenna deck
+# counts a diode or a driver only from the metal layer that joins it, so a
+# diode beside the gate, joined on the lowest layers, is what protects it.
+# A diode goes beside each gate that an input port drives (input_diode),
+# and straight out from each SRAM input that is not tied, outside the
+# SRAM's halo (sram_diode, sram_diode_gap um beyond the halo).
+if {[info exists input_diode] && $input_diode ne ""} {
+    set diode_master [[ord::get_db] findMaster $input_diode]
+    if {$diode_master eq "NULL"} {
+        error "input_diode: no cell $input_diode"
+    }
+    set input_diodes 0
+    set unread_inputs 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"
+            || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set places {}
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                lappend places [[$load getInst] getLocation]
+            }
+        }
+        if {![llength $places]} {
+            incr unread_inputs
+            continue
+        }
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        foreach place $places {
+            set diode [odb::dbInst_create $block $diode_master input_diode_$input_diodes]
+            $diode setLocation {*}$place
+            $diode setPlacementStatus PLACED
+            [$diode findITerm A] connect $net
+            incr input_diodes
+        }
+        $net setDoNotTouch $kept
+    }
+    puts "input port diodes: $input_diodes, input ports that drive no gate: $unread_inputs"
+}
+if {[info exists sram_diode] && $sram_diode ne ""} {
+    set diode_master [[ord::get_db] findMaster $sram_diode]
+    if {$diode_master eq "NULL"} {
+        error "sram_diode: no cell $sram_diode"
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set diode_height [$diode_master getHeight]
+    set clearance [expr {round(($macro_halo + $sram_diode_gap) * $dbu)}]
+    set sram_diodes 0
+    set sram_tied 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $sram_masters} {
+            continue
+        }
+        set sram_box [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL"} {
+                continue
+            }
+            # A tie cell stands beside the pin that it ties, and its
+            # diffusion joins the pin on the lowest layers.
+            set tied 0
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]
+                    && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+                    set tied 1
+                }
+            }
+            if {$tied} {
+                incr sram_tied
+                continue
+            }
+            lassign [$iterm getAvgXY] found px py
+            if {!$found} {
+                error "sram_diode: no shape for [$inst getName]/[[$iterm getMTerm] getName]"
+            }
+            if {abs($py - [$sram_box yMax]) < abs($py - [$sram_box yMin])} {
+                set y [expr {[$sram_box yMax] + $clearance}]
+            } else {
+                set y [expr {[$sram_box yMin] - $clearance - $diode_height}]
+            }
+            set kept [$net isDoNotTouch]
+            $net setDoNotTouch 0
+            set diode [odb::dbInst_create $block $diode_master sram_input_diode_$sram_diodes]
+            $diode setLocation [expr {round($px)}] $y
+            $diode setPlacementStatus PLACED
+            [$diode findITerm A] connect $net
+            $net setDoNotTouch $kept
+            incr sram_diodes
+        }
+    }
+    puts "SRAM input diodes: $sram_diodes, tied SRAM inputs without one: $sram_tied"
+}
+if {[info exists input_diodes] || [info exists sram_diodes]} {
+    set released_diodes [release_kept_cells $block]
+    global_connect
+    restore_kept_cells $released_diodes
+    detailed_placement -max_displacement $legalize_displacement
+    estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 

@@ -171,6 +171,12 @@ set route_setup_passes     5
 set antenna_diode          sg13g2_antennanp
 set antenna_iterations     5
 set antenna_ratio_margin   10
+# A diode beside each gate that an input port drives, and beside each SRAM
+# input that is not tied, the gap (um) outside the SRAM's halo, placed
+# before global routing
+set input_diode            sg13g2_antennanp
+set sram_diode             sg13g2_antennanp
+set sram_diode_gap         1.0
 
 # ----------------------------------------------------------------------------
 # Detailed route
