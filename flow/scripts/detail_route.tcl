@@ -28,12 +28,23 @@ set route_options [list \
 
 detailed_route {*}$route_options
 
-# Each round of diodes reruns the router over the changed nets.
+# Each round of diodes reruns the router over the changed nets. Kept nets
+# (the reset trees) take a diode too, so they are released for the repair.
 for {set round 0} {$round < $droute_antenna_rounds} {incr round} {
     if {![check_antennas]} {
         break
     }
+    set kept_nets {}
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend kept_nets $net
+        }
+    }
     repair_antennas $antenna_diode -iterations 1
+    foreach net $kept_nets {
+        $net setDoNotTouch 1
+    }
     detailed_route {*}$route_options
 }
 check_antennas -report_file $level_dir/detail_route.antenna.rpt

@@ -353,7 +353,18 @@ for {set round 0} {$round < $droute_antenna_rounds} {incr round} {
     # The diodes' incremental routes inherit the overflow that the ECO's own
     # routes left, so congestion is allowed here as well. Without it the
     # router refused the guides (DRT-0352).
+    # Kept nets (the reset trees) take a diode too, so they are released.
+    set kept_nets {}
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend kept_nets $net
+        }
+    }
     repair_antennas $antenna_diode -iterations 1 -allow_congestion
+    foreach net $kept_nets {
+        $net setDoNotTouch 1
+    }
     detailed_route {*}$route_options
 }
 check_antennas -report_file $level_dir/eco.antenna.rpt
