@@ -17,14 +17,14 @@ are specified in the interface specification, and the function and timing
 in the block plan.
 
 Every figure below names the run that produced it. The layout figures come
-from release 1.6, partition run r16 and top run t31 (record
-``runs/t30_release.rst``), except where a figure names another run. Bench
+from release 1.7, partition run r17 and top run t32 (record
+``runs/r17_release.rst``), except where a figure names another run. Bench
 figures come from the testbench runs named by their plusargs.
 
-Neither level of release 1.6 is signed off. The partition misses setup by
-0.610 ns at the slow corner and fails the electrical check (slew and
-capacitance) (r16). The top meets setup, hold, the clock checks and the
-transition limit, and fails the electrical check on capacitance (t31).
+Neither level of release 1.7 is signed off. The partition misses setup by
+0.612 ns at the slow corner and fails the electrical check (slew and
+capacitance) (r17). The top meets setup, hold, the clock checks and the
+transition limit, and fails the electrical check on capacitance (t32).
 
 2 Pins
 ======
@@ -32,7 +32,7 @@ transition limit, and fails the electrical check on capacitance (t31).
 2.1 Pins by edge
 ----------------
 
-The signal pins lie on the die edges as below (LEF view of t31, read by
+The signal pins lie on the die edges as below (LEF view of t32, read by
 ``make pin-table``).
 Positions are the range of pin centres along the edge, measured from the
 south-west corner.
@@ -56,7 +56,7 @@ east    Metal3     out3_data, out3_valid                              y 519.5 to
 ======= ========== ================================================== ======================
 
 Each east output pin is level with the partition pin that drives its output
-register, so the pins of one branch are spread over 20.1 to 20.2 um (t31). The exact
+register, so the pins of one branch are spread over 20.1 to 20.2 um (t32). The exact
 positions are in the LEF view (Section 10). The supply pins are described in
 Section 7.
 
@@ -73,25 +73,25 @@ budgets.
 ============ ======== ============================================= ================= =================
 Ports        Clock    Needs (inputs) or gives (outputs)             Worst slack, slow Worst slack, fast
 ============ ======== ============================================= ================= =================
-txB_*, rxB_* clk_cN   data valid at most 3.4 ns after the mean      setup 0.104 ns    setup 2.362 ns
-                      arrival at the west registers, held until     hold 0.439 ns     hold 0.192 ns
+txB_*, rxB_* clk_cN   data valid at most 3.4 ns after the mean      setup 0.077 ns    setup 2.376 ns
+                      arrival at the west registers, held until     hold 0.476 ns     hold 0.187 ns
                       0 ns after it
-outB_*       clk_cN   data valid 4.518 ns after the mean arrival at setup 2.622 ns    setup 3.702 ns
-                      the east registers (3.0 ns left outside),     hold 0.994 ns     hold 0.320 ns
+outB_*       clk_cN   data valid 4.518 ns after the mean arrival at setup 2.696 ns    setup 3.705 ns
+                      the east registers (3.0 ns left outside),     hold 0.991 ns     hold 0.337 ns
                       held until 0 ns after it
-reg_* in     clk_cfg  valid at most 20 ns after the mean arrival,   setup 13.892 ns   setup 16.883 ns
-                      held until 0 ns after it                      hold 0.540 ns     hold 0.144 ns
-reg_* out    clk_cfg  valid 20 ns after the mean arrival (20 ns     setup 16.796 ns   setup 17.980 ns
-                      left outside), held until 0 ns after it       hold 1.096 ns     hold 0.421 ns
-scan_in      scan_clk 40% of the scan period (8 ns) in and out,     setup 7.856 ns    setup 9.912 ns
-                      mode shift only                               hold 0.479 ns     hold 0.117 ns
-scan_out     scan_clk                                               setup 7.976 ns    setup 10.082 ns
-                                                                    hold 1.082 ns     hold 0.329 ns
-rst_*_n      none     asynchronous; at most 7.5 ns from the pin to  recovery 4.987 ns recovery 6.461 ns
+reg_* in     clk_cfg  valid at most 20 ns after the mean arrival,   setup 13.822 ns   setup 16.856 ns
+                      held until 0 ns after it                      hold 0.533 ns     hold 0.138 ns
+reg_* out    clk_cfg  valid 20 ns after the mean arrival (20 ns     setup 16.933 ns   setup 18.022 ns
+                      left outside), held until 0 ns after it       hold 1.056 ns     hold 0.410 ns
+scan_in      scan_clk 40% of the scan period (8 ns) in and out,     setup 8.027 ns    setup 9.964 ns
+                      mode shift only                               hold 0.555 ns     hold 0.171 ns
+scan_out     scan_clk                                               setup 7.951 ns    setup 10.011 ns
+                                                                    hold 1.110 ns     hold 0.352 ns
+rst_*_n      none     asynchronous; at most 7.5 ns from the pin to  recovery 5.053 ns recovery 6.482 ns
                       the synchronizer, minimum lengths in 3.2
 ============ ======== ============================================= ================= =================
 
-The slacks are flat figures from ``make view-timing`` on t31 and r16, with
+The slacks are flat figures from ``make view-timing`` on t32 and r17, with
 both netlists and the sign-off command's extraction of each level. That is
 one extraction with typical rules, whose capacitance is scaled by 1.12 at
 the slow corner and by 0.88 at the fast corner, so the figures are
@@ -101,14 +101,14 @@ has no slack. The reset figure is the worst of the three reset pins, found
 on ``rst_cfg_n`` at its synchronizer.
 
 On the partition's timing models instead, the carrier port slacks differ
-from the flat ones by up to 0.07 ns and the register port slacks not at
+from the flat ones by up to 0.05 ns and the register port slacks not at
 all. The sign-off command, which times the top on those models, reads the
-output hold slack as 0.989 ns at slow on ``out0_data[17]`` and 0.372 ns at
-fast on ``out2_data[14]``, and the worst input setup slack as 1.592 ns at
-typical on ``tx3_valid`` (t31). Its worst setup slack, +0.103 ns at slow,
-is on the input ``tx3_valid`` into ``u_io_c1``. In the flat timing of t31
+output hold slack as 0.998 ns at slow on ``out0_data[17]`` and 0.376 ns at
+fast on ``out0_valid``, and the worst input setup slack as 1.584 ns at
+typical on ``tx3_valid`` (t32). Its worst setup slack, +0.114 ns at slow,
+is on the input ``tx3_valid`` into ``u_io_c1``. In the flat timing of t32
 the paths that cross the partition boundary (group ``boundary``) meet
-setup at slow by 0.805 ns at least. Inputs are driven by ``sg13g2_buf_4`` and outputs
+setup at slow by 0.982 ns at least. Inputs are driven by ``sg13g2_buf_4`` and outputs
 load 20 fF in every figure.
 
 2.3 Clock insertion delay
@@ -118,37 +118,37 @@ Every clock root is balanced to one insertion target. The table gives the
 clock latency at the slow corner from the clock pin to the top's registers
 and to each partition's registers and SRAM clock pins, earliest to latest.
 Every figure is flat through both levels on the sign-off command's
-extraction of t31 and r16 (``make clock-tree-check``), with ``clk_cfg``
+extraction of t32 and r17 (``make clock-tree-check``), with ``clk_cfg``
 timed in mode func and ``scan_clk`` in mode shift.
 
 ========== ================= ================================ ===========
 Clock pin  Top registers     Partition registers and SRAMs    Spread, all
 ========== ================= ================================ ===========
-clk_c0     4.797 to 4.928 ns 4.519 to 4.946 ns (u_branch0),   0.434 ns
-                             4.525 to 4.953 ns (u_branch1)
-clk_c1     4.687 to 5.004 ns 4.549 to 4.977 ns (u_branch2),   0.455 ns
-                             4.551 to 4.979 ns (u_branch3)
-clk_cfg    4.806 to 4.825 ns none                             0.019 ns
-scan_clk   5.496 to 5.813 ns 5.329 to 5.757 ns (u_branch0),   0.484 ns
-(shift)                      5.336 to 5.763 ns (u_branch1),
-                             5.358 to 5.785 ns (u_branch2),
-                             5.360 to 5.788 ns (u_branch3)
+clk_c0     4.670 to 4.811 ns 4.401 to 4.779 ns (u_branch0),   0.420 ns
+                             4.443 to 4.821 ns (u_branch1)
+clk_c1     4.531 to 4.983 ns 4.436 to 4.813 ns (u_branch2),   0.574 ns
+                             4.410 to 4.787 ns (u_branch3)
+clk_cfg    4.752 to 4.769 ns none                             0.017 ns
+scan_clk   5.555 to 6.007 ns 5.367 to 5.744 ns (u_branch0),   0.640 ns
+(shift)                      5.409 to 5.786 ns (u_branch1),
+                             5.459 to 5.837 ns (u_branch2),
+                             5.433 to 5.811 ns (u_branch3)
 ========== ================= ================================ ===========
 
 The earliest partition sinks are the history SRAMs' clock pins, which the
 tree stage keeps within 0.4 ns of the partition's latest register (the rule
 comes from record p19, where it was 0.5 ns). The tap bank's SRAM is clocked
 through its own clock gate (plan, Section 5.1). The partition alone has a
-skew of 0.427 ns (r16). ``clk_c0`` meets the specification's 0.7 ns of
-skew with 0.266 ns to spare and ``clk_c1`` with 0.245 ns. The latest sink
-of each domain, 4.953 and 5.004 ns, is within the 5.1 ns insertion limit.
+skew of 0.377 ns (r17). ``clk_c0`` meets the specification's 0.7 ns of
+skew with 0.280 ns to spare and ``clk_c1`` with 0.126 ns. The latest sink
+of each domain, 4.821 and 4.983 ns, is within the 5.1 ns insertion limit.
 Each root gate's enable flop is clocked from its gate's own clock net,
-ahead of the leaves, and is not balanced (0.921 and 1.702 ns). The
+ahead of the leaves, and is not balanced (0.918 and 1.713 ns). The
 figures of ``clk_cfg`` and ``scan_clk`` are reported without a limit.
 In mode shift every carrier root is switched to ``scan_clk`` (Section 6),
 so ``scan_clk`` reaches all four partitions; the top's ECO balances the
 roots' scan inputs there, and the partitions of ``clk_c1`` see it 0.02 to
-0.03 ns later than those of ``clk_c0``.
+0.09 ns later than those of ``clk_c0``.
 
 3 Clocks and resets
 ===================
@@ -206,7 +206,7 @@ Reset timing of the release run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make flat-timing`` times every reset flat through both levels on the
-sign-off command's extraction of the release run (r16, t31), per domain,
+sign-off command's extraction of the release run (r17, t32), per domain,
 from the domain's synchronizer output and from the agent's hold register,
 which resets the rest of a carrier during a stop (plan, Section 6.3). Each
 row gives the reset endpoints (every one has a recovery and a removal
@@ -217,53 +217,53 @@ against one cycle, and the worst recovery and removal slack. Mode func:
 Reset     Corner   Source                    Endpoints Earliest to Cycle     Recovery   Removal
                                                        latest
 ========= ======== ========================= ========= =========== ========= ========== =========
-rst_c0_n  slow     synchronizer              9,611     1.284 to    7.518 ns  +1.067 ns  +1.380 ns
-                                                       3.746 ns
-rst_c0_n  typical  synchronizer              9,611     0.807 to    7.518 ns  +3.339 ns  +0.835 ns
-                                                       2.379 ns
-rst_c0_n  fast     synchronizer              9,611     0.534 to    7.518 ns  +4.556 ns  +0.532 ns
-                                                       1.607 ns
-rst_c0_n  slow     agent hold (stop)         9,429     2.315 to    7.518 ns  +2.731 ns  +2.062 ns
-                                                       3.821 ns
-rst_c0_n  typical  agent hold (stop)         9,429     1.451 to    7.518 ns  +4.454 ns  +1.252 ns
-                                                       2.417 ns
-rst_c0_n  fast     agent hold (stop)         9,429     0.963 to    7.518 ns  +5.378 ns  +0.813 ns
-                                                       1.626 ns
-rst_c1_n  slow     synchronizer              9,611     1.283 to    7.518 ns  +2.048 ns  +1.359 ns
-                                                       3.790 ns
-rst_c1_n  typical  synchronizer              9,611     0.795 to    7.518 ns  +3.985 ns  +0.791 ns
-                                                       2.388 ns
-rst_c1_n  fast     synchronizer              9,611     0.516 to    7.518 ns  +5.030 ns  +0.480 ns
-                                                       1.594 ns
-rst_c1_n  slow     agent hold (stop)         9,429     2.169 to    7.518 ns  +3.098 ns  +1.899 ns
-                                                       3.726 ns
-rst_c1_n  typical  agent hold (stop)         9,429     1.353 to    7.518 ns  +4.641 ns  +1.108 ns
-                                                       2.354 ns
-rst_c1_n  fast     agent hold (stop)         9,429     0.889 to    7.518 ns  +5.494 ns  +0.687 ns
-                                                       1.582 ns
-rst_cfg_n slow     synchronizer              252       1.155 to    40 ns     +37.119 ns +1.253 ns
-                                                       1.437 ns
-rst_cfg_n typical  synchronizer              252       0.722 to    40 ns     +37.752 ns +0.755 ns
-                                                       0.901 ns
-rst_cfg_n fast     synchronizer              252       0.472 to    40 ns     +38.111 ns +0.474 ns
-                                                       0.593 ns
+rst_c0_n  slow     synchronizer              9,611     1.291 to    7.518 ns  +1.190 ns  +1.384 ns
+                                                       3.826 ns
+rst_c0_n  typical  synchronizer              9,611     0.809 to    7.518 ns  +3.418 ns  +0.836 ns
+                                                       2.416 ns
+rst_c0_n  fast     synchronizer              9,611     0.534 to    7.518 ns  +4.612 ns  +0.531 ns
+                                                       1.625 ns
+rst_c0_n  slow     agent hold (stop)         9,429     2.353 to    7.518 ns  +2.765 ns  +2.112 ns
+                                                       3.899 ns
+rst_c0_n  typical  agent hold (stop)         9,429     1.472 to    7.518 ns  +4.463 ns  +1.292 ns
+                                                       2.454 ns
+rst_c0_n  fast     agent hold (stop)         9,429     0.975 to    7.518 ns  +5.378 ns  +0.840 ns
+                                                       1.644 ns
+rst_c1_n  slow     synchronizer              9,611     1.256 to    7.518 ns  +2.097 ns  +1.458 ns
+                                                       3.856 ns
+rst_c1_n  typical  synchronizer              9,611     0.779 to    7.518 ns  +3.993 ns  +0.872 ns
+                                                       2.426 ns
+rst_c1_n  fast     synchronizer              9,611     0.505 to    7.518 ns  +5.016 ns  +0.543 ns
+                                                       1.618 ns
+rst_c1_n  slow     agent hold (stop)         9,429     2.236 to    7.518 ns  +3.032 ns  +2.042 ns
+                                                       3.834 ns
+rst_c1_n  typical  agent hold (stop)         9,429     1.389 to    7.518 ns  +4.609 ns  +1.195 ns
+                                                       2.416 ns
+rst_c1_n  fast     agent hold (stop)         9,429     0.910 to    7.518 ns  +5.476 ns  +0.748 ns
+                                                       1.620 ns
+rst_cfg_n slow     synchronizer              252       1.119 to    40 ns     +37.166 ns +1.216 ns
+                                                       1.386 ns
+rst_cfg_n typical  synchronizer              252       0.702 to    40 ns     +37.777 ns +0.735 ns
+                                                       0.871 ns
+rst_cfg_n fast     synchronizer              252       0.462 to    40 ns     +38.123 ns +0.465 ns
+                                                       0.575 ns
 ========= ======== ========================= ========= =========== ========= ========== =========
 
 The arrivals count from the source register's clock edge and the cycle is
 the domain's period. A carrier reset reaches its 9,611 reset pins within
-2.51 ns of each other at slow, well inside one cycle, which the tap bank's
+2.60 ns of each other at slow, well inside one cycle, which the tap bank's
 clock gate relies on (plan, Section 5.1). The tap bank's port registers and
 the bridges' answer registers have no reset and are not counted. The worst
-recovery slack of ``rst_c0_n``, +1.067 ns at slow, is at the root gate's
+recovery slack of ``rst_c0_n``, +1.190 ns at slow, is at the root gate's
 enable flop, which is clocked ahead of the leaves (Section 2.3).
 ``rst_cfg_n`` also clears the requesting halves of the bridges (88 flops)
-within 0.263 ns of each other at slow, far inside one 7.518 ns carrier
+within 0.251 ns of each other at slow, far inside one 7.518 ns carrier
 cycle. In mode shift every reset is held
 inactive by ``test_mode`` (Section 6), and the check holds 19,712 reset pins
 inactive there. The only recovery checks of mode shift are the six of the
-``clk_cfg`` synchronizer itself, met by +4.987 ns at slow. The partition
+``clk_cfg`` synchronizer itself, met by +5.053 ns at slow. The partition
 alone, with its own ``rst_n`` port budget of 2.5 ns, meets recovery by
-+2.172 ns and removal by +1.412 ns at slow (r16).
++2.203 ns and removal by +1.403 ns at slow (r17).
 
 The minimum lengths in the table above follow from the plan, Section 6.7:
 160 ns for a carrier reset gives the ``clk_cfg`` controller four sampling
@@ -356,8 +356,9 @@ No. Stop req. Last out, br. 2 Last out, br. 3 Stopped Run req. Ack   First valid
 8   21069     454 / 21103     442 / 21057     21179   21226    21290 22308       1018      0 / 0    0 / 0
 === ========= =============== =============== ======= ======== ===== =========== ========= ======== ========
 
-The table comes from the gate-level run on the final netlists of t31 and
-r16 (``make sim-gate``, Section 9). The RTL run of the same bench in the
+The table comes from the gate-level run on the final netlists of t32 and
+r17 (``make sim-gate``, Section 9), which printed the same cycles as on
+t31 and r16. The RTL run of the same bench in the
 sign-off of t31 printed the same cycles in every column, and both end
 with no mismatch on either carrier, so carrier 1 is bit-exact from its
 first valid output after every restart. The first valid output comes 1,015
@@ -428,23 +429,23 @@ scan_clk    20 ns       shift clock of all nine chains
 
 In mode func both ``test_mode`` and ``scan_en`` are 0. Capture
 (``test_mode`` 1, ``scan_en`` 0) is not constrained and has not been timed.
-The lengths are those of the release run (r16, t31). Scan shift passes
+The lengths are those of the release run (r17, t32). Scan shift passes
 through every chain of both levels on their final netlists (``make
 scan-shift-LEVEL``). Flat timing of mode shift through both levels of the
 release run meets setup, hold and recovery at every corner (``make
 flat-timing``). The sign-off command, which times the top on the
-partitions' Liberty views, meets hold in mode shift with +0.328 ns at slow,
-+0.183 ns at typical and +0.098 ns at fast (t31), and its port skew of
-``scan_clk`` is 0.076 ns at slow against 0.6 ns. The partition alone meets
-setup in mode shift at slow by 0.000 ns, on ``cfg_rdata[21]`` (sign-off on
-r16).
+partitions' Liberty views, meets hold in mode shift with +0.374 ns at slow,
++0.211 ns at typical and +0.111 ns at fast (t32), and its port skew of
+``scan_clk`` is 0.160 ns at slow against 0.6 ns. The partition alone meets
+setup in mode shift at slow by 0.077 ns, at the output ``cfg_rdata[19]``
+(sign-off on r17).
 
 7 Power
 =======
 
 The block has one supply, VDD and VSS. The top's supply pins are its
 TopMetal2 straps (2.2 um wide, 75.6 um pitch, 57 VDD and 57 VSS shapes in
-t31, as the sign-off command's ``ir`` check reads them). The grid of each
+t32, as the sign-off command's ``ir`` check reads them). The grid of each
 level is listed below.
 
 =========== =================================== ===================================
@@ -464,12 +465,12 @@ the drops of the two levels are added (``make ir-sum``).
 =========== ============ ============ =============================
 Rail        Partition    Top          Sum (limit 3%)
 =========== ============ ============ =============================
-VDD         0.128%       0.160%       0.288%
-VSS         0.133%       0.228%       0.361%
+VDD         0.128%       0.161%       0.289%
+VSS         0.133%       0.182%       0.315%
 =========== ============ ============ =============================
 
 The figures are from the sign-off command's ``ir`` check on the release run
-(r16, t31), summed by ``make ir-sum``. The drop of the die's grid up to the
+(r17, t32), summed by ``make ir-sum``. The drop of the die's grid up to the
 block's TopMetal2 pins
 comes on top of these and is the chip team's. The figures rest on typical
 activity and typical SRAM power, so they are estimates of the drop in use.
@@ -520,7 +521,7 @@ The sign-off command runs every bench run on the synthesized and the final
 netlist of each level, from three random starts and from all ones. At the
 partition it puts the partition's netlist under the top's RTL, and at the
 top it puts the partitions' RTL under the top's netlist. These runs pass
-at both levels of release 1.6 (r16, t31). Neither of them joins the two
+at both levels of release 1.7 (r17, t32). Neither of them joins the two
 final netlists. That run is the project's own ``make sim-gate``.
 
 10 Hand-off views
@@ -554,16 +555,16 @@ value against its clock (``rst_c0_n`` of the top, for example, against
 ``clk_c0``), not as recovery and removal. The reset pins are asynchronous
 and are used as Section 3.2 states. Inside the block this form hides the
 carrier reset into the partitions from the top's timing on the partition's
-model. In t31 the model shows 2.938 ns of setup slack at slow on that
-reset, and flat timing, which checks recovery, finds 2.731 ns.
+model. In t32 the model shows 2.965 ns of setup slack at slow on that
+reset, and flat timing, which checks recovery, finds 2.765 ns.
 
 Each LEF abstract obstructs every routing layer over the whole outline
 (TopMetal2 included at the top), and the pins lie inside that obstruction
 at the edges. The top was routed on a partition abstract of the same form,
-and OpenROAD's router reached its pins with no violation (t31).
+and OpenROAD's router reached its pins with no violation (t32).
 
 In the release run ``make views`` built both sets from the ECO stage of
-r16 and t31, and ``make check-views`` passed on them: 216 signal pins and
+r17 and t32, and ``make check-views`` passed on them: 216 signal pins and
 6 obstruction shapes in the partition's LEF, 406 signal pins and 7
 obstruction shapes in the top's, each matching its netlist's ports.
 
@@ -587,22 +588,23 @@ on a model that is not the final one.
 Figure                                          Kind        Basis
 =============================================== =========== ================================================
 stop and restart cycles, mismatches (4.4)       measured    bench on RTL and on both final netlists, zero delay
-slack of the top at sign-off (t31)              estimate    partition timing models, not flat
+slack of the top at sign-off (t32)              estimate    partition timing models, not flat
 top on partition models against flat (2.2)      estimate    typical extraction scaled at slow and fast
 flat slack across the hierarchy                 measured    both netlists and both levels' parasitics; an
                                                             estimate where the flow's typical extraction is read
 port slack (2.2)                                estimate    flat, typical extraction scaled at slow and fast
 IR drop (7)                                     estimate    per level, ideal supplies, typical SRAM power
-scan shift (6)                                  measured    final netlists of r16 and t31, zero delay
+scan shift (6)                                  measured    final netlists of r17 and t32, zero delay
 SPEF for slow and fast (10)                     estimate    one extraction with typical rules
 =============================================== =========== ================================================
 
-At sign-off the top's worst setup slack is +0.103 ns, at slow in mode func
-from ``tx3_valid`` into ``u_io_c1``, and its worst hold slack +0.098 ns, at
-fast in mode shift (t31). Flat through both levels, ``make flat-timing``
-misses setup at slow in mode func by 0.610 ns on 648 endpoints (t31), and
-the partition alone misses it by 0.610 ns on 253 endpoints (r16). The
-worst endpoint at both levels is ``gain_exponent[2]`` of a partition.
+At sign-off the top's worst setup slack is +0.114 ns, at slow in mode func
+from ``tx3_valid`` into ``u_io_c1``, and its worst hold slack +0.111 ns, at
+fast in mode shift (t32). Flat through both levels, ``make flat-timing``
+misses setup at slow in mode func by 0.612 ns on 488 endpoints (t32), and
+the partition alone misses it by 0.612 ns on 286 endpoints (r17). The
+worst endpoint at both levels is ``u_equalizer.step_im[8]`` of a
+partition.
 
 The sign-off command passes its equivalence checks at both levels, but it
 does not prove everything. The final netlist of each level is proved equal
@@ -614,10 +616,10 @@ the other parts that the command reports as unchecked.
 =========== ========== ================================================================
 Check       Level      Not proven or not checked
 =========== ========== ================================================================
-rtl         partition  1,292 of 14,636 compare points rest on random cycles (r16),
+rtl         partition  1,292 of 14,636 compare points rest on random cycles (r17),
                        ``u_equalizer.lms_ii_high[10]`` and 1,291 more
-rtl         top        4 of 7,161 compare points rest on random cycles (t31),
-                       ``u_basis_c0.quintic_outer_q[19]`` and 3 more
+rtl         top        2 of 7,161 compare points rest on random cycles (t32),
+                       ``u_basis_c0.cubic_cross_high_i[7]`` and 1 more
 rtl, equiv  both       compared with ``scan_en`` and ``test_mode`` at 0 only, and the
                        ``scan_out`` ports are not compared (Section 6 covers shift)
 drc         both       density, and the SRAMs' interior at the partition and the
@@ -650,6 +652,9 @@ Target                      What it checks
 ``flat-timing``             setup, hold, recovery and removal across the hierarchy, both modes,
                             slow and fast, on both levels' netlists and parasitics
 ``ir-sum``                  the static IR drops of the two levels add to at most 3% per rail
+``antenna-check``           the kit's antenna deck on the top's GDS, partitions and SRAMs included,
+                            with a diode or driver counted only from the metal that joins it; a
+                            ratio up to 220 (the rule's 200) may stand
 ``sim-gate``                the bench on both final netlists together (Section 9)
 ``check-views``             each LEF against its GDS and netlist (Section 10)
 ``view-timing``             the top's slack per path group and per port group, modes func and
@@ -658,7 +663,7 @@ Target                      What it checks
 
 Each script was seen to fail on a bad input: a chain with one scan input
 opened or one flop bypassed, a leaf clock net with 400 times its
-resistance, a missing or unreadable report, a sum over the limit, and a
+resistance, a missing or unreadable report, a sum or an antenna ratio over the limit, and a
 damaged LEF. A script that cannot read its inputs fails. The scan shift
 simulation is two state with two random initial states, so an unknown value
 shows only as a random one, and it checks shift, not capture.

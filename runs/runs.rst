@@ -5,7 +5,7 @@ Run list
 Every run below is in mode func at the slow corner (1.08 V, 125 C) with the
 5% derate and 3% setup uncertainty of the SDC. Hold is at the fast corner,
 with ideal clocks before a tree exists. Runs r01, r02, t12, r04, r05, t17,
-t18, r07, t19, r08, t20, r10, t22, r11, t23, r13, t25, r15, t27, t28, r16, t29, t30 and t31 are routed, with their slack
+t18, r07, t19, r08, t20, r10, t22, r11, t23, r13, t25, r15, t27, t28, r16, t29, t30, t31, r17 and t32 are routed, with their slack
 from the sign-off command on extracted parasitics (r02 and t12 at maximum
 RC), and no router or antenna violation. Runs r06, e03 to e06, e09, e10, p28 and t21
 are routed too, with the slack of the sign-off command (r06 and t21) or of
@@ -104,6 +104,8 @@ r16     fdc_branch   GDS (routed)       -0.610     -37.6      +0.035     0      
 t29     gridley_fdc  GDS (routed)       +0.071     0.0        +0.102     0      none      8.34         r16_release.rst
 t30     gridley_fdc  GDS (routed)       +0.129     0.0        +0.077     0      none      8.35         t30_release.rst
 t31     gridley_fdc  GDS (routed)       +0.103     0.0        +0.098     0      none      8.35         t30_release.rst
+r17     fdc_branch   GDS (routed)       -0.612     -40.3      +0.046     0      none      1.30         r17_release.rst
+t32     gridley_fdc  GDS (routed)       +0.114     0.0        +0.111     0      none      8.35         r17_release.rst
 ======= ============ ================== ========== ========== ========== ====== ========= ============ ========================
 
 Runs p01 to p04 and t01 to t02 came before the ABC sizing fix of record p03,
@@ -119,13 +121,15 @@ adjustments. Runs c4 and t24 give the slack after the tree stage, and t24
 is the top on r10's partition views with the electrical limits.
 Run r14 is the second clean build of the release commit, equal to r13 byte
 for byte through the ECO and stopped after the top's tree stage. Run t31
-keeps t30's placement and runs the top's stages from the tree on. Runs e07
+keeps t30's placement and runs the top's stages from the tree on. Run t32
+ran up to global routing at ``6bf53b9`` and from detailed routing on at
+``0974ed7``, on r17's views. Runs e07
 and e08 are ECO trials on r13's final database, e07 with the sign-off
 command's slack and e08 with the ECO's own extraction.
 
 The file ``signoff.csv`` is written by ``signoff run --record`` and holds the
 main figures that the command's ``record`` check compares against. It was
-written by the release run of release 1.6 (r16, t31, record t30).
+written by the release run of release 1.7 (r17, t32, record r17).
 
 Records g01 (the stop-restart run at gate level) and v01 (the hand-off
 views and the top's timing on the partition's views against flat timing)
