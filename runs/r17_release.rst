@@ -202,10 +202,10 @@ CI
 
 A dry run of ``bash .ci/run`` on a clean clone of commit ``6bf53b9`` with
 an empty HOME passed 13 of 13 steps in 1,847 s, beside r17's flow, and one
-on ``0974ed7`` passed 13 of 13 in 1,706 s, beside t32's flow. Later
-commits change documents, records, pictures, ``runs/signoff.csv`` and
-pending rows only; ``signoff run --only lock,design`` passed at both
-levels on the final pending list.
+on ``0974ed7`` passed 13 of 13 in 1,706 s, beside t32's flow, and one
+on ``3868243``, which adds this release's documents, records, pictures,
+``runs/signoff.csv`` and pending rows, passed 13 of 13 in 1,749 s. The
+commit that records this run changes this record and the README only.
 
 Not run or not finished
 =======================

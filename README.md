@@ -144,7 +144,7 @@ make sim-gate               # stop-restart bench run on both final netlists
 make compare-frozen         # partition against the frozen RTL, cycle by cycle
 make signoff                # both levels to GDS, the sign-off command and the own checks
 make ci-signoff             # sign-off subset run in CI, and --early on each level
-bash .ci/run                # the test command: everything CI runs (28 minutes in the last dry run, on commit 0974ed7 beside the top's flow; record i02 gives where the time goes)
+bash .ci/run                # the test command: everything CI runs (29 minutes in the last dry run, on commit 3868243; record i02 gives where the time goes)
 ```
 
 Every build goes to `build/` (`BUILD=` moves it). A stage reruns when the
